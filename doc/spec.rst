@@ -1,0 +1,606 @@
+Alkanet-QNT block specification
+===============================
+
+Alkanet-QNT quantizes candidate transform blocks for the encoder, picks the
+cheapest candidate of each block by rate-distortion cost, and keeps the
+quantization parameter (QP) exactly as the decoder will derive it. The
+winner's result record and levels leave on the east edge for entropy coding.
+The block is one flat ASAP7 hard macro, ``qnt``, and the SoC stacks eight
+copies north to south, one for each CTU row of the wavefront.
+
+This document is the reference for the RTL, the reference model
+(``model/qnt_model_pkg.sv``) and the testbench. Every number that
+verification needs is given here once.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Core clock
+     - ``clk``
+     - 1.485 GHz, period 0.6734 ns
+   * - Ring clock
+     - ``ring_clk``
+     - 250 MHz, period 4.0 ns, asynchronous to ``clk``
+   * - Core reset
+     - ``rst_n``
+     - active low, asynchronous input
+   * - Ring reset
+     - ``ring_rst_n``
+     - active low, asynchronous input
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` runs both clocks at 200 MHz with ``scan_en`` = 1 and
+       ``test_mode`` = 1
+   * - Sizing parameter
+     - ``LANES``
+     - 8 quantizer lanes
+
+Each reset is synchronized to its own clock in both directions: a two-flop
+synchronizer samples the pin, and its output is the only reset that logic and
+port gates see. Registers use synchronous resets, because no scan flop of the
+kit has an asynchronous reset. When ``test_mode`` is 1 the synchronizer is
+bypassed and the pin drives the reset directly. ``test_mode`` may change only
+while both resets are asserted. Both clocks must run while a reset is
+asserted.
+
+With the synchronizer, the core is in reset from the second rising edge of
+``clk`` that samples ``rst_n`` low, and leaves reset on the second rising
+edge that samples it high. The ring domain behaves the same on ``ring_clk``.
+
+Ports
+-----
+
+All port registers stand next to their pins. Outputs are driven straight from
+registers, except that ``coef_ready``, ``res_valid`` and ``lvl_valid`` are
+ANDed with the registered core reset (``valid & ~in_reset``), so that no
+transfer is offered or taken while the core is in reset.
+
+Coefficient stream (west, inputs sampled on ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``coef_valid``
+     - 1
+     - a beat is offered
+   * - ``coef_ready``
+     - 1 (out)
+     - the beat is taken at a rising edge where both are 1
+   * - ``coef_data``
+     - 128
+     - coefficient k (0 to 7) in bits 16k+15:16k, signed
+   * - ``coef_cand``
+     - 2
+     - candidate index within the block (0 to 3)
+   * - ``coef_cand_last``
+     - 1
+     - this candidate is the block's last
+   * - ``coef_last``
+     - 1
+     - last beat of the candidate
+   * - ``coef_size``
+     - 2
+     - 0: 4x4, 1: 8x8, 2: 16x16, 3: 32x32
+   * - ``coef_comp``
+     - 2
+     - 0: Y, 1: Cb, 2: Cr (3 is malformed)
+   * - ``coef_list``
+     - 1
+     - 0 intra, 1 inter
+   * - ``coef_qp``
+     - 7
+     - candidate's luma QP, signed (-12 to 63)
+   * - ``coef_x``, ``coef_y``
+     - 4 each
+     - block position in the CTU, luma 4-sample units
+   * - ``coef_qg_first``
+     - 1
+     - the transfer opens a quantization group
+   * - ``coef_cu_last``
+     - 1
+     - the transfer is the last block of its CU
+   * - ``coef_cu_x``, ``coef_cu_y``
+     - 4 each
+     - CU origin in the CTU, luma 4-sample units
+   * - ``coef_cu_w``, ``coef_cu_h``
+     - 4 each
+     - CU width and height in luma 4-sample units, minus 1
+   * - ``coef_ctu_first``
+     - 1
+     - the transfer is the first of a CTU
+   * - ``coef_row_first``
+     - 1
+     - the transfer is the first of a CTU row (implies ``coef_ctu_first``
+       and ``coef_qg_first``)
+   * - ``coef_above_qp``
+     - 7
+     - VVC only: QP of the CU above the row's first quantization group, in
+       the CTU row above
+   * - ``coef_above_avail``
+     - 1
+     - ``coef_above_qp`` is valid
+   * - ``coef_skip``
+     - 1
+     - one-beat QP-only transfer for a CU without residual
+
+Result record and level stream (east, outputs on ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``res_valid``
+     - 1
+     - one record this cycle
+   * - ``res_winner``
+     - 2
+     - winning candidate index
+   * - ``res_qp``
+     - 7
+     - final QP of the CU's group, signed
+   * - ``res_dqp``
+     - 7
+     - coded delta QP, signed, 0 when none is coded
+   * - ``res_coded``
+     - 1
+     - the winner codes at least one nonzero level
+   * - ``res_error``
+     - 1
+     - malformed transfer or no eligible candidate
+   * - ``lvl_valid``
+     - 1
+     - one beat of levels this cycle
+   * - ``lvl_data``
+     - 128
+     - level k in bits 16k+15:16k, signed, raster order as the input
+   * - ``lvl_first``, ``lvl_last``
+     - 1 each
+     - first and last beat of a stream
+
+The east side has no back-pressure.
+
+Ring, scan and test (south inputs, north outputs at the same x)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - South (in)
+     - North (out)
+     - Meaning
+   * - ``ring_in_valid``
+     - ``ring_out_valid``
+     - packet valid, on ``ring_clk``
+   * - ``ring_in_data[47:0]``
+     - ``ring_out_data[47:0]``
+     - packet, on ``ring_clk``
+   * - ``scan_in[15:0]``
+     - ``scan_out[15:0]``
+     - core scan chains on ``clk``
+   * - ``scan_in_ring``
+     - ``scan_out_ring``
+     - ring scan chain on ``ring_clk``
+   * - ``scan_en``
+     - ``scan_en_out``
+     - scan enable, passed through combinationally
+   * - ``test_mode``
+     - ``test_mode_out``
+     - test mode, passed through combinationally
+
+Until the chains are stitched, the scan outputs are tied low in the RTL.
+
+Transfers
+---------
+
+A block is one transform block with one to four candidates, each the same
+block at a different QP. Its candidates arrive back to back with
+``coef_cand`` counting 0, 1, 2, 3, each in ``N*N/8`` beats (2, 8, 32 or 128)
+in raster order, eight coefficients a beat: beat b holds coefficients
+8b to 8b+7 of the block in raster order (for 4x4, beat 0 is rows 0 and 1).
+The sideband is sampled on a candidate's first beat and ignored on the other
+beats. A candidate ends by beat count, whatever ``coef_last`` says. The block
+ends with the candidate that has ``coef_cand_last`` or with the fourth
+candidate.
+
+A skip transfer (``coef_skip`` = 1 on the first beat of a block) is one beat.
+Its data, ``coef_qp``, size, component and list are ignored. It is a block
+with no candidates: it gets a record with ``res_coded`` = 0, ``res_dqp`` = 0,
+``res_winner`` = 0 and ``res_qp`` set to the group QP, and it has no level
+stream. It takes its place in the record order like any other block.
+
+A block is malformed, and its record has ``res_error`` = 1, when:
+
+* ``coef_last`` is 1 on a beat other than the candidate's last by count, or
+  0 on that last beat;
+* ``coef_cand`` differs from the candidate's position in the block;
+* a candidate's ``coef_size``, ``coef_comp``, ``coef_list``, ``coef_x``,
+  ``coef_y`` or any CU or group field differs from the first candidate's;
+* ``coef_comp`` is 3;
+* the block origin (``coef_x``, ``coef_y``) lies outside its CU
+  (``coef_cu_x`` to ``coef_cu_x + coef_cu_w``, and likewise in y);
+* a fourth candidate arrives without ``coef_cand_last``;
+* it is the first block after a core reset and lacks ``coef_row_first``.
+
+A block with no eligible candidate also has ``res_error`` = 1. An error
+record has ``res_winner`` = 0, ``res_coded`` = 0, ``res_dqp`` = 0 and
+``res_qp`` set to the group QP, and no level stream. For the QP state an
+error block counts as a block whose winner codes nothing.
+
+Quantizer arithmetic
+--------------------
+
+All values are integers. ``>>`` is an arithmetic shift right, ``/`` and
+``%`` take the floor and the non-negative remainder.
+
+Tables
+~~~~~~
+
+``QUANT_SCALE[0..5] = 26214, 23302, 20560, 18396, 16384, 14564``
+
+``DIST_SCALE[0..2] = 25600, 32254, 40637``
+(round(0.390625 x 2^(b/3) x 2^16))
+
+QP index
+~~~~~~~~
+
+For a candidate with luma QP ``q``:
+
+* luma: ``qc = q``;
+* chroma: ``qi = clip(-12, QMAX, q + offset_c)`` with ``offset_c`` the
+  committed Cb or Cr offset and ``QMAX`` 57 for HEVC and 63 for VVC, then
+  ``qc = CHROMA_TABLE[qi + 12]``.
+
+``qp' = qc + 12`` (0 to 75), ``per = qp' / 6``, ``rem = qp' % 6``.
+``log2n = 2 + coef_size``, ``tshift = 5 - log2n`` (3 to 0),
+``qbits = 14 + per + tshift`` (14 to 29).
+
+Weight and step product
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each weight entry ``r`` is a 16-bit unsigned reciprocal of a scaling factor
+``m`` (1 to 255): ``r = round(65536 / m)``, and 65535 for ``m`` = 1. For
+every coefficient, ``ws = (r * QUANT_SCALE[rem] + 2048) >> 12``, an unsigned
+value below 2^19. For a flat list (``m`` = 16, ``r`` = 4096), ``ws`` equals
+``QUANT_SCALE[rem]``.
+
+Forward quantization
+~~~~~~~~~~~~~~~~~~~~
+
+For a coefficient ``c`` (16-bit signed):
+
+1. ``a = |c|`` (0 to 32768, unsigned);
+2. ``p = a * ws`` (up to 35 bits);
+3. ``off = RND << (qbits - 9)``, with ``RND`` 171 for intra and 85 for
+   inter;
+4. ``u = (p + off) >> qbits``;
+5. the level magnitude is ``lm = min(u, 32768)`` if ``c`` < 0, else
+   ``min(u, 32767)``;
+6. the level is ``-lm`` if ``c`` < 0, else ``lm``. It always fits 16 bits
+   signed.
+
+Error and distortion
+~~~~~~~~~~~~~~~~~~~~
+
+The error is measured in units of the local quantizer step with 8 fractional
+bits:
+
+1. ``v = p >> (qbits - 8)``;
+2. ``e = v - (lm << 8)``, a signed value, saturated to -32767 to 32767;
+3. the lane's squared error is ``e * e`` (at most 30 bits).
+
+For each candidate, ``SE`` is the sum of ``e * e`` over all its coefficients,
+saturated at 2^32 - 1, and ``R`` is the sum of ``lm`` over all its
+coefficients (at most 25 bits). The candidate is coded when ``R`` > 0.
+
+The distortion in units of 1/256 of the pixel-domain squared error is:
+
+``qp' = 3 * k + b`` (``b`` = 0 to 2),
+``D = ((SE * DIST_SCALE[b]) << k) >> 24``, saturated at 2^48 - 1.
+
+The transform's scaling (a coefficient-domain error of a 4x4 block is 64
+times its pixel error, of a 32x32 block once) cancels against ``tshift`` in
+the step, so ``D`` compares across QPs and sizes. For a flat list ``D``
+approximates the squared error of the reconstruction; for other lists the
+error is weighted by the list.
+
+Cost
+~~~~
+
+``lambda`` is the committed 28-bit unsigned ring register, in units of 1/256
+of pixel squared error for each unit of rate, and is the same for every
+candidate of a block. The partial cost is ``P = D + lambda * R``, and the
+cost is ``C = P + lambda * B`` with ``B`` the delta-QP bits below. Both sums
+saturate at 2^56 - 1.
+
+Delta QP and rate
+~~~~~~~~~~~~~~~~~
+
+The wrap of a QP difference into the codec's range:
+
+* HEVC: ``d = ((q - pred + 32) mod 64) - 32`` (-32 to 31);
+* VVC: ``d = ((q - pred + 38) mod 76) - 38`` (-38 to 37).
+
+The bits of a coded delta follow ``cu_qp_delta_abs`` (a truncated unary
+prefix with cMax 5 and an order-0 Exp-Golomb suffix) and the sign:
+``B(0) = 1``; for ``1 <= |d| <= 4``, ``B = |d| + 2``; for ``|d| >= 5``,
+``B = 5 + (2 * floor(log2(|d| - 4)) + 1) + 1``.
+
+Selection
+~~~~~~~~~
+
+A candidate is legal when ``q`` lies in -12 to 51 for HEVC or -12 to 63 for
+VVC. Against the group state (``pred``, ``coded_in_group``, ``group_qp``
+below), each legal candidate is eligible when it is uncoded, or when the
+group has coded no delta yet, or when ``q`` equals ``group_qp``. Its bits are
+``B(d)`` for ``d`` the wrap of ``q - pred`` when it is coded and the group has
+coded no delta yet, and 0 otherwise. The winner is the eligible candidate
+with the least cost ``C``, the lowest index on a tie.
+
+* A coded winner in a group without a delta codes ``res_dqp`` = ``d``, and the
+  group QP becomes ``q``.
+* A coded winner in a group that has a delta codes no delta
+  (``res_dqp`` = 0).
+* An uncoded winner codes no delta, and its final QP is the group QP.
+
+``res_qp`` is the group QP after the decision.
+
+QP tracking
+-----------
+
+The tracker follows H.265 clause 8.6.1 and H.266 clause 8.7.1 with wavefront
+parallel processing enabled, one slice per picture row start, and a CTU of
+64x64.
+
+* ``last_qp`` is the group QP of the last decided CU. At a row start it is
+  replaced by the committed slice QP.
+* The quantization group opens at a transfer with ``coef_qg_first``. Its origin
+  is the CU origin rounded down to the committed group size (8, 16, 32 or 64).
+* The left neighbour QP ``qa`` is the QP map entry at (origin x - 1, origin
+  y) when origin x > 0, and ``last_qp`` otherwise. The above neighbour ``qb``
+  is the entry at (origin x, origin y - 1) when origin y > 0, and
+  ``last_qp`` otherwise.
+* ``pred = (qa + qb + 1) >> 1``. For VVC, at a row start with
+  ``coef_above_avail``, ``pred`` is ``coef_above_qp``.
+* When the group opens, ``coded_in_group`` = 0 and ``group_qp`` = ``pred``.
+* When a transfer with ``coef_cu_last`` is decided, every QP map entry of the
+  CU's area is written with ``group_qp``, and ``last_qp`` becomes
+  ``group_qp``.
+
+The QP map holds the current CTU at 4x4 granularity (16 x 16 entries of 7
+bits), so VVC's 4x4 CUs keep their own neighbour QPs. A write is seen by a
+read in the next cycle (write-to-read bypass). The loop from the registered
+coded flag of a decision to the next group's registered ``pred`` is one
+cycle.
+
+Weights
+-------
+
+Two weight banks of 64 words of 256 bits. Entry i of a word is in bits
+16i+15:16i. The active bank serves reads; ring writes go to the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+   * - 0 to 5
+     - 4x4 lists, matrix id 0 to 5, entry ``4y + x``
+   * - 6 to 29
+     - 8x8 lists, matrix id m in words 6 + 4m to 9 + 4m; word 6 + 4m + j
+       holds rows 2j and 2j+1, entry ``8(y - 2j) + x``
+   * - 30 to 53
+     - 16x16 lists (8x8 base), laid out as the 8x8 lists from word 30
+   * - 54 to 61
+     - 32x32 lists (8x8 base), matrix id 0 (intra) and 1 (inter), from word 54
+   * - 62
+     - DC entries: 0 to 5 for the 16x16 lists, 6 and 7 for the 32x32 lists
+   * - 63
+     - unused
+
+The matrix id is ``3 * coef_list + coef_comp``. A 32x32 chroma block uses
+the 16x16 list and DC of its matrix id; a 32x32 luma block uses the 32x32
+list ``coef_list``. A coefficient at (x, y) in a block of size N uses base
+entry (x * B / N, y * B / N), with B = 4 for 4x4 blocks and 8 otherwise. For
+16x16 and 32x32 blocks the coefficient at (0, 0) uses the DC entry instead.
+
+Configuration and the ring
+--------------------------
+
+Every configuration and status register lives in the ring domain, so every
+packet completes in the cycle it passes a copy.
+
+Packet
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``ring_*_data``
+     - Field
+   * - 47:44
+     - hop count
+   * - 43
+     - broadcast
+   * - 42
+     - write (0 read)
+   * - 41
+     - executed
+   * - 40
+     - error
+   * - 39:32
+     - register address
+   * - 31:0
+     - data
+
+Each copy registers the packet once on ``ring_clk`` and forwards it north in
+the next cycle, so a packet takes one ``ring_clk`` cycle a copy. A copy that
+receives a unicast packet with hop count 0 and ``executed`` = 0 executes it and
+sets ``executed``. Otherwise a nonzero hop count is decremented as it passes.
+Hop h therefore addresses the h-th copy from the injection point. A broadcast
+write executes in every copy and sets ``executed``; a broadcast read executes
+nowhere and sets ``error``. A read returns the register in ``data``. A write
+that is refused returns with ``error`` set and sets the sticky error bit. An
+invalid packet is forwarded as invalid. A copy in ring reset forwards nothing
+(``ring_out_valid`` = 0), so a ring reset is column-wide.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x514E5401
+     - block identification
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - see text
+     - bit 0 core active bank, bit 1 bank change pending, bit 2 core in
+       reset, bit 3 crossing busy, bit 4 sticky error
+   * - 0x02
+     - ``ERRORS``
+     - RW
+     - 0
+     - count of refused writes (16 bits, saturating); a write clears it and
+       the sticky error bit
+   * - 0x04
+     - ``LAMBDA``
+     - RW
+     - 0x100
+     - 28-bit lambda, taken at a block boundary
+   * - 0x05
+     - ``CODEC``
+     - RW
+     - 0
+     - 0 HEVC, 1 VVC, taken at a row start
+   * - 0x06
+     - ``GROUP``
+     - RW
+     - 3
+     - log2 of the quantization group size (3 to 6), taken at a row start
+   * - 0x07
+     - ``SLICE_QP``
+     - RW
+     - 32
+     - 7-bit signed slice QP, taken at a row start
+   * - 0x08
+     - ``CHROMA_OFFSET``
+     - RW
+     - 0
+     - Cb offset in bits 4:0, Cr offset in bits 12:8, signed (-12 to 12),
+       taken at a row start
+   * - 0x09
+     - ``BANK``
+     - RW
+     - 0
+     - active weight bank, taken at a row start
+   * - 0x0A
+     - ``WEIGHT_ADDR``
+     - RW
+     - 0
+     - weight word address (6 bits)
+   * - 0x10 to 0x17
+     - ``WEIGHT_DATA``
+     - WO
+     - none
+     - sub-word k holds entries 2k and 2k+1; writing 0x17 sends the word
+   * - 0x40 to 0x52
+     - ``CHROMA_TABLE``
+     - RW
+     - identity
+     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16, 30:24 of word 0x40 + i;
+       entry j gives the chroma QP for ``qi = j - 12``; taken at a row start
+
+Reads of other addresses return 0; writes to them are refused.
+
+The crossing
+~~~~~~~~~~~~
+
+Configuration crosses to the core by a four-phase request and acknowledge
+handshake with two-flop synchronizers. The ring domain loads held data (the
+whole configuration, or one weight word with its address) into registers
+without reset, raises the request, lowers it when the acknowledge arrives,
+and is busy until the acknowledge falls again. The core takes the held data on
+the first cycle it sees the request high, having seen it low since its own
+reset ended, and raises the acknowledge.
+
+* A configuration write updates its register and starts a transfer of the
+  whole configuration. A weight word starts a transfer of that word.
+* A write that finds the crossing busy or the core in reset is refused.
+* A write to ``WEIGHT_DATA`` is refused from a ``BANK`` write until the core
+  reports the new active bank (bit 1 of ``STATUS`` clear).
+* The core writes a weight word into the bank that is not active.
+* The core keeps a received copy of the configuration and commits it: lambda
+  when a block's read starts, everything else when a row-start block's read
+  starts.
+* When the core leaves reset, the ring domain sends the whole configuration
+  again, and ``coef_ready`` rises only after the core has taken it.
+
+Resets
+------
+
+A core reset alone stops the core: blocks in flight are dropped without
+records, a stream in progress ends without ``lvl_last``, the QP state and the
+received and committed configuration are cleared, and the active bank is
+reset to 0. The ring domain keeps its registers and sends them again when the
+core leaves reset. The first block after a core reset must carry
+``coef_row_first``; earlier blocks get ``res_error``.
+
+A ring reset alone returns every ring register to its reset value. The core
+keeps running on its committed configuration. A request that the core had not
+seen when the ring reset took effect is never executed.
+
+Records and streams
+-------------------
+
+Every block and every skip transfer gets exactly one record, in the order the
+blocks arrived. A record with ``res_coded`` = 1 is followed by one level
+stream of the winner's levels, ``N*N/8`` beats in the input's raster order,
+with ``lvl_first`` on the first beat and ``lvl_last`` on the last. A stream
+sends one beat every cycle from its first beat to its last. Streams leave in
+the order of their records (the k-th coded record pairs with the k-th
+stream), and a stream's first beat comes at least one cycle after its
+record. Records may lead their streams by up to seven coded records; the
+eight level slots bound this. A record with ``res_coded`` = 0 or
+``res_error`` = 1 has no stream.
+
+Throughput and latency
+----------------------
+
+The candidate buffers are two sets, each holding one block. Within a set a
+word may be read in the cycle after it is written, so the lanes trail the
+input by a few cycles, and a set takes a new block once the read of its
+previous block has ended. The input accepts a beat every cycle for 32x32
+blocks of up to four candidates, so the sustained rate is one 32x32 candidate
+every 128 cycles. Smaller blocks may stall the input: a block's read is held
+until the block's weight matrix is loaded, a level slot is free, and the
+spacing rule below allows it, and the input waits while both sets are
+taken.
+
+The result record leaves at most 28 cycles after the block's last
+candidate-buffer read. The chain is: SRAM read and output register 2,
+distribution 1, second beat of a word 1, lane 12, lane sum 2, cost 4, select
+and QP 3, record register 1, which is 26. A block's read is held so that it
+ends at least four cycles after the previous block's read ended, which keeps
+the decision loop inside the bound for blocks of any size.
