@@ -12,7 +12,7 @@ package qnt_pkg;
   localparam int SE_LANE_W = 37;
   localparam int R_LANE_W = 23;
   localparam int SE_W = 32;
-  localparam int R_W = 25;
+  localparam int R_W = 26;
   localparam int DIST_W = 48;
   localparam int COST_W = 56;
   localparam int LAMBDA_W = 28;
@@ -71,5 +71,54 @@ package qnt_pkg;
       default: dist_scale = 16'd40637;
     endcase
   endfunction
+
+  // block fields as the input takes them
+  typedef struct packed {
+    logic skip;
+    logic error;
+    logic set;
+    logic [1:0] size;
+    logic [1:0] comp;
+    logic list;
+    logic qg_first;
+    logic cu_last;
+    logic [3:0] cu_x;
+    logic [3:0] cu_y;
+    logic [3:0] cu_w;
+    logic [3:0] cu_h;
+    logic row_first;
+    logic [QP_W-1:0] above_qp;
+    logic above_avail;
+  } block_desc_t;
+
+  // candidate as the input takes it
+  typedef struct packed {
+    logic [1:0] index;
+    logic last;
+    logic [QP_W-1:0] qp;
+  } cand_entry_t;
+
+  // one beat of a candidate on its way from the candidate buffers
+  typedef struct packed {
+    logic valid;
+    logic high;
+    logic buffer;
+    logic [1:0] size;
+    logic [1:0] index;
+    logic [5:0] word;
+    logic first;
+    logic last;
+    logic skip;
+    logic [2:0] slot;
+    logic [2:0] rem;
+    logic [4:0] qbits;
+    logic inter;
+  } beat_token_t;
+
+  // unit latencies in cycles (COST_LAT includes the lane sum)
+  localparam int LANE_LVL_LAT = 6;
+  localparam int LANE_SUM_LAT = 10;
+  localparam int COST_LAT = 6;
+  localparam int SELECT_LAT = 3;
 
 endpackage

@@ -1,0 +1,352 @@
+Alkanet-QNT design review
+=========================
+
+The plan of Alkanet-QNT was reviewed before design work began. The reviewers
+had no part in the plan and were given only the requirements and the plan.
+Each looked for one kind of failure across the whole design (ordinary
+operation, limits, errors and mode changes, and the budgets). They worked
+concrete cases through the plan step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was
+then fixed, and the block specification carries every fix. The revised plan
+was reviewed a second time, and rows R2-1 to R2-6 are the faults found then.
+
+Severity H is a wrong output, a hang or a missed requirement on legal input.
+Severity M is a wrong output under a rarer legal sequence, or a margin that
+nothing checked. The covering tests are runs of the top-level testbench
+(``workload``, ``mixed``, ``qp``, ``bank``, ``ring``, ``core_reset``,
+``ring_reset``, ``malformed``, ``smallblocks``), the latency assertion in the
+RTL, sign-off checks, and the project's flow scripts. A row is marked planned
+until its covering run exists and has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - DR-1
+     - H
+     - Group size 16 and a 32x32 CU split into four 16x16 blocks, the first
+       coding a delta. A tracker that opens groups by block position codes a
+       second delta at (16, 0), but the decoder takes the group from the CU.
+     - A group opens only at ``coef_qg_first``, and the sideband carries the
+       CU's area.
+     - ``qp``
+     - planned
+   * - DR-2
+     - H
+     - Four 8x8 CUs in one 16x16 group, the first coded at 4 above the
+       prediction and the second uncoded. Writing the predicted QP for the
+       uncoded CU puts the next group's prediction 2 below the decoder's.
+     - The group QP is the prediction plus the coded delta. Each CU's area is
+       written with it when the CU ends, which also sets the previous-group
+       QP.
+     - ``qp``
+     - planned
+   * - DR-3
+     - H
+     - A CU without residual never reaches the tracker, so a later group is
+       predicted from stale neighbours (40 where the decoder has 38).
+     - A one-beat skip transfer (``coef_skip``) writes the QP map and the
+       previous-group QP.
+     - ``qp``
+     - planned
+   * - DR-4
+     - M
+     - A one-candidate 4x4 block read two cycles after the previous block
+       waits for that block's decision, and its record leaves 29 to 39
+       cycles after its last read.
+     - Lambda times the delta-QP bits is added in the select stage, the
+       decision loop is short, and a block's read ends at least four cycles
+       after the previous one. The chain is 26 cycles.
+     - ``smallblocks``, RTL latency assertion
+     - planned
+   * - DR-5
+     - M
+     - A Cb block at luma QP 40 in 4:2:0 is quantized at 40 instead of the
+       decoder's 36, and carrying 36 instead breaks the group-QP rule.
+     - ``coef_qp`` always carries the luma QP. The chroma QP comes from the
+       ring-written chroma table and offsets.
+     - ``mixed``
+     - planned
+   * - DR-6
+     - M
+     - A one-candidate 32x32 block followed by seven 8x8 blocks sends seven
+       records before the next stream, so "the stream that follows" pairs
+       them wrongly. Levels ahead of their record cannot meet the 28-cycle
+       bound.
+     - Records and streams pair in order, uncoded and error records have no
+       stream, up to seven coded records lead, and ``lvl_first`` marks a
+       stream. The leading record departs from the requirements' wording for
+       the reason given.
+     - ``smallblocks`` (that sequence), pairing check in every run
+     - planned
+   * - DR-7
+     - M
+     - The coefficient-domain error of a 4x4 block is 64 times its pixel
+       error and that of a 32x32 block once, so one lambda weighs rate
+       differently by size. A 16-bit reciprocal weight cannot match a
+       reference encoder's integer division.
+     - Distortion is measured in units of the local step and scaled by
+       ``DIST_SCALE`` and a power of two, so it compares across QPs and
+       sizes. The weight entry is round(65536 / m). The arithmetic is the
+       specification's own.
+     - ``mixed`` (non-flat lists at every size, against the reference model)
+     - planned
+   * - DR-8
+     - H
+     - A core-side register read answers after about 12 ns while the packet
+       leaves the copy after 4 ns. A broadcast table load at one write a
+       cycle overruns every copy.
+     - All registers live in the ring domain, so a packet completes as it
+       passes. Configuration crosses by a four-phase handshake, and a write
+       that finds it busy is refused with the error bit.
+     - ``ring`` (back-to-back unicasts and broadcasts to one copy)
+     - planned
+   * - DR-9
+     - H
+     - A broadcast bank change while one copy's core is in reset, and then a
+       retry, leaves that copy on the other bank from the rest. A toggle
+       handshake after a ring reset alone runs a request that was never
+       made.
+     - Four-phase level handshake. The core acts only on a request it has
+       seen low since its reset. Held data has no reset, settings are
+       absolute, and the core's reset is readable in ``STATUS``.
+     - ``core_reset`` (resets of 2, 6 and 40 cycles at each handshake phase,
+       each followed by a checked read)
+     - planned
+   * - DR-10
+     - H
+     - A bank change acknowledged in four ring cycles, during a 32x32 block
+       read over 512 core cycles, lets the next table's words land in the
+       bank being read. Two changes before one boundary cancel.
+     - The bank is taken at a row-start block (R2-4), and weight words go
+       only to the bank not read. ``STATUS`` shows the bank and the pending
+       change, and weight writes are refused while it is pending (R2-6).
+     - ``bank`` (change issued mid-candidate, on the last beat and with the
+       input idle)
+     - planned
+   * - DR-11
+     - M
+     - ``rst_n`` falls just after an edge with ``coef_valid`` high. A ready
+       register that resets one edge late takes a beat at the next edge,
+       while the logic behind the port is already being reset.
+     - ``coef_ready``, ``res_valid`` and ``lvl_valid`` are ANDed with the
+       registered core reset (R2-3).
+     - ``core_reset``, ``ring_reset`` (each reset alone in mid-traffic, and
+       an access in the first cycle after it ends)
+     - planned
+   * - DR-12
+     - H
+     - A core reset in mid-traffic clears lambda, codec, group size and bank,
+       so the next block is costed with lambda 0 from a bank never written.
+     - The configuration lives in the ring domain and is sent again when the
+       core leaves reset, and ``coef_ready`` waits for it. The first block
+       after a core reset must start a row, and earlier blocks get
+       ``res_error``.
+     - ``core_reset`` (non-default settings, against the model)
+     - planned
+   * - DR-13
+     - M
+     - A register behind a clock gate that stays off through the reset gets
+       no edge and keeps a stale value.
+     - The enable of every clock gate is ORed with its domain's reset.
+     - ``core_reset``, four-state reset simulation
+     - planned
+   * - DR-14
+     - H
+     - In VVC, a prediction of -12 and a winner at 63 give a raw delta of 75,
+       which ``res_dqp`` cannot carry. In HEVC a prediction of 51 and a
+       candidate at 55 decode as -9. In SystemVerilog -7 % 6 is -1.
+     - The delta is wrapped into the codec's range before its bits are
+       counted, and candidates outside the codec's QP range are not
+       eligible. Tables are indexed by QP + 12 with floor division, and the
+       prediction uses an arithmetic shift.
+     - ``qp`` (the four corner pairs of each codec, neighbours at -12 and
+       -10)
+     - planned
+   * - DR-15
+     - M
+     - A coefficient of -32768 at QP -12 in a flat 32x32 block gives a raw
+       level of -52,428. Clipping the magnitude first gives -32767, and a
+       16-bit absolute value of -32768 lowers the rate.
+     - The signed level is clipped, magnitudes are unsigned, and every width
+       and saturation is stated.
+     - ``mixed`` (extreme coefficients at QP -12 and 63)
+     - planned
+   * - DR-16
+     - M
+     - At FF a scan flop's clock-to-output against the next copy's scan-in
+       hold leaves 10 to 25 ps at the seam, less than the skew between
+       copies. Leaving shift with the resets released starts the block from
+       scan data.
+     - Each chain ends in a lockup latch. ``test_mode`` changes only with
+       both resets asserted. ``scan_en`` and ``test_mode`` pass through
+       within 0.4 ns.
+     - scan shift simulation, two-copy abutment timing run, pass-through
+       script
+     - planned
+   * - DR-17
+     - M
+     - "Executes a packet whose hop count reaches zero" has three readings,
+       one of which executes in every later copy. A copy in ring reset drops
+       the column's traffic without notice.
+     - Hop h addresses the h-th copy, which sets the executed bit. Each copy
+       has one register stage, and a ring reset is column-wide.
+     - ``ring`` (hops 0, 7, 8 and 15, and a broadcast through a modelled
+       column)
+     - planned
+   * - DR-18
+     - M
+     - ``coef_last`` on beat 5, a fifth candidate, or sideband that changes
+       within a candidate has no defined outcome.
+     - The sideband is sampled on a candidate's first beat, candidates end
+       by beat count, and the malformed cases set ``res_error``.
+     - ``malformed``
+     - planned
+   * - DR-19
+     - H
+     - Sign-off adds 2.0 mW to each SRAM's own power of about 4.1 mW. At
+       6.1 mW an M4 supply stripe fed from one side drops about 6.5 mV, half
+       the 12.6 mV budget at SS.
+     - The grid is sized for 6.1 mW for each active SRAM. Macro grids reach
+       the stripes at several points, and two M9 straps of each net cross
+       every SRAM.
+     - sign-off IR drop
+     - planned
+   * - DR-20
+     - M
+     - The ceiling of 156,000 cells passes a synthesis far beyond the about
+       110,000 cells that one sign-off run holds. Sign-off's latency and skew
+       count registers only, not SRAM clock pins.
+     - No change to the ceiling, which is deliberate. The sizing parameter is
+       set from the first synthesis, and the clock script measures SRAM clock
+       pins too.
+     - first synthesis cell count, clock script
+     - planned
+   * - DR-21
+     - H
+     - The 18 macros take 36.8% of a 250 x 156 um die, and 78,000
+       scan-mapped instances bring utilization to 68 to 73%, against the 62%
+       target.
+     - The die is planned at about 268 x 168 um and fixed from the first
+       placement at 62%.
+     - placed utilization (floorplan check script)
+     - planned
+   * - DR-22
+     - H
+     - A 16x16 product in one stage misses at SS by 41 ps on LVT cells. The
+       lane as first drawn needs 16 stages, which puts the record at 30 to 31
+       cycles.
+     - Every product of 15 bits or more takes two stages, the weight and
+       scale product is formed before distribution, and the per-candidate
+       scaling sits in the cost unit. The lane has 12 stages and the chain
+       26 cycles.
+     - RTL latency assertion, sign-off setup at SS
+     - planned
+   * - DR-23
+     - H
+     - A trial clock tree from the mid-west pin at SS gave 330 to 409 ps with
+       LVT buffers, over the 380 ps cap before routing and derate.
+     - SLVT buffers and gates, one gate level and a tuned tree, with SRAM
+       clock pins about 30 ps early. Insertion is measured after routing with
+       the derate.
+     - clock script
+     - planned
+   * - DR-24
+     - H
+     - With about 60 mW of logic, straps at a 30 um pitch for each net drop
+       9.8 to 14.6 mV and at 40 um 16.8 to 23.2 mV, against 12.6 mV. The plan
+       named no pitch.
+     - Straps or stacks of four cuts or more at 20 um or less for each net,
+       with the drop judged at SS.
+     - sign-off IR drop
+     - planned
+   * - DR-25
+     - M
+     - The stock tap command skips channels narrower than 14 um, which leaves
+       registers at the channel bottoms 25 to 42 um from a tap, against
+       sign-off's 30 um.
+     - Taps in narrow channels are placed by script.
+     - sign-off early tap rule
+     - planned
+   * - DR-26
+     - M
+     - The SRAMs' 50 ps hold at FF against a flop's 28 ps clock-to-output
+       needs about three buffers on each of 1,712 SRAM inputs, about 5,100 in
+       the channels.
+     - SRAM clock pins are scheduled about 30 ps early, and the remaining
+       hold buffers are budgeted in the area.
+     - sign-off hold at FF
+     - planned
+   * - DR-27
+     - M
+     - With port registers held within 33.7 ps of the mean clock arrival,
+       the east outputs have about 170 ps after clock-to-output, so an SRAM
+       or logic straight to a pin fails. Two abutted copies could each spend
+       2.38 ns of the 4.0 ns ring period.
+     - Every port, ring and scan ports included, is registered next to its
+       pin.
+     - sign-off port budgets, two-copy abutment timing run
+     - planned
+   * - DR-28
+     - M
+     - A limit of 128 cycles for each 32x32 candidate has no slack, and four
+       lanes would give 256.
+     - No change, because the workload has no back-pressure and any bubble
+       is a real miss. The limit changes only if the sizing parameter must
+       fall to four.
+     - ``workload``
+     - planned
+   * - R2-1
+     - H
+     - Lambda followed each candidate's QP, so a lower QP carried a smaller
+       lambda and nearly always won.
+     - One committed lambda for each block, written over the ring
+       (``LAMBDA``). Distortion keeps its per-candidate step scaling.
+     - ``mixed``
+     - planned
+   * - R2-2
+     - H
+     - In VVC the first group of a CTU row is predicted from the QP of the CU
+       above it in the row above, which the macro never sees.
+     - Sideband ``coef_above_qp`` and ``coef_above_avail``, sampled with
+       ``coef_row_first``.
+     - ``qp``
+     - planned
+   * - R2-3
+     - M
+     - The asynchronous assertion of a reset reached the port gates and the
+       synchronous registers on paths that no timing run checks.
+     - Each reset is synchronized on assertion and release, ports are gated
+       only by the registered reset, and the clocks must run during reset.
+     - ``core_reset``, ``ring_reset``
+     - planned
+   * - R2-4
+     - H
+     - A bank change taken at any block boundary could not be aligned with a
+       picture boundary, so one picture could mix two scaling-list sets.
+     - ``BANK`` is taken at a row start, with the codec, slice QP and chroma
+       tables.
+     - ``bank``
+     - planned
+   * - R2-5
+     - H
+     - A QP map at 8x8 granularity keeps one QP for four VVC 4x4 CUs, so
+       their neighbour QPs are lost.
+     - The map holds the CTU at 4x4 granularity (16 x 16 entries).
+     - ``qp``
+     - planned
+   * - R2-6
+     - M
+     - A weight word written after a ``BANK`` write, but before the core
+       changed banks, went into the bank about to become active and
+       overwrote the list just loaded.
+     - ``WEIGHT_DATA`` writes are refused from a ``BANK`` write until the core
+       reports the new bank.
+     - ``bank``
+     - planned

@@ -1,0 +1,205 @@
+Alkanet-QNT integration notes
+=============================
+
+The macro ``qnt`` is one flat ASAP7 hard macro. In the SoC you stack eight
+copies north to south in a column, between the transform cluster on the west
+and entropy coding on the east, and each copy serves one CTU row of the
+wavefront. The copies abut. Their register ring and scan chains pass from one
+copy to the next without routing, and their supply straps continue across
+every seam.
+
+What you see at the ports and registers is given in the Alkanet-QNT interface
+guide. These notes cover what you need to place, power, clock and test the
+column.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - View
+     - Content
+     - State
+   * - GDS
+     - the merged layout of the macro
+     - not yet produced
+   * - LEF
+     - outline, pins, routing obstructions, and the M9 straps as supply pins
+     - not yet produced
+   * - Liberty
+     - three timing models, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C), each stating the insertion delay of ``clk``
+     - not yet produced
+   * - Netlist
+     - the flat netlist with scan chains
+     - not yet produced
+   * - SPEF
+     - parasitics extracted from the routed macro
+     - not yet produced
+   * - SDC
+     - clocks and modes of the macro, and its port budgets
+     - not yet produced
+
+The Makefile is to build every view from a checkout, and none is kept in the
+repository. Every boundary arc of each Liberty model is to be checked within
+10 ps of the macro's own extracted timing.
+
+Outline and pins
+----------------
+
+The die is planned at about 268 x 168 um. Its size is fixed from the first
+placement, so that cells, taps and macros fill 62% of the core. Pins are
+placed by edge as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Ports
+     - Order
+   * - West
+     - ``coef_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - bit 0 southmost, ``clk`` at mid-west
+   * - East
+     - ``res_*``, ``lvl_*``
+     - bit 0 southmost
+   * - South
+     - ``ring_in_*``, ``scan_in[15:0]``, ``scan_in_ring``, ``scan_en``,
+       ``test_mode``
+     - each at the x of its north partner
+   * - North
+     - ``ring_out_*``, ``scan_out[15:0]``, ``scan_out_ring``,
+       ``scan_en_out``, ``test_mode_out``
+     - each at the x of its south partner
+
+Pins on the west and east edges use horizontal layers, and pins on the north
+and south edges use vertical ones. Signals inside the macro use M1 to M7, and
+the supply grid uses M8 and M9.
+
+Abutment
+--------
+
+Every copy is placed in the same orientation, directly north of the one
+before. The north pins of one copy then meet the south pins of the next at
+identical x, so the ring, the scan chains, ``scan_en`` and ``test_mode``
+connect with no routing. The M9 straps run the full height of the macro at a
+fixed pitch from the west edge, so they continue across the seam as well.
+Two abutted copies must show no DRC at the seam, and a two-copy abutment with
+its own timing run at FF in both modes is planned to show this.
+
+Every path across the seam runs from a register in one copy to a register in
+the next. The skew of ``ring_clk`` and ``clk`` that your clock tree adds
+between neighbouring copies therefore counts against those paths, and the
+two-copy timing run gives the margin you may spend.
+
+Power
+-----
+
+The M9 straps are the macro's supply pins, and each net has at least two
+straps over every SRAM. Connect your grid to every strap. The macro's static
+drop is to stay within 2% of each rail at SS, counted with 2.0 mW for each
+SRAM on top of the power its Liberty model gives. Because the drops of the
+two levels add, the drop of your grid to the M9 straps must come out of the
+chip's own share of the budget.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` enters at mid-west. The targets for its insertion delay to the
+registers and SRAM clock pins are at most 380 ps at SS and a skew of 60 ps,
+and each Liberty model states the insertion delay at its corner. You balance that delay
+against the transform and entropy clusters. ``ring_clk`` is asynchronous to
+``clk``, and you need not relate the two at the macro. Both clocks must run
+while a reset is asserted.
+
+The port budgets count from the mean arrival of ``clk`` at the macro's
+registers, not from the pin, because the SoC balances the insertion delay.
+Sign-off holds every port register within 33.7 ps of that mean arrival. A
+budget is the part of the period that your side takes outside the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget
+     - Clock and mode
+   * - ``coef_*`` inputs
+     - 270 ps
+     - ``clk``, ``func``
+   * - ``coef_ready``
+     - 300 ps
+     - ``clk``, ``func``
+   * - ``res_*``, ``lvl_*``
+     - 335 ps
+     - ``clk``, ``func``
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1.6 ns
+     - ``ring_clk``, ``func``
+   * - ``scan_in*``, ``scan_out*``
+     - 1.6 ns
+     - both clocks, ``shift``
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at every
+port. ``scan_en`` and ``test_mode`` pass through each copy within 0.4 ns at
+SS, so a column of eight adds at most 3.2 ns. That settles within one
+5.0 ns period of the ``shift`` mode.
+
+The ring column
+---------------
+
+You inject packets at the south pins of the southmost copy and receive them
+at the north pins of the northmost copy. Hop count h addresses the copy h
+places north of the injection point, so hop 0 is the southmost copy and hop 7
+the northmost in a column of eight. A packet takes one ``ring_clk`` cycle for
+each copy, so it returns eight cycles after you injected it, and you can
+inject one packet every cycle. Writes that start a transfer to one copy's
+core must be paced, as the interface guide describes.
+
+A copy in ring reset forwards nothing, so a ring reset of one copy stops the
+whole column. Drive ``ring_rst_n`` of every copy from one source.
+
+Resets and test mode
+--------------------
+
+At power-up, start both clocks, hold ``rst_n`` and ``ring_rst_n`` low for at
+least two periods of their clocks with ``scan_en`` and ``test_mode`` at 0,
+and then release them in either order. ``coef_ready`` rises once both domains
+have left reset and the core has taken its configuration from the ring.
+
+You may reset the core of one copy alone. Its stream in progress stops
+without ``lvl_last``, and coded records whose streams have not arrived never
+get them. Reset the entropy side's pairing of records and streams together
+with that copy's ``rst_n``, and let it wait for ``lvl_first`` before it takes
+the next stream.
+
+``test_mode`` may change only while both resets are asserted. To test,
+assert both resets, set ``test_mode`` to 1 and shift with ``scan_en`` at 1.
+To return to functional operation, assert both resets, set ``test_mode`` to 0
+and release the resets.
+
+Scan
+----
+
+Each copy has 16 core chains on ``clk`` and one ring chain on ``ring_clk``.
+Chain j of one copy continues into chain j of the copy north of it, so a
+column of eight has 17 chains, each running through all eight copies. The
+``shift`` mode runs both clocks at 200 MHz. Every chain ends in a lockup latch
+on its own clock, so the next copy receives its data half a period (2.5 ns)
+after the edge, which gives the seam its hold margin. ``scan_en`` also drives
+the test enable of every clock gate.
+
+The chain lengths are set at scan insertion, which has not been run yet.
+Until the chains are stitched, the scan outputs are tied low in the RTL. A
+scan shift simulation through every chain is planned.
+
+State
+-----
+
+The layout is not routed yet, and none of the views above has been produced.
+The die size, pin positions, strap pitch and chain lengths are planned values
+until the first placement and scan insertion fix them, and the timing and
+drop figures above are targets, not measured results.

@@ -1,0 +1,630 @@
+Alkanet-QNT interface guide
+===========================
+
+Alkanet-QNT takes candidate transform blocks on its west edge, quantizes every
+candidate and picks one winner for each block. For every block you receive one
+result record on the east edge, and for every coded winner one stream of
+levels. Each copy of the macro is configured through a register ring that
+enters on its south edge and leaves on its north edge on its own clock, so
+the copies of a column form one ring.
+
+The block specification gives the arithmetic, the transfer format, the QP
+tracking and the weight layout, and this guide refers to its sections by
+title. Here you find what you see at the pins and registers, cycle by cycle,
+and what happens wherever two requests meet on one register, bank or port.
+
+Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
+or driven at a rising edge of its clock. A transfer
+takes place at an edge where its valid (and, on the coefficient stream, its
+ready) is 1. In this guide the core is the logic on ``clk`` and the ring
+domain is the logic on ``ring_clk``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Port
+     - Dir
+     - Use
+   * - ``clk``
+     - in
+     - core clock, at mid-west
+   * - ``ring_clk``
+     - in
+     - ring clock, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asynchronous
+
+The frequencies and modes are listed in the specification's section Clocks,
+resets and modes.
+
+Each reset pin is sampled by a two-flop synchronizer in its own domain, for
+assertion and release alike. The domain enters reset at the second rising
+edge that samples the pin low (the entry edge) and leaves it at the second
+rising edge that samples the pin high (the release edge). Transfers at the
+entry edge complete as usual. After the entry edge, up to and including the
+release edge, the domain takes and offers nothing. The first edge at which it
+can take or offer a transfer is the one after the release edge.
+
+Both clocks must run while either reset is asserted, because every register
+resets synchronously and the synchronizers need edges. A pulse that no rising
+edge samples low is missed, so hold each reset pin low for at least two
+periods of its own clock.
+
+When ``test_mode`` is 1 the synchronizers are bypassed and each pin drives its
+reset directly. You may change ``test_mode`` only while both resets are
+asserted.
+
+Coefficient stream
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Timing
+   * - ``coef_valid``
+     - in
+     - every edge
+   * - ``coef_ready``
+     - out
+     - driven from a register, ANDed with the registered core reset
+   * - ``coef_data[127:0]``
+     - in
+     - every taken beat
+   * - ``coef_cand``, ``coef_cand_last``, ``coef_last``, ``coef_size``,
+       ``coef_comp``, ``coef_list``, ``coef_qp``, ``coef_x``, ``coef_y``,
+       ``coef_qg_first``, ``coef_cu_last``, ``coef_cu_x``, ``coef_cu_y``,
+       ``coef_cu_w``, ``coef_cu_h``, ``coef_ctu_first``, ``coef_row_first``,
+       ``coef_above_qp``, ``coef_above_avail``, ``coef_skip``
+     - in
+     - the first beat of each candidate (``coef_last`` on every beat)
+
+The widths and meaning of each field are in the specification's section
+Ports. A beat is taken at a rising edge of ``clk`` where ``coef_valid`` and
+``coef_ready`` are both 1. ``coef_ready`` does not depend on ``coef_valid`` in
+the same cycle, and you may raise or drop ``coef_valid`` at any time, because
+only beats taken at a handshake count.
+
+The order of beats, candidates and blocks, the skip transfer and the list of
+malformed transfers are given in the specification's section Transfers. The
+sideband is sampled on the first beat of each candidate, and ``coef_last`` is
+checked on every beat. ``coef_above_qp`` and ``coef_above_avail`` are used
+only on a row-start transfer in VVC.
+
+For a skip transfer the specification ignores the data, ``coef_qp``, size,
+component and list. Drive ``coef_cand`` = 0, ``coef_cand_last`` = 1,
+``coef_last`` = 1 and the block position equal to the CU origin, so that the
+beat is well formed whichever other fields are checked.
+
+``coef_ready`` is 0 in these cases:
+
+* while the core is in reset, and after the release edge until the core has
+  taken its configuration from the ring domain (see Core reset);
+* while both candidate buffer sets hold a block;
+* while a smaller block stalls the input, as the specification's section
+  Throughput and latency describes.
+
+With 32x32 blocks of up to four candidates and no reset, ``coef_ready``
+stays 1 and a beat is taken every cycle.
+
+Result records and level streams
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``res_valid``
+     - out
+     - one record this cycle, ANDed with the registered core reset
+   * - ``res_winner[1:0]``, ``res_qp[6:0]``, ``res_dqp[6:0]``,
+       ``res_coded``, ``res_error``
+     - out
+     - the record, valid with ``res_valid``
+   * - ``lvl_valid``
+     - out
+     - one beat of levels this cycle, ANDed with the registered core reset
+   * - ``lvl_data[127:0]``
+     - out
+     - level k in bits 16k+15:16k, in the raster order of the input
+   * - ``lvl_first``, ``lvl_last``
+     - out
+     - first and last beat of a stream
+
+Every record and every beat is presented for exactly one cycle, and the east
+side has no back-pressure. You must take a record in any cycle, a level beat
+in any cycle, and a record and a beat in the same cycle. Records can leave in
+consecutive cycles, and ``lvl_valid`` can stay low for any number of cycles
+between two streams.
+
+Every block and every skip transfer gets exactly one record, in the order in
+which the blocks arrived. The fields of the record are as follows, with ``q``
+the winner's luma QP and ``d`` its wrapped delta from the specification's
+section Selection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 14 10 10 10 18
+
+   * - Block
+     - ``res_winner``
+     - ``res_qp``
+     - ``res_dqp``
+     - ``res_coded``
+     - ``res_error``
+     - Level stream
+   * - coded winner, group without a delta
+     - winner
+     - ``q``
+     - ``d``
+     - 1
+     - 0
+     - yes
+   * - coded winner, group with a delta
+     - winner
+     - group QP
+     - 0
+     - 1
+     - 0
+     - yes
+   * - uncoded winner
+     - winner
+     - group QP
+     - 0
+     - 0
+     - 0
+     - none
+   * - skip transfer
+     - 0
+     - group QP
+     - 0
+     - 0
+     - 0
+     - none
+   * - malformed, or no eligible candidate
+     - 0
+     - group QP
+     - 0
+     - 0
+     - 1
+     - none
+
+Note that a coded winner at exactly the predicted QP codes a delta of 0, so
+its ``res_dqp`` is 0 although its group has coded a delta from then on.
+
+A stream carries the winner's levels in ``N*N/8`` beats, one every cycle from
+``lvl_first`` to ``lvl_last``. Streams leave in the order of the coded
+records, so the k-th coded record pairs with the k-th stream. A stream's
+first beat leaves at least one cycle after its record.
+
+Records may lead their streams by up to seven coded records. When the first
+beat of the k-th stream leaves, at most the coded records up to the (k+7)-th
+have left, and uncoded and error records may lie between them in any number.
+You must therefore hold at least seven coded records, with the records
+between them, while you wait for their streams.
+
+The record leaves at most 28 cycles after the block's last read from the
+candidate buffers. That read is not visible at the ports, so the bound is
+checked by an assertion in the RTL.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - South (in)
+     - North (out)
+     - Clock
+   * - ``ring_in_valid``
+     - ``ring_out_valid``
+     - ``ring_clk``
+   * - ``ring_in_data[47:0]``
+     - ``ring_out_data[47:0]``
+     - ``ring_clk``
+
+A packet has these fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Bits
+     - Field
+     - Use
+   * - 47:44
+     - hop count
+     - copies to pass before the addressed one
+   * - 43
+     - broadcast
+     - 1 for every copy
+   * - 42
+     - write
+     - 1 write, 0 read
+   * - 41
+     - executed
+     - set by the copy that executes a unicast packet
+   * - 40
+     - error
+     - set by a refused write or a broadcast read
+   * - 39:32
+     - address
+     - register address
+   * - 31:0
+     - data
+     - write data, or the register that a read returns
+
+Each copy samples ``ring_in_*`` at every rising edge of ``ring_clk``, handles
+the packet at that edge and drives the result on ``ring_out_*`` for the next
+cycle. A packet therefore takes one ``ring_clk`` cycle to pass a copy, and the
+ring never waits, so you can inject one packet every cycle. An invalid packet
+leaves as an invalid packet. A valid packet is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Packet on arrival
+     - Packet on leaving
+   * - unicast, hop count 0, executed 0
+     - executed here, with executed set, data replaced by the register on a
+       read, and error set if the write is refused
+   * - unicast, hop count 0, executed 1
+     - unchanged
+   * - unicast, hop count above 0
+     - hop count decremented
+   * - broadcast write
+     - executed here, with executed set, error set if the write is refused
+       here, and hop count decremented if above 0
+   * - broadcast read
+     - executed nowhere, with error set and hop count decremented if
+       above 0
+
+Hop count h therefore addresses the copy h places north of the injection
+point, with hop 0 for the first copy that the packet enters. An error bit that
+arrives set stays set, and it does not stop a copy from executing the packet.
+In a column of eight copies a unicast packet with hop count 8 to 15
+leaves the column with executed = 0 and its hop count lowered by 8, and every
+packet leaves eight ``ring_clk`` cycles after it entered.
+
+Registers
+---------
+
+Every register lives in the ring domain, so a packet completes in the cycle
+in which it passes the copy. A read returns the register as it was before
+that edge, and a write is seen by a read one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x514E5401
+     - block identification
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - see below
+     - bits 4:0, see below
+   * - 0x02
+     - ``ERRORS``
+     - RW
+     - 0
+     - bits 15:0, count of refused writes, saturating at 0xFFFF
+   * - 0x04
+     - ``LAMBDA``
+     - RW
+     - 0x100
+     - bits 27:0, unsigned
+   * - 0x05
+     - ``CODEC``
+     - RW
+     - 0
+     - bit 0, 0 HEVC, 1 VVC
+   * - 0x06
+     - ``GROUP``
+     - RW
+     - 3
+     - bits 2:0, log2 of the quantization group size, 3 to 6
+   * - 0x07
+     - ``SLICE_QP``
+     - RW
+     - 32
+     - bits 6:0, signed
+   * - 0x08
+     - ``CHROMA_OFFSET``
+     - RW
+     - 0
+     - bits 4:0 Cb offset, bits 12:8 Cr offset, signed, -12 to 12
+   * - 0x09
+     - ``BANK``
+     - RW
+     - 0
+     - bit 0, the weight bank that the core is to read
+   * - 0x0A
+     - ``WEIGHT_ADDR``
+     - RW
+     - 0
+     - bits 5:0, weight word address
+   * - 0x10 to 0x17
+     - ``WEIGHT_DATA``
+     - WO
+     - none
+     - sub-word k at 0x10 + k is bits 32k+31:32k of the word, so it holds
+       entry 2k in bits 15:0 and entry 2k+1 in bits 31:16
+   * - 0x40 to 0x52
+     - ``CHROMA_TABLE``
+     - RW
+     - identity
+     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16 and 30:24 of 0x40 + i
+
+Bits that a register does not list are ignored on a write and read as 0.
+Reads of ``WEIGHT_DATA`` and of unlisted addresses return 0. The registers
+``LAMBDA``, ``CODEC``, ``GROUP``, ``SLICE_QP``, ``CHROMA_OFFSET``, ``BANK``
+and ``CHROMA_TABLE`` form the configuration. The meaning of each setting is
+given in the specification's sections Quantizer arithmetic, QP tracking and
+Weights. The outcome of a value outside its stated range is not specified,
+so you must write only values in range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - Bit
+     - ``STATUS``
+     - Meaning
+   * - 0
+     - core bank
+     - the bank that the core reads, as the ring domain sees it
+   * - 1
+     - bank change pending
+     - ``BANK`` differs from bit 0
+   * - 2
+     - core in reset
+     - the core's registered reset, as the ring domain sees it
+   * - 3
+     - crossing busy
+     - a transfer to the core has not finished
+   * - 4
+     - sticky error
+     - a write has been refused since ``ERRORS`` was last written
+
+Bits 0 and 2 pass through two-flop synchronizers, so they follow the core
+within three ``ring_clk`` cycles. Bits 1 and 3 are set at the edge of the
+write that causes them. Bit 4 is 0 after a ring reset.
+
+A write is refused in these cases:
+
+* the address is unlisted, or the register is ``ID`` or ``STATUS``;
+* the write would start a transfer to the core (a configuration register, or
+  ``WEIGHT_DATA`` at 0x17) and ``STATUS`` shows the crossing busy or the core
+  in reset;
+* the address is in ``WEIGHT_DATA`` (0x10 to 0x17) and ``STATUS`` shows a
+  bank change pending.
+
+A refused write changes no register and starts no transfer. Its packet leaves
+with the error bit set, ``STATUS`` bit 4 is set, and ``ERRORS`` counts one.
+A write to ``ERRORS`` of any value clears the count and bit 4, and it is
+never refused. Writes to ``ERRORS``, ``WEIGHT_ADDR`` and ``WEIGHT_DATA`` at
+0x10 to 0x16 start no transfer, so they are accepted while the crossing is
+busy.
+
+Configuration and weights
+-------------------------
+
+An accepted configuration write updates its register and sends the whole
+configuration to the core. A write to ``WEIGHT_DATA`` at 0x17 sends the
+assembled word with the address in ``WEIGHT_ADDR``. Either one sets
+``STATUS`` bit 3 at its edge, and the bit clears when the handshake with the
+core has ended. That takes several ``ring_clk`` cycles, and the exact count
+depends on the phase between the clocks. You must either read bit 3 before
+the next transfer or check the error bit of each returned packet and write
+again.
+
+The core keeps the configuration it receives and commits it at read starts
+in the candidate buffers. Lambda is committed at the read start of every
+block, and every other setting at the read start of a block with
+``coef_row_first``. A skip transfer commits in the same way, in its place in
+the block order. At the ports this means:
+
+* a block whose first beat is taken after the transfer has ended uses the new
+  lambda;
+* the first row-start block whose first beat is taken after the transfer has
+  ended uses the new codec, group size, slice QP, chroma offsets, chroma table
+  and bank, and the blocks between the transfer and that block use the old
+  ones;
+* a block whose record has left before the write reached the copy used the
+  old configuration;
+* a block between these used either the old or the new value, and the order
+  is free.
+
+To avoid the free cases, write the configuration while no block is in flight,
+or change only the row settings and let the next row start take them.
+
+A weight word is written into the bank that the core does not read. The words
+and entries of a bank are laid out as in the specification's section
+Weights. To load a new scaling-list set and use it, do the following:
+
+1. Read ``STATUS`` and wait for bit 1 to be clear.
+2. For each word, write ``WEIGHT_ADDR``, then ``WEIGHT_DATA`` at 0x10 to 0x17
+   in any order with 0x17 last, and wait for bit 3 to clear before the next
+   0x17.
+3. Write ``BANK`` with the bank just loaded (the complement of ``STATUS``
+   bit 0).
+4. The core starts to read the new bank at the next row-start block, and
+   ``STATUS`` bit 1 clears within three ``ring_clk`` cycles after that. Only
+   then can you load the other bank.
+
+While no blocks arrive, the core does not change its bank and bit 1 stays
+set. Both banks keep their contents through a core reset.
+
+Scan and test
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - South (in)
+     - North (out)
+     - Use
+   * - ``scan_in[15:0]``
+     - ``scan_out[15:0]``
+     - core scan chains on ``clk``
+   * - ``scan_in_ring``
+     - ``scan_out_ring``
+     - ring scan chain on ``ring_clk``
+   * - ``scan_en``
+     - ``scan_en_out``
+     - scan enable, passed through without a register
+   * - ``test_mode``
+     - ``test_mode_out``
+     - test mode, passed through without a register
+
+``scan_en_out`` and ``test_mode_out`` follow their inputs within 0.4 ns at the
+SS corner. ``scan_en`` also drives the test enable of every clock gate. In the
+``shift`` mode both clocks run at 200 MHz with ``scan_en`` and ``test_mode``
+at 1. Every chain ends in a lockup latch on its own clock, so its output
+changes half a period after the rising edge. Until the chains are stitched,
+the scan outputs are tied low in the RTL.
+
+To scan the macro, assert both resets, set ``test_mode`` to 1, and then shift
+with ``scan_en`` at 1. To return to functional operation, assert both resets
+again before you set ``test_mode`` to 0, and release them afterwards, so that
+the block never starts from scan data.
+
+Core reset
+----------
+
+A core reset alone stops the core at its entry edge.
+
+* The beat at the entry edge is still taken, and it is dropped with its block.
+  A record or level beat presented in the cycle that ends at the entry edge
+  is delivered. From the cycle after the entry edge, ``coef_ready``,
+  ``res_valid`` and ``lvl_valid`` are 0.
+* Every block whose record has not left is dropped without a record. A stream
+  in progress stops without ``lvl_last``, and coded records that have left
+  without their streams never get them. You must discard those records and
+  the partial stream when the core resets, and the next stream starts with
+  ``lvl_first``.
+* The QP state and the received and committed configuration are cleared, and
+  the core's bank returns to 0.
+* The ring domain keeps its registers. When the core leaves reset, however
+  short the reset was, the ring domain sends the whole configuration again,
+  and ``coef_ready`` rises only after the core has taken it. That takes
+  several ``ring_clk`` cycles after the release edge, and longer if the ring
+  domain is itself in reset, because the configuration is sent only when it
+  leaves reset.
+* The first block after a core reset must carry ``coef_row_first``, and it
+  commits the configuration that was sent again. Until such a block arrives,
+  every block and skip transfer gets a record with ``res_error`` = 1 and
+  ``res_qp`` = 0, because the QP state is cleared.
+
+A configuration write accepted just before the ring domain saw the reset
+still takes effect, because the whole configuration is sent again. A weight
+word whose transfer was under way when the core entered reset may or may not
+be written, so you must write it again after the core has left reset.
+
+Ring reset
+----------
+
+A ring reset alone returns every ring register to its reset value.
+
+* The packet that a copy samples at its entry edge is handled and forwarded
+  as usual. From the next cycle the copy drives ``ring_out_valid`` = 0 and
+  drops every packet it receives. Because no packet passes a copy in reset,
+  the whole column loses its traffic, so a ring reset is column-wide.
+* A packet sampled at the release edge is dropped, and the one sampled at the
+  next edge is handled normally.
+* The core keeps running on its committed configuration, and it also keeps a
+  received configuration that it has not yet committed.
+* A transfer that the core has taken before the ring domain's request falls
+  completes in the core. Any other transfer in flight is never executed.
+  After the reset, ``STATUS`` bit 3 stays set until the core has ended its
+  side of an earlier handshake, and no new transfer starts before then.
+
+After a ring reset the registers no longer show what the core uses, and no
+configuration is sent until you write one. Write every configuration
+register again, ``BANK`` included, before you load weights, because
+``STATUS`` bit 1 compares ``BANK`` with the core's bank.
+
+Requests that meet
+------------------
+
+These are the cases in which two requests meet on one register, bank or
+port, and their outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - two packets at one copy
+     - cannot happen, because a copy handles one packet a cycle and every
+       packet completes in that cycle
+   * - configuration write or ``WEIGHT_DATA`` 0x17 while the crossing is busy
+     - refused
+   * - the same while the core is in reset
+     - refused
+   * - ``WEIGHT_DATA`` write from a ``BANK`` write until ``STATUS`` bit 1
+       clears
+     - refused
+   * - ``BANK`` write while a weight word crosses
+     - refused, because the crossing is busy
+   * - weight word against the bank change in the core
+     - cannot meet, because of the two rows above, so a word always lands in
+       the bank that is not read before and after the change
+   * - configuration received while a block is read
+     - lambda from the next block's read start, the other settings from the
+       next row-start block's read start
+   * - two writes of one row setting, ``BANK`` included, before one row
+       start
+     - the later value is committed, and the earlier one is never used
+   * - core read of one bank while a weight word is written
+     - no conflict, because the word goes to the other bank
+   * - record and level beat in one cycle
+     - both delivered
+   * - coded records ahead of their streams
+     - up to seven
+   * - new block while both buffer sets are taken
+     - ``coef_ready`` is 0 until a set is free
+   * - core reset during a transfer
+     - the beat at the entry edge is taken and dropped, the stream stops
+       without ``lvl_last``, and blocks without records are dropped
+   * - core reset during a crossing transfer
+     - a configuration is sent again, and a weight word may or may not be
+       written
+   * - ring reset during a packet
+     - the packet is lost if it reaches any copy after that copy's entry edge
+   * - ring reset during a crossing transfer
+     - executed if the core had taken it before the request fell, otherwise
+       never
+   * - ``STATUS`` read while the core changes bank or enters reset
+     - bits 0 and 2 show the change within three ``ring_clk`` cycles, so the
+       order is free within that window
+   * - coefficient beat in the first cycle after a core reset
+     - not taken, because ``coef_ready`` waits for the configuration
+   * - packet in the first cycle after a ring reset
+     - handled normally
