@@ -216,6 +216,8 @@ ends with the candidate that has ``coef_cand_last`` or with the fourth
 candidate.
 
 A skip transfer (``coef_skip`` = 1 on the first beat of a block) is one beat.
+It ignores ``coef_last``, ``coef_cand`` and ``coef_cand_last``, and
+``coef_skip`` on a later candidate's first beat is ignored.
 Its data, ``coef_qp``, size, component and list are ignored. It is a block
 with no candidates: it gets a record with ``res_coded`` = 0, ``res_dqp`` = 0,
 ``res_winner`` = 0 and ``res_qp`` set to the group QP, and it has no level
@@ -237,7 +239,13 @@ A block is malformed, and its record has ``res_error`` = 1, when:
 A block with no eligible candidate also has ``res_error`` = 1. An error
 record has ``res_winner`` = 0, ``res_coded`` = 0, ``res_dqp`` = 0 and
 ``res_qp`` set to the group QP, and no level stream. For the QP state an
-error block counts as a block whose winner codes nothing.
+error block counts as a block whose winner codes nothing. The group fields
+compared between candidates are the CU and group fields, ``coef_ctu_first``,
+``coef_row_first``, ``coef_above_qp`` and ``coef_above_avail``, bit for bit.
+The group opening and the map write of an error block use its first
+candidate's fields. The first-after-reset condition clears at the first
+transfer that carries ``coef_row_first``, even a malformed one. Error records
+before it have ``res_qp`` = 0, because the QP state is cleared.
 
 Quantizer arithmetic
 --------------------
@@ -303,7 +311,7 @@ bits:
 
 For each candidate, ``SE`` is the sum of ``e * e`` over all its coefficients,
 saturated at 2^32 - 1, and ``R`` is the sum of ``lm`` over all its
-coefficients (at most 25 bits). The candidate is coded when ``R`` > 0.
+coefficients (at most 26 bits). The candidate is coded when ``R`` > 0.
 
 The distortion in units of 1/256 of the pixel-domain squared error is:
 
@@ -366,6 +374,9 @@ parallel processing enabled, one slice per picture row start, and a CTU of
 
 * ``last_qp`` is the group QP of the last decided CU. At a row start it is
   replaced by the committed slice QP.
+* A skip transfer is a commit point like a block's read start.
+* At a row start ``last_qp`` takes the slice QP, and the transfer opens a
+  group even without ``coef_qg_first``.
 * The quantization group opens at a transfer with ``coef_qg_first``. Its origin
   is the CU origin rounded down to the committed group size (8, 16, 32 or 64).
 * The left neighbour QP ``qa`` is the QP map entry at (origin x - 1, origin
@@ -532,7 +543,14 @@ Registers
      - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16, 30:24 of word 0x40 + i;
        entry j gives the chroma QP for ``qi = j - 12``; taken at a row start
 
-Reads of other addresses return 0; writes to them are refused.
+Reads of other addresses, and of ``WEIGHT_DATA``, return 0. Writes to
+``ID``, ``STATUS`` and other addresses are refused, as is a ``GROUP`` write
+outside 3 to 6. Unused bits are ignored on a write and read as 0. A refused
+write changes no register, sets ``error`` and ``executed`` in the packet,
+counts in ``ERRORS`` and sets the sticky error bit. Writes to ``ERRORS`` and
+``WEIGHT_ADDR`` are never refused. ``WEIGHT_ADDR`` does not advance by
+itself. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k of the word. A
+broadcast packet's nonzero hop count is decremented like a unicast one's.
 
 The crossing
 ~~~~~~~~~~~~
@@ -547,23 +565,33 @@ reset ended, and raises the acknowledge.
 
 * A configuration write updates its register and starts a transfer of the
   whole configuration. A weight word starts a transfer of that word.
-* A write that finds the crossing busy or the core in reset is refused.
+* A write that would start a transfer (a configuration register, or
+  ``WEIGHT_DATA`` sub-word 7) is refused while the crossing is busy or the
+  core is in reset. The crossing stays busy until the synchronized
+  acknowledge has fallen.
 * A write to ``WEIGHT_DATA`` is refused from a ``BANK`` write until the core
   reports the new active bank (bit 1 of ``STATUS`` clear).
 * The core writes a weight word into the bank that is not active.
 * The core keeps a received copy of the configuration and commits it: lambda
   when a block's read starts, everything else when a row-start block's read
   starts.
-* When the core leaves reset, the ring domain sends the whole configuration
-  again, and ``coef_ready`` rises only after the core has taken it.
+* Whenever the core reports that it has not taken a configuration since its
+  reset (a level, synchronized into the ring domain), the ring domain drops
+  any request in progress, waits for the acknowledge to fall, and sends the
+  whole configuration again. ``coef_ready`` rises only after the core has
+  taken it. This also covers a core reset shorter than a ``ring_clk``
+  period.
+* A weight word in flight when the core is reset may or may not be written;
+  write it again.
 
 Resets
 ------
 
 A core reset alone stops the core: blocks in flight are dropped without
-records, a stream in progress ends without ``lvl_last``, the QP state and the
-received and committed configuration are cleared, and the active bank is
-reset to 0. The ring domain keeps its registers and sends them again when the
+records, a stream in progress ends without ``lvl_last``, the QP state (the map
+to 0) and the received and committed configuration are cleared (all zero,
+group size 8), and the active bank is reset to 0. The weight banks keep their
+contents. The ring domain keeps its registers and sends them again when the
 core leaves reset. The first block after a core reset must carry
 ``coef_row_first``; earlier blocks get ``res_error``.
 
@@ -604,3 +632,64 @@ distribution 1, second beat of a word 1, lane 12, lane sum 2, cost 4, select
 and QP 3, record register 1, which is 26. A block's read is held so that it
 ends at least four cycles after the previous block's read ended, which keeps
 the decision loop inside the bound for blocks of any size.
+
+Worked examples
+---------------
+
+The reference model checks these (``model/qnt_model_check.sv``). Flat lists
+have ``r`` = 4096.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Inputs
+     - Results
+   * - Flat quantization
+     - QP 22, intra, 32x32, ``c`` = 1000
+     - ``ws`` 16384, ``qbits`` 19, level 31, ``e`` 64, ``e*e`` 4096
+   * - Most negative coefficient
+     - QP -12, 32x32, ``c`` = -32768
+     - ``ws`` 26214, ``qbits`` 14, level -32768, ``e`` saturates to 32767
+   * - Most positive coefficient
+     - QP -12, 32x32, ``c`` = 32767
+     - level 32767, ``e`` 32767
+   * - Highest QP
+     - QP 63 (VVC), 4x4 intra, ``c`` = 32767
+     - ``qbits`` 29, level 1, ``e`` 31
+   * - Highest QP, inter
+     - QP 63, 32x32 inter, ``c`` = -32768
+     - level -9, ``e`` -5
+   * - Reciprocals
+     - ``m`` = 32, 1, 255
+     - ``r`` = 2048, 65535, 257
+   * - Non-flat weight
+     - QP 22, 32x32, ``c`` = 1000, ``r`` = 2048
+     - level 15, ``e*e`` 25600
+   * - Chroma mapping, HEVC table
+     - Cb at 40 with offset +3; Cr at 40 with offset -12; Cb at 51 with
+       offset +12
+     - 37; 28; clipped to 57, gives 51
+   * - Delta wrap
+     - HEVC pred -12, q 51; pred 51, q -12; VVC pred -12, q 63
+     - -1; +1; -1
+   * - Delta bits
+     - ``d`` = 0, 1, 4, 5, 6, 12, 37, -38
+     - 1, 3, 6, 7, 9, 13, 17, 17
+   * - Distortion
+     - ``SE`` = 4096 at ``qp'`` 0, 37, 75
+     - 6, 32254, 209715200
+   * - Weight placement
+     - 8x8 Cb inter (5, 3); 32x32 Y inter (31, 31); 32x32 Cr intra DC
+     - word 23 entry 13; word 61 entry 15; word 62 entry 2
+   * - Selection
+     - 4x4, candidates at 22, 27, 37, pred 30, lambda 256
+     - costs 429356 (``d`` -8, 11 bits), 1662377, 12642434 (uncoded);
+       winner 0, ``res_dqp`` -8, ``res_qp`` 22
+   * - QP prediction
+     - HEVC, group 16, slice QP 30: (0,0) codes at 30, (16,0) at 40,
+       (0,16) skipped, (16,16) coded
+     - (0,16) has QP 35; (16,16) predicts 38
+   * - VVC row start
+     - above QP -12 available, winner 63
+     - pred -12, ``res_dqp`` -1, ``res_qp`` 63
