@@ -535,7 +535,8 @@ Registers
      - ``WEIGHT_DATA``
      - WO
      - none
-     - sub-word k holds entries 2k and 2k+1; writing 0x17 sends the word
+     - sub-word k holds entries 2k and 2k+1; writing 0x17 sends the word;
+       refused while a bank change is pending
    * - 0x40 to 0x52
      - ``CHROMA_TABLE``
      - RW
@@ -547,9 +548,10 @@ Reads of other addresses, and of ``WEIGHT_DATA``, return 0. Writes to
 ``ID``, ``STATUS`` and other addresses are refused, as is a ``GROUP`` write
 outside 3 to 6. Unused bits are ignored on a write and read as 0. A refused
 write changes no register, sets ``error`` and ``executed`` in the packet,
-counts in ``ERRORS`` and sets the sticky error bit. Writes to ``ERRORS`` and
-``WEIGHT_ADDR`` are never refused. ``WEIGHT_ADDR`` does not advance by
-itself. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k of the word. A
+counts in ``ERRORS`` and sets the sticky error bit. A broadcast read sets
+``error`` but neither counts nor sets the sticky bit. Writes to ``ERRORS``
+are never refused. ``WEIGHT_ADDR`` does not advance by itself. ``SLICE_QP``
+reads back zero-extended. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k of the word. A
 broadcast packet's nonzero hop count is decremented like a unicast one's.
 
 The crossing
@@ -565,10 +567,15 @@ reset ended, and raises the acknowledge.
 
 * A configuration write updates its register and starts a transfer of the
   whole configuration. A weight word starts a transfer of that word.
-* A write that would start a transfer (a configuration register, or
-  ``WEIGHT_DATA`` sub-word 7) is refused while the crossing is busy or the
-  core is in reset. The crossing stays busy until the synchronized
-  acknowledge has fallen.
+* Every write but one to ``ERRORS`` is refused while the crossing is busy
+  or the core is in reset, because the weight sub-words and address are
+  assembled in the held data itself. The crossing stays busy until the
+  synchronized acknowledge has fallen. A write is therefore refused exactly
+  when ``STATUS`` bit 2 or 3 is set, or bit 1 for ``WEIGHT_DATA``.
+* A request that sees no acknowledge for 16 ``ring_clk`` cycles is dropped.
+  A core reset of two ``clk`` cycles can pass unseen by the ring domain,
+  and the core takes no request that it has not seen low since its reset, so
+  without the time-out the crossing would wait forever.
 * A write to ``WEIGHT_DATA`` is refused from a ``BANK`` write until the core
   reports the new active bank (bit 1 of ``STATUS`` clear).
 * The core writes a weight word into the bank that is not active.

@@ -798,7 +798,7 @@ package qnt_model_pkg;
       if (config_reg && (status.busy || status.core_in_reset)) refused = 1;
       if (addr == 'h06 && (data[31:0] < 3 || data[31:0] > 6)) refused = 1;
       if (addr >= 'h10 && addr <= 'h17 && status.bank_pending) refused = 1;
-      if (addr == 'h17 && (status.busy || status.core_in_reset)) refused = 1;
+      if (addr != 'h02 && (status.busy || status.core_in_reset)) refused = 1;
       if (!(config_reg || addr == 'h02 || addr == 'h0A || (addr >= 'h10 && addr <= 'h17))) refused = 1;
 
       // count a refusal
