@@ -1,0 +1,43 @@
+# Testbench build and runs
+
+BENCH_DIR ?= build/bench
+BENCH_RUNS ?= workload mixed qp bank ring core_reset ring_reset malformed smallblocks
+BENCH_SEED ?= 1
+BENCH_JOBS ?= 4
+RUN ?=
+
+# kit cells that the RTL instantiates (clock gates)
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH_RTL ?= rtl/qnt_pkg.sv $(filter-out rtl/qnt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS ?= $(sort $(wildcard tb/models/*.v))
+BENCH_SOURCES = model/qnt_model_pkg.sv $(BENCH_RTL) $(BENCH_MODELS) tb/qnt_tb.sv
+BENCH_BINARY = $(BENCH_DIR)/obj/Vqnt_tb
+
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BINARY)
+
+# build the bench once for every run
+$(BENCH_BINARY): $(BENCH_SOURCES) $(wildcard tb/*.svh)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module qnt_tb -Itb -Irtl --Mdir $(BENCH_DIR)/obj -o Vqnt_tb \
+	  $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# run each selected test and report its last line
+bench: $(BENCH_BINARY)
+	@failed=0; \
+	for run in $(if $(RUN),$(RUN),$(BENCH_RUNS)); do \
+	  start=$$(date +%s.%N); \
+	  ./$(BENCH_BINARY) +test=$$run +seed=$(BENCH_SEED) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  verdict=$$(grep -m 1 -h 'BENCH FAIL' $(BENCH_DIR)/$$run.log || echo "$$last"); \
+	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
+	  grep -h 'MISMATCH' $(BENCH_DIR)/$$run.log | head -n 3 | cut -c 1-200 | sed 's/^/             /'; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^/             /'; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then failed=1; fi; \
+	done; \
+	exit $$failed

@@ -1,0 +1,814 @@
+// Runs of the testbench
+
+  localparam int ADDR_ID = 'h00;
+  localparam int ADDR_STATUS = 'h01;
+  localparam int ADDR_ERRORS = 'h02;
+  localparam int ADDR_LAMBDA = 'h04;
+  localparam int ADDR_CODEC = 'h05;
+  localparam int ADDR_GROUP = 'h06;
+  localparam int ADDR_SLICE_QP = 'h07;
+  localparam int ADDR_CHROMA_OFFSET = 'h08;
+  localparam int ADDR_BANK = 'h09;
+  localparam int ADDR_WEIGHT_ADDR = 'h0A;
+  localparam int ADDR_WEIGHT_DATA = 'h10;
+  localparam int ADDR_CHROMA_TABLE = 'h40;
+
+  // weight banks
+  model_weight_bank_t flat_bank;
+  initial begin : flat_bank_setup
+    flat_bank = model_flat_bank();
+  end
+
+  // reset both domains and bring the design up on a loaded weight bank
+  task automatic bench_start(model_weight_bank_t bank);
+    longint value;
+    note($sformatf("reset, seed %0d, core period %0.4f ns", seed, period_ns));
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    #0.7;
+    ring_rst_n = 1'b1;
+    core_cycles(5);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    dut_wait_idle();
+
+    // check identification and reset values
+    dut_read(ADDR_ID, value);
+    check(value == 'h514E_5401, $sformatf("ID reads %08h", value));
+    dut_read(ADDR_STATUS, value);
+    check(value[4:0] == 5'b00000, $sformatf("STATUS after reset reads %02h", value));
+    /*verilator unroll_disable*/
+    for (int address = ADDR_ERRORS; address <= ADDR_WEIGHT_ADDR; address++) begin
+      dut_read(address, value);
+    end
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 19; word++) begin
+      dut_read(ADDR_CHROMA_TABLE + word, value);
+    end
+
+    // load the inactive bank and select it for the first row
+    dut_load_weights(bank, 0, 62);
+    dut_set(ADDR_BANK, 1);
+  endtask
+
+  // write the row settings that differ from the design's
+  task automatic set_row(int codec, int group_log2, int slice_qp, int cb_offset, int cr_offset);
+    longint offsets;
+    if (int'(dut_registers.codec) != codec) begin
+      dut_set(ADDR_CODEC, codec);
+    end
+    if (dut_registers.group_log2 != group_log2) begin
+      dut_set(ADDR_GROUP, group_log2);
+    end
+    dut_set(ADDR_SLICE_QP, slice_qp & 'h7F);
+    offsets = (cb_offset & 'h1F) | ((cr_offset & 'h1F) << 8);
+    dut_set(ADDR_CHROMA_OFFSET, offsets);
+    gen.group_log2 = group_log2;
+  endtask
+
+  task automatic set_chroma_table(bit mapped);
+    longint word;
+    int entry;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 19; i++) begin
+      word = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 4; k++) begin
+        entry = mapped ? gen.chroma_map(4 * i + k - 12) : 4 * i + k - 12;
+        word = word | (longint'(entry & 'h7F) << (8 * k));
+      end
+      dut_set(ADDR_CHROMA_TABLE + i, word);
+    end
+  endtask
+
+  // wait until the driver has sent everything queued
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (driver_busy()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail("driver: blocks not taken in time");
+      end
+    end
+  endtask
+
+  // pulse the core reset for a number of core cycles
+  task automatic core_reset_pulse(int cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // wait for the core to leave reset in the bench's copy of its synchronizer
+  task automatic wait_core_out_of_reset();
+    while (core_rst_q || !rst_n) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // sustained 32x32 blocks of four candidates
+  task automatic test_workload();
+    real per_candidate;
+    int blocks;
+    int x;
+    int y;
+    dut_set(ADDR_LAMBDA, 'h1800);
+    blocks = 16;
+    gen.qp_center = 30;
+    gen.qp_spread = 3;
+    gen.noisy = 1'b0;
+    gap_percent = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < blocks; i++) begin
+      gen.ctu_first = (i % 4 == 0);
+      gen.row_first = (i == 0);
+      gen.row_above_avail = 1'b0;
+      gen.zorder(i % 4, 5, x, y);
+      gen.group_qp = gen.clamp(gen.qp_center + random_range(-2, 2), -12, 51);
+      gen.send(gen.craft_block(3, 0, x, y, x, y, 5, 1'b1, 1'b1, (i % 5 == 4) ? FILL_SPARSE : FILL_NORMAL, 4, gen.group_qp, gen.group_qp + 2, gen.group_qp - 2, gen.group_qp + 4));
+    end
+    note($sformatf("sending %0d blocks of four 32x32 candidates", blocks));
+    measure_beats = 1'b1;
+    wait_sent(blocks * 4 * 128 * 4);
+    drain(4000);
+    measure_beats = 1'b0;
+    per_candidate = real'(last_beat_cycle - first_beat_cycle + 1) / real'(candidates_accepted);
+    $display("FIGURE cycles_per_candidate %0.2f", per_candidate);
+    $display("FIGURE cycles %0d", last_east_cycle - first_beat_cycle + 1);
+    note($sformatf("%0d candidates in %0d cycles, %0d coded records", candidates_accepted, last_beat_cycle - first_beat_cycle + 1, coded_seen));
+    check(per_candidate <= 128.0, $sformatf("workload: %0.2f cycles per candidate, more than 128", per_candidate));
+  endtask
+
+  // random rows with gaps, noise and every size
+  task automatic test_mixed();
+    gap_percent = 15;
+    gap_longest = 4;
+    gen.noisy = 1'b1;
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 4; row++) begin
+      drain(20000);
+      dut_set(ADDR_LAMBDA, random_range(0, 'h8000));
+      set_row(row % 2, random_range(3, 6), random_range(18, 40), random_range(-4, 4), random_range(-4, 4));
+      gen.min_cu_log2 = (row % 2 == 1) ? 2 : 3;
+      gen.qp_center = dut_registers.slice_qp;
+      if (gen.qp_center > 63) begin
+        gen.qp_center = gen.qp_center - 128;
+      end
+      gen.skip_percent = 10;
+      gen.tb_split_percent = 25;
+      note($sformatf("row %0d: codec %0d group %0d", row, row % 2, gen.group_log2));
+      gen.emit_row(2, random_range(20, 40), 1'(random32()));
+    end
+    drain(40000);
+  endtask
+
+  // QP tracking cases
+  task automatic test_qp();
+    int x;
+    int y;
+    dut_set(ADDR_LAMBDA, 'h0C00);
+    gen.noisy = 1'b0;
+    gen.chroma = 1'b0;
+    gen.skip_percent = 0;
+    gap_percent = 5;
+
+    // a 32x32 CU split into four 16x16 blocks at group 16
+    note("group 16: split CU, uncoded blocks around coded ones, skipped CUs");
+    set_row(0, 4, 30, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      gen.zorder(i, 4, x, y);
+      gen.send(gen.craft_block(2, 0, x, y, 0, 0, 5, i == 0, i == 3, (i == 0) ? FILL_BIG : FILL_NORMAL, 2, 34, 30, 0, 0));
+    end
+
+    // four 8x8 CUs in a group: uncoded, coded at +4, uncoded, coded
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      gen.zorder(i, 3, x, y);
+      gen.craft_cu(3, 8 + x, y, i == 0, (i % 2 == 1) ? FILL_BIG : FILL_ZERO, 2, 34, 30, 0, 0);
+    end
+
+    // groups coded at 30 and 40, a skipped group, then a coded one
+    gen.craft_cu(4, 12, 0, 1'b1, FILL_BIG, 1, 40, 0, 0, 0);
+    gen.send(gen.new_skip(8, 4, 3, 3, 1'b1));
+    gen.craft_cu(4, 12, 4, 1'b1, FILL_NORMAL, 3, 38, 35, 40, 0);
+
+    // sixteen 4x4 blocks in one group
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      gen.zorder(i, 2, x, y);
+      gen.send(gen.craft_block(0, 0, x, 8 + y, 0, 8, 4, i == 0, i == 15, (i % 3 == 0) ? FILL_BIG : FILL_NORMAL, 1 + i % 4, 28 + i % 5, 31, 26, 33));
+    end
+    gen.group_qp = 30;
+    gen.emit_tree(4, 8, 4);
+    gen.emit_tree(0, 12, 4);
+    gen.emit_tree(4, 12, 4);
+    gen.emit_tree(8, 8, 5);
+
+    // every group size with 4x4 blocks at each group boundary
+    /*verilator unroll_disable*/
+    for (int group = 3; group <= 6; group++) begin
+      wait_sent(200000);
+      note($sformatf("group %0d: 4x4 blocks at every boundary, chroma offsets", 1 << group));
+      set_row(0, group, 26 + group, group - 5, 4 - group);
+      gen.group_log2 = group;
+      gen.chroma = 1'b1;
+      gen.min_cu_log2 = 3;
+      gen.tb_split_percent = 60;
+      gen.skip_percent = 15;
+      gen.qp_center = 26 + group;
+      gen.qp_spread = 6;
+      gen.emit_row(1, 0, 1'b0);
+    end
+
+    // HEVC range ends and the wrap of the delta
+    wait_sent(200000);
+    note("HEVC QP -12 and 51, wrap of the delta");
+    set_chroma_table(1'b1);
+    set_row(0, 3, -12, 12, -12);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.craft_cu(3, 0, 0, 1'b1, FILL_NORMAL, 2, 51, -12, 0, 0);
+    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 3, -10, -12, 55, 0);
+    gen.craft_cu(3, 0, 2, 1'b1, FILL_BIG, 4, -12, -11, -10, 51);
+    gen.craft_cu(3, 2, 2, 1'b1, FILL_NORMAL, 2, 52, 63, 0, 0);
+    gen.send(gen.craft_block(1, 1, 4, 0, 4, 0, 4, 1'b1, 1'b0, FILL_NORMAL, 2, 40, 51, 0, 0));
+    gen.send(gen.craft_block(1, 2, 4, 0, 4, 0, 4, 1'b0, 1'b1, FILL_NORMAL, 2, 40, 51, 0, 0));
+    wait_sent(200000);
+    set_row(0, 3, 51, -3, 5);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 3, 55, 51, -12, 0);
+    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 1, -12, 0, 0, 0);
+    gen.craft_cu(3, 0, 2, 1'b1, FILL_NORMAL, 2, 51, 50, 0, 0);
+    gen.send(gen.craft_block(1, 1, 2, 2, 2, 2, 3, 1'b1, 1'b0, FILL_NORMAL, 1, 51, 0, 0, 0));
+    gen.send(gen.craft_block(1, 2, 2, 2, 2, 2, 3, 1'b0, 1'b1, FILL_NORMAL, 1, 51, 0, 0, 0));
+
+    // VVC range ends, 4x4 CUs and the above QP at the row start
+    wait_sent(200000);
+    note("VVC QP -12 and 63, 4x4 CUs, above QP at the row start");
+    set_row(1, 3, -12, 7, -7);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.row_above_qp = 63;
+    gen.row_above_avail = 1'b1;
+    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 2, 63, -12, 0, 0);
+    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 2, -12, 63, 0, 0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      gen.zorder(i, 2, x, y);
+      gen.craft_cu(2, x, 2 + y, (i % 4) == 0, (i % 2 == 0) ? FILL_BIG : FILL_SPARSE, 1 + i % 3, 60 + i % 4, -12, 63, 0);
+    end
+    wait_sent(200000);
+    set_row(1, 4, 63, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.row_above_qp = -12;
+    gen.row_above_avail = 1'b1;
+    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 3, -12, 63, 62, 0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      gen.zorder(i, 2, x, y);
+      gen.craft_cu(2, 2 + x, y, 1'b0, FILL_BIG, 2, -12 + i, 63 - i, 0, 0);
+    end
+    wait_sent(200000);
+    set_row(1, 5, 20, 2, -2);
+    gen.chroma = 1'b1;
+    gen.min_cu_log2 = 2;
+    gen.qp_center = 20;
+    gen.qp_spread = 8;
+    gen.emit_row(1, 17, 1'b1);
+    wait_sent(200000);
+    set_row(1, 3, 44, 0, 0);
+    gen.qp_center = 44;
+    gen.emit_row(1, 50, 1'b0);
+    drain(60000);
+  endtask
+
+  // weight bank swaps under traffic
+  task automatic test_bank();
+    model_weight_bank_t second;
+    tb_block target;
+    longint value;
+    dut_set(ADDR_LAMBDA, 'h2000);
+    set_row(0, 5, 30, 2, -1);
+    gen.noisy = 1'b0;
+    gen.chroma = 1'b0;
+    gen.skip_percent = 0;
+
+    // every size, component and list on a non-flat bank
+    note("non-flat lists over every size");
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 4; size++) begin
+      /*verilator unroll_disable*/
+      for (int comp = 0; comp < 3; comp++) begin
+        /*verilator unroll_disable*/
+        for (int list = 0; list < 2; list++) begin
+          target = gen.craft_block(size, comp, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, (size == 3) ? 1 : 2, 24 + comp, 30, 0, 0);
+          target.side.list = list;
+          gen.send(target);
+        end
+      end
+    end
+
+    // load the other bank while blocks run
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    end
+    second = gen.random_bank();
+    dut_load_weights(second, 0, 62);
+    wait_sent(200000);
+
+    // swap in mid-candidate
+    note("bank swap in mid-candidate");
+    target = gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34);
+    gen.send(target);
+    gen.send(gen.craft_block(3, 1, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
+    gen.row_first = 1'b1;
+    gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.send(gen.craft_block(2, 2, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    while (!(drive_block == target && drive_cand == 1 && drive_beat >= 40)) begin
+      @(posedge clk);
+    end
+    dut_write(ADDR_BANK, 0, 0);
+    dut_wait_idle();
+    dut_read(ADDR_STATUS, value);
+    check(value[1] == 1'b1 && value[0] == 1'b1, $sformatf("bank: STATUS %02h after BANK write, expected pending on bank 1", value));
+    dut_write(ADDR_WEIGHT_DATA, 'h1234_5678, 1);
+    dut_read(ADDR_ERRORS, value);
+    check(value == 1, $sformatf("bank: ERRORS reads %0d after a refused write", value));
+    dut_read(ADDR_STATUS, value);
+    check(value[4] == 1'b1, "bank: sticky error not set by a refused write");
+    dut_write(ADDR_ERRORS, 0, 0);
+    dut_read(ADDR_STATUS, value);
+    check(value[4] == 1'b0, "bank: sticky error not cleared by an ERRORS write");
+    wait_sent(200000);
+    drain(20000);
+    dut_wait_idle();
+    dut_read(ADDR_STATUS, value);
+    check(value[1:0] == 2'b00, $sformatf("bank: STATUS %02h after the row start, expected bank 0 settled", value));
+
+    // swap on the last beat of a block
+    note("bank swap on the last beat");
+    dut_load_weights(gen.random_bank(), 0, 62);
+    target = gen.craft_block(2, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 3, 27, 30, 33, 0);
+    gen.send(target);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      gen.send(gen.craft_block(2, i % 3, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
+    end
+    gen.row_first = 1'b1;
+    gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    while (!(drive_block == target && drive_cand == 2 && drive_beat == 31)) begin
+      @(posedge clk);
+    end
+    dut_write(ADDR_BANK, 1, 0);
+    wait_sent(200000);
+    drain(20000);
+    dut_wait_idle();
+    dut_read(ADDR_STATUS, value);
+    check(value[1:0] == 2'b01, $sformatf("bank: STATUS %02h after the row start, expected bank 1 settled", value));
+
+    // swap with the input idle
+    note("bank swap with the input idle");
+    dut_load_weights(gen.random_bank(), 0, 62);
+    dut_set(ADDR_BANK, 0);
+    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.row_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 4; size++) begin
+      gen.send(gen.craft_block(size, size % 3, 0, 0, 0, 0, 6, size == 0, 1'b1, FILL_NORMAL, 2, 29, 31, 0, 0));
+    end
+    drain(20000);
+  endtask
+
+  // ring addressing, broadcasts, refusals and back-to-back packets
+  task automatic test_ring();
+    ring_packet_t returned;
+    longint value;
+    int positions [3] = '{0, 3, 7};
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 3; p++) begin
+      dut_wait_idle();
+      core_cycles(2);
+      dut_position = positions[p];
+      note($sformatf("design at position %0d of the column", dut_position));
+      dut_wait_idle();
+
+      // unicast writes to every copy, back to back
+      /*verilator unroll_disable*/
+      for (int hop = 0; hop < COLUMN; hop++) begin
+        ring_send(make_packet(hop, 1'b0, 1'b1, ADDR_LAMBDA, 'h1000 + 'h111 * hop + p));
+      end
+      /*verilator unroll_disable*/
+      for (int hop = 0; hop < COLUMN; hop++) begin
+        ring_collect(returned);
+        check(returned.executed && !returned.error && returned.hop == 0, $sformatf("ring: write at hop %0d came back %s", hop, packet_text(returned)));
+      end
+      dut_wait_idle();
+
+      // reads of every copy, back to back
+      /*verilator unroll_disable*/
+      for (int hop = 0; hop < COLUMN; hop++) begin
+        ring_send(make_packet(hop, 1'b0, 1'b0, ADDR_LAMBDA, 0));
+      end
+      /*verilator unroll_disable*/
+      for (int hop = 0; hop < COLUMN; hop++) begin
+        ring_collect(returned);
+        check(returned.executed && !returned.error && returned.data == 'h1000 + 'h111 * hop + p, $sformatf("ring: read at hop %0d came back %s", hop, packet_text(returned)));
+      end
+
+      // hop counts past the column
+      ring_exchange(make_packet(8, 1'b0, 1'b0, ADDR_ID, 'hABCD), returned);
+      check(!returned.executed && !returned.error && returned.hop == 0 && returned.data == 'hABCD, $sformatf("ring: hop 8 came back %s", packet_text(returned)));
+      ring_exchange(make_packet(15, 1'b0, 1'b1, ADDR_LAMBDA, 'h5555), returned);
+      check(!returned.executed && !returned.error && returned.hop == 7 && returned.data == 'h5555, $sformatf("ring: hop 15 came back %s", packet_text(returned)));
+
+      // broadcast write and read
+      ring_exchange(make_packet(0, 1'b1, 1'b1, ADDR_SLICE_QP, 20 + p), returned);
+      check(returned.executed && !returned.error, $sformatf("ring: broadcast write came back %s", packet_text(returned)));
+      dut_wait_idle();
+      ring_exchange(make_packet(0, 1'b1, 1'b0, ADDR_ID, 'h77), returned);
+      check(!returned.executed && returned.error && returned.data == 'h77, $sformatf("ring: broadcast read came back %s", packet_text(returned)));
+      /*verilator unroll_disable*/
+      for (int hop = 0; hop < COLUMN; hop++) begin
+        ring_read(hop, ADDR_SLICE_QP, value);
+        check(value[6:0] == 20 + p, $sformatf("ring: SLICE_QP at hop %0d reads %0d after broadcast", hop, value));
+      end
+    end
+
+    // reads of one copy, back to back
+    note("back-to-back reads of the design");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      ring_send(make_packet(dut_position, 1'b0, 1'b0, (i < 7) ? i : ADDR_CHROMA_TABLE + 18, 0));
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      ring_collect(returned);
+      check(returned.executed && !returned.error, $sformatf("ring: back-to-back read %0d came back %s", i, packet_text(returned)));
+    end
+
+    // a write that finds the crossing busy
+    note("busy and error returns");
+    dut_write(ADDR_ERRORS, 0, 0);
+    dut_wait_idle();
+    ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, 'h3300));
+    ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, 'h4400));
+    ring_collect(returned);
+    check(!returned.error, $sformatf("ring: first of two writes came back %s", packet_text(returned)));
+    ring_collect(returned);
+    check(returned.executed && returned.error, $sformatf("ring: write into a busy crossing came back %s", packet_text(returned)));
+    dut_read(ADDR_LAMBDA, value);
+    check(value == 'h3300, $sformatf("ring: LAMBDA reads %0h after a refused write", value));
+    dut_read(ADDR_ERRORS, value);
+    check(value == 1, $sformatf("ring: ERRORS reads %0d after one refusal", value));
+
+    // undefined addresses
+    dut_wait_idle();
+    dut_write('h03, 'h1, 1);
+    dut_write('h3F, 'h1, 1);
+    dut_read('h03, value);
+    check(value == 0, "ring: undefined address 03 reads nonzero");
+    dut_read('h7F, value);
+    check(value == 0, "ring: undefined address 7F reads nonzero");
+    dut_read(ADDR_ERRORS, value);
+    check(value == 3, $sformatf("ring: ERRORS reads %0d after three refusals", value));
+
+    // broadcast table load without pacing, then paced
+    note("chroma table broadcast back to back, then paced");
+    dut_wait_idle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 19; i++) begin
+      ring_send(make_packet(0, 1'b1, 1'b1, ADDR_CHROMA_TABLE + i, 'h0101_0101 * i));
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 19; i++) begin
+      ring_collect(returned);
+      check(returned.executed, $sformatf("ring: broadcast table write %0d came back %s", i, packet_text(returned)));
+      if (i == 1) begin
+        check(returned.error, "ring: second back-to-back broadcast write not refused");
+      end
+    end
+    dut_write(ADDR_ERRORS, 0, -1);
+    dut_wait_idle();
+    dut_write(ADDR_ERRORS, 0, 0);
+    set_chroma_table(1'b1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 19; i++) begin
+      dut_read(ADDR_CHROMA_TABLE + i, value);
+    end
+
+    // blocks on the configuration written through the ring
+    note("blocks on the ring configuration");
+    set_row(1, 4, 33, 3, -3);
+    gen.chroma = 1'b1;
+    gen.qp_center = 33;
+    gen.min_cu_log2 = 3;
+    gen.emit_row(1, 30, 1'b1);
+    drain(40000);
+  endtask
+
+  // core reset alone, in traffic and at each phase of the crossing
+  task automatic test_core_reset();
+    longint value;
+    longint lambda;
+    int lengths [3] = '{2, 6, 40};
+    int delays [12] = '{0, 3, 6, 9, 12, 16, 20, 24, 28, 33, 38, 44};
+    ring_packet_t returned;
+    dut_set(ADDR_LAMBDA, 'h3000);
+    set_row(1, 4, 20, 2, -3);
+    gen.qp_center = 20;
+    gen.min_cu_log2 = 2;
+    gap_percent = 10;
+
+    // reset in mid-stream with a block half sent
+    note("core reset in mid-traffic");
+    gen.emit_row(2, 22, 1'b1);
+    while (!(stream_now != null && stream_now.beats >= 8 && drive_block != null && drive_beat > 0)) begin
+      @(posedge clk);
+    end
+    while (gen.queue.size() > 2) begin
+      void'(gen.queue.pop_back());
+    end
+    fork
+      core_reset_pulse(6);
+      begin
+        @(negedge rst_n);
+        @(posedge rst_n);
+        ring_send(make_packet(dut_position, 1'b0, 1'b0, ADDR_STATUS, 0));
+      end
+    join
+    ring_collect(returned);
+    wait_core_out_of_reset();
+    gen.emit_row(1, 25, 1'b1);
+    drain(40000);
+    check(first_take_after_release >= 0, "core reset: no beat taken after the reset");
+    note($sformatf("first beat after reset taken %0d cycles after release", first_take_after_release - release_cycle));
+
+    // reset pulses at each phase of a configuration transfer
+    note("core reset pulses across the crossing handshake");
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 3; l++) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 12; d++) begin
+        dut_wait_idle();
+        lambda = 'h100 + 16 * (12 * l + d);
+        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda));
+        @(dut_capture_event);
+        core_cycles(delays[d]);
+        core_reset_pulse(lengths[l]);
+        ring_collect(returned);
+        check(returned.executed && !returned.error, $sformatf("core reset: write before the pulse came back %s", packet_text(returned)));
+        wait_core_out_of_reset();
+        dut_wait_idle();
+        dut_read(ADDR_LAMBDA, value);
+        check(value == lambda, $sformatf("core reset: LAMBDA reads %0h after a %0d-cycle pulse at %0d, expected %0h", value, lengths[l], delays[d], lambda));
+        dut_read(ADDR_ID, value);
+        check(value == 'h514E_5401, "core reset: ID read failed after a pulse");
+      end
+    end
+
+    // a write while the core is held in reset is refused
+    note("write with the core held in reset");
+    fork
+      core_reset_pulse(300);
+      begin
+        core_cycles(120);
+        view.in_reset = 1;
+        dut_write(ADDR_CODEC, 0, 1);
+      end
+    join
+    wait_core_out_of_reset();
+    dut_wait_idle();
+    dut_write(ADDR_ERRORS, 0, 0);
+
+    // blocks on the configuration taken again
+    note("blocks after the pulses");
+    gen.qp_center = 20;
+    gap_percent = 0;
+    gen.emit_row(1, 21, 1'b0);
+    drain(40000);
+  endtask
+
+  // ring reset alone in traffic
+  task automatic test_ring_reset();
+    longint value;
+    ring_packet_t returned;
+    dut_set(ADDR_LAMBDA, 'h2400);
+    set_row(0, 4, 28, -2, 2);
+    gen.qp_center = 28;
+    gap_percent = 5;
+
+    // reset the column while the core runs
+    note("ring reset in mid-traffic");
+    gen.emit_row(1, 0, 1'b0);
+    gen.emit_row(1, 0, 1'b0);
+    while (records_seen < 4) begin
+      @(posedge clk);
+    end
+    @(posedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b0;
+    ring_cycles(5);
+    ring_send(make_packet(dut_position, 1'b0, 1'b0, ADDR_ID, 0));
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_collect(returned);
+    check(returned.executed && !returned.error && returned.data == 'h514E_5401, $sformatf("ring reset: first read after the reset came back %s", packet_text(returned)));
+    dut_read(ADDR_LAMBDA, value);
+    check(value == 'h100, $sformatf("ring reset: LAMBDA reads %0h, expected the reset value", value));
+    wait_sent(200000);
+    drain(40000);
+
+    // configure again and run on the new settings
+    note("configuration after the ring reset");
+    dut_set(ADDR_BANK, 1);
+    set_row(1, 3, 35, 0, 0);
+    gen.qp_center = 35;
+    gen.emit_row(1, 33, 1'b1);
+    drain(40000);
+  endtask
+
+  // malformed transfers and extreme coefficients
+  task automatic test_malformed();
+    tb_block block;
+    int x;
+    int y;
+    int slot;
+    set_row(0, 3, 30, 0, 0);
+    gen.noisy = 1'b0;
+    gap_percent = 0;
+
+    // first block after reset without a row start
+    note("first block without a row start");
+    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 3, 1'b1, 1'b1, FILL_NORMAL, 2, 30, 32, 0, 0));
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.craft_cu(3, 0, 0, 1'b1, FILL_NORMAL, 2, 30, 32, 0, 0);
+
+    // each malformed case, followed by a good block
+    note("malformed transfers");
+    slot = 1;
+    /*verilator unroll_disable*/
+    for (int fault = 0; fault < 16; fault++) begin
+      gen.zorder(slot, 3, x, y);
+      slot++;
+      block = gen.craft_block(1, 0, x, y, x, y, 3, 1'b1, 1'b1, FILL_NORMAL, 2, 30, 31, 29, 33);
+      case (fault)
+        0: begin
+          block.last_fault_cand = 0;
+          block.last_fault_beat = 5;
+        end
+        1: begin
+          block.last_fault_cand = 1;
+          block.last_fault_beat = 7;
+        end
+        2: begin
+          block.count = 3;
+          block.cand_fault = 1;
+          block.cand_fault_value = 2;
+        end
+        3: begin
+          block.side.comp = 3;
+        end
+        4: begin
+          block.side.x = (x + 2) % 16;
+        end
+        5: begin
+          block.count = 4;
+          block.no_cand_last = 1'b1;
+        end
+        default: begin
+          block.field_fault = 1;
+          block.field_id = fault - 6;
+        end
+      endcase
+      gen.send(block);
+      gen.zorder(slot, 3, x, y);
+      slot++;
+      gen.craft_cu(3, x, y, 1'b1, FILL_NORMAL, 2, 30, 34, 0, 0);
+    end
+
+    // extreme coefficients at both ends of the QP range
+    wait_sent(200000);
+    note("extreme coefficients at QP -12");
+    set_row(0, 3, -12, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 4; size++) begin
+      gen.zorder(size, 5, x, y);
+      gen.send(gen.craft_block(size, 0, x, y, x, y, 5, 1'b1, 1'b1, FILL_EXTREME, 2, -12, -11, 0, 0));
+    end
+    wait_sent(200000);
+    note("extreme coefficients at QP 63");
+    set_row(1, 3, 63, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 4; size++) begin
+      gen.zorder(size, 5, x, y);
+      gen.send(gen.craft_block(size, size % 3, x, y, x, y, 5, 1'b1, 1'b1, FILL_EXTREME, 2, 63, 62, 0, 0));
+    end
+    drain(40000);
+  endtask
+
+  // runs of small blocks
+  task automatic small_run(string name, int size, int count, int blocks);
+    int x;
+    int y;
+    real per_block;
+    int bound;
+    drain(40000);
+    first_beat_cycle = -1;
+    last_beat_cycle = -1;
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < blocks; i++) begin
+      gen.zorder(i, size + 2, x, y);
+      gen.send(gen.craft_block(size, 0, x, y, x, y, size + 2, i == 0, 1'b1, FILL_NORMAL, count, 30, 32, 28, 34));
+    end
+    measure_beats = 1'b1;
+    wait_sent(200000);
+    drain(40000);
+    measure_beats = 1'b0;
+    per_block = real'(last_beat_cycle - first_beat_cycle + 1) / real'(blocks);
+    bound = count * (4 << size) * (4 << size) / 8;
+    if (bound < 4) begin
+      bound = 4;
+    end
+    $display("FIGURE %s_cycles_per_block %0.2f", name, per_block);
+    check(per_block <= real'(bound), $sformatf("smallblocks: %s took %0.2f cycles a block, the spacing rule allows %0d", name, per_block, bound));
+  endtask
+
+  task automatic test_smallblocks();
+    int x;
+    int y;
+    set_row(0, 6, 30, 0, 0);
+    gen.inter_percent = 0;
+    gen.noisy = 1'b0;
+    gap_percent = 0;
+    small_run("4x4_one", 0, 1, 64);
+    small_run("4x4_four", 0, 4, 32);
+    small_run("8x8_one", 1, 1, 48);
+    small_run("8x8_four", 1, 4, 16);
+
+    // records ahead of their streams
+    note("a 32x32 block, then eight 8x8 blocks");
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 5, 1'b1, 1'b1, FILL_BIG, 1, 30, 0, 0, 0));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      gen.zorder(i, 3, x, y);
+      gen.send(gen.craft_block(1, 0, 8 + x, y, 8 + x, y, 3, 1'b1, 1'b1, FILL_BIG, 1, 30, 0, 0, 0));
+    end
+    drain(40000);
+    note($sformatf("most coded records ahead of their streams: %0d", lead_most));
+  endtask
+
+  // run the selected test
+  initial begin : run
+    #0.01;
+    note("start");
+    if (test_name == "mixed" || test_name == "bank" || test_name == "core_reset" || test_name == "ring_reset") begin
+      bench_start(gen.random_bank());
+    end else begin
+      bench_start(flat_bank);
+    end
+    case (test_name)
+      "workload": test_workload();
+      "mixed": test_mixed();
+      "qp": test_qp();
+      "bank": test_bank();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "malformed": test_malformed();
+      "smallblocks": test_smallblocks();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain(40000);
+    note($sformatf("%0d blocks, %0d records (%0d coded, %0d errors), %0d streams, most records leading %0d", blocks_accepted, records_seen, coded_seen, errors_seen, streams_done, lead_most));
+    check(records_seen > 0, "no records seen");
+    if (mismatches == 0 && !run_over) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      bench_fail("mismatches");
+    end
+  end
