@@ -234,7 +234,8 @@ A block is malformed, and its record has ``res_error`` = 1, when:
 * the block origin (``coef_x``, ``coef_y``) lies outside its CU
   (``coef_cu_x`` to ``coef_cu_x + coef_cu_w``, and likewise in y);
 * a fourth candidate arrives without ``coef_cand_last``;
-* it is the first block after a core reset and lacks ``coef_row_first``.
+* it comes after a core reset and before the first transfer with
+  ``coef_row_first``.
 
 A block with no eligible candidate also has ``res_error`` = 1. An error
 record has ``res_winner`` = 0, ``res_coded`` = 0, ``res_dqp`` = 0 and
