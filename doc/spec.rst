@@ -634,6 +634,15 @@ until the block's weight matrix is loaded, a level slot is free, and the
 spacing rule below allows it, and the input waits while both sets are
 taken.
 
+In a steady run of equal blocks of K candidates of N beats each, with an
+unchanged weight matrix, a block takes at most max(K*N, 4 + K*N/2, 4*K)
+cycles. The first term is the input, the second the turnover of a
+candidate-buffer set, and the third the eight level slots, each held from
+its candidate's first read to its block's record. A block whose matrix
+differs from the previous block's waits in addition for its fetch, up to 6
+cycles for a 4x4 matrix and 9 for the others. A matrix is fetched again
+after any write to its bank.
+
 The result record leaves at most 28 cycles after the block's last
 candidate-buffer read. The chain is: SRAM read and output register 2,
 distribution 1, second beat of a word 1, lane 12, lane sum 2, cost 4, select

@@ -179,40 +179,29 @@ module qnt_coef_in
     end
   end
 
-  // queue entries
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      block_push <= 1'b0;
-      cand_push <= 1'b0;
-    end else begin
-      block_push <= block_first;
-      cand_push <= cand_first | skip_beat;
-    end
-  end
+  // queue entries, written in the cycle of the beat
+  assign block_push = block_first;
+  assign cand_push = cand_first | skip_beat;
 
-  always_ff @(posedge clk) begin
-    if (block_first) begin
-      block_data.skip <= in_skip;
-      block_data.error <= in_skip & beat_error;
-      block_data.set <= ~cur_set;
-      block_data.size <= in_skip ? 2'd0 : in_size;
-      block_data.comp <= in_comp;
-      block_data.list <= in_list;
-      block_data.qg_first <= in_qg_first;
-      block_data.cu_last <= in_cu_last;
-      block_data.cu_x <= in_cu_x;
-      block_data.cu_y <= in_cu_y;
-      block_data.cu_w <= in_cu_w;
-      block_data.cu_h <= in_cu_h;
-      block_data.row_first <= in_row_first;
-      block_data.above_qp <= in_above_qp;
-      block_data.above_avail <= in_above_avail;
-    end
-    if (cand_first | skip_beat) begin
-      cand_data.index <= beat_pos;
-      cand_data.last <= beat_is_last_cand | skip_beat;
-      cand_data.qp <= in_qp;
-    end
+  always_comb begin
+    block_data.skip = in_skip;
+    block_data.error = in_skip & beat_error;
+    block_data.set = ~cur_set;
+    block_data.size = in_skip ? 2'd0 : in_size;
+    block_data.comp = in_comp;
+    block_data.list = in_list;
+    block_data.qg_first = in_qg_first;
+    block_data.cu_last = in_cu_last;
+    block_data.cu_x = in_cu_x;
+    block_data.cu_y = in_cu_y;
+    block_data.cu_w = in_cu_w;
+    block_data.cu_h = in_cu_h;
+    block_data.row_first = in_row_first;
+    block_data.above_qp = in_above_qp;
+    block_data.above_avail = in_above_avail;
+    cand_data.index = beat_pos;
+    cand_data.last = beat_is_last_cand | skip_beat;
+    cand_data.qp = in_qp;
   end
 
   // pack two beats into one word per slice
@@ -299,20 +288,24 @@ module qnt_coef_in
   logic       in_current;
   logic       next_set;
   logic       queues_ok;
+  logic [1:0] set_open;
 
   assign next_in_block = (in_block | new_block) & ~(skip_beat | end_of_block);
   assign next_beat = (end_of_cand | skip_beat) ? 7'd0 : (in_take ? beat_index + 7'd1 : beat);
   assign next_last_cand = cand_first ? beat_is_last_cand : cand_is_last;
   assign in_current = next_in_block & (~next_last_cand | (next_beat < last_beat));
   assign next_set = ~block_set;
-  assign queues_ok = (4'(block_count) + 4'(block_push) + 4'(block_first) <= 4'd2)
-                   & (5'(cand_count) + 5'(cand_push) + 5'(cand_first | skip_beat) <= 5'd6);
+
+  // offer a set in the cycle its release arrives
+  assign set_open = ~set_busy | set_release;
+  assign queues_ok = (4'(block_count) + 4'(block_push) <= 4'd2)
+                   & (5'(cand_count) + 5'(cand_push) <= 5'd6);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= cfg_taken & queues_ok & (in_current | ~set_busy[next_set]);
+      ready_q <= cfg_taken & queues_ok & (in_current | set_open[next_set]);
     end
   end
 

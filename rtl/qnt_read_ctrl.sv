@@ -177,7 +177,9 @@ module qnt_read_ctrl
   assign bf_count = bf_wp - bf_rp_sel;
 
   // start a block: commit, fetch its matrix
-  assign start = (block_wp != block_rp) & ~slot_valid[start_ptr] & (~slot_valid[~start_ptr] | mapped[~start_ptr])
+  // A row start commits the chroma mapping, so it waits until the previous block is mapped.
+  assign start = (block_wp != block_rp) & ~slot_valid[start_ptr]
+               & (~slot_valid[~start_ptr] | mapped[~start_ptr] | ~head.row_first)
                & ~fetch_busy & ~fetch_start & ~bf_push & (bf_count < 4'(BF_DEPTH));
 
   always_ff @(posedge clk) begin

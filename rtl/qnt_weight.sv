@@ -58,11 +58,30 @@ module qnt_weight
 
   assign matrix_id = 3'(3 * fetch_list) + 3'(fetch_comp);
 
+  // keep the matrix of each buffer while its bank word is unchanged
+  logic [1:0]      held_valid;
+  logic [1:0][5:0] held_key;
+  logic [5:0]      fetch_key;
+  logic            reuse;
+  logic            fetch_new;
+
+  assign fetch_key = {active_bank, fetch_size, fetch_comp, fetch_list};
+  assign reuse = held_valid[fetch_buffer] & (held_key[fetch_buffer] == fetch_key);
+  assign fetch_new = fetch_start & ~reuse;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (fetch_new & (fetch_buffer == b[0])) begin
+        held_key[b] <= fetch_key;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       issuing <= 1'b0;
       issue_count <= '0;
-    end else if (fetch_start) begin
+    end else if (fetch_new) begin
       issuing <= 1'b1;
       issue_count <= '0;
     end else if (issuing) begin
@@ -74,7 +93,7 @@ module qnt_weight
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_start) begin
+    if (fetch_new) begin
       buffer <= fetch_buffer;
       case (fetch_size)
         2'd0: fetch_base <= 6'(matrix_id);
@@ -238,16 +257,33 @@ module qnt_weight
       loaded <= '0;
       fetch_busy <= 1'b0;
     end else begin
-      if (fetch_start) begin
+      if (fetch_new) begin
         fetch_busy <= 1'b1;
       end else if (word_valid & word_last) begin
         fetch_busy <= 1'b0;
       end
       for (int b = 0; b < 2; b++) begin
-        if (fetch_start & (fetch_buffer == b[0])) begin
+        if (fetch_new & (fetch_buffer == b[0])) begin
           loaded[b] <= 1'b0;
         end else if (word_valid & word_last & (buffer == b[0])) begin
           loaded[b] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A ring write reaches only the inactive bank, so it drops the buffers held from that bank.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (fetch_new & (fetch_buffer == b[0])) begin
+          held_valid[b] <= 1'b0;
+        end else if (word_valid & word_last & (buffer == b[0])) begin
+          held_valid[b] <= 1'b1;
+        end else if (wt_valid & (held_key[b][5] != active_bank)) begin
+          held_valid[b] <= 1'b0;
         end
       end
     end
