@@ -635,10 +635,12 @@ spacing rule below allows it, and the input waits while both sets are
 taken.
 
 In a steady run of equal blocks of K candidates of N beats each, with an
-unchanged weight matrix, a block takes at most max(K*N, 4 + K*N/2, 4*K)
-cycles. The first term is the input, the second the turnover of a
-candidate-buffer set, and the third the eight level slots, each held from
-its candidate's first read to its block's record. A block whose matrix
+unchanged weight matrix, a block takes at most
+max(K*N, 4 + K*N/2, K*(K*N + 26)/8) cycles, rounded up. The first term is
+the input, the second the turnover of a candidate-buffer set, and the third
+the eight level slots: each is held from its candidate's first read to its
+block's record, which is K*N + 26 cycles for a block's first candidate, and
+a block takes K of them. A block whose matrix
 differs from the previous block's waits in addition for its fetch, up to 6
 cycles for a 4x4 matrix and 9 for the others. A matrix is fetched again
 after any write to its bank.

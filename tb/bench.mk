@@ -21,7 +21,7 @@ bench-build: $(BENCH_BINARY)
 # build the bench once for every run
 $(BENCH_BINARY): $(BENCH_SOURCES) $(wildcard tb/*.svh)
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	$(SIM_VERILATE) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module qnt_tb -Itb -Irtl --Mdir $(BENCH_DIR)/obj -o Vqnt_tb \
 	  $(BENCH_CELLS) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }

@@ -26,6 +26,8 @@
       timeout_us = 300.0;
     end
     gen.seed(seed);
+    drive_noise.seed(seed ^ 32'h5A5A_0001);
+    ring_noise.seed(seed ^ 32'hA5A5_0002);
   end
 
   // generate core clock
@@ -77,6 +79,11 @@
 
   // random numbers from the generator's sequence
   tb_generator gen = new();
+
+  // Draw the driver's and the ring's noise from sequences of their own, because
+  // processes that wake at one edge run in an order that differs between simulators.
+  tb_generator drive_noise = new();
+  tb_generator ring_noise = new();
 
   function automatic int unsigned random32();
     return gen.random32();

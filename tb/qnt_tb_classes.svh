@@ -264,7 +264,11 @@
 
     function tb_block new_skip(int cu_x, int cu_y, int cu_w, int cu_h, bit qg_first);
       tb_block block;
-      block = new_block(random_range(0, 3), random_range(0, 2), cu_x, cu_y, cu_x, cu_y, cu_w, cu_h, qg_first, 1'b1);
+      int size;
+      int comp;
+      size = random_range(0, 3);
+      comp = random_range(0, 2);
+      block = new_block(size, comp, cu_x, cu_y, cu_x, cu_y, cu_w, cu_h, qg_first, 1'b1);
       block.skip = 1'b1;
       block.side.skip = 1'b1;
       block.count = 1;

@@ -14,6 +14,7 @@
   longint release_cycle = -1;
   longint first_take_after_release = -1;
   bit measure_beats = 1'b0;
+  longint block_starts [$];
 
   // sideband of one candidate with any fault the block carries
   function automatic model_sideband_t candidate_side(tb_block block, int cand);
@@ -55,7 +56,7 @@
     /*verilator unroll_disable*/
     for (int k = 0; k < 8; k++) begin
       if (block.skip) begin
-        data[16 * k +: 16] = 16'(random32());
+        data[16 * k +: 16] = 16'(drive_noise.random32());
       end else begin
         data[16 * k +: 16] = block.coefs[cand][8 * beat + k];
       end
@@ -88,36 +89,41 @@
       coef_above_avail <= side.above_avail;
       coef_skip <= side.skip && cand == 0;
     end else begin
-      coef_cand <= 2'(random32());
-      coef_cand_last <= 1'(random32());
-      coef_size <= 2'(random32());
-      coef_comp <= 2'(random32());
-      coef_list <= 1'(random32());
-      coef_qp <= 7'(random32());
-      coef_x <= 4'(random32());
-      coef_y <= 4'(random32());
-      coef_qg_first <= 1'(random32());
-      coef_cu_last <= 1'(random32());
-      coef_cu_x <= 4'(random32());
-      coef_cu_y <= 4'(random32());
-      coef_cu_w <= 4'(random32());
-      coef_cu_h <= 4'(random32());
-      coef_ctu_first <= 1'(random32());
-      coef_row_first <= 1'(random32());
-      coef_above_qp <= 7'(random32());
-      coef_above_avail <= 1'(random32());
-      coef_skip <= 1'(random32());
+      coef_cand <= 2'(drive_noise.random32());
+      coef_cand_last <= 1'(drive_noise.random32());
+      coef_size <= 2'(drive_noise.random32());
+      coef_comp <= 2'(drive_noise.random32());
+      coef_list <= 1'(drive_noise.random32());
+      coef_qp <= 7'(drive_noise.random32());
+      coef_x <= 4'(drive_noise.random32());
+      coef_y <= 4'(drive_noise.random32());
+      coef_qg_first <= 1'(drive_noise.random32());
+      coef_cu_last <= 1'(drive_noise.random32());
+      coef_cu_x <= 4'(drive_noise.random32());
+      coef_cu_y <= 4'(drive_noise.random32());
+      coef_cu_w <= 4'(drive_noise.random32());
+      coef_cu_h <= 4'(drive_noise.random32());
+      coef_ctu_first <= 1'(drive_noise.random32());
+      coef_row_first <= 1'(drive_noise.random32());
+      coef_above_qp <= 7'(drive_noise.random32());
+      coef_above_avail <= 1'(drive_noise.random32());
+      coef_skip <= 1'(drive_noise.random32());
     end
   endfunction
 
   // drive an idle port with noise on everything but valid
   function automatic void present_idle();
+    logic [127:0] noise;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 4; k++) begin
+      noise[32 * k +: 32] = drive_noise.random32();
+    end
     coef_valid <= 1'b0;
-    coef_data <= {random32(), random32(), random32(), random32()};
-    coef_last <= 1'(random32());
-    coef_skip <= 1'(random32());
-    coef_row_first <= 1'(random32());
-    coef_qp <= 7'(random32());
+    coef_data <= noise;
+    coef_last <= 1'(drive_noise.random32());
+    coef_skip <= 1'(drive_noise.random32());
+    coef_row_first <= 1'(drive_noise.random32());
+    coef_qp <= 7'(drive_noise.random32());
   endfunction
 
   // take the beat that the design accepted at this edge
@@ -141,6 +147,9 @@
       end
     end
     if (measure_beats && !drive_block.skip) begin
+      if (drive_cand == 0 && drive_beat == 0) begin
+        block_starts.push_back(core_cycle);
+      end
       if (first_beat_cycle < 0) begin
         first_beat_cycle = core_cycle;
       end
@@ -161,8 +170,8 @@
         drive_cand = 0;
       end
     end
-    if (gap_percent > 0 && random_percent(gap_percent)) begin
-      drive_gap = random_range(1, gap_longest);
+    if (gap_percent > 0 && drive_noise.random_percent(gap_percent)) begin
+      drive_gap = drive_noise.random_range(1, gap_longest);
     end
   endfunction
 

@@ -24,6 +24,7 @@
   int lead_most = 0;
   longint record_latency_most = 0;
   longint last_east_cycle = 0;
+  longint record_cycles [$];
 
   // build the model's view of a block and queue its record
   function automatic void score_block(tb_block block);
@@ -115,6 +116,9 @@
       last_activity = core_cycle;
       last_east_cycle = core_cycle;
       records_seen++;
+      if (measure_beats) begin
+        record_cycles.push_back(core_cycle);
+      end
       if (record_queue.size() == 0) begin
         mismatch("record: res_valid with no block outstanding");
       end else begin

@@ -331,7 +331,7 @@
       host_data <= ring_pack(packet);
     end else begin
       host_valid <= 1'b0;
-      host_data <= {random32(), random32()};
+      host_data <= {ring_noise.random32(), ring_noise.random32()};
     end
   end
 
@@ -399,7 +399,7 @@
   // read one register of the copy at a hop count
   task automatic serve_read(int hop, int address);
     ring_packet_t returned;
-    ring_exchange(make_packet(hop, 1'b0, 1'b0, address, random32()), returned);
+    ring_exchange(make_packet(hop, 1'b0, 1'b0, address, ring_noise.random32()), returned);
     check(returned.executed && !returned.error && returned.hop == 0, $sformatf("ring: read of %02h at hop %0d came back %s", address, hop, packet_text(returned)));
     host_value = returned.data;
   endtask

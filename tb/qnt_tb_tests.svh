@@ -147,6 +147,11 @@
 
   // random rows with gaps, noise and every size
   task automatic test_mixed();
+    int group_log2;
+    int slice_qp;
+    int cb_offset;
+    int cr_offset;
+    int above_qp;
     gap_percent = 15;
     gap_longest = 4;
     gen.noisy = 1'b1;
@@ -154,7 +159,13 @@
     for (int row = 0; row < 4; row++) begin
       drain(20000);
       dut_set(ADDR_LAMBDA, random_range(0, 'h8000));
-      set_row(row % 2, random_range(3, 6), random_range(18, 40), random_range(-4, 4), random_range(-4, 4));
+
+      // draw the row settings one at a time, because argument order is left to the simulator
+      group_log2 = random_range(3, 6);
+      slice_qp = random_range(18, 40);
+      cb_offset = random_range(-4, 4);
+      cr_offset = random_range(-4, 4);
+      set_row(row % 2, group_log2, slice_qp, cb_offset, cr_offset);
       gen.min_cu_log2 = (row % 2 == 1) ? 2 : 3;
       gen.qp_center = dut_registers.slice_qp;
       if (gen.qp_center > 63) begin
@@ -163,7 +174,8 @@
       gen.skip_percent = 10;
       gen.tb_split_percent = 25;
       note($sformatf("row %0d: codec %0d group %0d", row, row % 2, gen.group_log2));
-      gen.emit_row(2, random_range(20, 40), 1'(random32()));
+      above_qp = random_range(20, 40);
+      gen.emit_row(2, above_qp, 1'(random32()));
     end
     drain(40000);
   endtask
@@ -293,11 +305,45 @@
     drain(60000);
   endtask
 
+  // one intra or inter block at the CTU origin
+  function automatic tb_block shape_block(int size, int comp, bit list, bit row_start);
+    tb_block block;
+    gen.row_first = row_start;
+    gen.ctu_first = row_start;
+    block = gen.craft_block(size, comp, 0, 0, 0, 0, 6, row_start, 1'b1, FILL_NORMAL, 2, 27, 31, 0, 0);
+    block.side.list = list;
+    return block;
+  endfunction
+
+  // write new lists into the inactive bank, select it at a row start and send one shape
+  task automatic bank_turn(int last_word, int size, int comp, bit list, int blocks);
+    longint value;
+    int spare;
+    dut_wait_idle();
+    dut_read(ADDR_STATUS, value);
+    check(value[1] == 1'b0, $sformatf("bank: STATUS %02h before a new list, expected no change pending", value));
+    spare = 1 - int'(value[0]);
+    dut_load_weights(gen.random_bank(), 0, last_word);
+    dut_set(ADDR_BANK, spare);
+    note($sformatf("new list in bank %0d, selected at a row start, %0d blocks of size %0d comp %0d list %0d", spare, blocks, size, comp, list));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < blocks; i++) begin
+      gen.send(shape_block(size, comp, list, i == 0));
+    end
+    wait_sent(200000);
+    drain(20000);
+    dut_wait_idle();
+    dut_read(ADDR_STATUS, value);
+    check(value[1:0] == 2'(spare), $sformatf("bank: STATUS %02h after the row start, expected bank %0d settled", value, spare));
+  endtask
+
   // weight bank swaps under traffic
   task automatic test_bank();
     model_weight_bank_t second;
     tb_block target;
     longint value;
+    int shapes [14][3] = '{'{1, 0, 0}, '{0, 0, 0}, '{1, 0, 0}, '{1, 0, 1}, '{1, 0, 0}, '{1, 1, 0}, '{1, 0, 0},
+                           '{2, 1, 0}, '{3, 1, 0}, '{2, 1, 0}, '{3, 0, 0}, '{2, 0, 0}, '{3, 0, 0}, '{1, 0, 0}};
     dut_set(ADDR_LAMBDA, 'h2000);
     set_row(0, 5, 30, 2, -1);
     gen.noisy = 1'b0;
@@ -322,9 +368,11 @@
     end
 
     // load the other bank while blocks run
+    // Each block opens a group of its own, so that no candidate is made ineligible by
+    // an earlier delta and every block's levels are compared.
     /*verilator unroll_disable*/
     for (int i = 0; i < 12; i++) begin
-      gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+      gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
     end
     second = gen.random_bank();
     dut_load_weights(second, 0, 62);
@@ -332,12 +380,12 @@
 
     // swap in mid-candidate
     note("bank swap in mid-candidate");
-    target = gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34);
+    target = gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34);
     gen.send(target);
-    gen.send(gen.craft_block(3, 1, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
+    gen.send(gen.craft_block(3, 1, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
     gen.row_first = 1'b1;
     gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
-    gen.send(gen.craft_block(2, 2, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.send(gen.craft_block(2, 2, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
     while (!(drive_block == target && drive_cand == 1 && drive_beat >= 40)) begin
       @(posedge clk);
     end
@@ -362,15 +410,15 @@
     // swap on the last beat of a block
     note("bank swap on the last beat");
     dut_load_weights(gen.random_bank(), 0, 62);
-    target = gen.craft_block(2, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 3, 27, 30, 33, 0);
+    target = gen.craft_block(2, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 3, 27, 30, 33, 0);
     gen.send(target);
     /*verilator unroll_disable*/
     for (int i = 0; i < 6; i++) begin
-      gen.send(gen.craft_block(2, i % 3, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
+      gen.send(gen.craft_block(2, i % 3, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 4, 28, 30, 32, 34));
     end
     gen.row_first = 1'b1;
     gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
-    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
     while (!(drive_block == target && drive_cand == 2 && drive_beat == 31)) begin
       @(posedge clk);
     end
@@ -385,11 +433,31 @@
     note("bank swap with the input idle");
     dut_load_weights(gen.random_bank(), 0, 62);
     dut_set(ADDR_BANK, 0);
-    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b0, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
+    gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 6, 1'b1, 1'b1, FILL_NORMAL, 2, 28, 32, 0, 0));
     gen.row_first = 1'b1;
     /*verilator unroll_disable*/
     for (int size = 0; size < 4; size++) begin
       gen.send(gen.craft_block(size, size % 3, 0, 0, 0, 0, 6, size == 0, 1'b1, FILL_NORMAL, 2, 29, 31, 0, 0));
+    end
+    drain(20000);
+
+    // each bank serves a matrix, is written again while the other serves, and returns
+    note("one matrix from each bank in turn, each bank rewritten before it returns");
+    /*verilator unroll_disable*/
+    for (int turn = 0; turn < 4; turn++) begin
+      bank_turn(29, 1, 0, 1'b0, 3);
+    end
+
+    // the other bank serves only another shape before the first returns
+    note("a bank rewritten while the other served another shape");
+    bank_turn(29, 0, 0, 1'b0, 2);
+    bank_turn(62, 1, 0, 1'b0, 2);
+
+    // shapes that differ from the previous block and return
+    note("shapes that change and return on one bank");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 14; i++) begin
+      gen.send(shape_block(shapes[i][0], shapes[i][1], 1'(shapes[i][2]), 1'b0));
     end
     drain(20000);
   endtask
@@ -726,33 +794,85 @@
     drain(40000);
   endtask
 
-  // runs of small blocks
-  task automatic small_run(string name, int size, int count, int blocks);
+  // runs of equal small blocks
+  // The first two blocks fill both candidate-buffer sets without waiting, so the
+  // steady rate is taken from the third block on. The sets alternate, so the span
+  // covers whole pairs of blocks.
+  task automatic small_run(string name, int size, int count, bit alternate, int blocks);
     int x;
     int y;
-    real per_block;
+    int beats;
     int bound;
+    int fetch;
+    int per_ctu;
+    int first;
+    longint longest;
+    longint whole;
+    real per_block;
+    real per_record;
     drain(40000);
-    first_beat_cycle = -1;
-    last_beat_cycle = -1;
+    block_starts.delete();
+    record_cycles.delete();
+
+    // queue the blocks, a new CTU when one is full
+    per_ctu = 1 << (2 * (4 - size));
     gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
     /*verilator unroll_disable*/
     for (int i = 0; i < blocks; i++) begin
-      gen.zorder(i, size + 2, x, y);
-      gen.send(gen.craft_block(size, 0, x, y, x, y, size + 2, i == 0, 1'b1, FILL_NORMAL, count, 30, 32, 28, 34));
+      if (i % per_ctu == 0) begin
+        gen.ctu_first = 1'b1;
+      end
+      gen.zorder(i % per_ctu, size + 2, x, y);
+      gen.send(gen.craft_block(size, alternate ? i % 2 : 0, x, y, x, y, size + 2, i % per_ctu == 0, 1'b1, FILL_NORMAL, count, 30, 32, 28, 34));
     end
     measure_beats = 1'b1;
     wait_sent(200000);
     drain(40000);
     measure_beats = 1'b0;
-    per_block = real'(last_beat_cycle - first_beat_cycle + 1) / real'(blocks);
-    bound = count * (4 << size) * (4 << size) / 8;
-    if (bound < 4) begin
-      bound = 4;
+    if (block_starts.size() != blocks || record_cycles.size() != blocks) begin
+      bench_fail($sformatf("smallblocks: %s saw %0d block starts and %0d records for %0d blocks", name, block_starts.size(), record_cycles.size(), blocks));
     end
+
+    // apply the rate rule, with the fetch in every block when the matrix alternates
+    beats = (4 << size) * (4 << size) / 8;
+    bound = count * beats;
+    if (4 + count * beats / 2 > bound) begin
+      bound = 4 + count * beats / 2;
+    end
+    if ((count * (count * beats + 26) + 7) / 8 > bound) begin
+      bound = (count * (count * beats + 26) + 7) / 8;
+    end
+    fetch = (size == 0) ? 6 : 9;
+    if (alternate) begin
+      bound = bound + fetch;
+    end
+
+    // measure the steady rate at the input and at the records
+    first = 2;
+    if ((blocks - 1 - first) % 2 != 0) begin
+      first++;
+    end
+    longest = 0;
+    /*verilator unroll_disable*/
+    for (int i = first + 1; i < blocks; i++) begin
+      if (block_starts[i] - block_starts[i - 1] > longest) begin
+        longest = block_starts[i] - block_starts[i - 1];
+      end
+    end
+    if (verbose) begin
+      /*verilator unroll_disable*/
+      for (int i = 1; i < blocks; i++) begin
+        note($sformatf("%s block %0d: input %0d after the previous, record %0d after the previous", name, i, block_starts[i] - block_starts[i - 1], record_cycles[i] - record_cycles[i - 1]));
+      end
+    end
+    per_block = real'(block_starts[blocks - 1] - block_starts[first]) / real'(blocks - 1 - first);
+    per_record = real'(record_cycles[blocks - 1] - record_cycles[first]) / real'(blocks - 1 - first);
+    whole = block_starts[blocks - 1] - block_starts[0];
     $display("FIGURE %s_cycles_per_block %0.2f", name, per_block);
-    check(per_block <= real'(bound), $sformatf("smallblocks: %s took %0.2f cycles a block, the spacing rule allows %0d", name, per_block, bound));
+    note($sformatf("%s: %0d blocks, %0.2f cycles a block at the input and %0.2f at the records, longest %0d, rule %0d", name, blocks, per_block, per_record, longest, bound));
+    check(per_block <= real'(bound), $sformatf("smallblocks: %s took %0.2f cycles a block at the input, the rule allows %0d", name, per_block, bound));
+    check(per_record <= real'(bound), $sformatf("smallblocks: %s took %0.2f cycles a block at the records, the rule allows %0d", name, per_record, bound));
+    check(whole <= longint'(blocks - 1) * bound + fetch, $sformatf("smallblocks: %s took %0d cycles from the first block to the last, the rule with one fetch allows %0d", name, whole, (blocks - 1) * bound + fetch));
   endtask
 
   task automatic test_smallblocks();
@@ -762,10 +882,13 @@
     gen.inter_percent = 0;
     gen.noisy = 1'b0;
     gap_percent = 0;
-    small_run("4x4_one", 0, 1, 64);
-    small_run("4x4_four", 0, 4, 32);
-    small_run("8x8_one", 1, 1, 48);
-    small_run("8x8_four", 1, 4, 16);
+    small_run("4x4_one", 0, 1, 1'b0, 64);
+    small_run("4x4_four", 0, 4, 1'b0, 32);
+    small_run("8x8_one", 1, 1, 1'b0, 48);
+    small_run("8x8_four", 1, 4, 1'b0, 16);
+    small_run("16x16_one", 2, 1, 1'b0, 24);
+    small_run("4x4_alternate", 0, 1, 1'b1, 32);
+    small_run("8x8_alternate", 1, 1, 1'b1, 32);
 
     // records ahead of their streams
     note("a 32x32 block, then eight 8x8 blocks");
