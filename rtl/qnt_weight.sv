@@ -298,6 +298,7 @@ module qnt_weight
   logic [1:0]        size_1;
   logic [3:0]        tag_1;
   logic signed [7:0] index_1;
+  logic [6:0]        table_index_raw;
 
   assign offset = (map_comp == 2'd1) ? 8'(signed'(cb_offset)) : 8'(signed'(cr_offset));
   assign qp_max = codec ? 8'sd63 : 8'sd57;
@@ -341,7 +342,10 @@ module qnt_weight
   logic [6:0]        table_index;
   logic signed [7:0] table_qc;
 
-  assign table_index = 7'(index_1 + 8'sd12);
+  // Clamp the index to the table, which the clip above already ensures, so
+  // that no lookup can fall past the last entry.
+  assign table_index_raw = 7'(index_1 + 8'sd12);
+  assign table_index = (table_index_raw > 7'd75) ? 7'd75 : table_index_raw;
   assign table_qc = 8'(signed'(chroma_table[QP_W * table_index +: QP_W]));
 
   always_ff @(posedge clk) begin

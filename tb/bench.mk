@@ -7,7 +7,10 @@ BENCH_JOBS ?= 4
 RUN ?=
 
 # kit cells that the RTL instantiates (clock gates)
-BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_CELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_CELLS ?= $(BENCH_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(BENCH_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(BENCH_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 
 BENCH_RTL ?= rtl/qnt_pkg.sv $(filter-out rtl/qnt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS ?= $(sort $(wildcard tb/models/*.v))
