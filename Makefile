@@ -1,0 +1,60 @@
+# Alkanet-QNT build
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_DIR ?= build/signoff
+
+.PHONY: all synth equiv early early-synth signoff-ci signoff FORCE
+
+all: synth equiv
+
+# Rewrite stamp $(1) with the sums of files $(2) only when they changed, so a
+# target that depends on the stamp is redone when its inputs' content changes.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sum: FORCE
+	$(call content_stamp,$@,design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc))
+
+$(SYNTH_DIR)/qnt.v: $(SYNTH_DIR)/inputs.sum
+	@echo "synth: $(words $(RTL_FILES)) RTL files into $(SYNTH_DIR)"
+	@$(call synth_run,$(SYNTH_DIR))
+
+synth: $(SYNTH_DIR)/qnt.v
+
+# synthesized netlist against the RTL
+$(EQUIV_DIR)/synth.sum: $(SYNTH_DIR)/qnt.v FORCE
+	$(call content_stamp,$@,$(SYNTH_DIR)/qnt.v $(SYNTH_DIR)/reference.v tools/eqcheck.yaml)
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sum
+	@echo "equiv: $(SYNTH_DIR)/qnt.v against the RTL"
+	@rm -f $@
+	@$(call equiv_run,$(SYNTH_DIR)/reference.v,$(SYNTH_DIR)/qnt.v,$(SYNTH_DIR)/stages,synth)
+	@cp $(EQUIV_DIR)/synth.sum $@
+
+equiv: $(EQUIV_DIR)/synth.pass
+
+# constraints and taps of the placed design, and of the synthesized netlist
+early: flow-early
+
+early-synth: $(SYNTH_DIR)/qnt.v
+	$(call signoff_run,--early $(SYNTH_DIR)/qnt.v --out $(SIGNOFF_DIR)/early-synth)
+
+# the checks that CI runs on every landing
+signoff-ci:
+	$(call signoff_run,--only lock$(comma)design$(comma)bench --out $(SIGNOFF_DIR)/ci)
+
+# the whole sign-off
+signoff: synth equiv flow
+	$(call signoff_run,--out $(SIGNOFF_DIR)/qnt)
+
+comma := ,
+
+FORCE:

@@ -1,0 +1,17 @@
+# Functional mode
+
+# core and ring clocks
+create_clock -name clk -period 673.4 [get_ports clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+
+# Hold scan_en at 0 so that every scan mux and clock gate test enable passes functional data only.
+set_case_analysis 0 [get_ports scan_en]
+# Hold test_mode at 0 so that both resets go through their synchronizers, as they do in use.
+set_case_analysis 0 [get_ports test_mode]
+
+# ports, crossings and resets
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
+  set constraints_dir constraints
+}
+source [file join $constraints_dir qnt_ports.sdc]

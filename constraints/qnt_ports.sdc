@@ -1,0 +1,65 @@
+# Ports, crossings and resets of both modes
+
+# clock margins
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Propagate the clocks once the tree is built, because the flow sources this file again at that point.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAM macros by 10%, because their Liberty is one typical view used at every corner.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers, which needs the tree built.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+# coefficient stream, west
+set coef_inputs [get_ports -filter "direction == input" coef_*]
+set_input_delay {*}$core_clock -max 270 $coef_inputs
+set_input_delay {*}$core_clock -min 0 $coef_inputs
+set_output_delay {*}$core_clock -max 300 [get_ports coef_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports coef_ready]
+
+# result record and level stream, east
+set east_outputs [get_ports {res_* lvl_*}]
+set_output_delay {*}$core_clock -max 335 $east_outputs
+set_output_delay {*}$core_clock -min 0 $east_outputs
+
+# register ring, south in and north out
+set ring_inputs [get_ports ring_in_*]
+set ring_outputs [get_ports ring_out_*]
+set_input_delay {*}$ring_clock -max 1600 $ring_inputs
+set_input_delay {*}$ring_clock -min 0 $ring_inputs
+set_output_delay {*}$ring_clock -max 1600 $ring_outputs
+set_output_delay {*}$ring_clock -min 0 $ring_outputs
+
+# Bound paths from the core to the ring clock to one core period, the crossing limit, because the two clocks are asynchronous.
+set_max_delay 673.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Bound paths from the ring to the core clock to one core period, the crossing limit, because the two clocks are asynchronous.
+set_max_delay 673.4 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Drop hold from the core to the ring clock, since the receiving synchronizers and handshake tolerate any arrival.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Drop hold from the ring to the core clock, since the receiving synchronizers and handshake tolerate any arrival.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Bound the asynchronous core reset pin to one core period, the limit for asynchronous inputs.
+set_max_delay 673.4 -ignore_clock_latency -from [get_ports rst_n]
+# Drop hold on the core reset pin, since it is asynchronous to both clocks.
+set_false_path -hold -from [get_ports rst_n]
+# Bound the asynchronous ring reset pin to one core period, the limit for asynchronous inputs.
+set_max_delay 673.4 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Drop hold on the ring reset pin, since it is asynchronous to both clocks.
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,29 @@
+# Scan shift mode
+
+# both clocks at the 200 MHz shift rate
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+# Hold scan_en at 1 so that every scan mux selects its chain and every clock gate is open while shifting.
+set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode at 1 so that the reset pins bypass their synchronizers, as the tester drives them.
+set_case_analysis 1 [get_ports test_mode]
+
+# ports, crossings and resets
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
+  set constraints_dir constraints
+}
+source [file join $constraints_dir qnt_ports.sdc]
+
+# core chains on clk
+set_input_delay {*}$core_clock -max 1600 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 1600 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# ring chain on ring_clk
+set_input_delay {*}$ring_clock -max 1600 [get_ports scan_in_ring]
+set_input_delay {*}$ring_clock -min 0 [get_ports scan_in_ring]
+set_output_delay {*}$ring_clock -max 1600 [get_ports scan_out_ring]
+set_output_delay {*}$ring_clock -min 0 [get_ports scan_out_ring]
