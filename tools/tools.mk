@@ -1,0 +1,56 @@
+# Tool commands
+
+# synthesis, layout, simulation, equivalence and sign-off
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+SIGNOFF ?= signoff
+
+SYNTH_DIR ?= build/synth
+EQUIV_DIR ?= build/equiv
+EQUIV_WALL_S ?= 3600
+
+# Liberty that synthesis reads, and the equivalence check with it
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_SS_LIBS = $(foreach vt,LVT RVT SLVT,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+ASAP7_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+
+# Synthesize into folder $(1): netlist, reports, stages and reference.
+synth_run = $(SYNTH) tools/synth.tcl $(1) design.json > $(1)/synth.log 2>&1 \
+  || { tail -30 $(1)/synth.log; exit 1; }; \
+  grep -h 'FLOW-040\|^synth:' $(1)/synth.log
+
+# Prove netlist $(2) against reference $(1), with hints folder $(3), as job $(4).
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder, with every input one folder below it.
+equiv_run = build_root=$$(readlink -f build); \
+  mkdir -p $(EQUIV_DIR); \
+  sed -e 's|@GOLDEN@|$(patsubst build/%,%,$(1))|g' \
+      -e 's|@REVISED@|$(patsubst build/%,%,$(2))|g' \
+      -e 's|@HINTS@|$(patsubst build/%,%,$(3))|g' \
+      -e 's|@JOB@|$(patsubst build/%,%,$(EQUIV_DIR))/$(4)|g' \
+      -e 's|@WALL@|$(EQUIV_WALL_S)|g' \
+      -e 's|@LIBERTY@|$(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS),'\''$(lib)'\'',)|' \
+      -e 's|,\]|]|' \
+      tools/eqcheck.yaml > $(EQUIV_DIR)/$(4).yaml; \
+  cd $$build_root && $(EQUIV) --config $(patsubst build/%,%,$(EQUIV_DIR))/$(4).yaml \
+    > $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out 2>&1; \
+  status=$$?; grep -h 'Verdict' $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; \
+  test $$status -eq 0 || { tail -20 $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; echo "equiv: $(4) exit $$status"; exit 1; }
+
+# Write a reference without the scan outputs, for netlists with stitched chains.
+equiv_reference_no_scan = $(SYNTH) ref --top qnt $(foreach lib,$(ASAP7_SS_LIBS),--lib $(lib)) \
+  $(foreach lib,$(ASAP7_MACRO_LIBS),--lib $(lib)) \
+  --remove-port scan_out --remove-port scan_out_ring --ignore-assertions \
+  -o $(1) $(RTL_FILES)
+
+# Run the sign-off command.
+signoff_run = $(SIGNOFF) run signoff/qnt.toml $(1)
+SIM_VERILATE ?= $(SIM) verilate
