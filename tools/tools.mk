@@ -39,7 +39,7 @@ equiv_run = build_root=$$(readlink -f build); \
       -e 's|@WALL@|$(EQUIV_WALL_S)|g' \
       -e 's|@LIBERTY@|$(foreach lib,$(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS),'\''$(lib)'\'',)|' \
       -e 's|,\]|]|' \
-      tools/eqcheck.yaml > $(EQUIV_DIR)/$(4).yaml; \
+      tools/equiv_job.yaml > $(EQUIV_DIR)/$(4).yaml; \
   cd $$build_root && $(EQUIV) --config $(patsubst build/%,%,$(EQUIV_DIR))/$(4).yaml \
     > $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out 2>&1; \
   status=$$?; grep -h 'Verdict' $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; \
