@@ -31,7 +31,7 @@ synth: $(SYNTH_DIR)/qnt.v
 
 # synthesized netlist against the RTL
 $(EQUIV_DIR)/synth.sum: $(SYNTH_DIR)/qnt.v FORCE
-	$(call content_stamp,$@,$(SYNTH_DIR)/qnt.v $(SYNTH_DIR)/reference.v tools/eqcheck.yaml)
+	$(call content_stamp,$@,$(SYNTH_DIR)/qnt.v $(SYNTH_DIR)/reference.v tools/equiv_job.yaml)
 
 $(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sum
 	@echo "equiv: $(SYNTH_DIR)/qnt.v against the RTL"
