@@ -41,6 +41,7 @@ bench: $(BENCH_BINARY)
 	  printf '%-12s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$verdict"; \
 	  grep -h 'MISMATCH' $(BENCH_DIR)/$$run.log | head -n 3 | cut -c 1-200 | sed 's/^/             /'; \
 	  grep -h '^FIGURE' $(BENCH_DIR)/$$run.log | sed 's/^/             /'; \
+	  grep -h -m 1 ': error records:' $(BENCH_DIR)/$$run.log | sed 's/^.*: error records: /             error records /'; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$run.log; then failed=1; fi; \
 	done; \
 	exit $$failed

@@ -17,6 +17,21 @@
     bit no_cand_last;
     bit noisy;
 
+    // group QP kept by the driver once the group has coded a delta
+    bit settle;
+    int settle_cand;
+    bit keep_error;
+
+    // explicit outcome of a directed case
+    string label;
+    bit expect_set;
+    int expect_pred;
+    int expect_winner;
+    int expect_qp;
+    int expect_dqp;
+    bit expect_coded;
+    int expect_ineligible;
+
     function new();
       index = 0;
       skip = 1'b0;
@@ -29,6 +44,12 @@
       field_id = 0;
       no_cand_last = 1'b0;
       noisy = 1'b0;
+      settle = 1'b0;
+      settle_cand = 0;
+      keep_error = 1'b0;
+      label = "";
+      expect_set = 1'b0;
+      expect_ineligible = -1;
       /*verilator unroll_disable*/
       for (int c = 0; c < 4; c++) begin
         qp[c] = 32;
@@ -120,6 +141,7 @@
     int extreme_percent = 0;
     int inter_percent = 30;
     bit noisy = 1'b0;
+    int keep_error_percent = 20;
 
     // row state
     bit ctu_first = 1'b0;
@@ -185,6 +207,16 @@
       /*verilator unroll_disable*/
       for (int c = 1; c < 4; c++) begin
         block.coefs[c] = block.coefs[0];
+      end
+    endfunction
+
+    // fill a candidate with one magnitude of alternating sign, zero for an uncoded one
+    function void fill_level(tb_block block, int cand, int value);
+      int n;
+      n = 4 << block.side.size;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 1024; i++) begin
+        block.coefs[cand][i] = (i < n * n) ? shortint'((i % 2 == 0) ? value : -value) : 16'sd0;
       end
     endfunction
 
@@ -338,6 +370,9 @@
         place = places[i];
         block = new_block(place.log2 - 2, place.comp, place.x, place.y, x, y, cu_side, cu_side, opens && i == 0, i == places.size() - 1);
         fill_coefs(block, pick_fill());
+        block.settle = 1'b1;
+        block.settle_cand = random_range(0, block.count - 1);
+        block.keep_error = random_percent(keep_error_percent);
         send(block);
       end
     endfunction

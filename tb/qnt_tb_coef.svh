@@ -15,6 +15,8 @@
   longint first_take_after_release = -1;
   bit measure_beats = 1'b0;
   longint block_starts [$];
+  int settled_blocks = 0;
+  int unsettled_blocks = 0;
 
   // sideband of one candidate with any fault the block carries
   function automatic model_sideband_t candidate_side(tb_block block, int cand);
@@ -185,6 +187,28 @@
     end
   endfunction
 
+  // give a random block the group QP once its group has coded a delta
+  // The model has decided every block taken so far when the next one is picked up,
+  // so its group state is the one this block meets. Blocks marked keep_error stay
+  // as drawn, which leaves a few blocks without an eligible candidate.
+  function automatic void settle_block(tb_block block);
+    if (!block.settle || block.skip || block.side.qg_first || block.side.row_first || !core_model.coded_in_group) begin
+      return;
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < block.count; c++) begin
+      if (block.qp[c] == core_model.group_qp) begin
+        return;
+      end
+    end
+    if (block.keep_error) begin
+      unsettled_blocks++;
+      return;
+    end
+    block.qp[block.settle_cand] = core_model.group_qp;
+    settled_blocks++;
+  endfunction
+
   // choose what the port offers in the next cycle
   function automatic void driver_present();
     if (drive_gap > 0) begin
@@ -196,6 +220,7 @@
       drive_block = gen.queue.pop_front();
       drive_cand = 0;
       drive_beat = 0;
+      settle_block(drive_block);
     end
     if (drive_block == null) begin
       present_idle();

@@ -11,6 +11,7 @@
     int beats;
     shortint levels [];
     longint accept_cycle;
+    tb_block block;
   endclass
 
   tb_expect record_queue [$];
@@ -20,6 +21,7 @@
   int records_seen = 0;
   int coded_seen = 0;
   int errors_seen = 0;
+  int random_errors_seen = 0;
   int streams_done = 0;
   int lead_most = 0;
   longint record_latency_most = 0;
@@ -52,6 +54,10 @@
     expect_entry.error = record.error;
     expect_entry.beats = record.beats;
     expect_entry.accept_cycle = core_cycle;
+    expect_entry.block = block;
+    if (block.expect_set) begin
+      check_model_case(block, record);
+    end
     coefs = record.beats * 8;
     if (coefs > 1024) begin
       coefs = 1024;
@@ -64,6 +70,29 @@
     record_queue.push_back(expect_entry);
     if (verbose) begin
       note($sformatf("block %0d taken: skip %0d size %0d comp %0d list %0d count %0d qp %0d %0d %0d %0d at (%0d,%0d) cu (%0d,%0d,%0d,%0d) qg %0d last %0d row %0d, expect winner %0d qp %0d dqp %0d coded %0d error %0d", block.index, block.skip, block.side.size, block.side.comp, block.side.list, block.count, block.qp[0], block.qp[1], block.qp[2], block.qp[3], block.side.x, block.side.y, block.side.cu_x, block.side.cu_y, block.side.cu_w, block.side.cu_h, block.side.qg_first, block.side.cu_last, block.side.row_first, record.winner, record.qp, record.dqp, record.coded, record.error));
+    end
+  endfunction
+
+  // hold the model to the numbers worked out for a directed case
+  function automatic void check_model_case(tb_block block, model_record_t record);
+    int loser;
+    int winner;
+    check(record.pred == block.expect_pred && record.winner == block.expect_winner && record.qp == block.expect_qp && record.dqp == block.expect_dqp && record.coded == block.expect_coded && !record.error,
+          $sformatf("model: %s gave pred %0d winner %0d qp %0d dqp %0d coded %0d error %0d, expected pred %0d winner %0d qp %0d dqp %0d coded %0d", block.label, record.pred, record.winner, record.qp, record.dqp, record.coded, record.error, block.expect_pred, block.expect_winner, block.expect_qp, block.expect_dqp, block.expect_coded));
+    if (block.expect_ineligible >= 0) begin
+      loser = block.expect_ineligible;
+      winner = record.winner;
+      check(!record.cand[loser].eligible && record.cand[loser].coded && record.cand[loser].cost < record.cand[winner].cost,
+            $sformatf("model: %s candidate %0d at %0d has eligible %0d cost %0d against the winner's %0d, expected an ineligible and cheaper candidate", block.label, loser, record.cand[loser].qp, record.cand[loser].eligible, record.cand[loser].cost, record.cand[winner].cost));
+    end
+  endfunction
+
+  // compare a record with the numbers worked out for a directed case
+  function automatic void check_design_case(tb_block block);
+    if (res_winner !== 2'(block.expect_winner) || res_qp !== 7'(block.expect_qp) || res_dqp !== 7'(block.expect_dqp) || res_coded !== block.expect_coded || res_error !== 1'b0) begin
+      mismatch($sformatf("record: %s gave winner %0d qp %0d dqp %0d coded %b error %b, expected winner %0d qp %0d dqp %0d coded %0d", block.label, res_winner, $signed(res_qp), $signed(res_dqp), res_coded, res_error, block.expect_winner, block.expect_qp, block.expect_dqp, block.expect_coded));
+    end else begin
+      note($sformatf("%s: pred %0d, winner %0d, qp %0d, dqp %0d, coded %0d as expected", block.label, block.expect_pred, block.expect_winner, block.expect_qp, block.expect_dqp, block.expect_coded));
     end
   endfunction
 
@@ -132,8 +161,14 @@
         if (res_winner !== 2'(expect_entry.winner) || res_qp !== 7'(expect_entry.qp) || res_dqp !== 7'(expect_entry.dqp) || res_coded !== expect_entry.coded || res_error !== expect_entry.error) begin
           mismatch($sformatf("record: block %0d gave winner %0d qp %0d dqp %0d coded %b error %b, expected winner %0d qp %0d dqp %0d coded %b error %b", expect_entry.index, res_winner, $signed(res_qp), $signed(res_dqp), res_coded, res_error, expect_entry.winner, expect_entry.qp, expect_entry.dqp, expect_entry.coded, expect_entry.error));
         end
+        if (expect_entry.block.expect_set) begin
+          check_design_case(expect_entry.block);
+        end
         if (expect_entry.error) begin
           errors_seen++;
+          if (expect_entry.block.settle) begin
+            random_errors_seen++;
+          end
         end
         if (res_coded === 1'b1 && res_error === 1'b0) begin
           coded_seen++;

@@ -180,15 +180,94 @@
     drain(40000);
   endtask
 
+  // one intra block of a directed case, each candidate with one level magnitude
+  function automatic tb_block case_block(int size, int x, int y, int cu_x, int cu_y, int cu_log2, bit qg_first, bit cu_last, int q0, int value0, int q1 = 0, int value1 = -1);
+    tb_block block;
+    block = gen.craft_block(size, 0, x, y, cu_x, cu_y, cu_log2, qg_first, cu_last, FILL_ZERO, (value1 < 0) ? 1 : 2, q0, q1, 0, 0);
+    block.side.list = 1'b0;
+    gen.fill_level(block, 0, value0);
+    if (value1 >= 0) begin
+      gen.fill_level(block, 1, value1);
+    end
+    return block;
+  endfunction
+
+  // queue a directed block with the outcome worked out for it
+  function automatic void send_case(tb_block block, string label, int pred, int winner, int qp, int dqp, bit coded);
+    block.label = label;
+    block.expect_set = 1'b1;
+    block.expect_pred = pred;
+    block.expect_winner = winner;
+    block.expect_qp = qp;
+    block.expect_dqp = dqp;
+    block.expect_coded = coded;
+    gen.send(block);
+  endfunction
+
+  // QP prediction and group cases with their outcomes worked out by hand
+  // A magnitude of 2040 codes at every QP used here, and 0 codes nothing.
+  task automatic qp_directed();
+    tb_block block;
+    dut_set(ADDR_LAMBDA, 'h100);
+
+    // split a VVC group of 8 into 4x4 CUs and code a delta in the third
+    note("case a: VVC group 8, four 4x4 CUs, the third codes +6, the next group predicts 33");
+    set_row(1, 3, 30, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.row_above_avail = 1'b0;
+    send_case(case_block(0, 0, 0, 0, 0, 2, 1'b1, 1'b1, 30, 0), "case a, 4x4 CU at (0,0)", 30, 0, 30, 0, 1'b0);
+    send_case(case_block(0, 1, 0, 1, 0, 2, 1'b0, 1'b1, 40, 0), "case a, 4x4 CU at (4,0)", 30, 0, 30, 0, 1'b0);
+    send_case(case_block(0, 0, 1, 0, 1, 2, 1'b0, 1'b1, 36, 2040), "case a, 4x4 CU at (0,4)", 30, 0, 36, 6, 1'b1);
+    send_case(case_block(0, 1, 1, 1, 1, 2, 1'b0, 1'b1, 24, 0), "case a, 4x4 CU at (4,4)", 30, 0, 36, 0, 1'b0);
+    send_case(case_block(1, 2, 0, 2, 0, 3, 1'b1, 1'b1, 36, 2040), "case a, group at (8,0)", 33, 0, 36, 3, 1'b1);
+    wait_sent(200000);
+
+    // code groups at 30 and 40 around a skipped group
+    note("case b: HEVC group 16, groups at 30 and 40, a skipped group at 35, then a prediction of 38");
+    set_row(0, 4, 30, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    send_case(case_block(2, 0, 0, 0, 0, 4, 1'b1, 1'b1, 30, 2040), "case b, group at (0,0)", 30, 0, 30, 0, 1'b1);
+    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 40, 2040), "case b, group at (16,0)", 30, 0, 40, 10, 1'b1);
+    block = gen.new_skip(0, 4, 3, 3, 1'b1);
+    send_case(block, "case b, skipped group at (0,16)", 35, 0, 35, 0, 1'b0);
+    send_case(case_block(2, 4, 4, 4, 4, 4, 1'b1, 1'b1, 36, 2040), "case b, group at (16,16)", 38, 0, 36, -2, 1'b1);
+
+    // split a 32x32 CU into 16x16 blocks, one delta for the whole CU
+    note("case c: HEVC group 16, a 32x32 CU of four 16x16 blocks codes one delta");
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    send_case(case_block(2, 0, 0, 0, 0, 5, 1'b1, 1'b0, 34, 2040), "case c, block at (0,0)", 30, 0, 34, 4, 1'b1);
+    send_case(case_block(2, 4, 0, 0, 0, 5, 1'b0, 1'b0, 30, 0), "case c, block at (16,0)", 30, 0, 34, 0, 1'b0);
+    send_case(case_block(2, 0, 4, 0, 0, 5, 1'b0, 1'b0, 34, 2040), "case c, block at (0,16)", 30, 0, 34, 0, 1'b1);
+    block = case_block(2, 4, 4, 0, 0, 5, 1'b0, 1'b1, 32, 2040, 34, 2040);
+    block.expect_ineligible = 0;
+    send_case(block, "case c, block at (16,16) with a cheaper candidate at 32", 30, 1, 34, 0, 1'b1);
+    send_case(case_block(2, 8, 0, 8, 0, 4, 1'b1, 1'b1, 31, 2040), "case c, group at (32,0)", 34, 0, 31, -3, 1'b1);
+
+    // code a delta in the first of four 8x8 CUs, none in the second
+    note("case d: HEVC group 16, four 8x8 CUs, the first codes +4, the second wins uncoded");
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    send_case(case_block(1, 0, 0, 0, 0, 3, 1'b1, 1'b1, 34, 2040), "case d, CU at (0,0)", 30, 0, 34, 4, 1'b1);
+    send_case(case_block(1, 2, 0, 2, 0, 3, 1'b0, 1'b1, 38, 2040, 30, 0), "case d, CU at (8,0)", 30, 1, 34, 0, 1'b0);
+    send_case(case_block(1, 0, 2, 0, 2, 3, 1'b0, 1'b1, 34, 2040), "case d, CU at (0,8)", 30, 0, 34, 0, 1'b1);
+    send_case(case_block(1, 2, 2, 2, 2, 3, 1'b0, 1'b1, 30, 0), "case d, CU at (8,8)", 30, 0, 34, 0, 1'b0);
+    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 36, 2040), "case d, group at (16,0)", 34, 0, 36, 2, 1'b1);
+    drain(40000);
+  endtask
+
   // QP tracking cases
   task automatic test_qp();
     int x;
     int y;
-    dut_set(ADDR_LAMBDA, 'h0C00);
     gen.noisy = 1'b0;
     gen.chroma = 1'b0;
     gen.skip_percent = 0;
     gap_percent = 5;
+    qp_directed();
+    dut_set(ADDR_LAMBDA, 'h0C00);
 
     // a 32x32 CU split into four 16x16 blocks at group 16
     note("group 16: split CU, uncoded blocks around coded ones, skipped CUs");
@@ -878,6 +957,7 @@
   task automatic test_smallblocks();
     int x;
     int y;
+    int lead_before;
     set_row(0, 6, 30, 0, 0);
     gen.inter_percent = 0;
     gen.noisy = 1'b0;
@@ -891,17 +971,27 @@
     small_run("8x8_alternate", 1, 1, 1'b1, 32);
 
     // records ahead of their streams
-    note("a 32x32 block, then eight 8x8 blocks");
+    // Every block has levels of its own magnitude, so a stream paired with the
+    // wrong record shows as a level mismatch. The 32x32 stream holds its slot for
+    // 128 beats while the 8x8 records leave within their latency bound, so exactly
+    // seven records lead until a slot frees for the last block.
+    note("a 32x32 block, then seven 8x8 blocks, then one more");
+    lead_before = lead_most;
+    lead_most = 0;
     gen.row_first = 1'b1;
     gen.ctu_first = 1'b1;
-    gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 5, 1'b1, 1'b1, FILL_BIG, 1, 30, 0, 0, 0));
+    send_case(case_block(3, 0, 0, 0, 0, 5, 1'b1, 1'b1, 30, 1500), "pairing, 32x32 block", 30, 0, 30, 0, 1'b1);
     /*verilator unroll_disable*/
     for (int i = 0; i < 8; i++) begin
       gen.zorder(i, 3, x, y);
-      gen.send(gen.craft_block(1, 0, 8 + x, y, 8 + x, y, 3, 1'b1, 1'b1, FILL_BIG, 1, 30, 0, 0, 0));
+      send_case(case_block(1, 8 + x, y, 8 + x, y, 3, 1'b1, 1'b1, 30, 2000 + 640 * i), $sformatf("pairing, 8x8 block %0d", i), 30, 0, 30, 0, 1'b1);
     end
     drain(40000);
     note($sformatf("most coded records ahead of their streams: %0d", lead_most));
+    check(lead_most == 7, $sformatf("smallblocks: %0d coded records led their streams in the pairing sequence, expected 7", lead_most));
+    if (lead_before > lead_most) begin
+      lead_most = lead_before;
+    end
   endtask
 
   // run the selected test
@@ -927,6 +1017,7 @@
     endcase
     drain(40000);
     note($sformatf("%0d blocks, %0d records (%0d coded, %0d errors), %0d streams, most records leading %0d", blocks_accepted, records_seen, coded_seen, errors_seen, streams_done, lead_most));
+    note($sformatf("error records: %0d of %0d, %0d of them random blocks; %0d random blocks given their group QP, %0d left without it", errors_seen, records_seen, random_errors_seen, settled_blocks, unsettled_blocks));
     check(records_seen > 0, "no records seen");
     if (mismatches == 0 && !run_over) begin
       $display("BENCH PASS");
