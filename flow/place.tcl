@@ -5,15 +5,15 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage scan_swap
 set block [ord::get_db_block]
 
-# time at the slow corner with the flow's derate
+# time at the slow corner
+# The derates, uncertainty and case analysis come from the constraints alone,
+# as sign-off reads them.
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 foreach {layer resistance} $layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_timing_derate -early [expr {1.0 - $derate_percent / 100.0}]
-set_timing_derate -late [expr {1.0 + $derate_percent / 100.0}]
 
 # keep room for hold buffers beside the SRAM pins
 # Every SRAM input needs some hold buffers in front of it, so the channels
@@ -46,9 +46,19 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# repair slew, capacitance and fanout, then legalize
+# repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# repair setup with margin for the routes, then legalize
+set_dont_use $setup_repair_dont_use
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
+detailed_placement
+
+# Repair once more on the legal placement, because legalizing the first
+# repair's cells moves some of them far off their late paths.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 detailed_placement
 check_placement
 

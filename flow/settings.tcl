@@ -140,4 +140,12 @@ set clock_layers M4-M7
 set place_density 0.62
 set channel_max_density 70
 set flow_threads 8
-set derate_percent 5.0
+
+# setup repair after placement, margin in ps
+# Global routes read 30 to 50 ps worse than the placement estimate, so the
+# repair aims 30 ps past zero.
+set setup_margin 30
+set setup_repair_passes 10
+# Setup repair takes no SLVT cells, so that the share limit leaves room for
+# the SLVT clock tree and the repairs after it.
+set setup_repair_dont_use {*_ASAP7_75t_SL}
