@@ -42,3 +42,18 @@ selection's delta-bits stage on the one-cycle QP loop. All met by 22.8 ps or
 more on global routes. Hold at ideal clocks was -7.6 ps at input port
 registers (minimum input delay 0 and 8 ps of uncertainty), which is left to
 repair after the clock tree.
+
+The committed flow, rerun from a fresh synthesis (70,593 cells) with the
+reset fix of run 003 in the RTL, gave the figures of the README
+(``make synth flow flow-report``):
+
+.. code-block:: text
+
+   report: die 265.572 x 166.050 um, core 263.412 x 163.890 um
+   report: 83009 instances, utilization 62.36 % (cells, taps and macros over the core)
+   report: 77088 logic cells, LVT 30122, RVT 43149, SLVT 3817 (5.0 %)
+   worst slack max 29.5
+   worst slack min 0.1
+   report: timing on global routes
+   worst slack max 21.3
+   Total          6956809        873571           12.56%             0 /  0 /  0

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at SS in the
+``func`` mode with the 5% derate; placement runs use ideal clocks and the
+placement estimate, with the global-route estimate in brackets. Area is the
+placed standard-cell area without macros, taps or fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 001
+     - synthesis
+     - -57 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,908 (with macros)
+     - ``001-first-synthesis.rst``
+   * - 002
+     - placement
+     - -1297
+     - -227,151
+     - -6.7
+     - 0
+     - not routed
+     - n/a
+     - ``002-first-placement.rst``
+   * - 003
+     - placement
+     - -2.0 (-6.0)
+     - -3.5
+     - -7.6
+     - 1 track
+     - not routed
+     - n/a
+     - ``003-reset-path.rst``
+   * - 004
+     - placement
+     - +29.5 (+21.3)
+     - 0
+     - +0.1
+     - 0
+     - not routed
+     - 12,575
+     - ``004-placement-repair.rst``
