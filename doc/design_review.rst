@@ -14,9 +14,17 @@ Severity H is a wrong output, a hang or a missed requirement on legal input.
 Severity M is a wrong output under a rarer legal sequence, or a margin that
 nothing checked. The covering tests are runs of the top-level testbench
 (``workload``, ``mixed``, ``qp``, ``bank``, ``ring``, ``core_reset``,
-``ring_reset``, ``malformed``, ``smallblocks``), the latency assertion in the
-RTL, sign-off checks, and the project's flow scripts. A row is marked planned
-until its covering run exists and has passed.
+``ring_reset``, ``malformed``, ``smallblocks``, and ``ties`` for near ties in
+the decision), the latency assertion in the RTL, sign-off checks, and the
+project's flow scripts.
+
+The state column says "passes" only where a recorded run shows it, and
+names that run. "Planned, test written" means that the covering test is in
+the testbench but no run record shows it passing yet. "Planned" means that
+the covering step has not run, which holds for the clock tree, routing, the
+drop analysis, hold at FF, the two-copy abutment, the scan shift simulation
+and the pass-through script. Where a fix was changed after the first review,
+by a second-review row or by the RTL, the fix column says so.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +43,9 @@ until its covering run exists and has passed.
        second delta at (16, 0), but the decoder takes the group from the CU.
      - A group opens only at ``coef_qg_first``, and the sideband carries the
        CU's area.
-     - ``qp``
-     - planned
+     - ``qp`` (a 32x32 CU split into four 16x16 blocks codes exactly one
+       delta)
+     - planned, test written
    * - DR-2
      - H
      - Four 8x8 CUs in one 16x16 group, the first coded at 4 above the
@@ -45,16 +54,16 @@ until its covering run exists and has passed.
      - The group QP is the prediction plus the coded delta. Each CU's area is
        written with it when the CU ends, which also sets the previous-group
        QP.
-     - ``qp``
-     - planned
+     - ``qp`` (an uncoded CU after a coded one in a 16x16 group)
+     - planned, test written
    * - DR-3
      - H
      - A CU without residual never reaches the tracker, so a later group is
        predicted from stale neighbours (40 where the decoder has 38).
      - A one-beat skip transfer (``coef_skip``) writes the QP map and the
        previous-group QP.
-     - ``qp``
-     - planned
+     - ``qp`` (a skipped group at 35, after which (16, 16) predicts 38)
+     - planned, test written
    * - DR-4
      - M
      - A one-candidate 4x4 block read two cycles after the previous block
@@ -62,9 +71,11 @@ until its covering run exists and has passed.
        cycles after its last read.
      - Lambda times the delta-QP bits is added in the select stage, the
        decision loop is short, and a block's read ends at least four cycles
-       after the previous one. The chain is 26 cycles.
-     - ``smallblocks``, RTL latency assertion
-     - planned
+       after the previous one. The revised plan's chain of 26 cycles is 23
+       in the RTL.
+     - ``smallblocks`` (4x4, 8x8 and 16x16 blocks against the rate rule),
+       the RTL's 28-cycle assertion in every run
+     - planned, test written
    * - DR-5
      - M
      - A Cb block at luma QP 40 in 4:2:0 is quantized at 40 instead of the
@@ -72,7 +83,7 @@ until its covering run exists and has passed.
      - ``coef_qp`` always carries the luma QP. The chroma QP comes from the
        ring-written chroma table and offsets.
      - ``mixed``
-     - planned
+     - planned, test written
    * - DR-6
      - M
      - A one-candidate 32x32 block followed by seven 8x8 blocks sends seven
@@ -83,8 +94,9 @@ until its covering run exists and has passed.
        stream, up to seven coded records lead, and ``lvl_first`` marks a
        stream. The leading record departs from the requirements' wording for
        the reason given.
-     - ``smallblocks`` (that sequence), pairing check in every run
-     - planned
+     - ``smallblocks`` (a 32x32 block, then eight 8x8 blocks, with exactly
+       seven coded records leading), pairing check in every run
+     - planned, test written
    * - DR-7
      - M
      - The coefficient-domain error of a 4x4 block is 64 times its pixel
@@ -96,7 +108,7 @@ until its covering run exists and has passed.
        sizes. The weight entry is round(65536 / m). The arithmetic is the
        specification's own.
      - ``mixed`` (non-flat lists at every size, against the reference model)
-     - planned
+     - planned, test written
    * - DR-8
      - H
      - A core-side register read answers after about 12 ns while the packet
@@ -105,8 +117,9 @@ until its covering run exists and has passed.
      - All registers live in the ring domain, so a packet completes as it
        passes. Configuration crosses by a four-phase handshake, and a write
        that finds it busy is refused with the error bit.
-     - ``ring`` (back-to-back unicasts and broadcasts to one copy)
-     - planned
+     - ``ring`` (back-to-back reads and broadcasts to one copy, a write into
+       a busy crossing, a broadcast table load back to back and paced)
+     - planned, test written
    * - DR-9
      - H
      - A broadcast bank change while one copy's core is in reset, and then a
@@ -116,30 +129,33 @@ until its covering run exists and has passed.
      - Four-phase level handshake. The core acts only on a request it has
        seen low since its reset. Held data has no reset, settings are
        absolute, and the core's reset is readable in ``STATUS``.
-     - ``core_reset`` (resets of 2, 6 and 40 cycles at each handshake phase,
-       each followed by a checked read)
-     - planned
+     - ``core_reset`` (resets of 2, 6 and 40 cycles at twelve points of the
+       handshake, each followed by a checked read)
+     - planned, test written
    * - DR-10
      - H
      - A bank change acknowledged in four ring cycles, during a 32x32 block
        read over 512 core cycles, lets the next table's words land in the
        bank being read. Two changes before one boundary cancel.
-     - The bank is taken at a row-start block (R2-4), and weight words go
-       only to the bank not read. ``STATUS`` shows the bank and the pending
-       change, and weight writes are refused while it is pending (R2-6).
+     - Changed by R2-4 and R2-6 from a change at any block boundary. The
+       bank is taken at a row-start block, and weight words go only to the
+       bank not read. ``STATUS`` shows the bank and the pending change, and
+       weight writes are refused while it is pending.
      - ``bank`` (change issued mid-candidate, on the last beat and with the
-       input idle)
-     - planned
+       input idle, refused weight writes while it is pending, a matrix used
+       again after its bank was rewritten)
+     - planned, test written
    * - DR-11
      - M
      - ``rst_n`` falls just after an edge with ``coef_valid`` high. A ready
        register that resets one edge late takes a beat at the next edge,
        while the logic behind the port is already being reset.
-     - ``coef_ready``, ``res_valid`` and ``lvl_valid`` are ANDed with the
-       registered core reset (R2-3).
+     - Changed by R2-3 from the synchronizer's output. ``coef_ready``,
+       ``res_valid`` and ``lvl_valid`` are ANDed with the registered core
+       reset, and ``ring_out_valid`` with the registered ring reset.
      - ``core_reset``, ``ring_reset`` (each reset alone in mid-traffic, and
        an access in the first cycle after it ends)
-     - planned
+     - planned, test written
    * - DR-12
      - H
      - A core reset in mid-traffic clears lambda, codec, group size and bank,
@@ -149,14 +165,15 @@ until its covering run exists and has passed.
        after a core reset must start a row, and earlier blocks get
        ``res_error``.
      - ``core_reset`` (non-default settings, against the model)
-     - planned
+     - planned, test written
    * - DR-13
      - M
      - A register behind a clock gate that stays off through the reset gets
        no edge and keeps a stale value.
      - The enable of every clock gate is ORed with its domain's reset.
      - ``core_reset``, four-state reset simulation
-     - planned
+     - planned, test written for ``core_reset``, the four-state simulation
+       planned
    * - DR-14
      - H
      - In VVC, a prediction of -12 and a winner at 63 give a raw delta of 75,
@@ -168,7 +185,7 @@ until its covering run exists and has passed.
        prediction uses an arithmetic shift.
      - ``qp`` (the four corner pairs of each codec, neighbours at -12 and
        -10)
-     - planned
+     - planned, test written
    * - DR-15
      - M
      - A coefficient of -32768 at QP -12 in a flat 32x32 block gives a raw
@@ -176,8 +193,8 @@ until its covering run exists and has passed.
        16-bit absolute value of -32768 lowers the rate.
      - The signed level is clipped, magnitudes are unsigned, and every width
        and saturation is stated.
-     - ``mixed`` (extreme coefficients at QP -12 and 63)
-     - planned
+     - ``malformed`` (extreme coefficients at QP -12 and 63)
+     - planned, test written
    * - DR-16
      - M
      - At FF a scan flop's clock-to-output against the next copy's scan-in
@@ -199,7 +216,7 @@ until its covering run exists and has passed.
        has one register stage, and a ring reset is column-wide.
      - ``ring`` (hops 0, 7, 8 and 15, and a broadcast through a modelled
        column)
-     - planned
+     - planned, test written
    * - DR-18
      - M
      - ``coef_last`` on beat 5, a fifth candidate, or sideband that changes
@@ -207,7 +224,7 @@ until its covering run exists and has passed.
      - The sideband is sampled on a candidate's first beat, candidates end
        by beat count, and the malformed cases set ``res_error``.
      - ``malformed``
-     - planned
+     - planned, test written
    * - DR-19
      - H
      - Sign-off adds 2.0 mW to each SRAM's own power of about 4.1 mW. At
@@ -227,16 +244,16 @@ until its covering run exists and has passed.
        set from the first synthesis, and the clock script measures SRAM clock
        pins too.
      - first synthesis cell count, clock script
-     - planned
+     - passes for the count (run 001, 71,914 cells), clock script planned
    * - DR-21
      - H
      - The 18 macros take 36.8% of a 250 x 156 um die, and 78,000
        scan-mapped instances bring utilization to 68 to 73%, against the 62%
        target.
-     - The die is planned at about 268 x 168 um and fixed from the first
-       placement at 62%.
+     - The die is sized from the netlist for 62% at the start, which gave
+       265.6 x 166.1 um.
      - placed utilization (floorplan check script)
-     - planned
+     - passes (61.87% placed in run 002, 62.36% in run 004)
    * - DR-22
      - H
      - A 16x16 product in one stage misses at SS by 41 ps on LVT cells. The
@@ -244,10 +261,12 @@ until its covering run exists and has passed.
        cycles.
      - Every product of 15 bits or more takes two stages, the weight and
        scale product is formed before distribution, and the per-candidate
-       scaling sits in the cost unit. The lane has 12 stages and the chain
-       26 cycles.
-     - RTL latency assertion, sign-off setup at SS
-     - planned
+       scaling sits in the cost unit. The revised plan's 12 lane stages and
+       26-cycle chain are 10 stages to the lane sums and 23 cycles in the
+       RTL.
+     - RTL latency assertion, placed and sign-off setup at SS
+     - placed setup passes (run 004, +29.5 ps at SS), assertion test
+       written, sign-off setup planned
    * - DR-23
      - H
      - A trial clock tree from the mid-west pin at SS gave 330 to 409 ps with
@@ -271,9 +290,10 @@ until its covering run exists and has passed.
      - The stock tap command skips channels narrower than 14 um, which leaves
        registers at the channel bottoms 25 to 42 um from a tap, against
        sign-off's 30 um.
-     - Taps in narrow channels are placed by script.
+     - The kit's end caps tap every channel row, and a script adds taps to
+       any longer stretch left bare in rows under 14 um.
      - sign-off early tap rule
-     - planned
+     - passes (early sign-off on the placed layout of run 004)
    * - DR-26
      - M
      - The SRAMs' 50 ps hold at FF against a flop's 28 ps clock-to-output
@@ -289,8 +309,9 @@ until its covering run exists and has passed.
        the east outputs have about 170 ps after clock-to-output, so an SRAM
        or logic straight to a pin fails. Two abutted copies could each spend
        2.38 ns of the 4.0 ns ring period.
-     - Every port, ring and scan ports included, is registered next to its
-       pin.
+     - Every port on ``clk`` is registered next to its pin. Changed in the
+       RTL for the ring, whose outputs are driven from the ring input
+       register through the packet logic within 2.38 ns.
      - sign-off port budgets, two-copy abutment timing run
      - planned
    * - DR-28
@@ -301,23 +322,24 @@ until its covering run exists and has passed.
        is a real miss. The limit changes only if the sizing parameter must
        fall to four.
      - ``workload``
-     - planned
+     - planned, test written
    * - R2-1
      - H
      - Lambda followed each candidate's QP, so a lower QP carried a smaller
        lambda and nearly always won.
      - One committed lambda for each block, written over the ring
-       (``LAMBDA``). Distortion keeps its per-candidate step scaling.
+       (``LAMBDA``). Distortion keeps its per-candidate step scaling. This
+       replaces the first plan's lambda scaled by each candidate's QP.
      - ``mixed``
-     - planned
+     - planned, test written
    * - R2-2
      - H
      - In VVC the first group of a CTU row is predicted from the QP of the CU
        above it in the row above, which the macro never sees.
      - Sideband ``coef_above_qp`` and ``coef_above_avail``, sampled with
        ``coef_row_first``.
-     - ``qp``
-     - planned
+     - ``qp`` (VVC row starts with the above QP at -12 and 63)
+     - planned, test written
    * - R2-3
      - M
      - The asynchronous assertion of a reset reached the port gates and the
@@ -325,7 +347,7 @@ until its covering run exists and has passed.
      - Each reset is synchronized on assertion and release, ports are gated
        only by the registered reset, and the clocks must run during reset.
      - ``core_reset``, ``ring_reset``
-     - planned
+     - planned, test written
    * - R2-4
      - H
      - A bank change taken at any block boundary could not be aligned with a
@@ -333,14 +355,16 @@ until its covering run exists and has passed.
      - ``BANK`` is taken at a row start, with the codec, slice QP and chroma
        tables.
      - ``bank``
-     - planned
+     - planned, test written
    * - R2-5
      - H
      - A QP map at 8x8 granularity keeps one QP for four VVC 4x4 CUs, so
        their neighbour QPs are lost.
-     - The map holds the CTU at 4x4 granularity (16 x 16 entries).
-     - ``qp``
-     - planned
+     - The map holds the CTU at 4x4 granularity (16 x 16 entries), in place
+       of the first plan's 8x8 map.
+     - ``qp`` (four VVC 4x4 CUs in one group, after which the next group
+       predicts 33)
+     - planned, test written
    * - R2-6
      - M
      - A weight word written after a ``BANK`` write, but before the core
@@ -348,5 +372,5 @@ until its covering run exists and has passed.
        overwrote the list just loaded.
      - ``WEIGHT_DATA`` writes are refused from a ``BANK`` write until the core
        reports the new bank.
-     - ``bank``
-     - planned
+     - ``bank`` (weight writes refused while the change is pending)
+     - planned, test written

@@ -49,9 +49,10 @@ repository. Every boundary arc of each Liberty model is to be checked within
 Outline and pins
 ----------------
 
-The die is planned at about 268 x 168 um. Its size is fixed from the first
-placement, so that cells, taps and macros fill 62% of the core. Pins are
-placed by edge as follows.
+The die is 265.572 x 166.050 um, sized from the netlist so that cells, taps
+and macros fill 62% of the core at the start (runs 002 and 004). The
+specification's section Floorplan derives it. Pins are placed by edge as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +76,10 @@ placed by edge as follows.
        ``scan_en_out``, ``test_mode_out``
      - each at the x of its south partner
 
-Pins on the west and east edges use horizontal layers, and pins on the north
-and south edges use vertical ones. Signals inside the macro use M1 to M7, and
-the supply grid uses M8 and M9.
+Pins on the west and east edges use M4, or M6 beside the SRAM rows, and pins
+on the north and south edges use M5. Signals inside the macro are routed on
+M2 to M7. The supply reaches the macro on M9, with M8 beneath it, and the
+grid uses M1, M2 and M5 to M7 only inside the macro.
 
 Abutment
 --------
@@ -85,8 +87,9 @@ Abutment
 Every copy is placed in the same orientation, directly north of the one
 before. The north pins of one copy then meet the south pins of the next at
 identical x, so the ring, the scan chains, ``scan_en`` and ``test_mode``
-connect with no routing. The M9 straps run the full height of the macro at a
-fixed pitch from the west edge, so they continue across the seam as well.
+connect with no routing. The M9 straps, 1.2 um wide, run the full height of
+the macro every 7.2 um for each net from 1.8 um off the west die edge, so
+they continue across the seam as well.
 Two abutted copies must show no DRC at the seam, and a two-copy abutment with
 its own timing run at FF in both modes is planned to show this.
 
@@ -100,10 +103,11 @@ Power
 
 The M9 straps are the macro's supply pins, and each net has at least two
 straps over every SRAM. Connect your grid to every strap. The macro's static
-drop is to stay within 2% of each rail at SS, counted with 2.0 mW for each
-SRAM on top of the power its Liberty model gives. Because the drops of the
-two levels add, the drop of your grid to the M9 straps must come out of the
-chip's own share of the budget.
+drop is to stay within 2% of each rail at SS (12.6 mV), counted with 2.0 mW
+for each SRAM on top of the power its Liberty model gives. Because the drops
+of the two levels add, the drop of your grid to the M9 straps must fit in
+what the macro's own drop leaves of the 12.6 mV. The drop has not been
+analysed yet.
 
 Clocks and port budgets
 -----------------------
@@ -154,13 +158,20 @@ The ring column
 You inject packets at the south pins of the southmost copy and receive them
 at the north pins of the northmost copy. Hop count h addresses the copy h
 places north of the injection point, so hop 0 is the southmost copy and hop 7
-the northmost in a column of eight. A packet takes one ``ring_clk`` cycle for
-each copy, so it returns eight cycles after you injected it, and you can
-inject one packet every cycle. Writes that start a transfer to one copy's
-core must be paced, as the interface guide describes.
+the northmost in a column of eight. Each copy drives ``ring_out_*`` from its
+ring input register through the packet logic, so a packet takes one
+``ring_clk`` cycle for each copy. It returns eight cycles after you injected
+it, and you can inject one packet every cycle.
 
-A copy in ring reset forwards nothing, so a ring reset of one copy stops the
-whole column. Drive ``ring_rst_n`` of every copy from one source.
+Each copy refuses every write but one to ``ERRORS`` while its crossing to
+the core is busy or its core is in reset, and ``WEIGHT_DATA`` writes while a
+bank change is pending. A crossing request that the core does not answer
+within 16 ``ring_clk`` cycles is dropped. Pace the writes to one copy as the
+interface guide describes.
+
+``ring_out_valid`` is gated by the copy's registered ring reset, so a copy in
+ring reset forwards nothing, and a ring reset of one copy stops the whole
+column. Drive ``ring_rst_n`` of every copy from one source.
 
 Resets and test mode
 --------------------
@@ -169,6 +180,9 @@ At power-up, start both clocks, hold ``rst_n`` and ``ring_rst_n`` low for at
 least two periods of their clocks with ``scan_en`` and ``test_mode`` at 0,
 and then release them in either order. ``coef_ready`` rises once both domains
 have left reset and the core has taken its configuration from the ring.
+Every block before the first transfer with ``coef_row_first`` after a core
+reset gets a record with ``res_error``, so start each copy's traffic with a
+row start.
 
 You may reset the core of one copy alone. Its stream in progress stops
 without ``lvl_last``, and coded records whose streams have not arrived never
@@ -199,7 +213,8 @@ scan shift simulation through every chain is planned.
 State
 -----
 
-The layout is not routed yet, and none of the views above has been produced.
-The die size, pin positions, strap pitch and chain lengths are planned values
-until the first placement and scan insertion fix them, and the timing and
-drop figures above are targets, not measured results.
+The layout is placed (run 004) but not routed, and none of the views above
+has been produced. The die size, pin positions and strap pitches are those
+of the placed layout. The clock tree is not built, the chain lengths wait
+for scan insertion, and the timing and drop figures above are targets, not
+measured results.

@@ -48,9 +48,11 @@ resets and modes.
 Each reset pin is sampled by a two-flop synchronizer in its own domain, for
 assertion and release alike. The domain enters reset at the second rising
 edge that samples the pin low (the entry edge) and leaves it at the second
-rising edge that samples the pin high (the release edge). Transfers at the
-entry edge complete as usual. After the entry edge, up to and including the
-release edge, the domain takes and offers nothing. The first edge at which it
+rising edge that samples the pin high (the release edge). At the entry edge,
+an output presented in the cycle that ends there is delivered, and an input
+sampled there is taken but dropped with the logic behind it. After the entry
+edge, up to and including the release edge, the domain takes and offers
+nothing. The first edge at which it
 can take or offer a transfer is the one after the release edge.
 
 Both clocks must run while either reset is asserted, because every register
@@ -110,12 +112,14 @@ beat is well formed whichever other fields are checked.
 
 * while the core is in reset, and after the release edge until the core has
   taken its configuration from the ring domain (see Core reset);
-* while both candidate buffer sets hold a block;
-* while a smaller block stalls the input, as the specification's section
-  Throughput and latency describes.
+* while both candidate buffer sets hold a block.
 
 With 32x32 blocks of up to four candidates and no reset, ``coef_ready``
-stays 1 and a beat is taken every cycle.
+stays 1 and a beat is taken every cycle. Smaller blocks can fill both sets,
+because a block's read waits until its weight matrix is loaded, a level slot
+is free, and the previous block's read ended at least four cycles before.
+The rate that you can count on for a run of equal small blocks is the rule
+in the specification's section Throughput and latency.
 
 Result records and level streams
 --------------------------------
@@ -268,10 +272,13 @@ A packet has these fields.
      - data
      - write data, or the register that a read returns
 
-Each copy samples ``ring_in_*`` at every rising edge of ``ring_clk``, handles
-the packet at that edge and drives the result on ``ring_out_*`` for the next
-cycle. A packet therefore takes one ``ring_clk`` cycle to pass a copy, and the
-ring never waits, so you can inject one packet every cycle. An invalid packet
+Each copy registers ``ring_in_*`` at every rising edge of ``ring_clk``. In
+the following cycle it handles the packet and drives the result on
+``ring_out_*`` from that input register through the packet logic, and a
+write takes effect at the end of that cycle. ``ring_out_valid`` is the
+registered valid ANDed with the registered ring reset. A packet therefore
+takes one ``ring_clk`` cycle to pass a copy, and the ring never waits, so you
+can inject one packet every cycle. An invalid packet
 leaves as an invalid packet. A valid packet is handled as follows.
 
 .. list-table::
@@ -305,8 +312,8 @@ Registers
 ---------
 
 Every register lives in the ring domain, so a packet completes in the cycle
-in which it passes the copy. A read returns the register as it was before
-that edge, and a write is seen by a read one cycle later.
+in which it passes the copy. A read returns the register as it was at the
+start of that cycle, and a write is seen by a read in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +391,9 @@ Reads of ``WEIGHT_DATA`` and of unlisted addresses return 0. The registers
 ``LAMBDA``, ``CODEC``, ``GROUP``, ``SLICE_QP``, ``CHROMA_OFFSET``, ``BANK``
 and ``CHROMA_TABLE`` form the configuration. The meaning of each setting is
 given in the specification's sections Quantizer arithmetic, QP tracking and
-Weights. The outcome of a value outside its stated range is not specified,
-so you must write only values in range.
+Weights. A ``GROUP`` write outside 3 to 6 is refused. The outcome of any
+other value outside its stated range is not specified, so you must write
+only values in range.
 
 .. list-table::
    :header-rows: 1
@@ -412,23 +420,24 @@ so you must write only values in range.
 
 Bits 0 and 2 pass through two-flop synchronizers, so they follow the core
 within three ``ring_clk`` cycles. Bits 1 and 3 are set at the edge of the
-write that causes them. Bit 4 is 0 after a ring reset.
+write that causes them. Bit 3 is also set from a core reset until the core
+has taken its configuration again. Bit 4 is 0 after a ring reset.
 
-A write is refused in these cases:
+A write to ``ERRORS`` is never refused. Any other write is refused in these
+cases:
 
-* the address is unlisted, or the register is ``ID`` or ``STATUS``;
-* the write would start a transfer to the core (a configuration register, or
-  ``WEIGHT_DATA`` at 0x17) and ``STATUS`` shows the crossing busy or the core
-  in reset;
+* ``STATUS`` shows the crossing busy or the core in reset (bit 3 or 2);
 * the address is in ``WEIGHT_DATA`` (0x10 to 0x17) and ``STATUS`` shows a
-  bank change pending.
+  bank change pending (bit 1);
+* the address is unlisted, or the register is ``ID`` or ``STATUS``;
+* the register is ``GROUP`` and the value is outside 3 to 6.
 
-A refused write changes no register and starts no transfer. Its packet leaves
-with the error bit set, ``STATUS`` bit 4 is set, and ``ERRORS`` counts one.
-A write to ``ERRORS`` of any value clears the count and bit 4, and it is
-never refused. Writes to ``ERRORS``, ``WEIGHT_ADDR`` and ``WEIGHT_DATA`` at
-0x10 to 0x16 start no transfer, so they are accepted while the crossing is
-busy.
+The first case covers ``WEIGHT_ADDR`` and the sub-words at 0x10 to 0x16 as
+well, although they start no transfer, because they are assembled in the
+held data that a transfer carries. A refused write changes no register and
+starts no transfer. Its packet leaves with the error bit set, ``STATUS`` bit
+4 is set, and ``ERRORS`` counts one. A write to ``ERRORS`` of any value
+clears the count and bit 4.
 
 Configuration and weights
 -------------------------
@@ -438,9 +447,15 @@ configuration to the core. A write to ``WEIGHT_DATA`` at 0x17 sends the
 assembled word with the address in ``WEIGHT_ADDR``. Either one sets
 ``STATUS`` bit 3 at its edge, and the bit clears when the handshake with the
 core has ended. That takes several ``ring_clk`` cycles, and the exact count
-depends on the phase between the clocks. You must either read bit 3 before
-the next transfer or check the error bit of each returned packet and write
-again.
+depends on the phase between the clocks. Because every write but one to
+``ERRORS`` is refused while bit 3 is set, you must either read bit 3 before
+the next write to the copy or check the error bit of each returned packet
+and write again.
+
+A request that sees no acknowledge for 16 ``ring_clk`` cycles is dropped.
+This happens only around a core reset, which can be too short for the ring
+domain to see. A dropped configuration is sent again when the core leaves
+reset, and a dropped weight word is lost (see Core reset).
 
 The core keeps the configuration it receives and commits it at read starts
 in the candidate buffers. Lambda is committed at the read start of every
@@ -466,10 +481,10 @@ A weight word is written into the bank that the core does not read. The words
 and entries of a bank are laid out as in the specification's section
 Weights. To load a new scaling-list set and use it, do the following:
 
-1. Read ``STATUS`` and wait for bit 1 to be clear.
+1. Read ``STATUS`` and wait for bits 1 and 3 to be clear.
 2. For each word, write ``WEIGHT_ADDR``, then ``WEIGHT_DATA`` at 0x10 to 0x17
    in any order with 0x17 last, and wait for bit 3 to clear before the next
-   0x17.
+   word's first write.
 3. Write ``BANK`` with the bank just loaded (the complement of ``STATUS``
    bit 0).
 4. The core starts to read the new bank at the next row-start block, and
@@ -537,24 +552,30 @@ A core reset alone stops the core at its entry edge.
   domain is itself in reset, because the configuration is sent only when it
   leaves reset.
 * The first block after a core reset must carry ``coef_row_first``, and it
-  commits the configuration that was sent again. Until such a block arrives,
-  every block and skip transfer gets a record with ``res_error`` = 1 and
-  ``res_qp`` = 0, because the QP state is cleared.
+  commits the configuration that was sent again. Every block and skip
+  transfer before the first transfer with ``coef_row_first`` gets a record
+  with ``res_error`` = 1 and ``res_qp`` = 0, because the QP state is
+  cleared. The first transfer with ``coef_row_first`` ends this, even when it
+  is malformed itself.
 
 A configuration write accepted just before the ring domain saw the reset
 still takes effect, because the whole configuration is sent again. A weight
 word whose transfer was under way when the core entered reset may or may not
-be written, so you must write it again after the core has left reset.
+be written, and a request that the core never answers is dropped after 16
+``ring_clk`` cycles, so you must write the word again after the core has
+left reset.
 
 Ring reset
 ----------
 
 A ring reset alone returns every ring register to its reset value.
 
-* The packet that a copy samples at its entry edge is handled and forwarded
-  as usual. From the next cycle the copy drives ``ring_out_valid`` = 0 and
-  drops every packet it receives. Because no packet passes a copy in reset,
-  the whole column loses its traffic, so a ring reset is column-wide.
+* The packet that a copy sampled at the edge before its entry edge is
+  handled and forwarded as usual, and a write in it takes effect at the
+  entry edge. From the entry edge the copy drives ``ring_out_valid`` = 0,
+  and it drops the packet sampled at the entry edge and every later one.
+  Because no packet passes a copy in reset, the whole column loses its
+  traffic, so a ring reset is column-wide.
 * A packet sampled at the release edge is dropped, and the one sampled at the
   next edge is handled normally.
 * The core keeps running on its committed configuration, and it also keeps a
@@ -584,10 +605,12 @@ port, and their outcomes.
    * - two packets at one copy
      - cannot happen, because a copy handles one packet a cycle and every
        packet completes in that cycle
-   * - configuration write or ``WEIGHT_DATA`` 0x17 while the crossing is busy
+   * - any write but one to ``ERRORS`` while the crossing is busy
      - refused
    * - the same while the core is in reset
      - refused
+   * - ``ERRORS`` write while the crossing is busy or the core in reset
+     - accepted
    * - ``WEIGHT_DATA`` write from a ``BANK`` write until ``STATUS`` bit 1
        clears
      - refused
@@ -617,7 +640,8 @@ port, and their outcomes.
      - a configuration is sent again, and a weight word may or may not be
        written
    * - ring reset during a packet
-     - the packet is lost if it reaches any copy after that copy's entry edge
+     - the packet is lost if any copy samples it at or after that copy's
+       entry edge
    * - ring reset during a crossing transfer
      - executed if the core had taken it before the request fell, otherwise
        never

@@ -59,7 +59,10 @@ Ports
 All port registers stand next to their pins. Outputs are driven straight from
 registers, except that ``coef_ready``, ``res_valid`` and ``lvl_valid`` are
 ANDed with the registered core reset (``valid & ~in_reset``), so that no
-transfer is offered or taken while the core is in reset.
+transfer is offered or taken while the core is in reset. The ring has one
+register stage a copy: ``ring_out_data`` is driven from the input packet
+register through the execution logic, and ``ring_out_valid`` from the same
+register ANDed with the registered ring reset.
 
 Coefficient stream (west, inputs sampled on ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,10 +395,13 @@ parallel processing enabled, one slice per picture row start, and a CTU of
   ``group_qp``.
 
 The QP map holds the current CTU at 4x4 granularity (16 x 16 entries of 7
-bits), so VVC's 4x4 CUs keep their own neighbour QPs. A write is seen by a
-read in the next cycle (write-to-read bypass). The loop from the registered
-coded flag of a decision to the next group's registered ``pred`` is one
-cycle.
+bits), so VVC's 4x4 CUs keep their own neighbour QPs.
+
+The QP loop is one cycle and must stay so. A decision registers its group QP
+and coded flag. In the next cycle the map write of that decision is bypassed
+to the reads of the next block, whose neighbour QPs ``qa`` and ``qb`` are
+registered at the end of the same cycle. ``pred`` is formed from the
+registered ``qa`` and ``qb`` in the stage after.
 
 Weights
 -------
@@ -646,11 +652,18 @@ cycles for a 4x4 matrix and 9 for the others. A matrix is fetched again
 after any write to its bank.
 
 The result record leaves at most 28 cycles after the block's last
-candidate-buffer read. The chain is: SRAM read and output register 2,
-distribution 1, second beat of a word 1, lane 12, lane sum 2, cost 4, select
-and QP 3, record register 1, which is 26. A block's read is held so that it
-ends at least four cycles after the previous block's read ended, which keeps
-the decision loop inside the bound for blocks of any size.
+candidate-buffer read, and an assertion in the RTL checks the bound. In the
+RTL the chain from the SRAM read edge to the record edge is 23 cycles:
+
+* read and distribution to the lanes, 3;
+* lane and its sums, 10;
+* sum over the lanes and cost, 6;
+* selection, 3;
+* record register, 1.
+
+A block's read is held so that it ends at least four cycles after the
+previous block's read ended, which keeps the decision loop inside the bound
+for blocks of any size.
 
 Worked examples
 ---------------
@@ -712,3 +725,282 @@ have ``r`` = 4096.
    * - VVC row start
      - above QP -12 available, winner 63
      - pred -12, ``res_dqp`` -1, ``res_qp`` 63
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Coefficients enter on the west edge,
+pass through the candidate buffers and the lanes, and leave as levels on the
+east edge. The SRAMs stand in one row along the south edge and one along the
+north edge, and the logic fills the band between them. The flow scripts find
+every macro and port by query and place them as described here, and the
+floorplan check holds the placed design to it.
+
+Die size
+~~~~~~~~
+
+The die is sized from the synthesized netlist for 62% utilization at the
+start, 1.6 times as wide as it is tall. The floorplan script counts every
+flop as the scan flop that replaces it and adds an estimate of the taps.
+
+.. list-table:: Area at the floorplan (run 004, netlist of 70,593 cells)
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Standard cells, flops counted as scan flops
+     - 12,152.7
+   * - SRAMs, 16 ``fakeram_256x64`` of 16.72 x 42.0 um and 2
+       ``fakeram7_64x256`` of 33.25 x 46.8 um
+     - 14,348.0
+   * - Taps, estimated
+     - about 256
+   * - Total
+     - 26,757
+
+The core must therefore hold 26,757 / 0.62 = 43,160 um2. With a margin of
+1.08 um round the core and the 1.6 to 1 outline, the height rounds to 607
+rows of 0.27 um, which gives the sizes below. Run 002 gave the same die
+within 0.06 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 265.572 x 166.050 um (1.599 to 1)
+   * - Core
+     - 263.412 x 163.890 um, 607 rows
+   * - Macros
+     - 33.2% of the core
+   * - Utilization
+     - 61.8% at the start, 62.36% placed (run 004)
+   * - Instances placed
+     - 83,009, with 77,088 logic cells (run 004)
+
+Macro rows
+~~~~~~~~~~
+
+Each SRAM has its pins on one short edge, the west edge in R0. The two
+macros of a slice (set 0 and set 1) stand as a pair in MY and R0, so that
+their pins face a shared channel of 10.8 um, and the weight bank turns its
+pins to the gap west of it. The north row mirrors the south row top to
+bottom.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Orientation
+   * - South, on the core's south edge
+     - candidate slices 0 and 1, weight bank 0, level slices 0 and 1
+     - pairs MY and R0, bank R0
+   * - North, on the core's north edge
+     - candidate slices 2 and 3, weight bank 1, level slices 2 and 3
+     - pairs R180 and MX, bank MX
+
+A pair is 16.72 + 10.8 + 16.72 = 44.24 um wide. The candidate pairs start at
+the west core edge (x = 1.08 um) and end at 1.08 + 2 x 44.24 = 89.56 um, and
+the level pairs end at the east core edge (264.49 um) and start at
+264.49 - 88.48 = 176.01 um. The weight bank, 33.25 um wide, is centred in the
+86.45 um left between them, which leaves (86.45 - 33.25) / 2 = 26.6 um on
+each side. Every macro has a halo of 1.08 um, in which no rows remain, so a
+pair channel keeps 8.64 um of rows for the registers at the macro pins.
+
+The candidate rows are 42.0 um tall and the banks 46.8 um, so the band
+between the rows is 164.97 - 43.08 = 79.89 um tall, and 70.29 um beside the
+banks. Lanes 0 to 3 read slices 0 and 1, and lanes 4 to 7 read slices 2 and
+3. Placement without guides puts lanes 0 to 3 in the band above the south
+row and lanes 4 to 7 below the north row, and the cost unit, selection, the
+ring node and the control in the middle of the band (run 004). Routes cross
+the macros on M5 to M7, because the SRAMs block M1 to M4 only.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Order
+   * - West
+     - ``coef_*``, ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+       (187 pins)
+     - M4 in the band, M6 beside the macro rows
+     - ``coef_data`` bit 0 southmost, bits 63:0 below ``clk`` and 127:64
+       above it, the sideband between them, ``clk`` at 83.0 um
+   * - East
+     - ``lvl_*``, ``res_*`` (150 pins)
+     - M4 in the band, M6 beside the macro rows
+     - ``lvl_data`` bit 0 southmost, the record and stream controls in
+       the middle
+   * - South
+     - ``ring_in_*``, ``scan_in*``, ``scan_en``, ``test_mode`` (68 pins)
+     - M5
+     - in the two gaps beside weight bank 0, 0.66 um apart
+   * - North
+     - ``ring_out_*``, ``scan_out*``, ``scan_en_out``, ``test_mode_out``
+       (68 pins)
+     - M5
+     - each at the x of its south partner
+
+Pins beside a macro row take M6, because the macro blocks M4 at the edge.
+Every pin is moved clear of the power straps of its layer. Signals are
+routed on M2 to M7 and clocks on M4 to M7. M1 holds only the cell pins and
+the rails.
+
+Taps
+~~~~
+
+Taps stand every 25 um in each row, against sign-off's limit of 30 um from
+any well. The stock tap command places a tap cell as the end cap of every
+row, so every row in a pair channel has a tap at each end and no cell there
+is more than 4.4 um from one. The command may leave rows under 14 um without
+inner taps, so a script adds taps to any stretch longer than twice the tap
+distance without one. In run 004 the script added none, the farthest well
+lies 12.47 um from a tap, and the early sign-off tap rule passes on the
+placed layout.
+
+Power grid
+----------
+
+The grid carries the supply from the M9 straps, which are the macro's
+supply pins, down to the rails of every row and to the M4 supply stripes of
+every SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch for each net (um)
+   * - M1, M2
+     - rails on every row boundary, nets alternating
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps
+     - 0.120
+     - 10.8
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 10.8
+   * - M7
+     - vertical straps
+     - 0.544
+     - 14.4
+   * - M8
+     - horizontal straps
+     - 1.600
+     - 14.4
+   * - M9
+     - vertical straps, full die height, supply pins
+     - 1.200
+     - 7.2
+   * - M5 over each SRAM
+     - macro grid
+     - 0.120
+     - 2.16
+   * - M6 over each SRAM
+     - macro grid
+     - 0.288
+     - 5.4
+
+The rails reach M5 through stacked vias. The vias from M6 to M7 and from M8
+to M9 use a wider cut pitch (0.078 and 0.114 um) than the grid generator
+picks, because sign-off's via spacing rules fail otherwise. The kit gives M8
+and M9 no sheet resistance, so the flow sets one, or drop analysis cannot
+run.
+
+Every pitch is 14.4 um or less, inside the 20 um that the Alkanet-QNT
+design review asks for (row DR-24). The first M9 strap lies 1.8 um from the west die edge, not from
+the core, so every copy has its straps at the same x and a column continues
+them across the seam. The M9 straps of the two nets alternate every 3.6 um,
+73 in all, so a 16.72 um SRAM is crossed by at least four, two of each net.
+The macro grid ties each SRAM's M4 stripes every 2.16 um, so that no stripe
+is fed from one end only.
+
+The static drop must stay within 2% of 0.63 V, which is 12.6 mV, on each
+rail at SS. Sign-off adds 2.0 mW to the power that each SRAM's Liberty model
+gives, which is about 4.1 mW while it is clocked (Alkanet-QNT design
+review, row DR-19), so size the grid for
+6.1 mW an SRAM (9.7 mA at 0.63 V). The chip's grid down to the M9 straps has
+its own drop, and the two add, so the chip must fit its drop into what the
+macro's own result leaves of the 12.6 mV.
+
+The grid is built in the flow. The drop analysis has not run yet, because
+it needs the routed layout, so the drop is planned and has no figure.
+
+Clocking
+--------
+
+``clk`` enters at the mid-west pin, in the band between the macro rows, so
+its trunk reaches both lane bands without crossing a row. The planned tree
+uses SLVT buffers and clock gates, with one level of gates. The SRAM clock
+pins are scheduled about 30 ps early, one buffer ahead of the register
+leaves, which gives the SRAM read stage its margin and covers most of the
+SRAMs' 50 ps hold at FF. Insertion delay must stay at or below 380 ps and
+skew at or below 60 ps at SS, at the registers and the SRAM clock pins,
+measured after routing with the 5% derate. ``ring_clk`` has its own tree
+from its west pin and is not balanced with ``clk``.
+
+The SLVT share must stay at or below 25% of the cells. Placement uses 5.0%
+(run 004), and setup repair takes no SLVT cells, so that the tree and the
+repairs after it have room.
+
+The clock tree is not built yet. Insertion, skew, hold at FF and the SLVT
+share with the tree are planned and have no figures.
+
+Crossing paths
+~~~~~~~~~~~~~~
+
+Paths between ``clk`` and ``ring_clk`` end only at two-flop synchronizers
+or at held data that the handshake keeps stable (see The crossing). The
+constraints bound each such path to one core period, 673.4 ps, without
+clock latency, and drop hold between the clocks, because the synchronizers
+and the handshake tolerate any arrival.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the part of the period that the chip takes outside the macro,
+counted from the mean arrival of the clock at the macro's registers. The
+rest, less the 20 ps setup uncertainty, is left inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left inside
+   * - ``coef_*`` inputs
+     - 270 ps
+     - 673.4 - 270 - 20 = 383.4 ps
+   * - ``coef_ready``
+     - 300 ps
+     - 673.4 - 300 - 20 = 353.4 ps
+   * - ``res_*``, ``lvl_*``
+     - 335 ps
+     - 673.4 - 335 - 20 = 318.4 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1.6 ns
+     - 4000 - 1600 - 20 = 2380 ps
+
+Sign-off holds every port register within 5% of the core period of the mean
+arrival, which is 33.7 ps. An east output register that is clocked that late
+keeps 318.4 - 33.7 = 284.7 ps to the pin, and about 170 ps after its own
+clock-to-output (Alkanet-QNT design review, row DR-27). Every port register on ``clk`` is
+therefore placed next to its pin, with nothing after an output register but
+the reset gate of ``coef_ready``, ``res_valid`` and ``lvl_valid``.
+``ring_out_*`` is driven from the ring input register through the packet
+logic, which fits in the 2.38 ns. Two abutted copies then share one 4.0 ns
+period across the seam, which the two-copy timing run is to check.
+
+The record's latency chain of 23 cycles (see Throughput and latency) leaves
+5 cycles of the 28-cycle bound.
