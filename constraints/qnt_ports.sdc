@@ -64,5 +64,3 @@ set_max_delay 673.4 -ignore_clock_latency -from [get_ports ring_rst_n]
 # Drop hold on the ring reset pin, since it is asynchronous to both clocks.
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# Drop paths from the reset pins to the outputs, because each reset pin is bounded at its synchronizer and no output has a budget against an asynchronous pin. In shift mode test_mode passes the pins straight to the reset nets, which reach the gated valids and ring_out.
-set_false_path -from [get_ports {rst_n ring_rst_n}] -to [all_outputs]

@@ -8,6 +8,8 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode at 1 so that the reset pins bypass their synchronizers, as the tester drives them.
 set_case_analysis 1 [get_ports test_mode]
+# Hold both resets released, because the test procedure keeps them high while the chains shift, and with scan_en at 1 every flop takes its scan input, so no reset value reaches a register.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # ports, crossings and resets
 set constraints_dir [file dirname [file normalize [info script]]]

@@ -10,15 +10,19 @@ the redundant last term keeps a timing arc from the pin, so the timer still
 traced ``ring_rst_n`` through the reset net to ``ring_out_*``. The sign-off
 timer showed the same path on the same DEF (-1191 ps without parasitics).
 
-Two changes followed:
+The bypass is now built from kit cells (INV, two NOR2 and an OR2) inside the
+reset synchronizer wrapper, so case analysis on ``test_mode`` cuts the
+unused input in each mode (commit e6215ab). A false path from the reset pins
+to the outputs was tried beside it and then removed, because with the cell
+bypass it matched no path in ``func``.
 
-* The bypass is built from kit cells (INV, two NOR2 and an OR2) inside the
-  reset synchronizer wrapper, so case analysis on ``test_mode`` cuts the
-  unused input in each mode (commit e6215ab).
-* A false path from both reset pins to every output, with its reason, since
-  in shift mode the pins do reach the gated valids and ``ring_out`` through
-  the reset nets, and no output has a budget against an asynchronous pin.
-  The reset pins keep their 673.4 ps bound at every register and clock gate.
+In ``shift`` mode the bypass passes the pins straight to the reset nets, and
+the placed design then failed the 673.4 ps bound on ``ring_rst_n`` by 346 ps
+on 108 ring registers. The test procedure holds both resets released while
+the chains shift, and with ``scan_en`` at 1 no reset value reaches a flop,
+so the shift constraints now hold both pins at 1 by case analysis, with that
+reason. Shift-mode setup on the same placement went from -346.3 ps to
++414.2 ps.
 
 .. list-table::
    :header-rows: 1

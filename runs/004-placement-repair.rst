@@ -57,3 +57,14 @@ reset fix of run 003 in the RTL, gave the figures of the README
    report: timing on global routes
    worst slack max 21.3
    Total          6956809        873571           12.56%             0 /  0 /  0
+
+The same placement in ``shift`` mode (``FLOW_SDC=constraints/qnt_shift.sdc``,
+``flow/report_place.tcl``), with the resets held released as run 003 says:
+
+.. code-block:: text
+
+   worst slack max 414.2
+   worst slack min 1.4
+   report: 0 failing setup ends
+   report: timing on global routes
+   worst slack max 414.3
