@@ -46,10 +46,28 @@ equiv_run = build_root=$$(readlink -f build); \
   test $$status -eq 0 || { tail -20 $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; echo "equiv: $(4) exit $$status"; exit 1; }
 
 # Write a reference without the scan outputs, for netlists with stitched chains.
+EQUIV_SCAN_OUTPUTS = scan_out scan_out_ring
 equiv_reference_no_scan = $(SYNTH) ref --top qnt $(foreach lib,$(ASAP7_SS_LIBS),--lib $(lib)) \
   $(foreach lib,$(ASAP7_MACRO_LIBS),--lib $(lib)) \
-  --remove-port scan_out --remove-port scan_out_ring --ignore-assertions \
-  -o $(1) $(RTL_FILES)
+  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) --ignore-assertions \
+  --threads 4 --findings $(basename $(1)).findings -o $(1) $(RTL_FILES)
+
+# Copy layout netlist $(1) to $(2) without the scan outputs, with open scan
+# inputs tied to 0, since the checker refuses an open input pin.
+EQUIV_LAYOUT_WALL_S ?= 600
+equiv_layout_netlist = python3 tools/equiv_netlist.py $(1) $(2) \
+  $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) --tie-open 'SDF*/SI'
+
+# Copy the synthesis stages in folder $(1) to folder $(2) without the scan
+# outputs. The checker drops every stage whose ports differ from the reference.
+equiv_layout_hints = rm -rf $(2) && mkdir -p $(2) && \
+  for file in $(1)/*; do \
+    case $$file in \
+      *.v) python3 tools/equiv_netlist.py $$file $(2)/$$(basename $$file) \
+             $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) > /dev/null || exit 1;; \
+      *) cp $$file $(2)/;; \
+    esac; \
+  done
 
 # Run the sign-off command.
 signoff_run = $(SIGNOFF) run signoff/qnt.toml $(1)
