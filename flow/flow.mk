@@ -17,7 +17,7 @@ flow_inputs_floorplan := $(FLOW_NETLIST)
 flow_inputs_place := $(wildcard constraints/*.sdc)
 flow_common := flow/settings.tcl flow/common.tcl
 
-.PHONY: flow flow-check flow-report flow-picture flow-early $(addprefix flow-,$(FLOW_STAGES)) FORCE
+.PHONY: flow flow-check flow-report flow-picture flow-early flow-netlist $(addprefix flow-,$(FLOW_STAGES)) FORCE
 
 flow: flow-place flow-check
 
@@ -42,6 +42,23 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum | $(if $(flow_previous_$(1)),$(FLOW_D
 flow-$(1): $(FLOW_DIR)/$(1).odb
 endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# netlist of the last stage, without taps and fill
+FLOW_LAST_STAGE := $(lastword $(FLOW_STAGES))
+FLOW_LAST_NETLIST := $(FLOW_DIR)/$(FLOW_LAST_STAGE).v
+
+$(FLOW_DIR)/netlist.sum: FORCE $(FLOW_DIR)/$(FLOW_LAST_STAGE).odb
+	@sha256sum flow/write_netlist.tcl $(flow_common) $(FLOW_DIR)/$(FLOW_LAST_STAGE).odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_LAST_NETLIST): $(FLOW_DIR)/netlist.sum
+	@echo "flow: netlist of stage $(FLOW_LAST_STAGE)"
+	@FLOW_STAGE=$(FLOW_LAST_STAGE) FLOW_STAGE_NETLIST=$@ \
+	  $(PNR) -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/write_netlist.log flow/write_netlist.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/write_netlist.log; exit 1; }
+	@grep -h '^flow: left out' $(FLOW_DIR)/write_netlist.log || true
+
+flow-netlist: $(FLOW_LAST_NETLIST)
 
 # hold the placed design to the floorplan and scan targets
 flow-check: $(FLOW_DIR)/place.odb
