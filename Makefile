@@ -7,7 +7,7 @@ include tb/bench.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
-.PHONY: all synth equiv early early-synth signoff-ci signoff FORCE
+.PHONY: all ci synth equiv equiv-place early early-synth signoff-ci flow-slack signoff FORCE
 
 all: synth equiv
 
@@ -41,6 +41,29 @@ $(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sum
 
 equiv: $(EQUIV_DIR)/synth.pass
 
+# last layout netlist against the RTL, both without the scan outputs
+$(EQUIV_DIR)/reference_no_scan.sum: FORCE
+	$(call content_stamp,$@,design.json $(RTL_FILES) tools/tools.mk)
+
+$(EQUIV_DIR)/reference_no_scan.v: $(EQUIV_DIR)/reference_no_scan.sum
+	@echo "equiv: reference without the scan outputs"
+	@$(call equiv_reference_no_scan,$@) > $(EQUIV_DIR)/reference_no_scan.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference_no_scan.log; exit 1; }
+
+$(EQUIV_DIR)/layout.sum: $(FLOW_LAST_NETLIST) $(EQUIV_DIR)/reference_no_scan.v FORCE
+	$(call content_stamp,$@,$(FLOW_LAST_NETLIST) $(EQUIV_DIR)/reference_no_scan.v tools/equiv_job.yaml tools/equiv_netlist.py tools/tools.mk)
+
+$(EQUIV_DIR)/layout.pass: EQUIV_WALL_S = $(EQUIV_LAYOUT_WALL_S)
+$(EQUIV_DIR)/layout.pass: $(EQUIV_DIR)/layout.sum
+	@echo "equiv: $(FLOW_LAST_NETLIST) against the RTL"
+	@rm -f $@
+	@$(call equiv_layout_netlist,$(FLOW_LAST_NETLIST),$(EQUIV_DIR)/layout.v)
+	@$(call equiv_layout_hints,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/stages_no_scan)
+	@$(call equiv_run,$(EQUIV_DIR)/reference_no_scan.v,$(EQUIV_DIR)/layout.v,$(EQUIV_DIR)/stages_no_scan,layout)
+	@cp $(EQUIV_DIR)/layout.sum $@
+
+equiv-place: $(EQUIV_DIR)/layout.pass
+
 # constraints and taps of the placed design, and of the synthesized netlist
 early: flow-early
 
@@ -49,7 +72,23 @@ early-synth: $(SYNTH_DIR)/qnt.v
 
 # the checks that CI runs on every landing
 signoff-ci:
-	$(call signoff_run,--only lock$(comma)design$(comma)bench --out $(SIGNOFF_DIR)/ci)
+	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants --out $(SIGNOFF_DIR)/ci)
+
+# placed slack against the open items
+flow-slack: flow-report
+	tclsh flow/check_slack.tcl $(FLOW_DIR)/place_report.log signoff/pending place
+
+# the test command: function, synthesis and its proof, the flow to placement
+# and the proof of its netlist, the floorplan and scan targets, slack, and the
+# early sign-off checks
+ci:
+	$(MAKE) signoff-ci
+	$(MAKE) synth
+	$(MAKE) equiv
+	$(MAKE) flow
+	$(MAKE) equiv-place
+	$(MAKE) flow-slack
+	$(MAKE) early
 
 # the whole sign-off
 signoff: synth equiv flow
