@@ -54,3 +54,12 @@ placed standard-cell area without macros, taps or fill.
      - not routed
      - 12,575
      - ``004-placement-repair.rst``
+   * - 005
+     - function (mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``005-mutants.rst``
