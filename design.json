@@ -69,7 +69,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=malformed",
-      "+test=smallblocks"
+      "+test=smallblocks",
+      "+test=ties"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 # Testbench build and runs
 
 BENCH_DIR ?= build/bench
-BENCH_RUNS ?= workload mixed qp bank ring core_reset ring_reset malformed smallblocks
+BENCH_RUNS ?= workload mixed qp bank ring core_reset ring_reset malformed smallblocks ties
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 4
 RUN ?=

@@ -128,5 +128,6 @@ module qnt_tb;
   `include "qnt_tb_coef.svh"
   `include "qnt_tb_east.svh"
   `include "qnt_tb_tests.svh"
+  `include "qnt_tb_ties.svh"
 
 endmodule

@@ -217,9 +217,9 @@
       end
     end
     if (result.executed_here && !packet.write && !packet.broadcast && packet.addr == 'h01 && !returned.error) begin
+      // A packet right behind the read may find the crossing already idle.
       if (returned.data[3]) begin
-        view.busy = 1;
-        busy_until = ring_cycle;
+        view.busy = -1;
       end else if (!resend_wait) begin
         view.busy = 0;
       end

@@ -258,6 +258,44 @@
     drain(40000);
   endtask
 
+  // negative QPs as map neighbours, and CUs sent out of quadtree order
+  // In the second CTU the CU at x + 2 is decided before the group at x, so the
+  // left neighbour of that group sits in a column that the CU at x + 2 must not write.
+  task automatic qp_map_cases();
+    int x;
+    int y;
+    int order [8] = '{0, 2, 6, 4, 10, 8, 14, 12};
+    int q;
+    /*verilator unroll_disable*/
+    for (int pass = 0; pass < 3; pass++) begin
+      wait_sent(200000);
+      note($sformatf("negative QPs in the map, codec %0d group %0d", pass % 2, (pass == 2) ? 16 : 8));
+      set_row(pass % 2, (pass == 2) ? 4 : 3, -8, 0, 0);
+      gen.row_first = 1'b1;
+      gen.ctu_first = 1'b1;
+      gen.row_above_avail = 1'b0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < ((pass == 2) ? 16 : 64); i++) begin
+        gen.zorder(i, (pass == 2) ? 4 : 3, x, y);
+        q = random_range(-12, -2);
+        gen.craft_cu((pass == 2) ? 4 : 3, x, y, 1'b1, FILL_BIG, random_range(1, 2), q, q - random_range(-6, 6) - 7, 0, 0);
+      end
+    end
+    wait_sent(200000);
+    note("HEVC group 8, CUs to the right decided before the group at their left");
+    set_row(0, 3, 30, 0, 0);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    /*verilator unroll_disable*/
+    for (int row = 0; row < 16; row += 2) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        q = 22 + 3 * k + random_range(0, 2) + (row % 4);
+        gen.craft_cu(3, order[k], row, 1'b1, FILL_BIG, 1, q, 0, 0, 0);
+      end
+    end
+  endtask
+
   // QP tracking cases
   task automatic test_qp();
     int x;
@@ -381,6 +419,8 @@
     set_row(1, 3, 44, 0, 0);
     gen.qp_center = 44;
     gen.emit_row(1, 50, 1'b0);
+    gen.chroma = 1'b0;
+    qp_map_cases();
     drain(60000);
   endtask
 
@@ -748,6 +788,78 @@
     gap_percent = 0;
     gen.emit_row(1, 21, 1'b0);
     drain(40000);
+    weight_word_resets();
+    short_resets_in_traffic();
+  endtask
+
+  // a weight word in flight at a short core reset must not reach the serving bank
+  // The request rises about 18 core cycles after the last sub-word is taken, so
+  // each pulse starts after the core has seen it high and ends before it falls.
+  // The core must wait for it to fall, and a word taken after the reset would
+  // land in bank 1, which serves once the next row starts.
+  task automatic weight_word_resets();
+    int delays [7] = '{18, 20, 22, 24, 26, 28, 30};
+    longint value;
+    ring_packet_t returned;
+    note("core reset pulses while a weight word for bank 0 crosses, bank 1 serving");
+    /*verilator unroll_disable*/
+    for (int l = 0; l < 2; l++) begin
+      /*verilator unroll_disable*/
+      for (int d = 0; d < 7; d++) begin
+        dut_wait_idle();
+        dut_read(ADDR_STATUS, value);
+        check(value[1:0] == 2'b01, $sformatf("core reset: STATUS %02h before a weight word, expected bank 1 serving", value));
+        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_ADDR, 0));
+        /*verilator unroll_disable*/
+        for (int sub = 0; sub < 7; sub++) begin
+          ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + sub, 'hFFFF_FFFF));
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 8; i++) begin
+          ring_collect(returned);
+          check(returned.executed && !returned.error, $sformatf("core reset: weight sub-word %0d came back %s", i, packet_text(returned)));
+        end
+        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + 7, 'hFFFF_FFFF));
+        @(dut_capture_event);
+        core_cycles(delays[d]);
+        core_reset_pulse(2 + 2 * l);
+        ring_collect(returned);
+        wait_core_out_of_reset();
+        dut_wait_idle();
+
+        // a 4x4 intra luma block reads word 0 of the serving bank
+        gen.row_first = 1'b1;
+        gen.ctu_first = 1'b1;
+        gen.send(gen.craft_block(0, 0, 0, 0, 0, 0, 2, 1'b1, 1'b1, FILL_NORMAL, 1, 20 + d, 0, 0, 0));
+        gen.queue[gen.queue.size() - 1].side.list = 1'b0;
+        drain(40000);
+      end
+    end
+  endtask
+
+  // short core resets while candidates are in the lanes, then traffic again
+  task automatic short_resets_in_traffic();
+    note("short core resets with candidates in the lanes");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      dut_wait_idle();
+      gen.row_first = 1'b1;
+      gen.ctu_first = 1'b1;
+      gen.send(gen.craft_block(3, 0, 0, 0, 0, 0, 5, 1'b1, 1'b1, FILL_NORMAL, 2, 20, 24, 0, 0));
+      gen.send(gen.craft_block(1 + i % 2, 0, 8, 0, 8, 0, 5, 1'b1, 1'b1, FILL_NORMAL, 3, 22, 26, 18, 0));
+      while (!(drive_block != null && drive_block.index == gen.sent - 1 && drive_beat >= 1 + i)) begin
+        @(posedge clk);
+      end
+      core_cycles(i % 4);
+      core_reset_pulse(2 + i % 2);
+      wait_core_out_of_reset();
+      gen.queue.delete();
+      gen.row_first = 1'b1;
+      gen.ctu_first = 1'b1;
+      gen.send(gen.craft_block(1, 0, 0, 0, 0, 0, 3, 1'b1, 1'b1, FILL_NORMAL, 2, 21, 25, 0, 0));
+      gen.send(gen.craft_block(0, 0, 2, 0, 2, 0, 2, 1'b1, 1'b1, FILL_NORMAL, 2, 23, 19, 0, 0));
+      drain(40000);
+    end
   endtask
 
   // ring reset alone in traffic
@@ -998,7 +1110,7 @@
   initial begin : run
     #0.01;
     note("start");
-    if (test_name == "mixed" || test_name == "bank" || test_name == "core_reset" || test_name == "ring_reset") begin
+    if (test_name == "mixed" || test_name == "bank" || test_name == "core_reset" || test_name == "ring_reset" || test_name == "ties") begin
       bench_start(gen.random_bank());
     end else begin
       bench_start(flat_bank);
@@ -1013,6 +1125,7 @@
       "ring_reset": test_ring_reset();
       "malformed": test_malformed();
       "smallblocks": test_smallblocks();
+      "ties": test_ties();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     drain(40000);
