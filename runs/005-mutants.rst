@@ -30,3 +30,19 @@ survivors. The CI run on a clean clone then gave:
    survivor 109 (control): rtl/qnt_qp_tracker.sv:159: write_columns[3] stuck at 1
 
 That is 26 of 30 (86.7%) and 15 of 20 (75%), both over their bars.
+
+Better tests followed for every survivor (commit of the ties run): a run
+that sets lambda so the two cheapest candidates of a block lie within 2
+cost units of each other, CTUs of negative QPs and a CU order that shows a
+spill into a map column, short core resets while a weight word crosses,
+and a bound on how long the crossing stays busy. On a copy of the
+configuration with the ties run listed, the check gave 30 of 30 over all
+modules and 18 of 20 in control logic (935 s). Two survive:
+
+* ``valid_2`` stuck at 1 in the QP map's write enable rewrites the last
+  decided CU's area with the same group QP, which changes nothing at the
+  ports, and a core reset clears both the QP and the map.
+* The lane's ``valid_q`` losing its reset leaves stale valids in the lane
+  pipeline, but they drain within about 12 cycles, while ``coef_ready``
+  stays low far longer after a core reset until the configuration has
+  crossed again.
