@@ -43,12 +43,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled only by the two-flop reset synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the pins drive the reset directly, and the tester holds them steady while the chains shift"
-
 # ring to core
 [[crossing]]
 scheme = "synchroniser"
