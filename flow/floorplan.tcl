@@ -149,7 +149,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # place one pin at an edge
 proc put_pin {name layer x y} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
-  set width [expr {2.0 * [microns [$tech_layer getWidth]]}]
+  set width [microns [$tech_layer getWidth]]
   if {[$tech_layer getDirection] eq "HORIZONTAL"} {
     set size [list $::pin_length $width]
   } else {

@@ -46,6 +46,11 @@ foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# buffer the ports
+# Every switching port gets its own buffer beside the pin, so the outside
+# load and driver never sit on a register's net.
+buffer_ports -inputs -outputs
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
