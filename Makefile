@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include flow/backend.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
@@ -91,8 +92,11 @@ ci:
 	$(MAKE) early
 
 # the whole sign-off
-signoff: synth equiv flow
+# the whole sign-off from a clean checkout, then the project's own checks
+signoff: synth equiv flow backend
 	$(call signoff_run,--out $(SIGNOFF_DIR)/qnt)
+	$(MAKE) check-clock-tree
+	$(MAKE) check-scan-shift
 
 comma := ,
 

@@ -1,0 +1,72 @@
+# Layout stages after placement
+
+BACKEND_STAGES := stitch cts grt drt finish
+backend_previous_stitch := place
+backend_previous_cts := stitch
+backend_previous_grt := cts
+backend_previous_drt := grt
+backend_previous_finish := drt
+backend_output_finish := final
+backend_common := flow/settings.tcl flow/common.tcl flow/backend.tcl
+backend_inputs_cts := $(wildcard constraints/*.sdc)
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+OPENROAD ?= openroad
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+export FLOW_DIR
+
+.PHONY: backend backend-gds backend-picture check-clock-tree check-scan-shift flow-shift-report \
+  $(addprefix flow-,$(BACKEND_STAGES))
+
+backend: flow-finish backend-gds backend-picture
+
+# Each stage's stamp holds the sums of its script, the settings and the
+# previous stamp, so a stage reruns when any of them changed.
+define backend_stage
+$(FLOW_DIR)/$(1).sum: FORCE $(FLOW_DIR)/$(backend_previous_$(1)).sum
+	@mkdir -p $(FLOW_DIR)
+	@sha256sum flow/$(1).tcl $(backend_common) $(backend_inputs_$(1)) $(FLOW_DIR)/$(backend_previous_$(1)).sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(or $(backend_output_$(1)),$(1)).odb: $(FLOW_DIR)/$(1).sum | $(FLOW_DIR)/$(backend_previous_$(1)).odb
+	@test -n "$$(PNR)" || { echo "flow: PNR is not set, include tools/tools.mk"; exit 1; }
+	@echo "flow: stage $(1)"
+	@start=$$$$(date +%s); \
+	$$(PNR) -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/$(1).log flow/$(1).tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	echo "flow: stage $(1) took $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLOW_DIR)/$(1).log; \
+	grep -h '^flow: ' $(FLOW_DIR)/$(1).log | grep -v ' leaf buffer ' | tail -25
+
+flow-$(1): $(FLOW_DIR)/$(or $(backend_output_$(1)),$(1)).odb
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# GDS with the kit's cell layouts and the SRAMs as black boxes
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/stream_gds.py
+	$(PYTHON_KLAYOUT) flow/stream_gds.py --def $(FLOW_DIR)/final.def --top qnt \
+	  --platform $(FLOW_HOME)/platforms/asap7 --black-box fakeram_256x64 --black-box fakeram7_64x256 \
+	  --out $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/gds.log
+
+backend-gds: $(FLOW_DIR)/final.gds
+
+# picture of the final layout
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final $(OPENROAD) -gui -exit -no_splash flow/picture.tcl
+
+backend-picture: $(FLOW_DIR)/final.png
+
+# insertion delay and skew of clk on the routed layout
+check-clock-tree: $(FLOW_DIR)/drt.odb
+	$(PNR) -threads $(FLOW_THREADS) -exit checks/clock_tree.tcl
+
+# shift through every scan chain of the final netlist
+SCAN_SHIFT_DIR ?= build/backend/scan_shift
+check-scan-shift: $(FLOW_DIR)/final.odb
+	python3 checks/scan_shift/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/stitch_chains.txt \
+	  --work $(SCAN_SHIFT_DIR) --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
+
+# shift mode timing of the routed layout
+flow-shift-report: $(FLOW_DIR)/drt.odb
+	$(PNR) -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/shift_report.log flow/report_shift.tcl > /dev/null
+	@grep -h '^flow: ' $(FLOW_DIR)/shift_report.log
