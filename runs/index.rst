@@ -63,3 +63,12 @@ placed standard-cell area without macros, taps or fill.
      - n/a
      - n/a
      - ``005-mutants.rst``
+   * - 006
+     - GDS
+     - +1.7 (extracted)
+     - 0
+     - +32.9 SS, +9.6 FF
+     - 0
+     - 0 router markers
+     - see record
+     - ``006-first-routing.rst``
