@@ -59,3 +59,9 @@ reason = "held data, stable from before the request rises until the acknowledge 
 scheme = "synchroniser"
 from = ["u_cfg_rx.xfer_ack", "u_reset_core.stage2_n", "u_cfg_rx.cfg_taken", "u_read_ctrl.active_bank"]
 reason = "acknowledge of the handshake and core status bits, each a single register synchronized by two flops in the ring domain"
+
+# lockup latches at the chain tails
+[[allow]]
+what = "latch"
+names = ["scan_out*_lockup"]
+reason = "each scan chain ends in a lockup latch on its own clock, so that abutted copies shift with half a period of hold margin"
