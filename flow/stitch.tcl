@@ -191,7 +191,10 @@ foreach chain $chains ports $chain_ports {
     }
     incr stitched
   }
-  set latch [odb::dbInst_create $block $lockup "${out_name}_lockup"]
+  # Name the latch without brackets, which the parasitics and power readers
+  # take for bus indices.
+  set latch_name "lockup_[string map {\[ _ \] {}} $out_name]"
+  set latch [odb::dbInst_create $block $lockup $latch_name]
   [$latch findITerm D] connect $previous
   [$latch findITerm CLK] connect [[$block findBTerm $clock_name] getNet]
   lassign [free_scan_output $out_name] out_net tie

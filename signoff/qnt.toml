@@ -63,5 +63,5 @@ reason = "acknowledge of the handshake and core status bits, each a single regis
 # lockup latches at the chain tails
 [[allow]]
 what = "latch"
-names = ["scan_out*_lockup"]
+names = ["lockup_scan_out*"]
 reason = "each scan chain ends in a lockup latch on its own clock, so that abutted copies shift with half a period of hold margin"

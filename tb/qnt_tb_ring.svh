@@ -34,9 +34,12 @@
   event dut_capture_event;
 
   // bench copy of the ring reset synchronizer
-  logic ring_sync = 1'b0;
-  logic ring_rst_q = 1'b1;
-  logic ring_rst_seen = 1'b1;
+  // The copy starts out of reset, as the design's synchronizer may, and the
+  // ring ports are judged only once a reset has acted.
+  logic ring_sync = 1'b1;
+  logic ring_rst_q = 1'b0;
+  logic ring_rst_seen = 1'b0;
+  bit ring_reset_acted = 1'b0;
 
   // build the modelled copies
   initial begin : column_setup
@@ -242,7 +245,10 @@
     end
 
     // compare what the design forwarded once its output registers have left reset
-    if (ring_rst_q || ring_rst_seen) begin
+    if (ring_rst_q) begin
+      ring_reset_acted = 1'b1;
+    end
+    if (!ring_reset_acted || ring_rst_q || ring_rst_seen) begin
       dut_captures.delete();
     end else if (ring_out_valid === 1'b1) begin
       if (dut_captures.size() == 0) begin
