@@ -19,11 +19,9 @@ the decision), the latency assertion in the RTL, sign-off checks, and the
 project's flow scripts.
 
 The state column says "passes" only where a recorded run shows it, and
-names that run. "Planned, test written" means that the covering test is in
-the testbench but no run record shows it passing yet. "Planned" means that
-the covering step has not run, which holds for the clock tree, routing, the
-drop analysis, hold at FF, the two-copy abutment, the scan shift simulation
-and the pass-through script. Where a fix was changed after the first review,
+names that run. "Planned" means that the covering step has not run, which
+holds for the two-copy abutment, the four-state reset simulation and the
+pass-through script. Where a fix was changed after the first review,
 by a second-review row or by the RTL, the fix column says so.
 
 .. list-table::
@@ -45,7 +43,7 @@ by a second-review row or by the RTL, the fix column says so.
        CU's area.
      - ``qp`` (a 32x32 CU split into four 16x16 blocks codes exactly one
        delta)
-     - planned, test written
+     - passes (run 007)
    * - DR-2
      - H
      - Four 8x8 CUs in one 16x16 group, the first coded at 4 above the
@@ -55,7 +53,7 @@ by a second-review row or by the RTL, the fix column says so.
        written with it when the CU ends, which also sets the previous-group
        QP.
      - ``qp`` (an uncoded CU after a coded one in a 16x16 group)
-     - planned, test written
+     - passes (run 007)
    * - DR-3
      - H
      - A CU without residual never reaches the tracker, so a later group is
@@ -63,7 +61,7 @@ by a second-review row or by the RTL, the fix column says so.
      - A one-beat skip transfer (``coef_skip``) writes the QP map and the
        previous-group QP.
      - ``qp`` (a skipped group at 35, after which (16, 16) predicts 38)
-     - planned, test written
+     - passes (run 007)
    * - DR-4
      - M
      - A one-candidate 4x4 block read two cycles after the previous block
@@ -75,7 +73,7 @@ by a second-review row or by the RTL, the fix column says so.
        in the RTL.
      - ``smallblocks`` (4x4, 8x8 and 16x16 blocks against the rate rule),
        the RTL's 28-cycle assertion in every run
-     - planned, test written
+     - passes (run 007)
    * - DR-5
      - M
      - A Cb block at luma QP 40 in 4:2:0 is quantized at 40 instead of the
@@ -83,7 +81,7 @@ by a second-review row or by the RTL, the fix column says so.
      - ``coef_qp`` always carries the luma QP. The chroma QP comes from the
        ring-written chroma table and offsets.
      - ``mixed``
-     - planned, test written
+     - passes (run 007)
    * - DR-6
      - M
      - A one-candidate 32x32 block followed by seven 8x8 blocks sends seven
@@ -96,7 +94,7 @@ by a second-review row or by the RTL, the fix column says so.
        the reason given.
      - ``smallblocks`` (a 32x32 block, then eight 8x8 blocks, with exactly
        seven coded records leading), pairing check in every run
-     - planned, test written
+     - passes (run 007)
    * - DR-7
      - M
      - The coefficient-domain error of a 4x4 block is 64 times its pixel
@@ -108,7 +106,7 @@ by a second-review row or by the RTL, the fix column says so.
        sizes. The weight entry is round(65536 / m). The arithmetic is the
        specification's own.
      - ``mixed`` (non-flat lists at every size, against the reference model)
-     - planned, test written
+     - passes (run 007)
    * - DR-8
      - H
      - A core-side register read answers after about 12 ns while the packet
@@ -119,7 +117,7 @@ by a second-review row or by the RTL, the fix column says so.
        that finds it busy is refused with the error bit.
      - ``ring`` (back-to-back reads and broadcasts to one copy, a write into
        a busy crossing, a broadcast table load back to back and paced)
-     - planned, test written
+     - passes (run 007)
    * - DR-9
      - H
      - A broadcast bank change while one copy's core is in reset, and then a
@@ -131,7 +129,7 @@ by a second-review row or by the RTL, the fix column says so.
        absolute, and the core's reset is readable in ``STATUS``.
      - ``core_reset`` (resets of 2, 6 and 40 cycles at twelve points of the
        handshake, each followed by a checked read)
-     - planned, test written
+     - passes (run 007)
    * - DR-10
      - H
      - A bank change acknowledged in four ring cycles, during a 32x32 block
@@ -144,7 +142,7 @@ by a second-review row or by the RTL, the fix column says so.
      - ``bank`` (change issued mid-candidate, on the last beat and with the
        input idle, refused weight writes while it is pending, a matrix used
        again after its bank was rewritten)
-     - planned, test written
+     - passes (run 007)
    * - DR-11
      - M
      - ``rst_n`` falls just after an edge with ``coef_valid`` high. A ready
@@ -155,7 +153,7 @@ by a second-review row or by the RTL, the fix column says so.
        reset, and ``ring_out_valid`` with the registered ring reset.
      - ``core_reset``, ``ring_reset`` (each reset alone in mid-traffic, and
        an access in the first cycle after it ends)
-     - planned, test written
+     - passes (run 007)
    * - DR-12
      - H
      - A core reset in mid-traffic clears lambda, codec, group size and bank,
@@ -165,14 +163,14 @@ by a second-review row or by the RTL, the fix column says so.
        after a core reset must start a row, and earlier blocks get
        ``res_error``.
      - ``core_reset`` (non-default settings, against the model)
-     - planned, test written
+     - passes (run 007)
    * - DR-13
      - M
      - A register behind a clock gate that stays off through the reset gets
        no edge and keeps a stale value.
      - The enable of every clock gate is ORed with its domain's reset.
      - ``core_reset``, four-state reset simulation
-     - planned, test written for ``core_reset``, the four-state simulation
+     - passes for ``core_reset`` (run 007), the four-state simulation
        planned
    * - DR-14
      - H
@@ -185,7 +183,7 @@ by a second-review row or by the RTL, the fix column says so.
        prediction uses an arithmetic shift.
      - ``qp`` (the four corner pairs of each codec, neighbours at -12 and
        -10)
-     - planned, test written
+     - passes (run 007)
    * - DR-15
      - M
      - A coefficient of -32768 at QP -12 in a flat 32x32 block gives a raw
@@ -194,7 +192,7 @@ by a second-review row or by the RTL, the fix column says so.
      - The signed level is clipped, magnitudes are unsigned, and every width
        and saturation is stated.
      - ``malformed`` (extreme coefficients at QP -12 and 63)
-     - planned, test written
+     - passes (run 007)
    * - DR-16
      - M
      - At FF a scan flop's clock-to-output against the next copy's scan-in
@@ -206,7 +204,8 @@ by a second-review row or by the RTL, the fix column says so.
        within 0.4 ns.
      - scan shift simulation, two-copy abutment timing run, pass-through
        script
-     - planned
+     - scan shift passes (run 006, 17 chains); abutment run and pass-through
+       script planned
    * - DR-17
      - M
      - "Executes a packet whose hop count reaches zero" has three readings,
@@ -216,7 +215,7 @@ by a second-review row or by the RTL, the fix column says so.
        has one register stage, and a ring reset is column-wide.
      - ``ring`` (hops 0, 7, 8 and 15, and a broadcast through a modelled
        column)
-     - planned, test written
+     - passes (run 007)
    * - DR-18
      - M
      - ``coef_last`` on beat 5, a fifth candidate, or sideband that changes
@@ -224,7 +223,7 @@ by a second-review row or by the RTL, the fix column says so.
      - The sideband is sampled on a candidate's first beat, candidates end
        by beat count, and the malformed cases set ``res_error``.
      - ``malformed``
-     - planned, test written
+     - passes (run 007)
    * - DR-19
      - H
      - Sign-off adds 2.0 mW to each SRAM's own power of about 4.1 mW. At
@@ -234,7 +233,7 @@ by a second-review row or by the RTL, the fix column says so.
        the stripes at several points, and two M9 straps of each net cross
        every SRAM.
      - sign-off IR drop
-     - planned
+     - planned (run 008 did not reach it)
    * - DR-20
      - M
      - The ceiling of 156,000 cells passes a synthesis far beyond the about
@@ -244,7 +243,8 @@ by a second-review row or by the RTL, the fix column says so.
        set from the first synthesis, and the clock script measures SRAM clock
        pins too.
      - first synthesis cell count, clock script
-     - passes for the count (run 001, 71,914 cells), clock script planned
+     - passes (run 001, 71,914 cells; clock script in run 006 counts the 18
+       SRAM clock pins)
    * - DR-21
      - H
      - The 18 macros take 36.8% of a 250 x 156 um die, and 78,000
@@ -265,8 +265,8 @@ by a second-review row or by the RTL, the fix column says so.
        26-cycle chain are 10 stages to the lane sums and 23 cycles in the
        RTL.
      - RTL latency assertion, placed and sign-off setup at SS
-     - placed setup passes (run 004, +29.5 ps at SS), assertion test
-       written, sign-off setup planned
+     - passes (run 004, +29.5 ps placed at SS; run 007, assertion in every
+       run; run 008, sign-off setup +8.5 ps)
    * - DR-23
      - H
      - A trial clock tree from the mid-west pin at SS gave 330 to 409 ps with
@@ -275,7 +275,7 @@ by a second-review row or by the RTL, the fix column says so.
        clock pins about 30 ps early. Insertion is measured after routing with
        the derate.
      - clock script
-     - planned
+     - passes (run 006, 213.6 ps at most, skew 34.0 ps)
    * - DR-24
      - H
      - With about 60 mW of logic, straps at a 30 um pitch for each net drop
@@ -284,7 +284,7 @@ by a second-review row or by the RTL, the fix column says so.
      - Straps or stacks of four cuts or more at 20 um or less for each net,
        with the drop judged at SS.
      - sign-off IR drop
-     - planned
+     - planned (run 008 did not reach it)
    * - DR-25
      - M
      - The stock tap command skips channels narrower than 14 um, which leaves
@@ -302,7 +302,7 @@ by a second-review row or by the RTL, the fix column says so.
      - SRAM clock pins are scheduled about 30 ps early, and the remaining
        hold buffers are budgeted in the area.
      - sign-off hold at FF
-     - planned
+     - passes (run 008, hold met at every corner)
    * - DR-27
      - M
      - With port registers held within 33.7 ps of the mean clock arrival,
@@ -313,7 +313,7 @@ by a second-review row or by the RTL, the fix column says so.
        RTL for the ring, whose outputs are driven from the ring input
        register through the packet logic within 2.38 ns.
      - sign-off port budgets, two-copy abutment timing run
-     - planned
+     - port budgets pass (run 008, clocks 16 of 16); abutment run planned
    * - DR-28
      - M
      - A limit of 128 cycles for each 32x32 candidate has no slack, and four
@@ -322,7 +322,7 @@ by a second-review row or by the RTL, the fix column says so.
        is a real miss. The limit changes only if the sizing parameter must
        fall to four.
      - ``workload``
-     - planned, test written
+     - passes (run 007)
    * - R2-1
      - H
      - Lambda followed each candidate's QP, so a lower QP carried a smaller
@@ -331,7 +331,7 @@ by a second-review row or by the RTL, the fix column says so.
        (``LAMBDA``). Distortion keeps its per-candidate step scaling. This
        replaces the first plan's lambda scaled by each candidate's QP.
      - ``mixed``
-     - planned, test written
+     - passes (run 007)
    * - R2-2
      - H
      - In VVC the first group of a CTU row is predicted from the QP of the CU
@@ -339,7 +339,7 @@ by a second-review row or by the RTL, the fix column says so.
      - Sideband ``coef_above_qp`` and ``coef_above_avail``, sampled with
        ``coef_row_first``.
      - ``qp`` (VVC row starts with the above QP at -12 and 63)
-     - planned, test written
+     - passes (run 007)
    * - R2-3
      - M
      - The asynchronous assertion of a reset reached the port gates and the
@@ -347,7 +347,7 @@ by a second-review row or by the RTL, the fix column says so.
      - Each reset is synchronized on assertion and release, ports are gated
        only by the registered reset, and the clocks must run during reset.
      - ``core_reset``, ``ring_reset``
-     - planned, test written
+     - passes (run 007)
    * - R2-4
      - H
      - A bank change taken at any block boundary could not be aligned with a
@@ -355,7 +355,7 @@ by a second-review row or by the RTL, the fix column says so.
      - ``BANK`` is taken at a row start, with the codec, slice QP and chroma
        tables.
      - ``bank``
-     - planned, test written
+     - passes (run 007)
    * - R2-5
      - H
      - A QP map at 8x8 granularity keeps one QP for four VVC 4x4 CUs, so
@@ -364,7 +364,7 @@ by a second-review row or by the RTL, the fix column says so.
        of the first plan's 8x8 map.
      - ``qp`` (four VVC 4x4 CUs in one group, after which the next group
        predicts 33)
-     - planned, test written
+     - passes (run 007)
    * - R2-6
      - M
      - A weight word written after a ``BANK`` write, but before the core
@@ -373,4 +373,4 @@ by a second-review row or by the RTL, the fix column says so.
      - ``WEIGHT_DATA`` writes are refused from a ``BANK`` write until the core
        reports the new bank.
      - ``bank`` (weight writes refused while the change is pending)
-     - planned, test written
+     - passes (run 007)

@@ -72,3 +72,21 @@ placed standard-cell area without macros, taps or fill.
      - 0 router markers
      - see record
      - ``006-first-routing.rst``
+   * - 007
+     - placement (CI)
+     - +29.2 (+19.3)
+     - 0
+     - +20.5
+     - 0
+     - not routed
+     - n/a
+     - ``007-function-signoff.rst``
+   * - 008
+     - sign-off
+     - +8.5
+     - 0
+     - +0.04
+     - 0
+     - 0 judged
+     - 13,027
+     - ``008-first-signoff.rst``
