@@ -98,6 +98,10 @@ signoff: synth equiv flow backend
 	$(MAKE) check-clock-tree
 	$(MAKE) check-scan-shift
 
+# the README's picture of the final layout, 800 pixels wide
+readme-picture: $(FLOW_DIR)/final.png
+	convert $(FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
+
 comma := ,
 
 FORCE:
