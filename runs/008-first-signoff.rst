@@ -41,6 +41,8 @@ Causes and what followed:
   exception for the paths that only shift uses. Not done yet.
 * ``record``: needs a run with nothing else open.
 
-None of these fixes has been through a whole run yet. Sign-off's slack
+After the testbench fix, ``signoff run --only gatesim`` passed 20 of 20
+runs on the synthesized and the final netlist (1075 s). The other fixes
+have not been through sign-off yet. Sign-off's slack
 check passed in every mode and corner; its worst setup slack was 8.5 ps and
 its worst hold slack 0.04 ps. Static IR drop was not measured.
