@@ -44,6 +44,8 @@ Causes and what followed:
 After the testbench fix, ``signoff run --only gatesim`` passed 20 of 20
 runs on the synthesized and the final netlist (1075 s), and, on the layout
 with renamed latches, ``--only structure,parasitics`` passed: the 17
-latches are listed, and every loaded net has its parasitics. The other fixes have not been through sign-off yet. Sign-off's slack
+latches are listed, and every loaded net has its parasitics; ``power``
+then ran and passed on the workload's activity (an estimate, since the
+SRAMs' power is their Liberty's plus the locked 2.0 mW). The other fixes have not been through sign-off yet. Sign-off's slack
 check passed in every mode and corner; its worst setup slack was 8.5 ps and
 its worst hold slack 0.04 ps. Static IR drop was not measured.
