@@ -72,3 +72,7 @@ equiv_layout_hints = rm -rf $(2) && mkdir -p $(2) && \
 # Run the sign-off command.
 signoff_run = $(SIGNOFF) run signoff/qnt.toml $(1)
 SIM_VERILATE ?= $(SIM) verilate
+
+# Four-state simulation of top $(1) from sources $(2) on $(3) threads; every
+# register starts unknown.
+sim_four_state = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(3) --build-threads $(3) $(2)
