@@ -4,11 +4,12 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include flow/backend.mk
+include checks/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
-.PHONY: all ci synth equiv equiv-place early early-synth signoff-ci flow-slack signoff FORCE
+.PHONY: all ci synth equiv equiv-place equiv-route flow-route-check early early-synth signoff-ci flow-slack signoff FORCE
 
 all: synth equiv
 
@@ -65,6 +66,21 @@ $(EQUIV_DIR)/layout.pass: $(EQUIV_DIR)/layout.sum
 
 equiv-place: $(EQUIV_DIR)/layout.pass
 
+# routed netlist against the RTL, both without the scan outputs
+$(EQUIV_DIR)/route.sum: $(FLOW_DIR)/final.odb $(EQUIV_DIR)/reference_no_scan.v FORCE
+	$(call content_stamp,$@,$(FLOW_DIR)/final.v $(EQUIV_DIR)/reference_no_scan.v tools/equiv_job.yaml tools/equiv_netlist.py tools/tools.mk)
+
+$(EQUIV_DIR)/route.pass: EQUIV_WALL_S = $(EQUIV_LAYOUT_WALL_S)
+$(EQUIV_DIR)/route.pass: $(EQUIV_DIR)/route.sum
+	@echo "equiv: $(FLOW_DIR)/final.v against the RTL"
+	@rm -f $@
+	@$(call equiv_layout_netlist,$(FLOW_DIR)/final.v,$(EQUIV_DIR)/route.v)
+	@$(call equiv_layout_hints,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/stages_no_scan)
+	@$(call equiv_run,$(EQUIV_DIR)/reference_no_scan.v,$(EQUIV_DIR)/route.v,$(EQUIV_DIR)/stages_no_scan,route)
+	@cp $(EQUIV_DIR)/route.sum $@
+
+equiv-route: $(EQUIV_DIR)/route.pass
+
 # constraints and taps of the placed design, and of the synthesized netlist
 early: flow-early
 
@@ -78,6 +94,10 @@ signoff-ci:
 # placed slack against the open items
 flow-slack: flow-report
 	tclsh flow/check_slack.tcl $(FLOW_DIR)/place_report.log signoff/pending place
+
+# routed slack, router violations and unrouted nets against the open items
+flow-route-check: $(FLOW_DIR)/final.odb
+	tclsh flow/check_slack.tcl $(FLOW_DIR)/route_figures.txt signoff/pending route
 
 # the test command: function, synthesis and its proof, the flow to placement
 # and the proof of its netlist, the floorplan and scan targets, slack, and the
