@@ -15,3 +15,8 @@ if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
   set constraints_dir constraints
 }
 source [file join $constraints_dir qnt_ports.sdc]
+
+# Cut the scan inputs, because with scan_en held at 0 no flop takes its scan input, which the proof of the layout netlist against the RTL shows.
+set_false_path -from [get_ports {scan_in[*] scan_in_ring}]
+# Cut the scan outputs, because each feeds only the scan input of the copy to the north, which takes nothing while scan_en is 0.
+set_false_path -to [get_ports {scan_out[*] scan_out_ring}]

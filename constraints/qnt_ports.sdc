@@ -46,6 +46,18 @@ set_input_delay {*}$ring_clock -min 0 $ring_inputs
 set_output_delay {*}$ring_clock -max 1600 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
+# scan chains, core chains on clk
+set_input_delay {*}$core_clock -max 1600 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 1600 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# ring chain on ring_clk
+set_input_delay {*}$ring_clock -max 1600 [get_ports scan_in_ring]
+set_input_delay {*}$ring_clock -min 0 [get_ports scan_in_ring]
+set_output_delay {*}$ring_clock -max 1600 [get_ports scan_out_ring]
+set_output_delay {*}$ring_clock -min 0 [get_ports scan_out_ring]
+
 # Bound paths from the core to the ring clock to one core period, the crossing limit, because the two clocks are asynchronous.
 set_max_delay 673.4 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Bound paths from the ring to the core clock to one core period, the crossing limit, because the two clocks are asynchronous.

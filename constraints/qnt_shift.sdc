@@ -18,14 +18,3 @@ if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
 }
 source [file join $constraints_dir qnt_ports.sdc]
 
-# core chains on clk
-set_input_delay {*}$core_clock -max 1600 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 1600 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
-
-# ring chain on ring_clk
-set_input_delay {*}$ring_clock -max 1600 [get_ports scan_in_ring]
-set_input_delay {*}$ring_clock -min 0 [get_ports scan_in_ring]
-set_output_delay {*}$ring_clock -max 1600 [get_ports scan_out_ring]
-set_output_delay {*}$ring_clock -min 0 [get_ports scan_out_ring]
