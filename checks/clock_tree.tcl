@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
-set database [flow_env CHECK_DB $flow_dir/drt.odb]
+set database [flow_env CHECK_DB $flow_dir/eco.odb]
 set clock [flow_env CHECK_CLOCK clk]
 set insertion_limit [flow_env CHECK_INSERTION_LIMIT 380]
 set skew_limit [flow_env CHECK_SKEW_LIMIT 60]

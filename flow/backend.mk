@@ -1,11 +1,12 @@
 # Layout stages after placement
 
-BACKEND_STAGES := stitch cts grt drt finish
+BACKEND_STAGES := stitch cts grt drt eco finish
 backend_previous_stitch := place
 backend_previous_cts := stitch
 backend_previous_grt := cts
 backend_previous_drt := grt
-backend_previous_finish := drt
+backend_previous_eco := drt
+backend_previous_finish := eco
 backend_output_finish := final
 backend_common := flow/settings.tcl flow/common.tcl flow/backend.tcl
 backend_inputs_cts := $(wildcard constraints/*.sdc)
@@ -57,7 +58,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
 backend-picture: $(FLOW_DIR)/final.png
 
 # insertion delay and skew of clk on the routed layout
-check-clock-tree: $(FLOW_DIR)/drt.odb
+check-clock-tree: $(FLOW_DIR)/eco.odb
 	$(PNR) -threads $(FLOW_THREADS) -exit checks/clock_tree.tcl
 
 # shift through every scan chain of the final netlist
@@ -67,6 +68,6 @@ check-scan-shift: $(FLOW_DIR)/final.odb
 	  --work $(SCAN_SHIFT_DIR) --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
 
 # shift mode timing of the routed layout
-flow-shift-report: $(FLOW_DIR)/drt.odb
+flow-shift-report: $(FLOW_DIR)/eco.odb
 	$(PNR) -threads $(FLOW_THREADS) -exit -log $(FLOW_DIR)/shift_report.log flow/report_shift.tcl > /dev/null
 	@grep -h '^flow: ' $(FLOW_DIR)/shift_report.log

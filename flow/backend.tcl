@@ -48,6 +48,13 @@ set route_layer_adjustment 0.25
 set route_setup_margin 25
 set route_threads 8
 
+# ECO on the routed layout, margins in ps
+# Sign-off read FF hold about 10 ps below the router's own extraction, at the
+# scan and coefficient inputs, so the ECO aims hold 12 ps past zero.
+set eco_setup_margin 5
+set eco_hold_margin 12
+set eco_repair_passes 10
+
 # finish
 # Each threshold flavor has its own implant, so each needs its own fillers.
 set fill_masters {}
@@ -216,10 +223,14 @@ proc report_insertion {clock corner label} {
   return [list $mean $latest [expr {$latest - $earliest}]]
 }
 
-# Give the scan inputs the early budget of the shift constraints, so that
-# hold repair pads the way to the first flop of each chain. Their late budget
-# belongs to the shift period and is left out here.
+# Time the scan ports for hold only, so that hold repair pads the way to the
+# first flop of each chain. The functional constraints cut them, and their
+# late budget belongs to the shift period.
 proc time_scan_inputs_for_hold {} {
-  set_input_delay {*}[at_mean_arrival $::core_clock_port] -min 0 [get_ports "$::core_scan_in\[*\]"]
-  set_input_delay {*}[at_mean_arrival $::ring_clock_port] -min 0 [get_ports $::ring_scan_in]
+  set scan_inputs [get_ports "$::core_scan_in\[*\] $::ring_scan_in"]
+  set scan_outputs [get_ports "$::core_scan_out\[*\] $::ring_scan_out"]
+  unset_path_exceptions -from $scan_inputs
+  unset_path_exceptions -to $scan_outputs
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
 }

@@ -1,6 +1,7 @@
-# Placed slack against the open items
+# Slack and routing figures against the open items
 
 # Usage: tclsh flow/check_slack.tcl REPORT_LOG PENDING STAGE
+# STAGE route also judges the router's violations and the unrouted nets.
 lassign $argv report_file pending_file stage
 if {$report_file eq "" || $pending_file eq "" || $stage eq ""} {
   puts "check_slack: usage: tclsh flow/check_slack.tcl REPORT_LOG PENDING STAGE"
@@ -13,6 +14,12 @@ set channel [open $report_file]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^worst slack (max|min) (\S+)$} $line -> kind value]} {
     if {![string is double -strict $value]} {
+      puts "check_slack: FAIL unreadable line '$line'"
+      exit 1
+    }
+    dict set figures $kind $value
+  } elseif {[regexp {^(router violations|unrouted nets) (\S+)$} $line -> kind value]} {
+    if {![string is integer -strict $value]} {
       puts "check_slack: FAIL unreadable line '$line'"
       exit 1
     }
@@ -52,6 +59,23 @@ foreach kind {max min} name {setup hold} {
   } else {
     puts [format "check_slack: FAIL %s slack %.1f ps, not listed in %s" $key $value $pending_file]
     set failed 1
+  }
+}
+# judge the router's counts
+if {$stage eq "route"} {
+  foreach kind {{router violations} {unrouted nets}} name {drc open} {
+    set key ${stage}_$name
+    if {![dict exists $figures $kind]} {
+      puts "check_slack: FAIL no $kind line in $report_file"
+      set failed 1
+    } elseif {[dict get $figures $kind] == 0} {
+      puts "check_slack: $key 0 $kind, met"
+    } elseif {$key in $keys} {
+      puts "check_slack: $key [dict get $figures $kind] $kind, listed as open"
+    } else {
+      puts "check_slack: FAIL $key [dict get $figures $kind] $kind, not listed in $pending_file"
+      set failed 1
+    }
   }
 }
 exit $failed

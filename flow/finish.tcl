@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
-open_stage drt
+open_stage eco
 set block [ord::get_db_block]
 
 # Fill the rows with plain filler cells. Decap cells placed after routing
