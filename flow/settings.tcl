@@ -133,6 +133,7 @@ set narrow_channel 14.0
 set plain_flop_pattern {^DFFHQNx(\d+)_ASAP7_75t_(R|L|SL)$}
 set scan_flop_format {SDFHx%s_ASAP7_75t_%s}
 set scan_enable_port scan_en
+set scan_enable_out_port scan_en_out
 
 # placement
 set signal_layers M2-M7

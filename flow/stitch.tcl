@@ -267,6 +267,24 @@ if {$seen != $stitched} {
 }
 puts "flow: traced $seen flops in [llength $chain_ports] chains"
 
+# Drive the scan enable output straight from its input port, ahead of the
+# enable tree, so that the pass-through to the copy to the north stays
+# within its limit. Left on the tree, it sat behind ten levels of buffers.
+set pass_net [[$block findBTerm $scan_enable_out_port] getNet]
+set pass_driver ""
+foreach iterm [$pass_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set pass_driver [$iterm getInst]
+  }
+}
+if {$pass_driver eq "" || ![string match BUF* [[$pass_driver getMaster] getName]]} {
+  error "flow: $scan_enable_out_port is not driven by a buffer"
+}
+set pass_input [$pass_driver findITerm A]
+$pass_input disconnect
+$pass_input connect [[$block findBTerm $scan_enable_port] getNet]
+puts "flow: $scan_enable_out_port driven by [$pass_driver getName] from the $scan_enable_port port"
+
 # buffer the scan enable
 # The functional constraints hold scan_en at 0, and a net under case
 # analysis keeps all its loads, so the case is lifted for this repair.
@@ -280,6 +298,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 set_dont_use $setup_repair_dont_use
 repair_design
+
+# Keep the pass-through from the port to scan_en_out as built, because the
+# timing repairs after the tree hung it on the enable tree again.
+set pass_net [[$block findBTerm $scan_enable_out_port] getNet]
+set kept 0
+while {$kept < 16} {
+  $pass_net setDoNotTouch 1
+  set pass_driver ""
+  foreach iterm [$pass_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pass_driver [$iterm getInst]
+    }
+  }
+  if {$pass_driver eq ""} {
+    break
+  }
+  $pass_driver setDoNotTouch 1
+  incr kept
+  set pass_net [[$pass_driver findITerm A] getNet]
+}
+puts "flow: kept $kept buffers from $scan_enable_port to $scan_enable_out_port"
 
 # report the scan enable tree by levels
 set level_nets [list [[$block findBTerm $scan_enable_port] getNet]]
