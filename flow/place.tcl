@@ -65,6 +65,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
 detailed_placement
+
+# Repair on global routes as well, because detours round the congested
+# middle of the core put up to 70 ps on lane paths that the placement
+# estimate does not see.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -max_passes $setup_repair_passes
+detailed_placement
 check_placement
 
 save_stage place
