@@ -886,7 +886,7 @@ every SRAM.
    * - M5
      - vertical straps
      - 0.120
-     - 10.8
+     - 5.4
    * - M6
      - horizontal straps
      - 0.288
@@ -934,8 +934,10 @@ review, row DR-19), so size the grid for
 its own drop, and the two add, so the chip must fit its drop into what the
 macro's own result leaves of the 12.6 mV.
 
-The grid is built in the flow. The drop analysis has not run yet, because
-it needs the routed layout, so the drop is planned and has no figure.
+The M5 straps stand 5.4 um apart for each net, so that no rail runs more
+than 2.7 um to a via stack. At 10.8 um the drop reached 2.79% on VDD (run
+009), in short rail pieces next to the clock buffers and the SRAM edges that
+were fed from one end only. The drop figures stand in the README.
 
 Clocking
 --------

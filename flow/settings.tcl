@@ -100,7 +100,7 @@ set ground_net VSS
 set rail_width 0.018
 # core straps: layer width pitch offset, pitch for each net
 set core_straps {
-  M5 0.120 10.8 2.7
+  M5 0.120 5.4 2.7
   M6 0.288 10.8 2.7
   M7 0.544 14.4 3.6
   M8 1.600 14.4 3.6
