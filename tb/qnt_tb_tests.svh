@@ -208,6 +208,7 @@
   // A magnitude of 2040 codes at every QP used here, and 0 codes nothing.
   task automatic qp_directed();
     tb_block block;
+    int unsigned state;
     dut_set(ADDR_LAMBDA, 'h100);
 
     // split a VVC group of 8 into 4x4 CUs and code a delta in the third
@@ -255,6 +256,22 @@
     send_case(case_block(1, 0, 2, 0, 2, 3, 1'b0, 1'b1, 34, 2040), "case d, CU at (0,8)", 30, 0, 34, 0, 1'b1);
     send_case(case_block(1, 2, 2, 2, 2, 3, 1'b0, 1'b1, 30, 0), "case d, CU at (8,8)", 30, 0, 34, 0, 1'b0);
     send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 36, 2040), "case d, group at (16,0)", 34, 0, 36, 2, 1'b1);
+
+    // open a group again inside a row-start CU
+    // The row start follows a CU write at 36 and writes no map entry itself, so the
+    // group opened by its second block must still predict from the slice QP.
+    note("case e: HEVC group 16, a row-start CU of four 8x8 blocks opens its group again in the second");
+    state = gen.state;
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    send_case(case_block(1, 0, 0, 0, 0, 4, 1'b1, 1'b0, 30, 0), "case e, row start at (0,0)", 30, 0, 30, 0, 1'b0);
+    send_case(case_block(1, 2, 0, 0, 0, 4, 1'b1, 1'b0, 34, 2040), "case e, group opened again at (8,0)", 30, 0, 34, 4, 1'b1);
+    send_case(case_block(1, 0, 2, 0, 0, 4, 1'b0, 1'b0, 34, 2040), "case e, block at (0,8)", 30, 0, 34, 0, 1'b1);
+    send_case(case_block(1, 2, 2, 0, 0, 4, 1'b0, 1'b1, 30, 0), "case e, last block at (8,8)", 30, 0, 34, 0, 1'b0);
+    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 31, 2040), "case e, group at (16,0)", 34, 0, 31, -3, 1'b1);
+
+    // restore the generator, so that the random rows after this case do not depend on it
+    gen.state = state;
     drain(40000);
   endtask
 
@@ -790,6 +807,7 @@
     drain(40000);
     weight_word_resets();
     short_resets_in_traffic();
+    row_start_after_reset();
   endtask
 
   // a weight word in flight at a short core reset must not reach the serving bank
@@ -860,6 +878,29 @@
       gen.send(gen.craft_block(0, 0, 2, 0, 2, 0, 2, 1'b1, 1'b1, FILL_NORMAL, 2, 23, 19, 0, 0));
       drain(40000);
     end
+  endtask
+
+  // a row-start CU after a short core reset, opening its group again in its second block
+  // The last CU before the reset wrote the map and the reset clears the group QP, so
+  // the group at the CTU corner must still predict from the slice QP, not from 0.
+  task automatic row_start_after_reset();
+    note("VVC group 16: a CU writes the map, a short core reset, then a row-start CU that opens its group again");
+    set_row(1, 4, 20, 2, -3);
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    gen.row_above_avail = 1'b0;
+    send_case(case_block(1, 0, 0, 0, 0, 3, 1'b1, 1'b1, 26, 2040), "before reset, CU at (0,0)", 20, 0, 26, 6, 1'b1);
+    drain(40000);
+    dut_wait_idle();
+    core_reset_pulse(2);
+    wait_core_out_of_reset();
+    gen.row_first = 1'b1;
+    gen.ctu_first = 1'b1;
+    send_case(case_block(1, 0, 0, 0, 0, 4, 1'b1, 1'b0, 20, 0), "after reset, row start at (0,0)", 20, 0, 20, 0, 1'b0);
+    send_case(case_block(1, 2, 0, 0, 0, 4, 1'b1, 1'b0, 24, 2040), "after reset, group opened again at (8,0)", 20, 0, 24, 4, 1'b1);
+    send_case(case_block(1, 0, 2, 0, 0, 4, 1'b0, 1'b0, 24, 2040), "after reset, block at (0,8)", 20, 0, 24, 0, 1'b1);
+    send_case(case_block(1, 2, 2, 0, 0, 4, 1'b0, 1'b1, 20, 0), "after reset, last block at (8,8)", 20, 0, 24, 0, 1'b0);
+    drain(40000);
   endtask
 
   // ring reset alone in traffic
