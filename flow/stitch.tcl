@@ -157,7 +157,8 @@ proc free_scan_output {name} {
       }
     }
   }
-  set free [odb::dbNet_create $block "${name}_chain"]
+  # Name the net without brackets, which parasitic readers take for a bus index.
+  set free [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
   $input connect $free
   return [list $free $tie]
 }
