@@ -5,11 +5,12 @@ include flow/flow.mk
 include tb/bench.mk
 include flow/backend.mk
 include checks/checks.mk
+include checks/abutment/abutment.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
-.PHONY: all ci synth equiv equiv-place equiv-route flow-route-check early early-synth signoff-ci flow-slack signoff FORCE
+.PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff FORCE
 
 all: synth equiv
 
@@ -87,9 +88,9 @@ early: flow-early
 early-synth: $(SYNTH_DIR)/qnt.v
 	$(call signoff_run,--early $(SYNTH_DIR)/qnt.v --out $(SIGNOFF_DIR)/early-synth)
 
-# the checks that CI runs on every landing
+# the checks that CI runs on every landing; coverage since the RTL freeze
 signoff-ci:
-	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants --out $(SIGNOFF_DIR)/ci)
+	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(SIGNOFF_DIR)/ci)
 
 # placed slack against the open items
 flow-slack: flow-report
@@ -99,9 +100,18 @@ flow-slack: flow-report
 flow-route-check: $(FLOW_DIR)/final.odb
 	tclsh flow/check_slack.tcl $(FLOW_DIR)/route_figures.txt signoff/pending route
 
-# the test command: function, synthesis and its proof, the flow to placement
-# and the proof of its netlist, the floorplan and scan targets, slack, and the
-# early sign-off checks
+# the project's own checks on the RTL and the final layout
+own-checks: $(FLOW_DIR)/final.odb
+	$(MAKE) check-reset-x
+	$(MAKE) check-scan-shift
+	$(MAKE) check-clock-tree
+	$(MAKE) check-vt-share
+	$(MAKE) check-pass-through
+
+# the test command: function and coverage, synthesis and its proof, the flow
+# to placement with the floorplan and scan check, placed slack and the early
+# sign-off checks, then routing, the routed checks, the proof of the routed
+# netlist and the project's own checks
 ci:
 	$(MAKE) signoff-ci
 	$(MAKE) synth
@@ -110,13 +120,17 @@ ci:
 	$(MAKE) equiv-place
 	$(MAKE) flow-slack
 	$(MAKE) early
+	$(MAKE) backend
+	$(MAKE) flow-route-check
+	$(MAKE) equiv-route
+	$(MAKE) own-checks
 
-# the whole sign-off
 # the whole sign-off from a clean checkout, then the project's own checks
+# (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 signoff: synth equiv flow backend
-	$(call signoff_run,--out $(SIGNOFF_DIR)/qnt)
-	$(MAKE) check-clock-tree
-	$(MAKE) check-scan-shift
+	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
+	$(MAKE) own-checks
+	$(MAKE) check-abutment
 
 # the README's picture of the final layout, 800 pixels wide
 readme-picture: $(FLOW_DIR)/final.png
