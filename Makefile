@@ -6,6 +6,7 @@ include tb/bench.mk
 include flow/backend.mk
 include checks/checks.mk
 include checks/abutment/abutment.mk
+include flow/views.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
@@ -131,6 +132,8 @@ signoff: synth equiv flow backend
 	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
 	$(MAKE) own-checks
 	$(MAKE) check-abutment
+	$(MAKE) views
+	$(MAKE) check-boundary
 
 # the README's picture of the final layout, 800 pixels wide
 readme-picture: $(FLOW_DIR)/final.png

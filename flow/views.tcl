@@ -1,0 +1,122 @@
+# Hand-off views of qnt
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] backend.tcl]
+set views_dir [flow_env VIEWS_DIR $flow_dir/views]
+set views_sdc [flow_env VIEWS_SDC constraints/qnt_views.sdc]
+set step [flow_env VIEWS_STEP corner]
+set corner [string tolower [flow_env VIEWS_CORNER ss]]
+file mkdir $views_dir
+
+# Pick the kit's cells at one corner. The SRAMs have a typical view only,
+# which serves every corner under the constraints' 10% derate.
+set corner_tags {ss SS tt TT ff FF}
+if {![dict exists $corner_tags $corner]} {
+  error "views: unknown corner $corner, expected one of [dict keys $corner_tags]"
+}
+set corner_libs [string map [list _SS_ _[dict get $corner_tags $corner]_] $slow_libs]
+foreach lib $corner_libs {
+  if {![file exists $lib]} {
+    error "views: no Liberty file $lib"
+  }
+}
+
+# read the routed layout at this corner only
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $corner_libs $macro_libs] {
+  read_liberty $lib
+}
+read_db $flow_dir/final.odb
+puts "views: opened final at $corner"
+
+set spef_file $views_dir/qnt_$corner.spef
+if {$step eq "abstract"} {
+  # abstract with pins, obstructions and the supply straps
+  set lef_file $views_dir/qnt.lef
+  write_abstract_lef $lef_file
+  puts "views: wrote $lef_file"
+
+  # Write the netlist without taps, fill and supply connections, because the
+  # kit's cell models and the SRAMs' Liberty have no supply pins.
+  set physical_types {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST
+                      ENDCAP_TOPLEFT ENDCAP_TOPRIGHT ENDCAP_BOTTOMLEFT ENDCAP_BOTTOMRIGHT}
+  set physical {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in $physical_types || [$master isFiller]} {
+      dict set physical [$master getName] 1
+    }
+  }
+  set netlist_file $views_dir/qnt.v
+  write_verilog -remove_cells [dict keys $physical] $netlist_file
+  puts "views: wrote $netlist_file"
+
+  # compare the netlist's ports with the abstract's signal pins
+  set stream [open $lef_file]
+  set lef_pins {}
+  foreach {line name} [regexp -all -inline -line {^\s*PIN\s+(\S+)} [read $stream]] {
+    if {$name ni [list $power_net $ground_net]} {
+      lappend lef_pins $name
+    }
+  }
+  close $stream
+  set stream [open $netlist_file]
+  set header [read $stream 65536]
+  close $stream
+  if {![regexp {module\s+qnt\s*\(([^;]*)\);} $header -> port_list]} {
+    error "views: no module qnt in $netlist_file"
+  }
+  set netlist_ports [lsort -unique [lmap port [split $port_list ","] {string trim $port}]]
+  set lef_bases [lsort -unique [lmap name $lef_pins {regsub {\[\d+\]$} $name ""}]]
+  if {$netlist_ports ne $lef_bases} {
+    error "views: netlist ports and abstract pins differ"
+  }
+  puts "views: netlist and abstract have the same [llength $lef_pins] signal pins"
+
+  # functional constraints as the chip reads them, on this corner's wires
+  read_spef $spef_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  write_sdc $views_dir/qnt.sdc
+  puts "views: wrote $views_dir/qnt.sdc"
+  exit
+}
+
+# extract the routed wires
+set_wire_values
+extract_parasitics -ext_model_file $rc_rules
+write_spef $spef_file
+read_spef $spef_file
+puts "views: wrote $spef_file"
+
+# timing model with the propagated tree
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set model_file $views_dir/qnt_$corner.lib
+write_timing_model -library_name qnt_$corner -cell_name qnt $model_file.new
+puts "views: wrote the model at $corner"
+
+# State the insertion delay in the model's comment, as the flow measures it
+# at the registers and SRAM clock pins, late and with the constraints'
+# derates. The clock tree arcs of the model give it without derates.
+set insertion {}
+foreach clock {clk ring_clk} {
+  lassign [report_insertion $clock default views] mean latest skew
+  lappend insertion [format "%s insertion mean %.1f ps, max %.1f ps, skew %.1f ps" $clock $mean $latest $skew]
+}
+set stream [open $model_file.new]
+set text [read $stream]
+close $stream
+set comment "[join $insertion {; }] at $corner, under the views constraints"
+if {[regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text] != 1} {
+  error "views: no comment attribute in $model_file.new"
+}
+set stream [open $model_file w]
+puts -nonewline $stream $text
+close $stream
+file delete $model_file.new
+puts "views: wrote $model_file ($comment)"
