@@ -19,9 +19,8 @@ the decision), the latency assertion in the RTL, sign-off checks, and the
 project's flow scripts.
 
 The state column says "passes" only where a recorded run shows it, and
-names that run. "Planned" means that the covering step has not run, which
-holds for the two-copy abutment, the four-state reset simulation and the
-pass-through script. Where a fix was changed after the first review,
+names that run. "Planned" would mean that the covering step has not run;
+since run 009 every covering step has run. Where a fix was changed after the first review,
 by a second-review row or by the RTL, the fix column says so.
 
 .. list-table::
@@ -170,8 +169,8 @@ by a second-review row or by the RTL, the fix column says so.
        no edge and keeps a stale value.
      - The enable of every clock gate is ORed with its domain's reset.
      - ``core_reset``, four-state reset simulation
-     - passes for ``core_reset`` (run 007), the four-state simulation
-       planned
+     - passes for ``core_reset`` (run 007) and the four-state simulation
+       (run 009)
    * - DR-14
      - H
      - In VVC, a prediction of -12 and a winner at 63 give a raw delta of 75,
@@ -204,8 +203,8 @@ by a second-review row or by the RTL, the fix column says so.
        within 0.4 ns.
      - scan shift simulation, two-copy abutment timing run, pass-through
        script
-     - scan shift passes (run 006, 17 chains); abutment run and pass-through
-       script planned
+     - passes: scan shift (runs 006 and 009, 17 chains), pass-through
+       172.7 and 141.5 ps, seam hold at FF in both modes (run 009)
    * - DR-17
      - M
      - "Executes a packet whose hop count reaches zero" has three readings,
@@ -233,7 +232,8 @@ by a second-review row or by the RTL, the fix column says so.
        the stripes at several points, and two M9 straps of each net cross
        every SRAM.
      - sign-off IR drop
-     - planned (run 008 did not reach it)
+     - passes (run 009, 1.14% on VDD and 1.35% on VSS, after the M5 straps
+       went from 10.8 to 5.4 um)
    * - DR-20
      - M
      - The ceiling of 156,000 cells passes a synthesis far beyond the about
@@ -284,7 +284,7 @@ by a second-review row or by the RTL, the fix column says so.
      - Straps or stacks of four cuts or more at 20 um or less for each net,
        with the drop judged at SS.
      - sign-off IR drop
-     - planned (run 008 did not reach it)
+     - passes (run 009, pitches of 14.4 um or less, 1.35% at most)
    * - DR-25
      - M
      - The stock tap command skips channels narrower than 14 um, which leaves
@@ -313,7 +313,8 @@ by a second-review row or by the RTL, the fix column says so.
        RTL for the ring, whose outputs are driven from the ring input
        register through the packet logic within 2.38 ns.
      - sign-off port budgets, two-copy abutment timing run
-     - port budgets pass (run 008, clocks 16 of 16); abutment run planned
+     - passes: port budgets (runs 008 and 009, clocks 16 of 16), seam
+       timing of two copies (run 009)
    * - DR-28
      - M
      - A limit of 128 cycles for each 32x32 candidate has no slack, and four
@@ -374,3 +375,21 @@ by a second-review row or by the RTL, the fix column says so.
        reports the new bank.
      - ``bank`` (weight writes refused while the change is pending)
      - passes (run 007)
+
+Surviving mutant
+----------------
+
+Sign-off's mutant check in run 009 caught 19 of 20 mutants in the control
+logic. The survivor removes the reset of lane 2's ``valid_q``. It changes
+no port for any input. Lane 2's valid bits drive only the enables of its
+error and rate sums, since its level and sum valids feed only an RTL
+assertion, and the cost unit reads the sums only in the cycle in which lane
+0's ``sum_valid`` is set. Without the reset, ``valid_q`` only adds sums of
+beats taken at or before the last reset edge, and every such sum reaches
+stage 9 by ten edges after that reset. A reset clears the read control's
+tokens and word counters, so the first beat that any lane takes after it
+starts a candidate, and that beat clears both sums at stage 9 before the
+cost unit takes them. A probe copy of the RTL with a shadow lane without
+the reset, which is not kept in the repository, compared the sums at every
+cost take of ``core_reset``, also with resets of one cycle, and found no
+difference.

@@ -23,28 +23,40 @@ Hand-off views
      - Content
      - State
    * - GDS
-     - the merged layout of the macro
-     - not yet produced
+     - the layout, with the SRAMs as black boxes (``build/flow/final.gds``)
+     - built by ``make backend``, signed off in run 009
    * - LEF
      - outline, pins, routing obstructions, and the M9 straps as supply pins
-     - not yet produced
+     - built by ``make views``
    * - Liberty
      - three timing models, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C), each stating the insertion delay of ``clk``
-     - not yet produced
+       FF (0.77 V, 0 C), each stating the insertion delay of ``clk`` and
+       ``ring_clk`` in its comment
+     - built by ``make views``; the boundary check fails (see below)
    * - Netlist
-     - the flat netlist with scan chains
-     - not yet produced
+     - the flat netlist with scan chains, without supply pins
+     - built by ``make views``; proved against the RTL with ``scan_en`` at
+       0 (``make equiv-route``)
    * - SPEF
-     - parasitics extracted from the routed macro
-     - not yet produced
+     - parasitics extracted from the routed macro, one file a corner
+     - built by ``make views``
    * - SDC
-     - clocks and modes of the macro, and its port budgets
-     - not yet produced
+     - the functional constraints with the port budgets, as written from
+       the macro's session
+     - built by ``make views``
 
-The Makefile is to build every view from a checkout, and none is kept in the
-repository. Every boundary arc of each Liberty model is to be checked within
-10 ps of the macro's own extracted timing.
+The Makefile builds every view from a checkout into ``build/flow/views``,
+and none is kept in the repository. Each model is written in a session
+that loads only its corner, from constraints without the port driver,
+because a driver on the clock port would add its delay to every arc.
+``make check-boundary`` times the routed macro and each model under the
+same conditions and fails on any arc more than 10 ps apart. On the layout
+of run 008 every corner failed, on the ring outputs' clock-to-output arcs
+(up to 433 ps pessimistic at SS) and on the arcs of ``rst_n``,
+``ring_rst_n`` and ``test_mode``. All other arcs were within 5.8 ps. This
+stands as an open item, and until it is closed, time the ring outputs and
+the reset and test pins from the netlist and SPEF rather than from the
+models.
 
 Outline and pins
 ----------------
@@ -90,8 +102,12 @@ identical x, so the ring, the scan chains, ``scan_en`` and ``test_mode``
 connect with no routing. The M9 straps, 1.2 um wide, run the full height of
 the macro every 7.2 um for each net from 1.8 um off the west die edge, so
 they continue across the seam as well.
-Two abutted copies must show no DRC at the seam, and a two-copy abutment with
-its own timing run at FF in both modes is planned to show this.
+``make check-abutment`` places a second copy directly north of the first.
+In run 009 all 68 south pins met their own north partners at identical x,
+layer and width, every M9 strap met its own net's strap, and the kit's deck
+found no marker on a strip 3 um each side of the seam that the two edges
+apart did not have. The seam paths were timed with the two copies flat,
+each with its own parasitics (see run 009's record for the slacks).
 
 Every path across the seam runs from a register in one copy to a register in
 the next. The skew of ``ring_clk`` and ``clk`` that your clock tree adds
@@ -106,8 +122,10 @@ straps over every SRAM. Connect your grid to every strap. The macro's static
 drop is to stay within 2% of each rail at SS (12.6 mV), counted with 2.0 mW
 for each SRAM on top of the power its Liberty model gives. Because the drops
 of the two levels add, the drop of your grid to the M9 straps must fit in
-what the macro's own drop leaves of the 12.6 mV. The drop has not been
-analysed yet.
+what the macro's own drop leaves of the 12.6 mV. Sign-off read 1.14% on
+VDD (7.2 mV) and 1.35% on VSS (8.5 mV) in run 009, fed over the whole
+length of every M9 strap at 139.4 mW, so about 4.1 mV of the budget is
+left for your grid.
 
 Clocks and port budgets
 -----------------------
@@ -206,15 +224,18 @@ on its own clock, so the next copy receives its data half a period (2.5 ns)
 after the edge, which gives the seam its hold margin. ``scan_en`` also drives
 the test enable of every clock gate.
 
-The chain lengths are set at scan insertion, which has not been run yet.
-Until the chains are stitched, the scan outputs are tied low in the RTL. A
-scan shift simulation through every chain is planned.
+The chains are stitched by location after placement: 16 core chains of
+1,020 or 1,021 flops and a ring chain of 1,515 flops. In the RTL the scan
+outputs are tied low until the chains are stitched. A scan shift simulation
+through every chain of the final netlist passes (run 009). ``scan_en_out``
+and ``test_mode_out`` follow their inputs within 172.7 and 141.5 ps at SS,
+so a column of eight adds under 1.4 ns to the enable.
 
 State
 -----
 
-The layout is placed (run 004) but not routed, and none of the views above
-has been produced. The die size, pin positions and strap pitches are those
-of the placed layout. The clock tree is not built, the chain lengths wait
-for scan insertion, and the timing and drop figures above are targets, not
-measured results.
+The macro signed off in run 009 (SIGNOFF PASS) at commit 69c53bc, with the
+RTL frozen there. The die size, pin positions and strap pitches are those
+of that layout. The figures above come from run 009, except where a
+section names another run. The Liberty models do not yet pass the boundary
+check.

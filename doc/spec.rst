@@ -12,6 +12,12 @@ This document is the reference for the RTL, the reference model
 (``model/qnt_model_pkg.sv``) and the testbench. Every number that
 verification needs is given here once.
 
+The RTL is frozen at commit 69c53bc, the commit that signed off in run
+009. From there on, an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit states that reason. The macro is
+one flat level, so flat timing across a hierarchy of partitions does not
+apply to it, and sign-off times the whole macro at once.
+
 Clocks, resets and modes
 ------------------------
 
@@ -943,8 +949,8 @@ Clocking
 --------
 
 ``clk`` enters at the mid-west pin, in the band between the macro rows, so
-its trunk reaches both lane bands without crossing a row. The planned tree
-uses SLVT buffers and clock gates, with one level of gates. The SRAM clock
+its trunk reaches both lane bands without crossing a row. The tree uses
+SLVT buffers and clock gates, with one level of gates. The SRAM clock
 pins are scheduled about 30 ps early, one buffer ahead of the register
 leaves, which gives the SRAM read stage its margin and covers most of the
 SRAMs' 50 ps hold at FF. Insertion delay must stay at or below 380 ps and
@@ -952,12 +958,15 @@ skew at or below 60 ps at SS, at the registers and the SRAM clock pins,
 measured after routing with the 5% derate. ``ring_clk`` has its own tree
 from its west pin and is not balanced with ``clk``.
 
-The SLVT share must stay at or below 25% of the cells. Placement uses 5.0%
-(run 004), and setup repair takes no SLVT cells, so that the tree and the
-repairs after it have room.
+The SLVT share must stay at or below 25% of the cells. Setup repair takes
+no SLVT cells, so that the tree and the repairs after it have room. The
+routed macro of run 009 has 5.5% SLVT cells, an insertion delay of 229.3 ps
+at most and a skew of 42.6 ps, with the SRAM clock pins 15 to 32 ps ahead
+of the register mean.
 
-The clock tree is not built yet. Insertion, skew, hold at FF and the SLVT
-share with the tree are planned and have no figures.
+``scan_en_out`` is driven straight from the ``scan_en`` port, ahead of the
+enable tree, and ``test_mode_out`` from ``test_mode``, so that each passes
+through a copy within 0.4 ns at SS (172.7 and 141.5 ps in run 009).
 
 Crossing paths
 ~~~~~~~~~~~~~~
@@ -1002,7 +1011,8 @@ therefore placed next to its pin, with nothing after an output register but
 the reset gate of ``coef_ready``, ``res_valid`` and ``lvl_valid``.
 ``ring_out_*`` is driven from the ring input register through the packet
 logic, which fits in the 2.38 ns. Two abutted copies then share one 4.0 ns
-period across the seam, which the two-copy timing run is to check.
+period across the seam, which the two-copy timing run checks (see the
+Alkanet-QNT integration notes, section Abutment).
 
 The record's latency chain of 23 cycles (see Throughput and latency) leaves
 5 cycles of the 28-cycle bound.

@@ -4,7 +4,12 @@ Runs
 One row for each run that decided something. Slacks are in ps at SS in the
 ``func`` mode with the 5% derate; placement runs use ideal clocks and the
 placement estimate, with the global-route estimate in brackets. Area is the
-placed standard-cell area without macros, taps or fill.
+placed standard-cell area without macros, taps or fill. Sign-off rows give
+the worst hold slack over every corner.
+
+``signoff.csv`` is generated: the whole sign-off writes it when run with
+``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
+figures with it. Run 009 wrote the present file.
 
 .. list-table::
    :header-rows: 1
@@ -90,3 +95,12 @@ placed standard-cell area without macros, taps or fill.
      - 0 judged
      - 13,027
      - ``008-first-signoff.rst``
+   * - 009
+     - sign-off (SIGNOFF PASS)
+     - +22.3
+     - 0
+     - +12.0 (FF)
+     - 3 tracks, each edge with free tracks
+     - 0 judged, 0 router violations
+     - 13,226
+     - ``009-signoff-pass.rst``
