@@ -51,12 +51,37 @@ that loads only its corner, from constraints without the port driver,
 because a driver on the clock port would add its delay to every arc.
 ``make check-boundary`` times the routed macro and each model under the
 same conditions and fails on any arc more than 10 ps apart. On the layout
-of run 008 every corner failed, on the ring outputs' clock-to-output arcs
-(up to 433 ps pessimistic at SS) and on the arcs of ``rst_n``,
-``ring_rst_n`` and ``test_mode``. All other arcs were within 5.8 ps. This
-stands as an open item, and until it is closed, time the ring outputs and
-the reset and test pins from the netlist and SPEF rather than from the
-models.
+of run 009 it compared 1,880 arcs at each corner. Every arc is within
+4.8 ps except the clock-to-output arcs of a few ``ring_out_data`` bits: 6
+at SS (up to 25.8 ps), 5 at TT (17.4 ps) and 5 at FF (12.8 ps), where the
+model writer and the open timer of the check differ on the state-dependent
+arcs of the AO332 and AO32 cells on those paths. Each miss makes the model
+pessimistic: its early arrival is earlier and its late arrival later than
+the open timer's. Until this item is closed, time the ring outputs from the
+netlist and SPEF if your margin on them is under 26 ps.
+
+Each model states the insertion delay in its comment, late and derated,
+over the registers and SRAM clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, max, skew (ps)
+     - ``ring_clk`` mean, max, skew (ps)
+   * - SS
+     - 209.2, 219.9, 42.6
+     - 140.6, 144.4, 10.8
+   * - TT
+     - 163.9, 174.0, 34.3
+     - 112.4, 114.8, 7.9
+   * - FF
+     - 140.7, 151.1, 30.9
+     - 97.5, 100.4, 7.5
+
+The views are written from constraints that hold the reset bypass closed,
+as in the functional mode, and leave ``scan_en`` and ``test_mode`` free for
+their pass-through arcs, so the models describe functional resets only.
 
 Outline and pins
 ----------------

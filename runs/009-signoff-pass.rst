@@ -143,8 +143,32 @@ stock rules as in one copy, many of them at the strip's clip lines; the
 seam adds none and removes none. The ring hold of +120.7 ps at FF is the
 skew of ``ring_clk`` that the chip may spend between neighbouring copies.
 
-The Liberty models were not rebuilt on this layout. On the layout of run
-008 the boundary check failed at every corner (see ``signoff/pending``).
+Hand-off views and the boundary check (``make views check-boundary``) on
+the same layout, with the views constraints of commit 4a275b3:
+
+.. code-block:: text
+
+   boundary: ss compared 1880 arcs, worst difference 25.76 ps, 6 over 10 ps, 0 on one side only, 0 unread
+   boundary: ss FAIL output_min ring_out_data[0] ring_clk rise fall: macro 410.45, model 384.69, difference -25.76 ps
+   boundary: ss FAIL output_max ring_out_data[3] ring_clk rise rise: macro 1173.93, model 1185.10, difference +11.17 ps
+   boundary: tt compared 1880 arcs, worst difference 17.44 ps, 5 over 10 ps, 0 on one side only, 0 unread
+   boundary: ff compared 1880 arcs, worst difference 12.83 ps, 5 over 10 ps, 0 on one side only, 0 unread
+
+On the layout of run 008, with test_mode free, the check had failed at every
+corner by up to 433 ps: the open reset bypass made ``rst_n``,
+``ring_rst_n`` and ``test_mode`` data inputs of most registers and of the
+ring outputs. The views constraints now hold the bypass closed, and those
+arcs match within 4.8 ps. What remains are ``ring_out_data`` arcs through
+AO332 and AO32 cells, whose state-dependent arcs the model writer and the
+open timer of the check read differently (AO332x2 A2 to Y falling: 47.4 ps
+against 72.1 ps on the same slew and load); the writer's model agrees with
+its own flat timing of the macro to 0.1 ps. It stands in
+``signoff/pending``. OpenSTA's own model writer, tried as a stand-in at
+SS, missed all 1,880 arcs by up to 757 ps.
+
+A copy of the routed netlist with one AND2 changed to an OR2 failed
+``make equiv-route``: the checker found no proof (exit 2), which the recipe
+fails like a difference.
 
 The surviving mutant (lane 2's ``valid_q`` without its reset) changes no
 port for any input, and the design review records the argument.
