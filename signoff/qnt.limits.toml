@@ -94,3 +94,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max = 128.0
+
+# outline at RTL freeze: 1.6 to 1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44300.0
