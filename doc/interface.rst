@@ -273,13 +273,13 @@ A packet has these fields.
      - write data, or the register that a read returns
 
 Each copy registers ``ring_in_*`` at every rising edge of ``ring_clk``. In
-the following cycle it handles the packet and drives the result on
-``ring_out_*`` from that input register through the packet logic, and a
-write takes effect at the end of that cycle. ``ring_out_valid`` is the
-registered valid ANDed with the registered ring reset. A packet therefore
-takes one ``ring_clk`` cycle to pass a copy, and the ring never waits, so you
-can inject one packet every cycle. An invalid packet
-leaves as an invalid packet. A valid packet is handled as follows.
+the following cycle it handles the packet, and at the end of that cycle a
+write takes effect and the result is loaded into the output register at the
+north pins, which drives ``ring_out_*``. ``ring_out_valid`` is the output
+register's valid ANDed with the registered ring reset. A packet therefore
+takes two ``ring_clk`` cycles to pass a copy, and the ring never waits, so
+you can inject one packet every cycle. An invalid packet leaves as an invalid
+packet. A valid packet is handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +306,14 @@ point, with hop 0 for the first copy that the packet enters. An error bit that
 arrives set stays set, and it does not stop a copy from executing the packet.
 In a column of eight copies a unicast packet with hop count 8 to 15
 leaves the column with executed = 0 and its hop count lowered by 8, and every
-packet leaves eight ``ring_clk`` cycles after it entered.
+packet leaves 16 ``ring_clk`` cycles after it entered.
 
 Registers
 ---------
 
 Every register lives in the ring domain, so a packet completes in the cycle
-in which it passes the copy. A read returns the register as it was at the
-start of that cycle, and a write is seen by a read in the next cycle.
+after the copy samples it. A read returns the register as it was at the
+start of that cycle, and a write is seen by a read sampled one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -570,12 +570,12 @@ Ring reset
 
 A ring reset alone returns every ring register to its reset value.
 
-* The packet that a copy sampled at the edge before its entry edge is
-  handled and forwarded as usual, and a write in it takes effect at the
-  entry edge. From the entry edge the copy drives ``ring_out_valid`` = 0,
-  and it drops the packet sampled at the entry edge and every later one.
-  Because no packet passes a copy in reset, the whole column loses its
-  traffic, so a ring reset is column-wide.
+* From the entry edge the copy drives ``ring_out_valid`` = 0. The packet
+  that it sampled at the edge before its entry edge is handled, and a write
+  in it takes effect at the entry edge, but it is not forwarded. The copy
+  drops the packet sampled at the entry edge and every later one. Because no
+  packet passes a copy in reset, the whole column loses its traffic, so a
+  ring reset is column-wide.
 * A packet sampled at the release edge is dropped, and the one sampled at the
   next edge is handled normally.
 * The core keeps running on its committed configuration, and it also keeps a
@@ -640,8 +640,9 @@ port, and their outcomes.
      - a configuration is sent again, and a weight word may or may not be
        written
    * - ring reset during a packet
-     - the packet is lost if any copy samples it at or after that copy's
-       entry edge
+     - the packet is lost if any copy samples it at or after the edge
+       before that copy's entry edge, and a write sampled at that edge still
+       takes effect
    * - ring reset during a crossing transfer
      - executed if the core had taken it before the request fell, otherwise
        never

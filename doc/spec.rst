@@ -18,6 +18,12 @@ finding or a failing test, and its commit states that reason. The macro is
 one flat level, so flat timing across a hierarchy of partitions does not
 apply to it, and sign-off times the whole macro at once.
 
+One RTL change has been made since the freeze. The ring output register at
+the north pins answers the boundary check of run 009, in which the SS model's
+``ring_out_data`` clock-to-output arcs came out up to 25.8 ps off the routed
+macro's, against a limit of 10 ps (run 009's record, section on the hand-off
+views). A ring hop takes two ``ring_clk`` cycles since.
+
 Clocks, resets and modes
 ------------------------
 
@@ -64,11 +70,11 @@ Ports
 
 All port registers stand next to their pins. Outputs are driven straight from
 registers, except that ``coef_ready``, ``res_valid`` and ``lvl_valid`` are
-ANDed with the registered core reset (``valid & ~in_reset``), so that no
-transfer is offered or taken while the core is in reset. The ring has one
-register stage a copy: ``ring_out_data`` is driven from the input packet
-register through the execution logic, and ``ring_out_valid`` from the same
-register ANDed with the registered ring reset.
+ANDed with the registered core reset (``valid & ~in_reset``), and
+``ring_out_valid`` with the registered ring reset, so that no transfer is
+offered or taken while the logic behind it is in reset. The ring has two
+register stages a copy: the input packet register at the south pins, and the
+output register at the north pins, which the execution logic loads.
 
 Coefficient stream (west, inputs sampled on ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -444,7 +450,7 @@ Configuration and the ring
 --------------------------
 
 Every configuration and status register lives in the ring domain, so every
-packet completes in the cycle it passes a copy.
+packet completes in the cycle after a copy samples it.
 
 Packet
 ~~~~~~
@@ -469,8 +475,9 @@ Packet
    * - 31:0
      - data
 
-Each copy registers the packet once on ``ring_clk`` and forwards it north in
-the next cycle, so a packet takes one ``ring_clk`` cycle a copy. A copy that
+Each copy registers the packet on ``ring_clk``, handles it in the next cycle,
+and loads the result into its output register, which forwards it north, so a
+packet takes two ``ring_clk`` cycles a copy and 16 through a column of eight. A copy that
 receives a unicast packet with hop count 0 and ``executed`` = 0 executes it and
 sets ``executed``. Otherwise a nonzero hop count is decremented as it passes.
 Hop h therefore addresses the h-th copy from the injection point. A broadcast
@@ -478,7 +485,9 @@ write executes in every copy and sets ``executed``; a broadcast read executes
 nowhere and sets ``error``. A read returns the register in ``data``. A write
 that is refused returns with ``error`` set and sets the sticky error bit. An
 invalid packet is forwarded as invalid. A copy in ring reset forwards nothing
-(``ring_out_valid`` = 0), so a ring reset is column-wide.
+(``ring_out_valid`` = 0 from its first reset cycle), so a ring reset is
+column-wide. A write in the packet sampled one edge before the reset takes
+effect still takes effect, but the packet is not forwarded.
 
 Registers
 ~~~~~~~~~
@@ -1009,9 +1018,11 @@ keeps 318.4 - 33.7 = 284.7 ps to the pin, and about 170 ps after its own
 clock-to-output (Alkanet-QNT design review, row DR-27). Every port register on ``clk`` is
 therefore placed next to its pin, with nothing after an output register but
 the reset gate of ``coef_ready``, ``res_valid`` and ``lvl_valid``.
-``ring_out_*`` is driven from the ring input register through the packet
-logic, which fits in the 2.38 ns. Two abutted copies then share one 4.0 ns
-period across the seam, which the two-copy timing run checks (see the
+``ring_out_*`` leaves the ring output register, so the packet logic has the
+whole 4.0 ns period between the two ring registers, and each ring port's
+budget is a register's clock-to-output or setup and hold. Across the seam of
+two abutted copies a ring path runs from one copy's output register to the
+next copy's input register, which the two-copy timing run checks (see the
 Alkanet-QNT integration notes, section Abutment).
 
 The record's latency chain of 23 cycles (see Throughput and latency) leaves

@@ -695,6 +695,9 @@ package qnt_model_pkg;
     endfunction
   endclass
 
+  // ring_clk cycles from a packet at ring_in to the same packet at ring_out
+  localparam int RING_HOP_CYCLES = 2;
+
   // ring registers of one copy
   class qnt_ring_model;
     int errors;

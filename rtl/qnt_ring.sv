@@ -285,9 +285,20 @@ module qnt_ring
   assign out_error = error | refused | broadcast_read;
   assign out_data = do_read ? read_data : wdata;
 
-  // gate the valid with the reset, so a copy forwards nothing from its first reset cycle
-  assign ring_out_valid = packet;
-  assign ring_out_data = {out_hop, broadcast, write, out_executed, out_error, addr, out_data};
+  // register the packet at the north pins
+  // The registers have no reset of their own: packet already carries the
+  // ring reset, and ring_out_valid is gated with it again like every valid at
+  // the pins, so a copy forwards nothing from its first reset cycle.
+  logic              out_valid_q;
+  logic [RING_W-1:0] out_data_q;
+
+  always_ff @(posedge ring_clk) begin
+    out_valid_q <= packet;
+    out_data_q <= {out_hop, broadcast, write, out_executed, out_error, addr, out_data};
+  end
+
+  assign ring_out_valid = out_valid_q & ~ring_rst;
+  assign ring_out_data = out_data_q;
 
   // start a transfer
   logic start_write;

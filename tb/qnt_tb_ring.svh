@@ -23,6 +23,8 @@
   logic [47:0] host_data = '0;
   logic node_valid [COLUMN];
   logic [47:0] node_data [COLUMN];
+  logic node_out_valid [COLUMN];
+  logic [47:0] node_out_data [COLUMN];
   qnt_ring_model copy_models [COLUMN];
   ring_packet_t host_queue [$];
   ring_packet_t host_returns [$];
@@ -31,6 +33,7 @@
   longint busy_until;
   bit resend_wait;
   bit ring_check_latency = 1'b1;
+  bit host_send_in_reset = 1'b0;
   event dut_capture_event;
 
   // bench copy of the ring reset synchronizer
@@ -48,6 +51,8 @@
       copy_models[i] = new();
       node_valid[i] = 1'b0;
       node_data[i] = '0;
+      node_out_valid[i] = 1'b0;
+      node_out_data[i] = '0;
     end
     view.busy = -1;
     view.in_reset = -1;
@@ -65,7 +70,7 @@
     if (slot - 1 == dut_position) begin
       return ring_out_valid;
     end
-    return node_valid[slot - 1];
+    return node_out_valid[slot - 1] & ~ring_rst_q;
   endfunction
 
   function automatic logic [47:0] slot_data(int slot);
@@ -75,7 +80,7 @@
     if (slot - 1 == dut_position) begin
       return ring_out_data;
     end
-    return node_data[slot - 1];
+    return node_out_data[slot - 1];
   endfunction
 
   assign ring_in_valid = slot_valid(dut_position);
@@ -201,16 +206,18 @@
   // update the bench's knowledge after a packet took effect
   function automatic void adopt_result(ring_packet_t packet, ring_result_t result, logic [47:0] actual);
     ring_packet_t returned;
+    ring_view_t earlier;
     returned = ring_unpack(1'b1, actual);
+    earlier = view;
     if (result.send_config) begin
       core_model.receive_config(dut_registers.config_word());
       view.busy = 1;
-      busy_until = ring_cycle + 2;
+      busy_until = ring_cycle + 1;
     end
     if (result.send_weight) begin
       core_model.write_weight(result.weight_addr, result.weight_data);
       view.busy = 1;
-      busy_until = ring_cycle + 2;
+      busy_until = ring_cycle + 1;
     end
     if (result.send_config && packet.addr == 'h09 && result.executed_here && !result.refused) begin
       if (view.bank >= 0) begin
@@ -231,6 +238,16 @@
       end
       view.pending = int'(returned.data[1]);
       view.bank = int'(returned.data[0]);
+    end
+
+    // Pass what this packet changed to the packets taken behind it, because
+    // a packet takes effect one ring cycle before it leaves the design.
+    /*verilator unroll_disable*/
+    for (int i = 0; i < dut_captures.size(); i++) begin
+      if (view.busy != earlier.busy) dut_captures[i].view.busy = view.busy;
+      if (view.in_reset != earlier.in_reset) dut_captures[i].view.in_reset = view.in_reset;
+      if (view.pending != earlier.pending) dut_captures[i].view.pending = view.pending;
+      if (view.bank != earlier.bank) dut_captures[i].view.bank = view.bank;
     end
   endfunction
 
@@ -256,7 +273,7 @@
       end else begin
         capture = dut_captures.pop_front();
         if (ring_check_latency && capture.due != ring_cycle) begin
-          mismatch($sformatf("ring: packet left the design %0d ring cycles after it was taken, expected 1", ring_cycle - capture.due + 1));
+          mismatch($sformatf("ring: packet left the design %0d ring cycles after it was taken, expected %0d", ring_cycle - capture.due + RING_HOP_CYCLES, RING_HOP_CYCLES));
         end
         judge_packet(capture, ring_out_data);
       end
@@ -279,17 +296,17 @@
     // note what the design takes at this edge
     if (!ring_rst_q && ring_in_valid) begin
       capture.packet = ring_unpack(1'b1, ring_in_data);
-      capture.due = ring_cycle + 1;
+      capture.due = ring_cycle + RING_HOP_CYCLES;
       capture.view = view;
       dut_captures.push_back(capture);
       -> dut_capture_event;
     end
   end
 
-  // check that a copy in reset sends nothing
+  // check that a copy in reset sends nothing, from its first reset cycle
   always @(posedge ring_clk) begin : ring_reset_check
     ring_rst_seen <= ring_rst_q;
-    if (ring_rst_q && ring_rst_seen && ring_out_valid !== 1'b0) begin
+    if (ring_rst_q && ring_out_valid !== 1'b0) begin
       mismatch("ring: ring_out_valid during ring reset");
     end
   end
@@ -304,6 +321,8 @@
       if (slot != dut_position) begin
         valid = slot_valid(slot);
         data = slot_data(slot);
+        node_out_valid[slot] <= node_valid[slot];
+        node_out_data[slot] <= node_data[slot];
         if (ring_rst_q) begin
           copy_models[slot].reset();
           node_valid[slot] <= 1'b0;
@@ -331,7 +350,7 @@
       host_returns.push_back(ring_unpack(1'b1, out_data));
       last_activity = core_cycle;
     end
-    if (host_queue.size() > 0 && ring_sync) begin
+    if (host_queue.size() > 0 && (ring_sync || host_send_in_reset)) begin
       packet = host_queue.pop_front();
       host_valid <= 1'b1;
       host_data <= ring_pack(packet);

@@ -933,6 +933,51 @@
     wait_sent(200000);
     drain(40000);
 
+    // reset the ring while packets pass the design
+    note("ring reset with packets in flight through the design");
+    dut_wait_idle();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 12; i++) begin
+      ring_send(make_packet(dut_position, 1'b0, 1'b0, (i % 2 == 0) ? ADDR_ID : ADDR_LAMBDA, 0));
+    end
+    ring_cycles(5 + dut_position);
+    #0.9;
+    ring_rst_n = 1'b0;
+    ring_cycles(4);
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_cycles(3 * COLUMN + 12);
+    check(host_queue.size() == 0, "ring reset: packets stayed in the host queue");
+    host_returns.delete();
+    ring_read(dut_position, ADDR_LAMBDA, value);
+    check(value == 'h100, $sformatf("ring reset: LAMBDA reads %0h after a reset in flight", value));
+
+    // offer packets to a copy held in ring reset
+    note("packets into a copy in ring reset");
+    dut_position = 0;
+    dut_wait_idle();
+    #0.9;
+    ring_rst_n = 1'b0;
+    ring_cycles(3);
+    host_send_in_reset = 1'b1;
+    ring_send(make_packet(0, 1'b0, 1'b1, ADDR_LAMBDA, 'h7777));
+    ring_send(make_packet(0, 1'b1, 1'b1, ADDR_SLICE_QP, 44));
+    ring_send(make_packet(0, 1'b1, 1'b0, ADDR_ID, 'h55));
+    returned = make_packet(3, 1'b0, 1'b1, ADDR_LAMBDA, 'h6666);
+    returned.error = 1'b1;
+    ring_send(returned);
+    ring_cycles(8);
+    host_send_in_reset = 1'b0;
+    check(host_queue.size() == 0, "ring reset: packets were not offered during the reset");
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_cycles(2 * COLUMN + 8);
+    check(host_returns.size() == 0, $sformatf("ring reset: %0d packets came back through a copy in reset", host_returns.size()));
+    ring_read(0, ADDR_LAMBDA, value);
+    check(value == 'h100, $sformatf("ring reset: LAMBDA reads %0h after a write offered in reset", value));
+    ring_read(0, ADDR_SLICE_QP, value);
+    check(value == 32, $sformatf("ring reset: SLICE_QP reads %0d after a broadcast offered in reset", value));
+
     // configure again and run on the new settings
     note("configuration after the ring reset");
     dut_set(ADDR_BANK, 1);
@@ -1000,6 +1045,27 @@
       gen.zorder(slot, 3, x, y);
       slot++;
       gen.craft_cu(3, x, y, 1'b1, FILL_NORMAL, 2, 30, 34, 0, 0);
+    end
+
+    // malformed ring packets: executed, errored or past the column
+    note("malformed ring packets");
+    begin
+      ring_packet_t packet;
+      ring_packet_t returned;
+      packet = make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, 'h1234);
+      packet.executed = 1'b1;
+      ring_exchange(packet, returned);
+      check(returned.executed && !returned.error && returned.hop == 0 && returned.data == 'h1234, $sformatf("ring: executed write came back %s", packet_text(returned)));
+      packet = make_packet(dut_position, 1'b0, 1'b0, ADDR_LAMBDA, 'hBEEF);
+      packet.error = 1'b1;
+      ring_exchange(packet, returned);
+      check(returned.executed && returned.error && returned.data != 'hBEEF, $sformatf("ring: read with error set came back %s", packet_text(returned)));
+      packet = make_packet(0, 1'b1, 1'b0, ADDR_STATUS, 'h4321);
+      packet.executed = 1'b1;
+      ring_exchange(packet, returned);
+      check(returned.executed && returned.error && returned.data == 'h4321, $sformatf("ring: executed broadcast read came back %s", packet_text(returned)));
+      ring_exchange(make_packet(COLUMN + 3, 1'b0, 1'b1, ADDR_LAMBDA, 'h5678), returned);
+      check(!returned.executed && returned.hop == 3 && returned.data == 'h5678, $sformatf("ring: write past the column came back %s", packet_text(returned)));
     end
 
     // extreme coefficients at both ends of the QP range
