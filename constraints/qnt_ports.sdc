@@ -42,7 +42,10 @@ set_output_delay {*}$core_clock -min 0 $east_outputs
 set ring_inputs [get_ports ring_in_*]
 set ring_outputs [get_ports ring_out_*]
 set_input_delay {*}$ring_clock -max 1600 $ring_inputs
-set_input_delay {*}$ring_clock -min 0 $ring_inputs
+# Let ring inputs change 60 ps before the mean arrival, because the south
+# neighbour's output register stands at the seam, and the chip may spend that
+# much ring_clk skew between neighbouring copies.
+set_input_delay {*}$ring_clock -min -60 $ring_inputs
 set_output_delay {*}$ring_clock -max 1600 $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
