@@ -7,6 +7,7 @@ include flow/backend.mk
 include checks/checks.mk
 include checks/abutment/abutment.mk
 include flow/views.mk
+include checks/lef_pins/lef_pins.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff

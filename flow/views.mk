@@ -7,7 +7,7 @@ VIEWS_THREADS ?= 4
 BOUNDARY_DIR ?= $(VIEWS_DIR)/boundary
 BOUNDARY_LIMIT ?= 10
 STA ?= sta
-views_inputs := $(FLOW_DIR)/final.odb flow/views.tcl flow/settings.tcl flow/common.tcl flow/backend.tcl \
+views_inputs := $(FLOW_DIR)/final.odb flow/views.tcl flow/lef_obstructions.py flow/settings.tcl flow/common.tcl flow/backend.tcl \
   $(wildcard constraints/*.sdc)
 views_models := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).lib)
 views_parasitics := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).spef)

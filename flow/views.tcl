@@ -35,9 +35,21 @@ puts "views: opened final at $corner"
 
 set spef_file $views_dir/qnt_$corner.spef
 if {$step eq "abstract"} {
-  # abstract with pins, obstructions and the supply straps
+  # write the abstract with every layer in use blocked
   set lef_file $views_dir/qnt.lef
-  write_abstract_lef $lef_file
+  write_abstract_lef -bloat_occupied_layers $lef_file.full
+
+  # The writer blocks M9 over the supply straps too, which hides these pins
+  # from the chip's grid, so M8 and M9 are blocked again around the pins only.
+  set signal_obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+  set grid_obstruction_layers {M8 M9}
+  set report [exec python3 [file join [file dirname [info script]] lef_obstructions.py] \
+    --cover [join $signal_obstruction_layers ,] --around-pins [join $grid_obstruction_layers ,] \
+    $lef_file.full $lef_file]
+  foreach line [split $report "\n"] {
+    puts "views: $line"
+  }
+  file delete $lef_file.full
   puts "views: wrote $lef_file"
 
   # Write the netlist without taps, fill and supply connections, because the
