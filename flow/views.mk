@@ -11,7 +11,8 @@ views_inputs := $(FLOW_DIR)/final.odb flow/views.tcl flow/lef_obstructions.py fl
   $(wildcard constraints/*.sdc)
 views_models := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).lib)
 views_parasitics := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).spef)
-export FLOW_DIR VIEWS_DIR
+VIEWS_SPEF_DIR ?= $(or $(SIGNOFF_DIR),build/signoff)/qnt/parasitics
+export FLOW_DIR VIEWS_DIR VIEWS_SPEF_DIR
 
 .PHONY: views check-boundary
 
@@ -19,10 +20,19 @@ export FLOW_DIR VIEWS_DIR
 # corner's delays, and the sessions run one after another.
 .NOTPARALLEL: views check-boundary
 
-views: $(VIEWS_DIR)/qnt.lef $(VIEWS_DIR)/qnt.v $(VIEWS_DIR)/qnt.sdc $(views_models) $(views_parasitics)
+views: $(VIEWS_DIR)/qnt.gds $(VIEWS_DIR)/qnt.lef $(VIEWS_DIR)/qnt.v $(VIEWS_DIR)/qnt.sdc $(views_models) $(views_parasitics)
+
+# layout of the same database, with the SRAMs as black boxes
+$(VIEWS_DIR)/qnt.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.gds $@
 
 # parasitics and timing model of one corner
-$(VIEWS_DIR)/qnt_%.lib $(VIEWS_DIR)/qnt_%.spef &: $(views_inputs)
+.SECONDEXPANSION:
+views_signoff_corner_ss := SS
+views_signoff_corner_tt := TT
+views_signoff_corner_ff := FF
+$(VIEWS_DIR)/qnt_%.lib $(VIEWS_DIR)/qnt_%.spef &: $(views_inputs) $$(VIEWS_SPEF_DIR)/$$(views_signoff_corner_$$*).spef
 	@test -n "$(PNR)" || { echo "views: PNR is not set, include tools/tools.mk"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: corner $*"

@@ -98,12 +98,15 @@ if {$step eq "abstract"} {
   exit
 }
 
-# extract the routed wires
-set_wire_values
-extract_parasitics -ext_model_file $rc_rules
-write_spef $spef_file
+# Take the sign-off extraction of this corner, so that the netlist and
+# parasitics reproduce the macro's own sign-off slack in the open timer.
+set signoff_spef [file join [flow_env VIEWS_SPEF_DIR] [string toupper $corner].spef]
+if {![file exists $signoff_spef]} {
+  error "views: no sign-off parasitics $signoff_spef, run sign-off first"
+}
+file copy -force $signoff_spef $spef_file
 read_spef $spef_file
-puts "views: wrote $spef_file"
+puts "views: wrote $spef_file from the sign-off extraction"
 
 # timing model with the propagated tree
 set ::clock_tree_built 1
