@@ -49,9 +49,11 @@ set route_setup_margin 25
 set route_threads 8
 
 # ECO on the routed layout, margins in ps
+# Setup aims 10 ps past zero on the router's extraction, to keep a margin at
+# sign-off, whose own extraction differs by several ps from path to path.
+set eco_setup_margin 10
 # Sign-off read FF hold about 10 ps below the router's own extraction, at the
 # scan and coefficient inputs, so the ECO aims hold 12 ps past zero.
-set eco_setup_margin 5
 set eco_hold_margin 12
 set eco_repair_passes 10
 

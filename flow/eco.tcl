@@ -43,6 +43,11 @@ if {$setup_short || $hold_short} {
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
   unset_case_analysis [get_ports $scan_enable_port]
   repair_timing -hold -hold_margin $eco_hold_margin
+
+  # Let the last setup pass take SLVT cells. The few paths left short here
+  # gain more from a faster flavor than from sizing, and the layout uses
+  # about 4% SLVT cells against the 25% limit.
+  unset_dont_use $setup_repair_dont_use
   set_case_analysis 0 [get_ports $scan_enable_port]
   repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
   detailed_placement
