@@ -76,3 +76,7 @@ SIM_VERILATE ?= $(SIM) verilate
 # Four-state simulation of top $(1) from sources $(2) on $(3) threads; every
 # register starts unknown.
 sim_four_state = $(SIM) sim --top $(1) --timescale 1ns/1ps --threads $(3) --build-threads $(3) $(2)
+
+# Four-state simulation of a gate netlist, with the cell models' timing paths
+# and checks off
+sim_four_state_netlist = $(call sim_four_state,$(1),-nospecify $(2),$(3))
