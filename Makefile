@@ -105,6 +105,7 @@ flow-route-check: $(FLOW_DIR)/final.odb
 # the project's own checks on the RTL and the final layout
 own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-reset-x
+	$(MAKE) check-reset-x-fault
 	$(MAKE) check-scan-shift
 	$(MAKE) check-clock-tree
 	$(MAKE) check-vt-share
