@@ -157,3 +157,166 @@
     core_model = new();
     dut_registers = new();
   end
+
+  // one data line of a case file, split into words
+  class tb_case_line;
+    string file;
+    int number;
+    string words [$];
+
+    // join the words from one column on, for a label or a note
+    function string rest(int first);
+      string text;
+      text = "";
+      /*verilator unroll_disable*/
+      for (int i = first; i < words.size(); i++) begin
+        text = (i == first) ? words[i] : {text, " ", words[i]};
+      end
+      return text;
+    endfunction
+  endclass
+
+  // split a line at spaces and tabs, dropping a comment from # on
+  function automatic void case_split(string text, ref string words [$]);
+    string word;
+    byte character;
+    words.delete();
+    word = "";
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= text.len(); i++) begin
+      character = (i < text.len()) ? text.getc(i) : 8'h20;
+      if (character == "#") begin
+        character = 8'h20;
+        i = text.len();
+      end
+      if (character == 8'h20 || character == 8'h09 || character == 8'h0A || character == 8'h0D) begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = $sformatf("%s%c", word, character);
+      end
+    end
+  endfunction
+
+  // read the data lines of a case file, the run failing if it is missing or empty
+  // The runs start in the project's root, so the path is taken from there.
+  function automatic void case_load(string name, ref tb_case_line lines [$]);
+    tb_case_line line;
+    string path;
+    string text;
+    int handle;
+    int number;
+    lines.delete();
+    path = {"tests/cases/", name};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      bench_fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(text, handle) > 0) begin
+      number++;
+      line = new();
+      line.file = path;
+      line.number = number;
+      case_split(text, line.words);
+      if (line.words.size() > 0) begin
+        lines.push_back(line);
+      end
+    end
+    $fclose(handle);
+    if (lines.size() == 0) begin
+      bench_fail($sformatf("case file %s holds no data lines", path));
+      return;
+    end
+    note($sformatf("read %0d lines of %s", lines.size(), path));
+  endfunction
+
+  // fail the run on a line that does not parse
+  function automatic void case_fail(tb_case_line line, string text);
+    bench_fail($sformatf("%s line %0d does not parse: %s", line.file, line.number, text));
+  endfunction
+
+  // check the number of columns of a line without a label
+  function automatic bit case_columns(tb_case_line line, int count);
+    if (line.words.size() != count) begin
+      case_fail(line, $sformatf("%0d columns, expected %0d", line.words.size(), count));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // read one column as a decimal or 0x hexadecimal integer
+  function automatic bit case_int(tb_case_line line, int column, output longint value);
+    string word;
+    byte character;
+    int position;
+    int base;
+    int digit;
+    bit negative;
+    value = 0;
+    if (column >= line.words.size()) begin
+      case_fail(line, $sformatf("column %0d is missing", column + 1));
+      return 1'b0;
+    end
+    word = line.words[column];
+    position = 0;
+    negative = 1'b0;
+    base = 10;
+    if (word.getc(0) == "-") begin
+      negative = 1'b1;
+      position = 1;
+    end
+    if (word.len() > position + 2 && word.getc(position) == "0" && word.getc(position + 1) == "x") begin
+      base = 16;
+      position += 2;
+    end
+    if (position >= word.len() || word.len() > position + 12) begin
+      case_fail(line, $sformatf("column %0d (%s) is not a number", column + 1, word));
+      return 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int i = position; i < word.len(); i++) begin
+      character = word.getc(i);
+      if (character >= "0" && character <= "9") begin
+        digit = int'(character) - 48;
+      end else if (base == 16 && character >= "a" && character <= "f") begin
+        digit = int'(character) - 87;
+      end else if (base == 16 && character >= "A" && character <= "F") begin
+        digit = int'(character) - 55;
+      end else begin
+        case_fail(line, $sformatf("column %0d (%s) is not a number", column + 1, word));
+        return 1'b0;
+      end
+      value = value * base + digit;
+    end
+    if (negative) begin
+      value = -value;
+    end
+    return 1'b1;
+  endfunction
+
+  // read several integer columns in a row
+  function automatic bit case_ints(tb_case_line line, int first, int count, ref longint values [$]);
+    longint value;
+    values.delete();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      if (!case_int(line, first + i, value)) begin
+        return 1'b0;
+      end
+      values.push_back(value);
+    end
+    return 1'b1;
+  endfunction
+
+  // check a separator column
+  function automatic bit case_separator(tb_case_line line, int column);
+    if (column >= line.words.size() || line.words[column] != ":") begin
+      case_fail(line, $sformatf("expected ':' in column %0d", column + 1));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction

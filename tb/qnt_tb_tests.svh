@@ -180,6 +180,199 @@
     drain(40000);
   endtask
 
+  // most coded records that a case file expects ahead of their streams, -1 for none
+  int expect_lead = -1;
+
+  // read a fill name
+  function automatic bit case_fill(tb_case_line line, int column, output int fill);
+    string names [5] = '{"zero", "sparse", "normal", "big", "extreme"};
+    fill = FILL_ZERO;
+    if (column < line.words.size()) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 5; i++) begin
+        if (line.words[column] == names[i]) begin
+          fill = FILL_ZERO + i;
+          return 1'b1;
+        end
+      end
+    end
+    case_fail(line, $sformatf("column %0d is not a fill name", column + 1));
+    return 1'b0;
+  endfunction
+
+  // read a column that may be - for a default
+  function automatic bit case_int_or(tb_case_line line, int column, longint blank, output longint value);
+    value = blank;
+    if (column < line.words.size() && line.words[column] == "-") begin
+      return 1'b1;
+    end
+    return case_int(line, column, value);
+  endfunction
+
+  // queue a case with the outcome worked out for it
+  function automatic bit case_entry(tb_case_line line);
+    tb_block block;
+    longint values [$];
+    longint expected [$];
+    longint second_qp;
+    longint second_level;
+    longint ineligible;
+    if (line.words.size() < 21) begin
+      case_fail(line, $sformatf("%0d columns, a case has 20 and a label", line.words.size()));
+      return 1'b0;
+    end
+    if (!case_ints(line, 1, 10, values) || !case_int_or(line, 11, 0, second_qp) || !case_int_or(line, 12, -1, second_level)
+        || !case_separator(line, 13) || !case_ints(line, 14, 5, expected) || !case_int_or(line, 19, -1, ineligible)) begin
+      return 1'b0;
+    end
+    block = case_block(int'(values[0]), int'(values[1]), int'(values[2]), int'(values[3]), int'(values[4]), int'(values[5]), values[6] != 0, values[7] != 0,
+                       int'(values[8]), int'(values[9]), int'(second_qp), int'(second_level));
+    block.expect_ineligible = int'(ineligible);
+    send_case(block, line.rest(20), int'(expected[0]), int'(expected[1]), int'(expected[2]), int'(expected[3]), expected[4] != 0);
+    return 1'b1;
+  endfunction
+
+  // queue a skipped CU with the outcome worked out for it
+  function automatic bit skip_entry(tb_case_line line);
+    longint values [$];
+    longint expected [$];
+    if (line.words.size() < 13) begin
+      case_fail(line, $sformatf("%0d columns, a skip has 12 and a label", line.words.size()));
+      return 1'b0;
+    end
+    if (!case_ints(line, 1, 5, values) || !case_separator(line, 6) || !case_ints(line, 7, 5, expected)) begin
+      return 1'b0;
+    end
+    send_case(gen.new_skip(int'(values[0]), int'(values[1]), int'(values[2]), int'(values[3]), values[4] != 0), line.rest(12),
+              int'(expected[0]), int'(expected[1]), int'(expected[2]), int'(expected[3]), expected[4] != 0);
+    return 1'b1;
+  endfunction
+
+  // queue a block of drawn content
+  function automatic bit block_entry(tb_case_line line);
+    longint values [$];
+    longint qps [$];
+    int fill;
+    if (!case_columns(line, 16) || !case_ints(line, 1, 9, values) || !case_fill(line, 10, fill) || !case_ints(line, 11, 5, qps)) begin
+      return 1'b0;
+    end
+    gen.send(gen.craft_block(int'(values[0]), int'(values[1]), int'(values[2]), int'(values[3]), int'(values[4]), int'(values[5]), int'(values[6]),
+                             values[7] != 0, values[8] != 0, fill, int'(qps[0]), int'(qps[1]), int'(qps[2]), int'(qps[3]), int'(qps[4])));
+    return 1'b1;
+  endfunction
+
+  // queue a CU of one luma block of drawn content
+  function automatic bit cu_entry(tb_case_line line);
+    longint values [$];
+    longint qps [$];
+    int fill;
+    if (!case_columns(line, 11) || !case_ints(line, 1, 4, values) || !case_fill(line, 5, fill) || !case_ints(line, 6, 5, qps)) begin
+      return 1'b0;
+    end
+    gen.craft_cu(int'(values[0]), int'(values[1]), int'(values[2]), values[3] != 0, fill, int'(qps[0]), int'(qps[1]), int'(qps[2]), int'(qps[3]), int'(qps[4]));
+    return 1'b1;
+  endfunction
+
+  // play a directed sequence of blocks from a case file
+  task automatic play_cases(string name);
+    tb_case_line lines [$];
+    tb_case_line line;
+    longint values [$];
+    longint value;
+    bit good;
+    int cases;
+    case_load(name, lines);
+    cases = 0;
+    /*verilator unroll_disable*/
+    foreach (lines[i]) begin
+      if (run_over) begin
+        return;
+      end
+      line = lines[i];
+      case (line.words[0])
+        "note": begin
+          good = 1'b1;
+          note(line.rest(1));
+        end
+        "lambda": begin
+          good = case_columns(line, 2) && case_int(line, 1, value);
+          if (good) begin
+            dut_set(ADDR_LAMBDA, value);
+          end
+        end
+        "row": begin
+          good = case_columns(line, 6) && case_ints(line, 1, 5, values);
+          if (good) begin
+            set_row(int'(values[0]), int'(values[1]), int'(values[2]), int'(values[3]), int'(values[4]));
+          end
+        end
+        "chroma_table": begin
+          good = case_columns(line, 2) && case_int(line, 1, value);
+          if (good) begin
+            set_chroma_table(value != 0);
+          end
+        end
+        "start": begin
+          good = case_columns(line, 1);
+          gen.row_first = 1'b1;
+          gen.ctu_first = 1'b1;
+        end
+        "above": begin
+          good = case_columns(line, 3) && case_int_or(line, 1, gen.row_above_qp, value);
+          if (good) begin
+            gen.row_above_qp = int'(value);
+            good = case_int(line, 2, value);
+            gen.row_above_avail = value != 0;
+          end
+        end
+        "case": begin
+          good = case_entry(line);
+          cases++;
+        end
+        "skip": begin
+          good = skip_entry(line);
+          cases++;
+        end
+        "block": good = block_entry(line);
+        "cu": good = cu_entry(line);
+        "wait": begin
+          good = case_columns(line, 1);
+          if (good) begin
+            wait_sent(200000);
+          end
+        end
+        "drain": begin
+          good = case_columns(line, 1);
+          if (good) begin
+            drain(40000);
+          end
+        end
+        "reset": begin
+          good = case_columns(line, 2) && case_int(line, 1, value);
+          if (good) begin
+            dut_wait_idle();
+            core_reset_pulse(int'(value));
+            wait_core_out_of_reset();
+          end
+        end
+        "lead": begin
+          good = case_columns(line, 2) && case_int(line, 1, value);
+          expect_lead = int'(value);
+        end
+        default: begin
+          case_fail(line, $sformatf("unknown command %s", line.words[0]));
+          good = 1'b0;
+        end
+      endcase
+      if (!good) begin
+        return;
+      end
+    end
+    if (cases > 0) begin
+      note($sformatf("%0d cases of %s queued with their outcomes", cases, name));
+    end
+  endtask
+
   // one intra block of a directed case, each candidate with one level magnitude
   function automatic tb_block case_block(int size, int x, int y, int cu_x, int cu_y, int cu_log2, bit qg_first, bit cu_last, int q0, int value0, int q1 = 0, int value1 = -1);
     tb_block block;
@@ -205,72 +398,13 @@
   endfunction
 
   // QP prediction and group cases with their outcomes worked out by hand
-  // A magnitude of 2040 codes at every QP used here, and 0 codes nothing.
   task automatic qp_directed();
-    tb_block block;
     int unsigned state;
-    dut_set(ADDR_LAMBDA, 'h100);
+    play_cases("qp_groups.txt");
 
-    // split a VVC group of 8 into 4x4 CUs and code a delta in the third
-    note("case a: VVC group 8, four 4x4 CUs, the third codes +6, the next group predicts 33");
-    set_row(1, 3, 30, 0, 0);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.row_above_avail = 1'b0;
-    send_case(case_block(0, 0, 0, 0, 0, 2, 1'b1, 1'b1, 30, 0), "case a, 4x4 CU at (0,0)", 30, 0, 30, 0, 1'b0);
-    send_case(case_block(0, 1, 0, 1, 0, 2, 1'b0, 1'b1, 40, 0), "case a, 4x4 CU at (4,0)", 30, 0, 30, 0, 1'b0);
-    send_case(case_block(0, 0, 1, 0, 1, 2, 1'b0, 1'b1, 36, 2040), "case a, 4x4 CU at (0,4)", 30, 0, 36, 6, 1'b1);
-    send_case(case_block(0, 1, 1, 1, 1, 2, 1'b0, 1'b1, 24, 0), "case a, 4x4 CU at (4,4)", 30, 0, 36, 0, 1'b0);
-    send_case(case_block(1, 2, 0, 2, 0, 3, 1'b1, 1'b1, 36, 2040), "case a, group at (8,0)", 33, 0, 36, 3, 1'b1);
-    wait_sent(200000);
-
-    // code groups at 30 and 40 around a skipped group
-    note("case b: HEVC group 16, groups at 30 and 40, a skipped group at 35, then a prediction of 38");
-    set_row(0, 4, 30, 0, 0);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(2, 0, 0, 0, 0, 4, 1'b1, 1'b1, 30, 2040), "case b, group at (0,0)", 30, 0, 30, 0, 1'b1);
-    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 40, 2040), "case b, group at (16,0)", 30, 0, 40, 10, 1'b1);
-    block = gen.new_skip(0, 4, 3, 3, 1'b1);
-    send_case(block, "case b, skipped group at (0,16)", 35, 0, 35, 0, 1'b0);
-    send_case(case_block(2, 4, 4, 4, 4, 4, 1'b1, 1'b1, 36, 2040), "case b, group at (16,16)", 38, 0, 36, -2, 1'b1);
-
-    // split a 32x32 CU into 16x16 blocks, one delta for the whole CU
-    note("case c: HEVC group 16, a 32x32 CU of four 16x16 blocks codes one delta");
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(2, 0, 0, 0, 0, 5, 1'b1, 1'b0, 34, 2040), "case c, block at (0,0)", 30, 0, 34, 4, 1'b1);
-    send_case(case_block(2, 4, 0, 0, 0, 5, 1'b0, 1'b0, 30, 0), "case c, block at (16,0)", 30, 0, 34, 0, 1'b0);
-    send_case(case_block(2, 0, 4, 0, 0, 5, 1'b0, 1'b0, 34, 2040), "case c, block at (0,16)", 30, 0, 34, 0, 1'b1);
-    block = case_block(2, 4, 4, 0, 0, 5, 1'b0, 1'b1, 32, 2040, 34, 2040);
-    block.expect_ineligible = 0;
-    send_case(block, "case c, block at (16,16) with a cheaper candidate at 32", 30, 1, 34, 0, 1'b1);
-    send_case(case_block(2, 8, 0, 8, 0, 4, 1'b1, 1'b1, 31, 2040), "case c, group at (32,0)", 34, 0, 31, -3, 1'b1);
-
-    // code a delta in the first of four 8x8 CUs, none in the second
-    note("case d: HEVC group 16, four 8x8 CUs, the first codes +4, the second wins uncoded");
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(1, 0, 0, 0, 0, 3, 1'b1, 1'b1, 34, 2040), "case d, CU at (0,0)", 30, 0, 34, 4, 1'b1);
-    send_case(case_block(1, 2, 0, 2, 0, 3, 1'b0, 1'b1, 38, 2040, 30, 0), "case d, CU at (8,0)", 30, 1, 34, 0, 1'b0);
-    send_case(case_block(1, 0, 2, 0, 2, 3, 1'b0, 1'b1, 34, 2040), "case d, CU at (0,8)", 30, 0, 34, 0, 1'b1);
-    send_case(case_block(1, 2, 2, 2, 2, 3, 1'b0, 1'b1, 30, 0), "case d, CU at (8,8)", 30, 0, 34, 0, 1'b0);
-    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 36, 2040), "case d, group at (16,0)", 34, 0, 36, 2, 1'b1);
-
-    // open a group again inside a row-start CU
-    // The row start follows a CU write at 36 and writes no map entry itself, so the
-    // group opened by its second block must still predict from the slice QP.
-    note("case e: HEVC group 16, a row-start CU of four 8x8 blocks opens its group again in the second");
+    // restore the generator after the row-start case, so that the random rows after it do not depend on it
     state = gen.state;
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(1, 0, 0, 0, 0, 4, 1'b1, 1'b0, 30, 0), "case e, row start at (0,0)", 30, 0, 30, 0, 1'b0);
-    send_case(case_block(1, 2, 0, 0, 0, 4, 1'b1, 1'b0, 34, 2040), "case e, group opened again at (8,0)", 30, 0, 34, 4, 1'b1);
-    send_case(case_block(1, 0, 2, 0, 0, 4, 1'b0, 1'b0, 34, 2040), "case e, block at (0,8)", 30, 0, 34, 0, 1'b1);
-    send_case(case_block(1, 2, 2, 0, 0, 4, 1'b0, 1'b1, 30, 0), "case e, last block at (8,8)", 30, 0, 34, 0, 1'b0);
-    send_case(case_block(2, 4, 0, 4, 0, 4, 1'b1, 1'b1, 31, 2040), "case e, group at (16,0)", 34, 0, 31, -3, 1'b1);
-
-    // restore the generator, so that the random rows after this case do not depend on it
+    play_cases("qp_row_start.txt");
     gen.state = state;
     drain(40000);
   endtask
@@ -279,9 +413,11 @@
   // In the second CTU the CU at x + 2 is decided before the group at x, so the
   // left neighbour of that group sits in a column that the CU at x + 2 must not write.
   task automatic qp_map_cases();
+    tb_case_line lines [$];
+    longint order [$];
+    longint column [$];
     int x;
     int y;
-    int order [8] = '{0, 2, 6, 4, 10, 8, 14, 12};
     int q;
     /*verilator unroll_disable*/
     for (int pass = 0; pass < 3; pass++) begin
@@ -300,15 +436,23 @@
     end
     wait_sent(200000);
     note("HEVC group 8, CUs to the right decided before the group at their left");
+    case_load("qp_map_order.txt", lines);
+    /*verilator unroll_disable*/
+    foreach (lines[i]) begin
+      if (run_over || !case_columns(lines[i], 1) || !case_ints(lines[i], 0, 1, column)) begin
+        return;
+      end
+      order.push_back(column[0]);
+    end
     set_row(0, 3, 30, 0, 0);
     gen.row_first = 1'b1;
     gen.ctu_first = 1'b1;
     /*verilator unroll_disable*/
     for (int row = 0; row < 16; row += 2) begin
       /*verilator unroll_disable*/
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < order.size(); k++) begin
         q = 22 + 3 * k + random_range(0, 2) + (row % 4);
-        gen.craft_cu(3, order[k], row, 1'b1, FILL_BIG, 1, q, 0, 0, 0);
+        gen.craft_cu(3, int'(order[k]), row, 1'b1, FILL_BIG, 1, q, 0, 0, 0);
       end
     end
   endtask
@@ -375,57 +519,8 @@
       gen.emit_row(1, 0, 1'b0);
     end
 
-    // HEVC range ends and the wrap of the delta
-    wait_sent(200000);
-    note("HEVC QP -12 and 51, wrap of the delta");
-    set_chroma_table(1'b1);
-    set_row(0, 3, -12, 12, -12);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.craft_cu(3, 0, 0, 1'b1, FILL_NORMAL, 2, 51, -12, 0, 0);
-    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 3, -10, -12, 55, 0);
-    gen.craft_cu(3, 0, 2, 1'b1, FILL_BIG, 4, -12, -11, -10, 51);
-    gen.craft_cu(3, 2, 2, 1'b1, FILL_NORMAL, 2, 52, 63, 0, 0);
-    gen.send(gen.craft_block(1, 1, 4, 0, 4, 0, 4, 1'b1, 1'b0, FILL_NORMAL, 2, 40, 51, 0, 0));
-    gen.send(gen.craft_block(1, 2, 4, 0, 4, 0, 4, 1'b0, 1'b1, FILL_NORMAL, 2, 40, 51, 0, 0));
-    wait_sent(200000);
-    set_row(0, 3, 51, -3, 5);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 3, 55, 51, -12, 0);
-    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 1, -12, 0, 0, 0);
-    gen.craft_cu(3, 0, 2, 1'b1, FILL_NORMAL, 2, 51, 50, 0, 0);
-    gen.send(gen.craft_block(1, 1, 2, 2, 2, 2, 3, 1'b1, 1'b0, FILL_NORMAL, 1, 51, 0, 0, 0));
-    gen.send(gen.craft_block(1, 2, 2, 2, 2, 2, 3, 1'b0, 1'b1, FILL_NORMAL, 1, 51, 0, 0, 0));
-
-    // VVC range ends, 4x4 CUs and the above QP at the row start
-    wait_sent(200000);
-    note("VVC QP -12 and 63, 4x4 CUs, above QP at the row start");
-    set_row(1, 3, -12, 7, -7);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.row_above_qp = 63;
-    gen.row_above_avail = 1'b1;
-    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 2, 63, -12, 0, 0);
-    gen.craft_cu(3, 2, 0, 1'b1, FILL_BIG, 2, -12, 63, 0, 0);
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 16; i++) begin
-      gen.zorder(i, 2, x, y);
-      gen.craft_cu(2, x, 2 + y, (i % 4) == 0, (i % 2 == 0) ? FILL_BIG : FILL_SPARSE, 1 + i % 3, 60 + i % 4, -12, 63, 0);
-    end
-    wait_sent(200000);
-    set_row(1, 4, 63, 0, 0);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.row_above_qp = -12;
-    gen.row_above_avail = 1'b1;
-    gen.craft_cu(3, 0, 0, 1'b1, FILL_BIG, 3, -12, 63, 62, 0);
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 12; i++) begin
-      gen.zorder(i, 2, x, y);
-      gen.craft_cu(2, 2 + x, y, 1'b0, FILL_BIG, 2, -12 + i, 63 - i, 0, 0);
-    end
-    wait_sent(200000);
+    // range ends of both codecs, then random rows
+    play_cases("qp_range_ends.txt");
     set_row(1, 5, 20, 2, -2);
     gen.chroma = 1'b1;
     gen.min_cu_log2 = 2;
@@ -478,8 +573,8 @@
     model_weight_bank_t second;
     tb_block target;
     longint value;
-    int shapes [14][3] = '{'{1, 0, 0}, '{0, 0, 0}, '{1, 0, 0}, '{1, 0, 1}, '{1, 0, 0}, '{1, 1, 0}, '{1, 0, 0},
-                           '{2, 1, 0}, '{3, 1, 0}, '{2, 1, 0}, '{3, 0, 0}, '{2, 0, 0}, '{3, 0, 0}, '{1, 0, 0}};
+    tb_case_line shapes [$];
+    longint values [$];
     dut_set(ADDR_LAMBDA, 'h2000);
     set_row(0, 5, 30, 2, -1);
     gen.noisy = 1'b0;
@@ -591,20 +686,132 @@
 
     // shapes that differ from the previous block and return
     note("shapes that change and return on one bank");
+    case_load("bank_shapes.txt", shapes);
     /*verilator unroll_disable*/
-    for (int i = 0; i < 14; i++) begin
-      gen.send(shape_block(shapes[i][0], shapes[i][1], 1'(shapes[i][2]), 1'b0));
+    foreach (shapes[i]) begin
+      if (run_over || !case_columns(shapes[i], 3) || !case_ints(shapes[i], 0, 3, values)) begin
+        return;
+      end
+      gen.send(shape_block(int'(values[0]), int'(values[1]), values[2] != 0, 1'b0));
     end
     drain(20000);
   endtask
 
+  // read the packet columns of a ring case, hop dut meaning the design's position
+  function automatic bit ring_case_packet(tb_case_line line, output ring_packet_t packet);
+    longint values [$];
+    longint hop;
+    packet = make_packet(0, 1'b0, 1'b0, 0, 0);
+    if (line.words.size() < 8) begin
+      case_fail(line, $sformatf("%0d columns, a packet needs 7 after the command", line.words.size()));
+      return 1'b0;
+    end
+    if (line.words[1] == "dut") begin
+      hop = dut_position;
+    end else if (!case_int(line, 1, hop)) begin
+      return 1'b0;
+    end
+    if (!case_ints(line, 2, 6, values)) begin
+      return 1'b0;
+    end
+    packet = make_packet(int'(hop), values[0] != 0, values[1] != 0, int'(values[4]), values[5]);
+    packet.executed = values[2] != 0;
+    packet.error = values[3] != 0;
+    return 1'b1;
+  endfunction
+
+  // compare one returned field with a case column: - any, !VALUE any but VALUE, else VALUE
+  function automatic bit ring_case_field(tb_case_line line, int column, longint actual, output bit agrees);
+    tb_case_line copy;
+    longint value;
+    string word;
+    agrees = 1'b1;
+    if (column >= line.words.size()) begin
+      case_fail(line, $sformatf("column %0d is missing", column + 1));
+      return 1'b0;
+    end
+    word = line.words[column];
+    if (word == "-") begin
+      return 1'b1;
+    end
+    if (word.getc(0) == "!") begin
+      copy = new();
+      copy.file = line.file;
+      copy.number = line.number;
+      copy.words.push_back(word.substr(1, word.len() - 1));
+      if (!case_int(copy, 0, value)) begin
+        return 1'b0;
+      end
+      agrees = actual != value;
+      return 1'b1;
+    end
+    if (!case_int(line, column, value)) begin
+      return 1'b0;
+    end
+    agrees = actual == value;
+    return 1'b1;
+  endfunction
+
+  // send one packet of a ring case and check what returns to the host
+  task automatic ring_case(tb_case_line line, output bit good);
+    ring_packet_t packet;
+    ring_packet_t returned;
+    bit executed;
+    bit error;
+    bit hop;
+    bit data;
+    good = 1'b0;
+    if (line.words[0] != "exchange") begin
+      case_fail(line, $sformatf("unknown command %s", line.words[0]));
+      return;
+    end
+    if (line.words.size() < 14 || !ring_case_packet(line, packet) || !case_separator(line, 8)) begin
+      if (!run_over) begin
+        case_fail(line, $sformatf("%0d columns, an exchange has 13 and a label", line.words.size()));
+      end
+      return;
+    end
+    ring_exchange(packet, returned);
+    if (!ring_case_field(line, 9, returned.executed, executed) || !ring_case_field(line, 10, returned.error, error)
+        || !ring_case_field(line, 11, returned.hop, hop) || !ring_case_field(line, 12, returned.data, data)) begin
+      return;
+    end
+    check(executed && error && hop && data, $sformatf("ring: %s came back %s", line.rest(13), packet_text(returned)));
+    good = 1'b1;
+  endtask
+
   // ring addressing, broadcasts, refusals and back-to-back packets
   task automatic test_ring();
+    tb_case_line lines [$];
+    tb_case_line exchanges [$];
     ring_packet_t returned;
     longint value;
-    int positions [3] = '{0, 3, 7};
+    longint values [$];
+    int positions [$];
+    int slice_qps [$];
+    bit good;
+
+    // positions and the packets sent at each
+    case_load("ring_column.txt", lines);
     /*verilator unroll_disable*/
-    for (int p = 0; p < 3; p++) begin
+    foreach (lines[i]) begin
+      if (lines[i].words[0] == "position") begin
+        if (!case_columns(lines[i], 3) || !case_ints(lines[i], 1, 2, values)) begin
+          return;
+        end
+        positions.push_back(int'(values[0]));
+        slice_qps.push_back(int'(values[1]));
+      end else begin
+        exchanges.push_back(lines[i]);
+      end
+    end
+    if (run_over || positions.size() == 0) begin
+      bench_fail("ring: ring_column.txt gives no position");
+      return;
+    end
+
+    /*verilator unroll_disable*/
+    for (int p = 0; p < positions.size(); p++) begin
       dut_wait_idle();
       core_cycles(2);
       dut_position = positions[p];
@@ -634,22 +841,23 @@
         check(returned.executed && !returned.error && returned.data == 'h1000 + 'h111 * hop + p, $sformatf("ring: read at hop %0d came back %s", hop, packet_text(returned)));
       end
 
-      // hop counts past the column
-      ring_exchange(make_packet(8, 1'b0, 1'b0, ADDR_ID, 'hABCD), returned);
-      check(!returned.executed && !returned.error && returned.hop == 0 && returned.data == 'hABCD, $sformatf("ring: hop 8 came back %s", packet_text(returned)));
-      ring_exchange(make_packet(15, 1'b0, 1'b1, ADDR_LAMBDA, 'h5555), returned);
-      check(!returned.executed && !returned.error && returned.hop == 7 && returned.data == 'h5555, $sformatf("ring: hop 15 came back %s", packet_text(returned)));
-
-      // broadcast write and read
-      ring_exchange(make_packet(0, 1'b1, 1'b1, ADDR_SLICE_QP, 20 + p), returned);
+      // broadcast write, read back from every copy
+      ring_exchange(make_packet(0, 1'b1, 1'b1, ADDR_SLICE_QP, slice_qps[p]), returned);
       check(returned.executed && !returned.error, $sformatf("ring: broadcast write came back %s", packet_text(returned)));
       dut_wait_idle();
-      ring_exchange(make_packet(0, 1'b1, 1'b0, ADDR_ID, 'h77), returned);
-      check(!returned.executed && returned.error && returned.data == 'h77, $sformatf("ring: broadcast read came back %s", packet_text(returned)));
       /*verilator unroll_disable*/
       for (int hop = 0; hop < COLUMN; hop++) begin
         ring_read(hop, ADDR_SLICE_QP, value);
-        check(value[6:0] == 20 + p, $sformatf("ring: SLICE_QP at hop %0d reads %0d after broadcast", hop, value));
+        check(value[6:0] == slice_qps[p], $sformatf("ring: SLICE_QP at hop %0d reads %0d after broadcast", hop, value));
+      end
+
+      // hop counts past the column and the refused broadcast read
+      /*verilator unroll_disable*/
+      foreach (exchanges[i]) begin
+        ring_case(exchanges[i], good);
+        if (!good) begin
+          return;
+        end
       end
     end
 
@@ -729,8 +937,9 @@
   task automatic test_core_reset();
     longint value;
     longint lambda;
-    int lengths [3] = '{2, 6, 40};
-    int delays [12] = '{0, 3, 6, 9, 12, 16, 20, 24, 28, 33, 38, 44};
+    tb_case_line pulses [$];
+    tb_case_line weight_pulses [$];
+    longint values [$];
     ring_packet_t returned;
     dut_set(ADDR_LAMBDA, 'h3000);
     set_row(1, 4, 20, 2, -3);
@@ -764,25 +973,36 @@
 
     // reset pulses at each phase of a configuration transfer
     note("core reset pulses across the crossing handshake");
+    case_load("core_reset_pulses.txt", pulses);
     /*verilator unroll_disable*/
-    for (int l = 0; l < 3; l++) begin
-      /*verilator unroll_disable*/
-      for (int d = 0; d < 12; d++) begin
-        dut_wait_idle();
-        lambda = 'h100 + 16 * (12 * l + d);
-        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda));
-        @(dut_capture_event);
-        core_cycles(delays[d]);
-        core_reset_pulse(lengths[l]);
-        ring_collect(returned);
-        check(returned.executed && !returned.error, $sformatf("core reset: write before the pulse came back %s", packet_text(returned)));
-        wait_core_out_of_reset();
-        dut_wait_idle();
-        dut_read(ADDR_LAMBDA, value);
-        check(value == lambda, $sformatf("core reset: LAMBDA reads %0h after a %0d-cycle pulse at %0d, expected %0h", value, lengths[l], delays[d], lambda));
-        dut_read(ADDR_ID, value);
-        check(value == 'h514E_5401, "core reset: ID read failed after a pulse");
+    foreach (pulses[i]) begin
+      if (run_over || (pulses[i].words[0] != "crossing" && pulses[i].words[0] != "weight")) begin
+        if (!run_over) begin
+          case_fail(pulses[i], $sformatf("unknown pulse %s", pulses[i].words[0]));
+        end
+        return;
       end
+      if (!case_columns(pulses[i], 4) || !case_ints(pulses[i], 1, 3, values)) begin
+        return;
+      end
+      if (pulses[i].words[0] == "weight") begin
+        weight_pulses.push_back(pulses[i]);
+        continue;
+      end
+      dut_wait_idle();
+      lambda = values[2];
+      ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda));
+      @(dut_capture_event);
+      core_cycles(int'(values[1]));
+      core_reset_pulse(int'(values[0]));
+      ring_collect(returned);
+      check(returned.executed && !returned.error, $sformatf("core reset: write before the pulse came back %s", packet_text(returned)));
+      wait_core_out_of_reset();
+      dut_wait_idle();
+      dut_read(ADDR_LAMBDA, value);
+      check(value == lambda, $sformatf("core reset: LAMBDA reads %0h after a %0d-cycle pulse at %0d, expected %0h", value, values[0], values[1], lambda));
+      dut_read(ADDR_ID, value);
+      check(value == 'h514E_5401, "core reset: ID read failed after a pulse");
     end
 
     // a write while the core is held in reset is refused
@@ -805,53 +1025,54 @@
     gap_percent = 0;
     gen.emit_row(1, 21, 1'b0);
     drain(40000);
-    weight_word_resets();
+    weight_word_resets(weight_pulses);
     short_resets_in_traffic();
     row_start_after_reset();
   endtask
 
   // a weight word in flight at a short core reset must not reach the serving bank
-  // The request rises about 18 core cycles after the last sub-word is taken, so
-  // each pulse starts after the core has seen it high and ends before it falls.
-  // The core must wait for it to fall, and a word taken after the reset would
-  // land in bank 1, which serves once the next row starts.
-  task automatic weight_word_resets();
-    int delays [7] = '{18, 20, 22, 24, 26, 28, 30};
+  // The core must wait for the request to fall, and a word taken after the reset
+  // would land in bank 1, which serves once the next row starts.
+  task automatic weight_word_resets(tb_case_line pulses [$]);
+    longint values [$];
     longint value;
     ring_packet_t returned;
     note("core reset pulses while a weight word for bank 0 crosses, bank 1 serving");
+    if (pulses.size() == 0) begin
+      bench_fail("core reset: core_reset_pulses.txt gives no weight pulse");
+      return;
+    end
     /*verilator unroll_disable*/
-    for (int l = 0; l < 2; l++) begin
+    foreach (pulses[p]) begin
+      // the columns were checked when the file was read
+      void'(case_ints(pulses[p], 1, 3, values));
+      dut_wait_idle();
+      dut_read(ADDR_STATUS, value);
+      check(value[1:0] == 2'b01, $sformatf("core reset: STATUS %02h before a weight word, expected bank 1 serving", value));
+      ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_ADDR, 0));
       /*verilator unroll_disable*/
-      for (int d = 0; d < 7; d++) begin
-        dut_wait_idle();
-        dut_read(ADDR_STATUS, value);
-        check(value[1:0] == 2'b01, $sformatf("core reset: STATUS %02h before a weight word, expected bank 1 serving", value));
-        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_ADDR, 0));
-        /*verilator unroll_disable*/
-        for (int sub = 0; sub < 7; sub++) begin
-          ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + sub, 'hFFFF_FFFF));
-        end
-        /*verilator unroll_disable*/
-        for (int i = 0; i < 8; i++) begin
-          ring_collect(returned);
-          check(returned.executed && !returned.error, $sformatf("core reset: weight sub-word %0d came back %s", i, packet_text(returned)));
-        end
-        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + 7, 'hFFFF_FFFF));
-        @(dut_capture_event);
-        core_cycles(delays[d]);
-        core_reset_pulse(2 + 2 * l);
-        ring_collect(returned);
-        wait_core_out_of_reset();
-        dut_wait_idle();
-
-        // a 4x4 intra luma block reads word 0 of the serving bank
-        gen.row_first = 1'b1;
-        gen.ctu_first = 1'b1;
-        gen.send(gen.craft_block(0, 0, 0, 0, 0, 0, 2, 1'b1, 1'b1, FILL_NORMAL, 1, 20 + d, 0, 0, 0));
-        gen.queue[gen.queue.size() - 1].side.list = 1'b0;
-        drain(40000);
+      for (int sub = 0; sub < 7; sub++) begin
+        ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + sub, 'hFFFF_FFFF));
       end
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        ring_collect(returned);
+        check(returned.executed && !returned.error, $sformatf("core reset: weight sub-word %0d came back %s", i, packet_text(returned)));
+      end
+      ring_send(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + 7, 'hFFFF_FFFF));
+      @(dut_capture_event);
+      core_cycles(int'(values[1]));
+      core_reset_pulse(int'(values[0]));
+      ring_collect(returned);
+      wait_core_out_of_reset();
+      dut_wait_idle();
+
+      // a 4x4 intra luma block reads word 0 of the serving bank
+      gen.row_first = 1'b1;
+      gen.ctu_first = 1'b1;
+      gen.send(gen.craft_block(0, 0, 0, 0, 0, 0, 2, 1'b1, 1'b1, FILL_NORMAL, 1, int'(values[2]), 0, 0, 0));
+      gen.queue[gen.queue.size() - 1].side.list = 1'b0;
+      drain(40000);
     end
   endtask
 
@@ -881,30 +1102,14 @@
   endtask
 
   // a row-start CU after a short core reset, opening its group again in its second block
-  // The last CU before the reset wrote the map and the reset clears the group QP, so
-  // the group at the CTU corner must still predict from the slice QP, not from 0.
   task automatic row_start_after_reset();
-    note("VVC group 16: a CU writes the map, a short core reset, then a row-start CU that opens its group again");
-    set_row(1, 4, 20, 2, -3);
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    gen.row_above_avail = 1'b0;
-    send_case(case_block(1, 0, 0, 0, 0, 3, 1'b1, 1'b1, 26, 2040), "before reset, CU at (0,0)", 20, 0, 26, 6, 1'b1);
-    drain(40000);
-    dut_wait_idle();
-    core_reset_pulse(2);
-    wait_core_out_of_reset();
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(1, 0, 0, 0, 0, 4, 1'b1, 1'b0, 20, 0), "after reset, row start at (0,0)", 20, 0, 20, 0, 1'b0);
-    send_case(case_block(1, 2, 0, 0, 0, 4, 1'b1, 1'b0, 24, 2040), "after reset, group opened again at (8,0)", 20, 0, 24, 4, 1'b1);
-    send_case(case_block(1, 0, 2, 0, 0, 4, 1'b0, 1'b0, 24, 2040), "after reset, block at (0,8)", 20, 0, 24, 0, 1'b1);
-    send_case(case_block(1, 2, 2, 0, 0, 4, 1'b0, 1'b1, 20, 0), "after reset, last block at (8,8)", 20, 0, 24, 0, 1'b0);
-    drain(40000);
+    play_cases("qp_reset_row_start.txt");
   endtask
 
   // ring reset alone in traffic
   task automatic test_ring_reset();
+    tb_case_line lines [$];
+    ring_packet_t offered [$];
     longint value;
     ring_packet_t returned;
     dut_set(ADDR_LAMBDA, 'h2400);
@@ -954,18 +1159,27 @@
 
     // offer packets to a copy held in ring reset
     note("packets into a copy in ring reset");
+    case_load("ring_in_reset.txt", lines);
+    /*verilator unroll_disable*/
+    foreach (lines[i]) begin
+      if (run_over || lines[i].words[0] != "offer" || !case_columns(lines[i], 8) || !ring_case_packet(lines[i], returned)) begin
+        if (!run_over) begin
+          case_fail(lines[i], $sformatf("expected offer and 7 columns"));
+        end
+        return;
+      end
+      offered.push_back(returned);
+    end
     dut_position = 0;
     dut_wait_idle();
     #0.9;
     ring_rst_n = 1'b0;
     ring_cycles(3);
     host_send_in_reset = 1'b1;
-    ring_send(make_packet(0, 1'b0, 1'b1, ADDR_LAMBDA, 'h7777));
-    ring_send(make_packet(0, 1'b1, 1'b1, ADDR_SLICE_QP, 44));
-    ring_send(make_packet(0, 1'b1, 1'b0, ADDR_ID, 'h55));
-    returned = make_packet(3, 1'b0, 1'b1, ADDR_LAMBDA, 'h6666);
-    returned.error = 1'b1;
-    ring_send(returned);
+    /*verilator unroll_disable*/
+    foreach (offered[i]) begin
+      ring_send(offered[i]);
+    end
     ring_cycles(8);
     host_send_in_reset = 1'b0;
     check(host_queue.size() == 0, "ring reset: packets were not offered during the reset");
@@ -987,8 +1201,64 @@
     drain(40000);
   endtask
 
+  // spoil a block as one line of the malformed transfers says
+  function automatic bit malformed_entry(tb_case_line line, tb_block block, int x);
+    longint values [$];
+    case (line.words[0])
+      "last": begin
+        if (!case_columns(line, 3) || !case_ints(line, 1, 2, values)) begin
+          return 1'b0;
+        end
+        block.last_fault_cand = int'(values[0]);
+        block.last_fault_beat = int'(values[1]);
+      end
+      "cand_number": begin
+        if (!case_columns(line, 4) || !case_ints(line, 1, 3, values)) begin
+          return 1'b0;
+        end
+        block.count = int'(values[0]);
+        block.cand_fault = int'(values[1]);
+        block.cand_fault_value = int'(values[2]);
+      end
+      "comp": begin
+        if (!case_columns(line, 2) || !case_ints(line, 1, 1, values)) begin
+          return 1'b0;
+        end
+        block.side.comp = int'(values[0]);
+      end
+      "x_step": begin
+        if (!case_columns(line, 2) || !case_ints(line, 1, 1, values)) begin
+          return 1'b0;
+        end
+        block.side.x = (x + int'(values[0])) % 16;
+      end
+      "no_cand_last": begin
+        if (!case_columns(line, 2) || !case_ints(line, 1, 1, values)) begin
+          return 1'b0;
+        end
+        block.count = int'(values[0]);
+        block.no_cand_last = 1'b1;
+      end
+      "field": begin
+        if (!case_columns(line, 3) || !case_ints(line, 1, 2, values)) begin
+          return 1'b0;
+        end
+        block.field_fault = int'(values[0]);
+        block.field_id = int'(values[1]);
+      end
+      default: begin
+        case_fail(line, $sformatf("unknown fault %s", line.words[0]));
+        return 1'b0;
+      end
+    endcase
+    return 1'b1;
+  endfunction
+
   // malformed transfers and extreme coefficients
   task automatic test_malformed();
+    tb_case_line faults [$];
+    tb_case_line packets [$];
+    bit good;
     tb_block block;
     int x;
     int y;
@@ -1006,41 +1276,19 @@
 
     // each malformed case, followed by a good block
     note("malformed transfers");
+    case_load("malformed_transfers.txt", faults);
     slot = 1;
     /*verilator unroll_disable*/
-    for (int fault = 0; fault < 16; fault++) begin
+    foreach (faults[i]) begin
+      if (run_over) begin
+        return;
+      end
       gen.zorder(slot, 3, x, y);
       slot++;
       block = gen.craft_block(1, 0, x, y, x, y, 3, 1'b1, 1'b1, FILL_NORMAL, 2, 30, 31, 29, 33);
-      case (fault)
-        0: begin
-          block.last_fault_cand = 0;
-          block.last_fault_beat = 5;
-        end
-        1: begin
-          block.last_fault_cand = 1;
-          block.last_fault_beat = 7;
-        end
-        2: begin
-          block.count = 3;
-          block.cand_fault = 1;
-          block.cand_fault_value = 2;
-        end
-        3: begin
-          block.side.comp = 3;
-        end
-        4: begin
-          block.side.x = (x + 2) % 16;
-        end
-        5: begin
-          block.count = 4;
-          block.no_cand_last = 1'b1;
-        end
-        default: begin
-          block.field_fault = 1;
-          block.field_id = fault - 6;
-        end
-      endcase
+      if (!malformed_entry(faults[i], block, x)) begin
+        return;
+      end
       gen.send(block);
       gen.zorder(slot, 3, x, y);
       slot++;
@@ -1049,23 +1297,13 @@
 
     // malformed ring packets: executed, errored or past the column
     note("malformed ring packets");
-    begin
-      ring_packet_t packet;
-      ring_packet_t returned;
-      packet = make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, 'h1234);
-      packet.executed = 1'b1;
-      ring_exchange(packet, returned);
-      check(returned.executed && !returned.error && returned.hop == 0 && returned.data == 'h1234, $sformatf("ring: executed write came back %s", packet_text(returned)));
-      packet = make_packet(dut_position, 1'b0, 1'b0, ADDR_LAMBDA, 'hBEEF);
-      packet.error = 1'b1;
-      ring_exchange(packet, returned);
-      check(returned.executed && returned.error && returned.data != 'hBEEF, $sformatf("ring: read with error set came back %s", packet_text(returned)));
-      packet = make_packet(0, 1'b1, 1'b0, ADDR_STATUS, 'h4321);
-      packet.executed = 1'b1;
-      ring_exchange(packet, returned);
-      check(returned.executed && returned.error && returned.data == 'h4321, $sformatf("ring: executed broadcast read came back %s", packet_text(returned)));
-      ring_exchange(make_packet(COLUMN + 3, 1'b0, 1'b1, ADDR_LAMBDA, 'h5678), returned);
-      check(!returned.executed && returned.hop == 3 && returned.data == 'h5678, $sformatf("ring: write past the column came back %s", packet_text(returned)));
+    case_load("ring_malformed.txt", packets);
+    /*verilator unroll_disable*/
+    foreach (packets[i]) begin
+      ring_case(packets[i], good);
+      if (!good) begin
+        return;
+      end
     end
 
     // extreme coefficients at both ends of the QP range
@@ -1174,40 +1412,35 @@
   endtask
 
   task automatic test_smallblocks();
-    int x;
-    int y;
+    tb_case_line lines [$];
+    longint values [$];
     int lead_before;
     set_row(0, 6, 30, 0, 0);
     gen.inter_percent = 0;
     gen.noisy = 1'b0;
     gap_percent = 0;
-    small_run("4x4_one", 0, 1, 1'b0, 64);
-    small_run("4x4_four", 0, 4, 1'b0, 32);
-    small_run("8x8_one", 1, 1, 1'b0, 48);
-    small_run("8x8_four", 1, 4, 1'b0, 16);
-    small_run("16x16_one", 2, 1, 1'b0, 24);
-    small_run("4x4_alternate", 0, 1, 1'b1, 32);
-    small_run("8x8_alternate", 1, 1, 1'b1, 32);
 
-    // records ahead of their streams
-    // Every block has levels of its own magnitude, so a stream paired with the
-    // wrong record shows as a level mismatch. The 32x32 stream holds its slot for
-    // 128 beats while the 8x8 records leave within their latency bound, so exactly
-    // seven records lead until a slot frees for the last block.
-    note("a 32x32 block, then seven 8x8 blocks, then one more");
+    // each run of equal blocks in turn
+    case_load("smallblocks_runs.txt", lines);
+    /*verilator unroll_disable*/
+    foreach (lines[i]) begin
+      if (run_over || !case_columns(lines[i], 5) || !case_ints(lines[i], 1, 4, values)) begin
+        return;
+      end
+      small_run(lines[i].words[0], int'(values[0]), int'(values[1]), values[2] != 0, int'(values[3]));
+    end
+
+    // records ahead of their streams, each block with levels of its own
     lead_before = lead_most;
     lead_most = 0;
-    gen.row_first = 1'b1;
-    gen.ctu_first = 1'b1;
-    send_case(case_block(3, 0, 0, 0, 0, 5, 1'b1, 1'b1, 30, 1500), "pairing, 32x32 block", 30, 0, 30, 0, 1'b1);
-    /*verilator unroll_disable*/
-    for (int i = 0; i < 8; i++) begin
-      gen.zorder(i, 3, x, y);
-      send_case(case_block(1, 8 + x, y, 8 + x, y, 3, 1'b1, 1'b1, 30, 2000 + 640 * i), $sformatf("pairing, 8x8 block %0d", i), 30, 0, 30, 0, 1'b1);
-    end
+    expect_lead = -1;
+    play_cases("pairing.txt");
     drain(40000);
     note($sformatf("most coded records ahead of their streams: %0d", lead_most));
-    check(lead_most == 7, $sformatf("smallblocks: %0d coded records led their streams in the pairing sequence, expected 7", lead_most));
+    if (expect_lead < 0) begin
+      bench_fail("smallblocks: the pairing cases give no expected lead");
+    end
+    check(lead_most == expect_lead, $sformatf("smallblocks: %0d coded records led their streams in the pairing sequence, expected %0d", lead_most, expect_lead));
     if (lead_before > lead_most) begin
       lead_most = lead_before;
     end
