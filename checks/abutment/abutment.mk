@@ -23,7 +23,8 @@ check-abutment-drc:
 	  --black-box fakeram_256x64 --black-box fakeram7_64x256 --work $(ABUTMENT_DIR)/drc \
 	  --threads $$(( ($(ABUTMENT_THREADS) + 1) / 2 )) --klayout $(KLAYOUT)
 
-# hold and setup of the seam paths, two copies flat, each with its parasitics
+# hold and setup of the seam paths, two copies flat, each with its parasitics,
+# and the skew of each clock that the chip may spend between two copies
 check-abutment-timing:
 	@mkdir -p $(ABUTMENT_DIR)
 	@test -n "$(PNR)" || { echo "abutment: PNR is not set, include tools/tools.mk"; exit 1; }
@@ -45,3 +46,4 @@ check-abutment-timing:
 	  grep -q '^abutment: pass timing' $$log || failed=1; \
 	done; \
 	test $$failed -eq 0
+	@tclsh checks/abutment/seam_skew.tcl $(ABUTMENT_DIR)/timing $(ABUTMENT_TIMING_RUNS)

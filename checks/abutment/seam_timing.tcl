@@ -9,6 +9,8 @@ set spef [flow_env ABUTMENT_SPEF $work/$corner.spef]
 set pair_netlist [flow_env ABUTMENT_PAIR_NETLIST $work/pair.v]
 set pair_sdc [file join [file dirname [info script]] pair_$mode.sdc]
 set report_file $work/timing/${mode}_$corner.rpt
+set skew_file $work/timing/${mode}_$corner.skew
+file delete -force $skew_file
 set failures 0
 
 proc fail {text} {
@@ -27,6 +29,10 @@ set timed_groups [dict create func {ring} shift {scan scan_ring}]
 if {![dict exists $timed_groups $mode]} {
   fail "unknown mode $mode"
 }
+
+# clocks that must launch a timed seam path in each mode
+set clocks {clk ring_clk}
+set launching_clocks [dict create func {ring_clk} shift {clk ring_clk}]
 
 # read the corner's libraries and the two copies
 foreach file [list $pair_netlist $spef $pair_sdc] {
@@ -62,8 +68,9 @@ puts "abutment: read $pair_sdc, $corner Liberty"
 report_parasitic_annotation
 
 # Compare every seam path slack in ps, from a register of copy A to one of copy B.
-proc worst {nets delay} {
-  set paths [find_timing_paths -path_delay $delay -through $nets -group_path_count 100000 -endpoint_path_count 1]
+proc worst {nets delay args} {
+  set paths [find_timing_paths -path_delay $delay -through $nets -group_path_count 100000 -endpoint_path_count 1 \
+    {*}$args]
   set worst ""
   set stray {}
   foreach path $paths {
@@ -116,7 +123,11 @@ dict for {group patterns} $groups {
   # arrival has no effect.
   foreach {delay check} {min hold max setup} {
     lassign [worst $nets $delay] count path stray
-    if {$count == 0} {
+    if {$count == 0 && $must} {
+      puts "abutment: FAIL $group $check: no path across the seam"
+      incr failures
+      continue
+    } elseif {$count == 0} {
       puts "abutment: $group $check: no path"
       continue
     }
@@ -138,10 +149,91 @@ dict for {group patterns} $groups {
       -fields {slew cap input_pins nets fanout} -digits 1 -group_path_count 1 >> $report_file
   }
 }
-puts "abutment: worst paths in $report_file"
 
+# skew allowance of each clock
+# Data crosses the seam only from the south copy (A) to the north copy (B).
+# A later clock at B delays the capture, which costs hold slack, and a later
+# clock at A delays the launch, which costs setup slack. The worst slacks
+# below are what the chip's skew between the two copies may take, on top of
+# the uncertainty and derate of the constraints.
+set timed_patterns {}
+foreach group [dict get $timed_groups $mode] {
+  lappend timed_patterns {*}[dict get $groups $group]
+}
+set timed_nets [get_nets $timed_patterns]
+set skew_lines {}
+foreach clock $clocks {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    fail "no clock $clock in $pair_sdc"
+  }
+
+  # fail on a seam path between the two clocks
+  foreach other $clocks {
+    if {$other eq $clock} {
+      continue
+    }
+    set crossing [find_timing_paths -path_delay min_max -from [get_clocks $clock] -to [get_clocks $other] \
+      -through $timed_nets -group_path_count 1]
+    if {[llength $crossing] > 0} {
+      set path [lindex $crossing 0]
+      puts "abutment: FAIL skew $clock: a seam path runs from $clock to $other,\
+        [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+      incr failures
+    }
+  }
+
+  # worst hold and setup of the paths that the clock launches and captures
+  set same [list -from [get_clocks $clock] -to [get_clocks $clock]]
+  lassign [worst $timed_nets min {*}$same] hold_count hold_path hold_stray
+  lassign [worst $timed_nets max {*}$same] setup_count setup_path setup_stray
+  if {$hold_count == 0 && $setup_count == 0} {
+    if {$clock in [dict get $launching_clocks $mode]} {
+      puts "abutment: FAIL skew $clock: no seam path of [join [dict get $timed_groups $mode] {, }] on $clock in $mode"
+      incr failures
+    } else {
+      set unused [llength [find_timing_paths -path_delay max -through [get_nets seam_*] {*}$same \
+        -group_path_count 100000 -endpoint_path_count 1]]
+      puts "abutment: skew $clock: no seam path of [join [dict get $timed_groups $mode] {, }] on $clock in $mode,\
+        only $unused paths into inputs that $mode does not use, so the seam sets no bound on its skew in $mode"
+    }
+    lappend skew_lines "$clock none"
+    continue
+  }
+  if {$hold_count == 0 || $setup_count == 0} {
+    puts "abutment: FAIL skew $clock: $hold_count hold and $setup_count setup paths across the seam"
+    incr failures
+    continue
+  }
+  if {[llength $hold_stray] > 0 || [llength $setup_stray] > 0} {
+    puts "abutment: FAIL skew $clock: seam paths that do not run from copy A to copy B:\
+      [lrange [concat $hold_stray $setup_stray] 0 3]"
+    incr failures
+  }
+  set hold [lindex $hold_path 0]
+  set setup [lindex $setup_path 0]
+  set verdict [expr {$hold < 0 || $setup < 0 ? "FAIL" : "pass"}]
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "abutment: %s skew %s in %s at %s: hold %+.1f ps over %d paths, setup %+.1f ps over %d paths,\
+    so the north copy's clock may be up to %.1f ps late and the south copy's up to %.1f ps" \
+    $verdict $clock $mode $corner $hold $hold_count $setup $setup_count [expr {max($hold, 0)}] [expr {max($setup, 0)}]]
+  lappend skew_lines [format "%s hold %.1f %d setup %.1f %d" $clock $hold $hold_count $setup $setup_count]
+  foreach delay {min max} {
+    report_checks -path_delay $delay -through $timed_nets {*}$same -format full_clock_expanded \
+      -fields {slew cap input_pins nets fanout} -digits 1 -group_path_count 1 >> $report_file
+  }
+}
+
+puts "abutment: worst paths in $report_file"
 if {$failures > 0} {
   puts "abutment: FAIL timing $mode $corner: $failures failures"
   exit 1
 }
+
+# write the slacks for the allowance over every run
+set stream [open $skew_file w]
+puts $stream [join $skew_lines "\n"]
+close $stream
+puts "abutment: skew slacks in $skew_file"
 puts "abutment: pass timing $mode $corner"
