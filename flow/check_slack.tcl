@@ -1,7 +1,8 @@
 # Slack and routing figures against the open items
 
 # Usage: tclsh flow/check_slack.tcl REPORT_LOG PENDING STAGE
-# STAGE route also judges the router's violations and the unrouted nets.
+# STAGE route also judges the router's violations, the unrouted nets and the
+# slew and capacitance violations.
 lassign $argv report_file pending_file stage
 if {$report_file eq "" || $pending_file eq "" || $stage eq ""} {
   puts "check_slack: usage: tclsh flow/check_slack.tcl REPORT_LOG PENDING STAGE"
@@ -18,7 +19,7 @@ foreach line [split [read $channel] "\n"] {
       exit 1
     }
     dict set figures $kind $value
-  } elseif {[regexp {^(router violations|unrouted nets) (\S+)$} $line -> kind value]} {
+  } elseif {[regexp {^(router violations|unrouted nets|slew violations|capacitance violations) (\S+)$} $line -> kind value]} {
     if {![string is integer -strict $value]} {
       puts "check_slack: FAIL unreadable line '$line'"
       exit 1
@@ -63,7 +64,8 @@ foreach kind {max min} name {setup hold} {
 }
 # judge the router's counts
 if {$stage eq "route"} {
-  foreach kind {{router violations} {unrouted nets}} name {drc open} {
+  foreach kind {{router violations} {unrouted nets} {slew violations} {capacitance violations}} \
+      name {drc open slew capacitance} {
     set key ${stage}_$name
     if {![dict exists $figures $kind]} {
       puts "check_slack: FAIL no $kind line in $report_file"

@@ -44,6 +44,12 @@ if {$setup_short || $hold_short} {
   unset_case_analysis [get_ports $scan_enable_port]
   repair_timing -hold -hold_margin $eco_hold_margin
 
+  # Mend slew and capacitance after the hold repair, because a delay cell
+  # that it puts on a ring input can drive the wire to the input register.
+  # The 20% margins cover sign-off's extraction, which read 0.365 ns where
+  # the router's own read just over the 0.32 ns limit.
+  repair_design -slew_margin 20 -cap_margin 20
+
   # Let the last setup pass take SLVT cells. The few paths left short here
   # gain more from a faster flavor than from sizing, and the layout uses
   # about 4% SLVT cells against the 25% limit.
@@ -129,6 +135,9 @@ set func_setup [worst_slack -max -corner ss]
 set func_hold [worst_slack -min -corner ff]
 unset_case_analysis [get_ports $scan_enable_port]
 set free_hold [worst_slack -min -corner ff]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "flow: $slew_violations slew and $capacitance_violations capacitance violations"
 report_checks -path_delay max -corner ss -group_path_count 5 -digits 1
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 report_insertion clk ss extracted
@@ -141,4 +150,6 @@ puts $stream [format "worst slack max %.2f" $func_setup]
 puts $stream [format "worst slack min %.2f" [expr {min($func_hold, $free_hold)}]]
 puts $stream "router violations $violations"
 puts $stream "unrouted nets $open_nets"
+puts $stream "slew violations $slew_violations"
+puts $stream "capacitance violations $capacitance_violations"
 close $stream
