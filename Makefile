@@ -5,6 +5,7 @@ include flow/flow.mk
 include tb/bench.mk
 include flow/backend.mk
 include checks/checks.mk
+include checks/exceptions/exceptions.mk
 include checks/abutment/abutment.mk
 include flow/views.mk
 include checks/lef_pins/lef_pins.mk

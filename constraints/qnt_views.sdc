@@ -27,14 +27,10 @@ unset_path_exceptions -to [get_ports {scan_out[*] scan_out_ring}]
 # holds both resets released. The model has no such pins, so this applies to
 # the routed macro only.
 set bypass_selects [get_pins -quiet {u_reset_core.u_bypass/A u_reset_ring.u_bypass/A}]
-set bypass_inputs [get_pins -quiet {u_reset_core.u_bypass/B u_reset_ring.u_bypass/B}]
 set synced_selects [get_pins -quiet {u_reset_core.u_synced/A u_reset_ring.u_synced/A}]
-if {[llength $bypass_selects] == 2 && [llength $bypass_inputs] == 2 && [llength $synced_selects] == 2} {
+if {[llength $bypass_selects] == 2 && [llength $synced_selects] == 2} {
   set_case_analysis 1 $bypass_selects
   set_case_analysis 0 $synced_selects
-  # Cut the reset pins at the closed bypass, where their path delay bound
-  # would otherwise end on a gate input that has no check and no arc.
-  set_false_path -to $bypass_inputs
 } elseif {[llength [get_cells -quiet u_reset_*]] > 0} {
   error "views: the reset synchronizers lack their bypass and select gates"
 }

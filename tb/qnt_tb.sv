@@ -129,5 +129,6 @@ module qnt_tb;
   `include "qnt_tb_east.svh"
   `include "qnt_tb_tests.svh"
   `include "qnt_tb_ties.svh"
+  `include "qnt_tb_exceptions.svh"
 
 endmodule
