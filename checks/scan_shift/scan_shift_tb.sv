@@ -12,8 +12,8 @@ module scan_shift_tb;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
   logic scan_en = 1'b1;
   logic test_mode = 1'b1;
   logic [15:0] scan_in = '0;
