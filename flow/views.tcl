@@ -100,7 +100,7 @@ if {$step eq "abstract"} {
 
 # Take the sign-off extraction of this corner, so that the netlist and
 # parasitics reproduce the macro's own sign-off slack in the open timer.
-set signoff_spef [file join [flow_env VIEWS_SPEF_DIR] [string toupper $corner].spef]
+set signoff_spef [file join [flow_env VIEWS_SPEF_DIR build/signoff/qnt/parasitics] [string toupper $corner].spef]
 if {![file exists $signoff_spef]} {
   error "views: no sign-off parasitics $signoff_spef, run sign-off first"
 }
