@@ -524,10 +524,12 @@ at 1. Every chain ends in a lockup latch on its own clock, so its output
 changes half a period after the rising edge. Until the chains are stitched,
 the scan outputs are tied low in the RTL.
 
-To scan the macro, assert both resets, set ``test_mode`` to 1, and then shift
-with ``scan_en`` at 1. To return to functional operation, assert both resets
-again before you set ``test_mode`` to 0, and release them afterwards, so that
-the block never starts from scan data.
+To scan the macro, assert both resets, set ``test_mode`` to 1, release both
+resets, and then shift with ``scan_en`` at 1, keeping the resets released
+while the chains shift, as the ``shift`` mode is timed. To return to
+functional operation, assert both resets again before you set ``test_mode``
+to 0, and release them afterwards, so that the block never starts from scan
+data.
 
 Core reset
 ----------
