@@ -552,7 +552,9 @@ A core reset alone stops the core at its entry edge.
   and ``coef_ready`` rises only after the core has taken it. That takes
   several ``ring_clk`` cycles after the release edge, and longer if the ring
   domain is itself in reset, because the configuration is sent only when it
-  leaves reset.
+  leaves reset. After a short core reset in the middle of a configuration
+  transfer, the core can take that transfer whole and raise ``coef_ready``
+  about one ``ring_clk`` cycle after the release edge.
 * The first block after a core reset must carry ``coef_row_first``, and it
   commits the configuration that was sent again. Every block and skip
   transfer before the first transfer with ``coef_row_first`` gets a record
