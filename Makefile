@@ -129,7 +129,8 @@ ci:
 	$(MAKE) equiv-route
 	$(MAKE) own-checks
 
-# the whole sign-off from a clean checkout, then the project's own checks
+# the whole sign-off from a clean checkout, then the project's own checks,
+# the hand-off views and their checks, and the exceptions' endpoints
 # (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
 signoff: synth equiv flow backend
 	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
@@ -137,6 +138,9 @@ signoff: synth equiv flow backend
 	$(MAKE) check-abutment
 	$(MAKE) views
 	$(MAKE) check-boundary
+	$(MAKE) check-lef
+	$(MAKE) check-lef-fault
+	$(MAKE) report-exceptions
 
 # the README's picture of the final layout, 800 pixels wide
 readme-picture: $(FLOW_DIR)/final.png
