@@ -211,10 +211,12 @@ by a second-review row or by the RTL, the fix column says so.
        one of which executes in every later copy. A copy in ring reset drops
        the column's traffic without notice.
      - Hop h addresses the h-th copy, which sets the executed bit. Each copy
-       has one register stage, and a ring reset is column-wide.
+       has one register stage, and a ring reset is column-wide. Changed in
+       the RTL after the freeze: each copy has two register stages (see Ring
+       output register).
      - ``ring`` (hops 0, 7, 8 and 15, and a broadcast through a modelled
-       column)
-     - passes (run 007)
+       column), ``ring_reset``
+     - passes (runs 007 and 010)
    * - DR-18
      - M
      - ``coef_last`` on beat 5, a fifth candidate, or sideband that changes
@@ -309,12 +311,13 @@ by a second-review row or by the RTL, the fix column says so.
        the east outputs have about 170 ps after clock-to-output, so an SRAM
        or logic straight to a pin fails. Two abutted copies could each spend
        2.38 ns of the 4.0 ns ring period.
-     - Every port on ``clk`` is registered next to its pin. Changed in the
-       RTL for the ring, whose outputs are driven from the ring input
-       register through the packet logic within 2.38 ns.
+     - Every port on ``clk`` is registered next to its pin. The ring's
+       outputs were first driven from the ring input register through the
+       packet logic within 2.38 ns. Changed in the RTL after the freeze: they
+       leave a register at the north pins (see Ring output register).
      - sign-off port budgets, two-copy abutment timing run
      - passes: port budgets (runs 008 and 009, clocks 16 of 16), seam
-       timing of two copies (run 009)
+       timing of two copies (runs 009 and 010)
    * - DR-28
      - M
      - A limit of 128 cycles for each 32x32 candidate has no slack, and four
@@ -375,6 +378,84 @@ by a second-review row or by the RTL, the fix column says so.
        reports the new bank.
      - ``bank`` (weight writes refused while the change is pending)
      - passes (run 007)
+
+Ring output register
+-------------------
+
+The ring output register at the north pins was added after the RTL freeze,
+because the boundary check of run 009 found the ``ring_out_data`` arcs of the
+models up to 25.8 ps off the routed macro. The change gets the same review as
+the plan. One reviewer who had no part in the change was given the
+requirements, the changed sections of the specification and the interface
+guide, and the ring RTL. It worked each case below through them cycle by
+cycle, ran a small simulation of eight chained ring nodes that is not kept in
+the repository, and reported only faults that it could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - Read, write, broadcast write and error packet passing a copy that
+       enters, is held in or leaves ring reset
+     - no fault. The packet sampled one edge before the entry edge is
+       handled and not forwarded, later ones are dropped, and the one
+       sampled after the release edge is handled.
+     - ``ring_reset`` (packets into a copy in ring reset), ``malformed``
+       (executed, errored and broadcast-read packets)
+   * - Ring reset alone with packets in flight through a copy
+     - no fault. The next copy north sees no valid packet from the entry
+       edge on.
+     - ``ring_reset`` (ring reset with packets in flight)
+   * - Column of eight: latency, back-to-back packets, hops 0 to 15, write
+       then read of one register
+     - no fault. 16 ``ring_clk`` cycles through the column.
+     - ``ring`` (the design at positions 0, 3 and 7 of a modelled column)
+
+The review found three faults, all outside the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-1
+     - M
+     - The integration notes still gave one ``ring_clk`` cycle a copy and
+       eight through the column. A ring master built from them would look
+       for replies after 8 cycles and miss every one.
+     - The integration notes give two cycles a copy and 16 through the
+       column.
+     - ``ring`` (latency of every packet checked against the reference
+       model's hop latency)
+     - passes (run 010)
+   * - RR-2
+     - M
+     - The ring seam hold of +120.7 ps (run 009) was measured on a path
+       from one copy's input register across the macro to its north pin,
+       which the change removed. The new seam path runs from one copy's
+       output register straight into the next copy's input register, with
+       an estimated +15 to +20 ps at FF.
+     - The ring inputs are held for data that changes 60 ps before the mean
+       ``ring_clk`` arrival (minimum input delay of -60 ps), so the chip may
+       spend that skew between neighbouring copies.
+     - two-copy abutment timing run, sign-off hold at FF
+     - passes (run 010)
+   * - RR-3
+     - M
+     - Design review rows DR-17 and DR-27, and the ring chain length in the
+       integration notes, still described one register stage.
+     - DR-17 and DR-27 name the change, and the integration notes give the
+       chain lengths of the new layout.
+     - the documents
+     - fixed
 
 Surviving mutant
 ----------------

@@ -104,3 +104,12 @@ figures with it. Run 009 wrote the present file.
      - 0 judged, 0 router violations
      - 13,226
      - ``009-signoff-pass.rst``
+   * - 010
+     - routed, sign-off slack and electrical only
+     - +15.7
+     - 0
+     - +13.7 (FF)
+     - 1 track, each edge with free tracks
+     - 0 router violations
+     - not measured
+     - ``010-ring-output-register.rst``
