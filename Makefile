@@ -6,6 +6,7 @@ include tb/bench.mk
 include flow/backend.mk
 include checks/checks.mk
 include checks/exceptions/exceptions.mk
+include checks/power/power.mk
 include checks/abutment/abutment.mk
 include flow/views.mk
 include checks/lef_pins/lef_pins.mk
