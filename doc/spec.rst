@@ -968,14 +968,16 @@ measured after routing with the 5% derate. ``ring_clk`` has its own tree
 from its west pin and is not balanced with ``clk``.
 
 The SLVT share must stay at or below 25% of the cells. Setup repair takes
-no SLVT cells, so that the tree and the repairs after it have room. The
-routed macro of run 009 has 5.5% SLVT cells, an insertion delay of 229.3 ps
-at most and a skew of 42.6 ps, with the SRAM clock pins 15 to 32 ps ahead
-of the register mean.
+no SLVT cells, so that the tree and the repairs after it have room, except
+in the last setup pass of the ECO on the routed layout, where the few paths
+left short gain more from a faster flavor than from sizing. The
+routed macro of run 012 has 5.6% SLVT cells, an insertion delay of 218.1 ps
+at most and a skew of 26.7 ps, with the SRAM clock pins 8 to 17 ps ahead
+of the mean.
 
 ``scan_en_out`` is driven straight from the ``scan_en`` port, ahead of the
 enable tree, and ``test_mode_out`` from ``test_mode``, so that each passes
-through a copy within 0.4 ns at SS (172.7 and 141.5 ps in run 009).
+through a copy within 0.4 ns at SS (177.8 and 97.3 ps in run 012).
 
 Crossing paths
 ~~~~~~~~~~~~~~
@@ -1025,5 +1027,141 @@ two abutted copies a ring path runs from one copy's output register to the
 next copy's input register, which the two-copy timing run checks (see the
 Alkanet-QNT integration notes, section Abutment).
 
+The ring inputs have a minimum input delay of -60 ps: they are held for
+data that changes 60 ps before the mean ``ring_clk`` arrival. The south
+neighbour's output register stands at the seam, so this is the ``ring_clk``
+skew that the chip may spend between neighbouring copies (design review,
+row RR-2).
+
 The record's latency chain of 23 cycles (see Throughput and latency) leaves
 5 cycles of the 28-cycle bound.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The table lists every exception of the two sign-off modes, ``func`` and
+``shift``. Both modes read the port budgets, the crossing bounds and the
+reset bounds of the shared port constraints, and each such line counts
+once. Endpoints are those of the routed layout of run 012, the release run, counted by
+``make report-exceptions`` as sign-off counts them: setup and hold endpoints
+of each path exception together, added up over the modes. Case analysis
+counts as an exception but adds no endpoints, so its row gives the timing
+endpoints behind the held pins instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 18 22 26
+
+   * - Exception
+     - Mode
+     - Endpoints
+     - Reason
+     - Proof or assertion
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - func
+     - none counted. It holds 17,933: the scan enables of every
+       scan flop and clock gate, and ``scan_en_out``.
+     - Every scan mux and clock gate test enable passes functional data only.
+     - The routed netlist is proved equal to the RTL with ``scan_en`` at 0
+       (``make equiv-route``). Every functional testbench run fails if
+       ``scan_en`` leaves 0.
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - func
+     - none counted. It holds 3,077 register inputs, clock gate
+       enables and outputs behind the reset selects.
+     - Both resets go through their synchronizers, as in operation.
+     - Every functional testbench run fails if ``test_mode`` leaves 0.
+   * - ``set_false_path -from`` the scan inputs
+     - func
+     - 17, the scan input of the first flop of each chain
+     - With ``scan_en`` at 0 no flop takes its scan input.
+     - Inside one clock. The routed netlist's proof keeps the scan inputs
+       free, and every testbench run toggles all scan inputs.
+   * - ``set_false_path -to`` the scan outputs
+     - func
+     - 17, the scan outputs, each driven by a lockup latch
+     - A scan output feeds only the scan input of the copy to the north,
+       which takes nothing while ``scan_en`` is 0.
+     - Inside one clock. The proof and the toggled scan inputs of the row
+       above hold for the copy that receives the output.
+   * - ``set_max_delay 673.4`` from ``clk`` to ``ring_clk``
+     - func, shift
+     - 4 in ``func`` and 3 in ``shift``: the first stages of the ring's synchronizers (acknowledge,
+       ``cfg_taken``, core bank, core reset; the core reset is constant in
+       shift)
+     - The clocks are asynchronous, and one core period is the crossing
+       limit.
+     - Between clocks. Sign-off's crossing check passes them as
+       synchronizers.
+   * - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - func, shift
+     - 4 in ``func`` and 3 in ``shift``, as the bound above
+     - The synchronizers tolerate any arrival.
+     - Between clocks, as above.
+   * - ``set_max_delay 673.4`` from ``ring_clk`` to ``clk``
+     - func, shift
+     - 848 in each mode: the request synchronizer and the registers and gate enables
+       that take the held transfer
+     - The clocks are asynchronous, and one core period is the crossing
+       limit.
+     - Between clocks. Sign-off's crossing check passes one synchronizer
+       and the rest as qualified crossings (see The crossing).
+   * - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - func, shift
+     - 848 in each mode, as the bound above
+     - The handshake tolerates any arrival.
+     - Between clocks, as above.
+   * - ``set_max_delay 673.4`` from ``rst_n`` to the registers
+     - func (none in shift)
+     - 1, the first stage of the core reset synchronizer
+     - The reset pin is asynchronous, and one core period is the limit for
+       asynchronous inputs.
+     - Reset path. Sign-off's crossing check passes ``rst_n`` as a reset
+       sampled only by its synchronizer; the ``core_reset`` run resets the
+       core alone in mid-traffic.
+   * - ``set_false_path -hold`` from ``rst_n`` to the registers
+     - func (none in shift)
+     - 1, as sign-off counts it, with no hold check behind it, because
+       ``rst_n`` has no input delay
+     - The reset pin is asynchronous to both clocks.
+     - As for the bound above.
+   * - ``set_max_delay 673.4`` from ``ring_rst_n`` to the registers
+     - func (none in shift)
+     - 1, the first stage of the ring reset synchronizer
+     - As for ``rst_n``.
+     - As for ``rst_n``; the ``ring_reset`` run resets the ring alone in
+       mid-traffic.
+   * - ``set_false_path -hold`` from ``ring_rst_n`` to the registers
+     - func (none in shift)
+     - 1, with no hold check behind it
+     - As for ``rst_n``.
+     - As for ``rst_n``.
+   * - ``set_case_analysis 1`` on ``scan_en``
+     - shift
+     - none counted. It holds 17,933, as in ``func``.
+     - Every scan mux selects its chain and every clock gate is open.
+     - The scan shift simulation of the routed netlist shifts every chain
+       with ``scan_en`` at 1.
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - shift
+     - none counted. It holds 3,077, as in ``func``.
+     - The reset pins bypass their synchronizers, as the tester drives them.
+     - The scan shift simulation runs with ``test_mode`` at 1.
+   * - ``set_case_analysis 1`` on ``rst_n`` and ``ring_rst_n``
+     - shift
+     - none counted. It holds 3,078 register inputs, clock gate
+       enables and outputs.
+     - The test procedure keeps both resets released while the chains shift
+       (see the Alkanet-QNT integration notes, section Scan and test). Held at
+       0, the timer would stop the clock behind the gates that a reset
+       closes, although ``scan_en`` keeps them open.
+     - The scan shift simulation shifts with both resets released.
+
+In all, 15 exceptions cover 3,444 endpoints (1,742 in
+``func``, 1,702 in ``shift``). Two things are timed in neither mode.
+``scan_en`` and ``test_mode`` are constant in both, so their paths to the
+scan enables and the reset selects are checked only by the pass-through
+check, to their north outputs. The held data of the configuration transfer
+has no proof or assertion that it stays still from before the request
+rises until the acknowledge falls; the crossing check checks its structure
+only.
