@@ -168,9 +168,10 @@ by a second-review row or by the RTL, the fix column says so.
      - A register behind a clock gate that stays off through the reset gets
        no edge and keeps a stale value.
      - The enable of every clock gate is ORed with its domain's reset.
-     - ``core_reset``, four-state reset simulation
+     - ``core_reset``, four-state reset simulation of the synthesized and
+       routed netlists
      - passes for ``core_reset`` (run 007) and the four-state simulation
-       (run 009)
+       of both netlists (runs 011 and 012)
    * - DR-14
      - H
      - In VVC, a prediction of -12 and a winner at 63 give a raw delta of 75,
@@ -380,7 +381,7 @@ by a second-review row or by the RTL, the fix column says so.
      - passes (run 007)
 
 Ring output register
--------------------
+--------------------
 
 The ring output register at the north pins was added after the RTL freeze,
 because the boundary check of run 009 found the ``ring_out_data`` arcs of the
@@ -447,7 +448,7 @@ The review found three faults, all outside the RTL.
        ``ring_clk`` arrival (minimum input delay of -60 ps), so the chip may
        spend that skew between neighbouring copies.
      - two-copy abutment timing run, sign-off hold at FF
-     - passes (run 010)
+     - passes (runs 010 and 012)
    * - RR-3
      - M
      - Design review rows DR-17 and DR-27, and the ring chain length in the

@@ -1,95 +1,25 @@
 Alkanet-QNT integration notes
 =============================
 
-The macro ``qnt`` is one flat ASAP7 hard macro. In the SoC you stack eight
-copies north to south in a column, between the transform cluster on the west
-and entropy coding on the east, and each copy serves one CTU row of the
-wavefront. The copies abut. Their register ring and scan chains pass from one
-copy to the next without routing, and their supply straps continue across
-every seam.
+The macro ``qnt`` is one flat ASAP7 hard macro that quantizes candidate
+transform blocks for the encoder. In the SoC you stack eight copies north to
+south in a column, between the transform cluster on the west and entropy
+coding on the east, and each copy serves one CTU row of the wavefront. The
+copies abut. Their register ring, scan chains, ``scan_en`` and ``test_mode``
+pass from one copy to the next without routing, and their M9 supply straps
+continue across every seam.
 
-What you see at the ports and registers is given in the Alkanet-QNT interface
-guide. These notes cover what you need to place, power, clock and test the
-column.
+What you see at the ports and registers, cycle by cycle, is given in the
+Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
+reset and test the column, and what each hand-off file holds.
 
-Hand-off views
---------------
+Placing the column
+------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 57 25
-
-   * - View
-     - Content
-     - State
-   * - GDS
-     - the layout, with the SRAMs as black boxes (``build/flow/final.gds``)
-     - built by ``make backend``, signed off in run 009
-   * - LEF
-     - outline, pins, routing obstructions, and the M9 straps as supply pins
-     - built by ``make views``
-   * - Liberty
-     - three timing models, at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C), each stating the insertion delay of ``clk`` and
-       ``ring_clk`` in its comment
-     - built by ``make views``; the boundary check fails (see below)
-   * - Netlist
-     - the flat netlist with scan chains, without supply pins
-     - built by ``make views``; proved against the RTL with ``scan_en`` at
-       0 (``make equiv-route``)
-   * - SPEF
-     - parasitics extracted from the routed macro, one file a corner
-     - built by ``make views``
-   * - SDC
-     - the functional constraints with the port budgets, as written from
-       the macro's session
-     - built by ``make views``
-
-The Makefile builds every view from a checkout into ``build/flow/views``,
-and none is kept in the repository. Each model is written in a session
-that loads only its corner, from constraints without the port driver,
-because a driver on the clock port would add its delay to every arc.
-``make check-boundary`` times the routed macro and each model under the
-same conditions and fails on any arc more than 10 ps apart. On the layout
-of run 009 it compared 1,880 arcs at each corner. Every arc is within
-4.8 ps except the clock-to-output arcs of a few ``ring_out_data`` bits: 6
-at SS (up to 25.8 ps), 5 at TT (17.4 ps) and 5 at FF (12.8 ps), where the
-model writer and the open timer of the check differ on the state-dependent
-arcs of the AO332 and AO32 cells on those paths. Each miss makes the model
-pessimistic: its early arrival is earlier and its late arrival later than
-the open timer's. Until this item is closed, time the ring outputs from the
-netlist and SPEF if your margin on them is under 26 ps.
-
-Each model states the insertion delay in its comment, late and derated,
-over the registers and SRAM clock pins:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``clk`` mean, max, skew (ps)
-     - ``ring_clk`` mean, max, skew (ps)
-   * - SS
-     - 209.2, 219.9, 42.6
-     - 140.6, 144.4, 10.8
-   * - TT
-     - 163.9, 174.0, 34.3
-     - 112.4, 114.8, 7.9
-   * - FF
-     - 140.7, 151.1, 30.9
-     - 97.5, 100.4, 7.5
-
-The views are written from constraints that hold the reset bypass closed,
-as in the functional mode, and leave ``scan_en`` and ``test_mode`` free for
-their pass-through arcs, so the models describe functional resets only.
-
-Outline and pins
-----------------
-
-The die is 265.572 x 166.050 um, sized from the netlist so that cells, taps
-and macros fill 62% of the core at the start (runs 002 and 004). The
-specification's section Floorplan derives it. Pins are placed by edge as
-follows.
+The die is sized from the netlist so that cells, taps and macros fill 62% of
+the core at the start (runs 002 and 004), as the specification's section
+Floorplan derives it. It is 266.004 x 166.320 um (44,241.8 um2) in run 012,
+the release run. Pins are placed by edge as follows.
 
 .. list-table::
    :header-rows: 1
@@ -115,54 +45,197 @@ follows.
 
 Pins on the west and east edges use M4, or M6 beside the SRAM rows, and pins
 on the north and south edges use M5. Signals inside the macro are routed on
-M2 to M7. The supply reaches the macro on M9, with M8 beneath it, and the
-grid uses M1, M2 and M5 to M7 only inside the macro.
+M2 to M7.
 
-Abutment
---------
+Place every copy in R0, at the same x as the others, directly on top of the
+copy south of it, so that the copies stand one die height apart in y. The
+north pins of each copy then meet the south pins of the next at identical x,
+layer and width, and the ring, the scan chains, ``scan_en`` and
+``test_mode`` connect with no routing. You route only the south pins of the
+southmost copy and the north pins of the northmost copy. Never flip a copy.
+MX would turn its ring and scan inputs to the north edge, and MY would put
+its coefficient pins on the east edge.
 
-Every copy is placed in the same orientation, directly north of the one
-before. The north pins of one copy then meet the south pins of the next at
-identical x, so the ring, the scan chains, ``scan_en`` and ``test_mode``
-connect with no routing. The M9 straps, 1.2 um wide, run the full height of
-the macro every 7.2 um for each net from 1.8 um off the west die edge, so
-they continue across the seam as well.
-``make check-abutment`` places a second copy directly north of the first.
-In run 009 all 68 south pins met their own north partners at identical x,
-layer and width, every M9 strap met its own net's strap, and the kit's deck
-found no marker on a strip 3 um each side of the seam that the two edges
-apart did not have. The seam paths were timed with the two copies flat,
-each with its own parasitics (see run 009's record for the slacks).
+The abstract blocks M1 to M7 over the whole macro. It blocks M8 and M9 as
+well, except on the M9 supply straps, which are pins. Route none of your own
+wires over the macro, on any layer, and connect your supply grid only to the
+M9 straps (see Power).
 
-Every path across the seam runs from a register in one copy to a register in
-the next. The skew of ``ring_clk`` and ``clk`` that your clock tree adds
-between neighbouring copies therefore counts against those paths, and the
-two-copy timing run gives the margin you may spend.
+``make check-abutment`` places a second copy directly north of the first. In
+run 012 all 68 south pins met their own north partners at identical x, layer
+and width, every M9 strap met its own net's strap, and the kit's deck found
+no marker on a strip 3 um each side of the seam that the two edges apart did
+not have.
 
 Power
 -----
 
-The M9 straps are the macro's supply pins, and each net has at least two
-straps over every SRAM. Connect your grid to every strap. The macro's static
-drop is to stay within 2% of each rail at SS (12.6 mV), counted with 2.0 mW
-for each SRAM on top of the power its Liberty model gives. Because the drops
-of the two levels add, the drop of your grid to the M9 straps must fit in
-what the macro's own drop leaves of the 12.6 mV. Sign-off read 1.14% on
-VDD (7.2 mV) and 1.35% on VSS (8.5 mV) in run 009, fed over the whole
-length of every M9 strap at 139.4 mW, so about 4.1 mV of the budget is
-left for your grid.
+The M9 straps are the macro's supply pins. They alternate between VDD and
+VSS, each 1.2 um wide and the full height of the macro, 7.2 um apart for each
+net and starting 1.8 um from the west die edge. Each net has at least two
+straps over every SRAM. Because every copy has its straps at the same x, the
+straps continue from copy to copy over the whole column. Connect your grid to
+every strap.
 
-Clocks and port budgets
------------------------
+Sign-off measures the power of the testbench's sustained workload, one 32x32
+candidate every 128 cycles at 1.485 GHz, with the activity of that run and
+the routed parasitics, at SS only. ``make report-power-corners`` measures
+the same workload at each corner: it simulates the routed netlist, keeps the
+activity of the measured window, and times the power on sign-off's
+parasitics with each corner's cell Liberty.
 
-``clk`` enters at mid-west. The targets for its insertion delay to the
-registers and SRAM clock pins are at most 380 ps at SS and a skew of 60 ps,
-and each Liberty model states the insertion delay at its corner. You balance that delay
-against the transform and entropy clusters. ``ring_clk`` is asynchronous to
-``clk``, and you need not relate the two at the macro. Both clocks must run
-while a reset is asserted.
+.. list-table::
+   :header-rows: 1
 
-The port budgets count from the mean arrival of ``clk`` at the macro's
+   * - Corner
+     - Workload power (mW)
+     - Of which SRAMs (mW)
+     - Measured by
+   * - SS
+     - 141.6
+     - 110.3
+     - sign-off, run 012
+   * - SS
+     - 143.6
+     - 110.6
+     - ``make report-power-corners``, run 012's layout
+   * - TT
+     - 149.8
+     - 110.6
+     - ``make report-power-corners``, run 012's layout
+   * - FF
+     - 161.7
+     - 110.6
+     - ``make report-power-corners``, run 012's layout
+
+The SRAM figure is an estimate, and so is every total. The kit's SRAM
+Liberty is a typical model only, so it gives the same power at every
+corner, and the specification's 2.0 mW is added for each of the 18 SRAMs,
+which makes about 6.1 mW each. The kit's extraction rules have one corner,
+so only the cells' Liberty changes between the corners. The own
+measurement reads 1.4% above sign-off's at SS, mostly in combinational
+power, and neither counts glitches.
+
+Static drop is to stay within 2% of each rail at SS (12.6 mV) for the macro
+and your grid together, because their drops add. At 141.6 mW, fed over the
+whole length of every M9 strap, sign-off read 1.34% on VDD (8.4 mV) and
+1.63% on VSS (10.3 mV) in run 012. The drop of your grid from its source to
+the M9 straps must therefore stay within 4.2 mV on VDD and 2.3 mV on VSS.
+
+Clocks
+------
+
+``clk`` enters at mid-west and ``ring_clk`` on the west edge. ``ring_clk``
+is asynchronous to ``clk``, and you need not relate the two at the macro.
+Both clocks must run while a reset is asserted.
+
+The target for the insertion delay of ``clk`` to the registers and SRAM
+clock pins is at most 380 ps at SS, with a skew of 60 ps. You balance that
+delay against the transform and entropy clusters. Each Liberty model states
+the insertion delay of both clocks in its comment, late and with the 5%
+derate, over the registers and SRAM clock pins. The models of run 012 state
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, max, skew (ps)
+     - ``ring_clk`` mean, max, skew (ps)
+   * - SS
+     - 184.0, 193.2, 25.6
+     - 142.4, 145.7, 11.8
+   * - TT
+     - 146.2, 153.8, 23.0
+     - 113.5, 117.0, 8.6
+   * - FF
+     - 126.2, 136.4, 25.0
+     - 98.0, 101.7, 7.2
+
+The models take these figures on sign-off's extraction. The project's own
+clock check, on the router's extraction, reads 218.1 ps of insertion and
+26.7 ps of skew for ``clk`` at SS in run 012, against the 380 ps and 60 ps
+targets.
+
+Skew between neighbouring copies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path across a seam runs from a register or lockup latch of one copy to
+a register of the copy north of it, launched and captured by the same clock.
+If the north copy's clock arrives later than the south copy's, the capture
+moves later and the difference comes off the hold slack. If the south copy's
+clock arrives later, the launch moves later and the difference comes off the
+setup slack. The worst hold slack of the seam paths is therefore the most by
+which the north copy's clock may lag, and the worst setup slack the most by
+which the south copy's clock may lag. ``make check-abutment`` prints both for
+each clock, mode and corner, in its lines that begin with ``abutment: pass
+skew`` and ``abutment: skew allowance``.
+
+The table gives the two-copy check of run 012. Each copy carries
+sign-off's parasitics, and the slacks already include the specification's
+uncertainty (20 ps setup, 8 ps hold) and the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Corner
+     - North copy later by at most (hold slack, ps)
+     - South copy later by at most (setup slack, ps)
+   * - ``ring_clk``
+     - ``func``
+     - FF
+     - 158.1
+     - 3,562.7
+   * - ``ring_clk``
+     - ``func``
+     - SS
+     - 344.8
+     - 3,107.8
+   * - ``ring_clk``
+     - ``shift``
+     - FF
+     - 2,570.8
+     - 2,349.9
+   * - ``ring_clk``
+     - ``shift``
+     - SS
+     - 2,671.1
+     - 2,210.2
+   * - ``clk``
+     - ``func``
+     - FF, SS
+     - no path
+     - no path
+   * - ``clk``
+     - ``shift``
+     - FF
+     - 2,572.8
+     - 2,240.2
+   * - ``clk``
+     - ``shift``
+     - SS
+     - 2,664.4
+     - 1,965.4
+
+In ``func``, ``clk`` crosses the seam only on the scan chains, whose scan
+inputs are unused while ``scan_en`` is 0, so the seam sets no bound on the
+skew of ``clk`` in that mode. Over both modes and corners, the north copy's
+``ring_clk`` may lag by at most 158.1 ps and the south copy's by at most
+2,210.2 ps. For ``clk`` the bounds are 2,572.8 ps and 1,965.4 ps, both set
+by the scan paths.
+
+The ring paths across the seam run from the ring output register beside the
+north pins of one copy into the ring input register beside the south pins of
+the next. The flow holds the ring inputs for data that changes up to 60 ps
+before the mean ``ring_clk`` arrival, and the ring input registers' own hold
+repair adds the rest of the 158.1 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets count from the mean arrival of the clock at the macro's
 registers, not from the pin, because the SoC balances the insertion delay.
 Sign-off holds every port register within 33.7 ps of that mean arrival. A
 budget is the part of the period that your side takes outside the macro.
@@ -191,20 +264,28 @@ budget is the part of the period that your side takes outside the macro.
      - both clocks, ``shift``
 
 The budgets assume a ``BUFx4_ASAP7_75t_L`` driver and a 5 fF load at every
-port. ``scan_en`` and ``test_mode`` pass through each copy within 0.4 ns at
-SS, so a column of eight adds at most 3.2 ns. That settles within one
-5.0 ns period of the ``shift`` mode.
+port. Inside the column only the ring and scan ports of the two end copies
+see your logic, and every other ring and scan port meets the neighbouring
+copy, which the skew figures above cover.
 
 The ring column
 ---------------
 
-You inject packets at the south pins of the southmost copy and receive them
-at the north pins of the northmost copy. Hop count h addresses the copy h
-places north of the injection point, so hop 0 is the southmost copy and hop 7
-the northmost in a column of eight. Each copy drives ``ring_out_*`` from its
-ring input register through the packet logic, so a packet takes one
-``ring_clk`` cycle for each copy. It returns eight cycles after you injected
-it, and you can inject one packet every cycle.
+You inject packets at ``ring_in_*`` of the southmost copy and receive them at
+``ring_out_*`` of the northmost copy. Each copy samples the packet into its
+ring input register beside the south pins, handles it in the next cycle, and
+loads the result into its ring output register beside the north pins, which
+drives ``ring_out_*``. A hop therefore takes two ``ring_clk`` cycles. A
+packet that the southmost copy samples at one rising edge is on the
+northmost copy's ``ring_out_*`` for you to sample 16 edges later. The ring
+never waits, so you can inject one packet every cycle.
+
+The packet fields and registers are given in the interface guide, sections
+Register ring and Registers. Hop count h addresses the copy h places north
+of the injection point, so hop 0 is the southmost copy and hop 7 the
+northmost. A unicast packet with hop count 8 to 15 leaves the column with
+``executed`` = 0 and its hop count lowered by 8. Check ``executed`` and
+``error`` on every packet that returns.
 
 Each copy refuses every write but one to ``ERRORS`` while its crossing to
 the core is busy or its core is in reset, and ``WEIGHT_DATA`` writes while a
@@ -212,55 +293,155 @@ bank change is pending. A crossing request that the core does not answer
 within 16 ``ring_clk`` cycles is dropped. Pace the writes to one copy as the
 interface guide describes.
 
-``ring_out_valid`` is gated by the copy's registered ring reset, so a copy in
-ring reset forwards nothing, and a ring reset of one copy stops the whole
-column. Drive ``ring_rst_n`` of every copy from one source.
+A copy in ring reset drops every packet it receives. Its ``ring_out_valid``
+is 0 from its first cycle in the synchronized ring reset. The packet that it
+sampled one edge before still executes, and a write in it takes effect, but
+that packet is not forwarded. Because no packet passes a copy in reset, a
+ring reset of one copy stops the whole column, so drive ``ring_rst_n`` of
+every copy from one source.
 
-Resets and test mode
---------------------
+Resets
+------
 
-At power-up, start both clocks, hold ``rst_n`` and ``ring_rst_n`` low for at
-least two periods of their clocks with ``scan_en`` and ``test_mode`` at 0,
-and then release them in either order. ``coef_ready`` rises once both domains
-have left reset and the core has taken its configuration from the ring.
-Every block before the first transfer with ``coef_row_first`` after a core
-reset gets a record with ``res_error``, so start each copy's traffic with a
-row start.
+At power-up, start both clocks and hold ``rst_n`` and ``ring_rst_n`` of every
+copy low for at least two periods of their own clocks, with ``scan_en`` and
+``test_mode`` at 0 at the southmost copy. Then release the resets in either
+order. The ring domain sends its reset configuration to the core, and
+``coef_ready`` rises once both domains have left reset and the core has taken
+that configuration. Configure each copy over the ring, load its weights, and
+start its traffic with a transfer that carries ``coef_row_first``, because
+every block before the first row start after a core reset gets a record with
+``res_error``.
 
 You may reset the core of one copy alone. Its stream in progress stops
 without ``lvl_last``, and coded records whose streams have not arrived never
 get them. Reset the entropy side's pairing of records and streams together
 with that copy's ``rst_n``, and let it wait for ``lvl_first`` before it takes
-the next stream.
+the next stream. The copy's ring configuration survives, and the ring domain
+sends it to the core again before ``coef_ready`` rises.
 
-``test_mode`` may change only while both resets are asserted. To test,
-assert both resets, set ``test_mode`` to 1 and shift with ``scan_en`` at 1.
-To return to functional operation, assert both resets, set ``test_mode`` to 0
-and release the resets.
+A ring reset is always column-wide (see The ring column). The cores keep
+running on their committed configuration through it. Afterwards the ring
+registers no longer show what the cores use, so write every configuration
+register of every copy again, ``BANK`` included, before you load weights.
 
-Scan
-----
+Scan and test
+-------------
 
 Each copy has 16 core chains on ``clk`` and one ring chain on ``ring_clk``.
 Chain j of one copy continues into chain j of the copy north of it, so a
-column of eight has 17 chains, each running through all eight copies. The
-``shift`` mode runs both clocks at 200 MHz. Every chain ends in a lockup latch
-on its own clock, so the next copy receives its data half a period (2.5 ns)
-after the edge, which gives the seam its hold margin. ``scan_en`` also drives
-the test enable of every clock gate.
+column of eight has 17 chains, each running through all eight copies. You
+drive ``scan_in[15:0]``, ``scan_in_ring``, ``scan_en`` and ``test_mode`` at
+the southmost copy and observe ``scan_out[15:0]`` and ``scan_out_ring`` at
+the northmost copy. ``scan_en_out`` and ``test_mode_out`` of each copy feed
+``scan_en`` and ``test_mode`` of the next one by abutment.
 
-The chains are stitched by location after placement: 16 core chains of
-1,020 or 1,021 flops and a ring chain of 1,515 flops. In the RTL the scan
-outputs are tied low until the chains are stitched. A scan shift simulation
-through every chain of the final netlist passes (run 009). ``scan_en_out``
-and ``test_mode_out`` follow their inputs within 172.7 and 141.5 ps at SS,
-so a column of eight adds under 1.4 ns to the enable.
+The chains are stitched by location after placement, with the core flops
+shared evenly over the 16 core chains and every ``ring_clk`` flop in the ring
+chain. Run 012 has 16 core chains of 1,020 or 1,021 flops and a ring chain of
+1,564 flops, the ring output register included. A core chain through eight
+copies is therefore 8,160 or 8,168 flops long, and the ring chain 12,512.
+
+To shift the column:
+
+#. Assert ``rst_n`` and ``ring_rst_n`` of every copy, with both clocks
+   running.
+#. Set ``test_mode`` to 1. It may change only while both resets are
+   asserted.
+#. Release both resets and keep them released while the chains shift. With
+   ``test_mode`` at 1 the reset synchronizers are bypassed, and the ``shift``
+   mode is timed with both resets held high.
+#. Set ``scan_en`` to 1 and shift on both clocks at up to 200 MHz.
+   ``scan_en`` also drives the test enable of every clock gate.
+#. To return to functional operation, assert both resets, set ``test_mode``
+   to 0, and release the resets as at power-up.
+
+Every chain ends in a lockup latch on its own clock in each copy, so the
+next copy receives the data half a period (2.5 ns) after the edge, which
+gives the seam its hold margin in ``shift``. ``scan_en_out`` and
+``test_mode_out`` followed their inputs within 177.8 and 97.3 ps at SS in
+run 012, so a column of eight adds under 1.5 ns to the enable, well within
+one 5.0 ns period of the ``shift`` mode. The scan shift simulation through
+every chain of the final netlist passes with both resets released (run
+012).
+
+The macro is timed in ``func`` and ``shift`` only. A capture cycle, with
+``scan_en`` at 0 while ``test_mode`` is 1, is timed by neither mode.
+
+Hand-off files
+--------------
+
+``make views`` writes the hand-off files into ``build/flow/views``. It needs
+the routed layout from ``make backend`` and sign-off's parasitics, which it
+reads from ``build/signoff/qnt/parasitics`` unless ``VIEWS_SPEF_DIR`` names
+another folder. ``make signoff`` runs the whole chain from a clean checkout:
+synthesis, layout, sign-off, the project's own checks, the two-copy check,
+the views and the boundary check. The files you receive come from the release
+run, run 012 on commit 9cec535, and none is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - File
+     - Content
+     - Built by
+   * - ``qnt.gds``
+     - the layout, with the SRAMs as black boxes
+     - ``make backend``, copied by ``make views``
+   * - ``qnt.lef``
+     - outline, signal pins, the M9 straps as supply pins, and the
+       obstructions of M1 to M9 (see Placing the column)
+     - ``make views``
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C), each stating the insertion delay of both clocks
+     - ``make views``
+   * - ``qnt.v``
+     - the flat netlist with the scan chains, without taps, fill, antenna
+       and end cells, and without supply pins
+     - ``make views``
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - sign-off's extraction of the routed macro, one file a corner
+     - sign-off, copied by ``make views``
+   * - ``qnt.sdc``
+     - the macro's functional constraints with the port budgets, as the
+       routed layout reads them
+     - ``make views``
+
+The kit's extraction rules have one corner, so the three parasitic files
+hold the same resistance and capacitance. Each model is written on its
+corner's parasitics in a session that loads only that corner.
+
+The models are written under constraints that differ from the functional
+ones in three ways. The port driver is left out, because a driver on the
+clock port would add its delay to every arc. ``scan_en`` and ``test_mode``
+are left free and the scan ports are timed, so that one model serves both
+modes and carries the pass-through arcs. The reset bypass is held closed, as
+in ``func``. The models therefore describe functional resets only, and they do not cover test
+capture with the reset bypass open. Time that from the netlist and parasitics
+if you need it.
+
+``make check-boundary`` times the routed macro and each model under the same
+conditions and fails on any arc more than 10 ps apart. On the layout of run
+009 every arc was within 4.8 ps except the clock-to-output arcs of a few
+``ring_out_data`` bits, driven then through the packet logic, which missed
+by up to 25.8 ps at SS. The ring output register was added to remove those
+arcs. In run 012 the check compared 1,880 arcs at each corner, and the worst
+arc was 3.3 ps at SS, 2.2 ps at TT and 1.5 ps at FF, each on the clock-to-output of ``ring_out_valid``.
+
+``make check-lef`` compares the abstract's size, pins and obstructions with
+the GDS's pin shapes and labels, and fails on any difference. In run 012 it
+found no difference in the size and the 475 pins in 695 shapes. ``make check-lef-fault`` moves one pin of a copy by one
+M4 track and passes only if the check reports it.
+
+The routed netlist is proved against the RTL with ``scan_en`` at 0
+(``make equiv-route``).
 
 State
 -----
 
-The macro signed off in run 009 (SIGNOFF PASS) at commit 69c53bc, with the
-RTL frozen there. The die size, pin positions and strap pitches are those
-of that layout. The figures above come from run 009, except where a
-section names another run. The Liberty models do not yet pass the boundary
-check.
+Version 1.0 is commit 9cec535. Run 012, its whole sign-off from a clean
+checkout, gave SIGNOFF PASS, and the project's own checks, the two-copy
+check, the views, the boundary check and the LEF check passed on the same
+layout. What stays open is listed in the README, section Open items.

@@ -9,7 +9,7 @@ the worst hold slack over every corner.
 
 ``signoff.csv`` is generated: the whole sign-off writes it when run with
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
-figures with it. Run 009 wrote the present file.
+figures with it. Run 012 wrote the present file.
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +113,21 @@ figures with it. Run 009 wrote the present file.
      - 0 router violations
      - not measured
      - ``010-ring-output-register.rst``
+   * - 011
+     - four-state reset check of the netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``011-four-state-netlists.rst``
+   * - 012
+     - sign-off (SIGNOFF PASS), release 1.0
+     - +17.2
+     - 0
+     - +14.2 (FF)
+     - 1 track, each edge with free tracks
+     - 0 judged, 0 router violations
+     - 13,185
+     - ``012-release-1.0.rst``
