@@ -10,6 +10,7 @@ include checks/power/power.mk
 include checks/abutment/abutment.mk
 include flow/views.mk
 include checks/lef_pins/lef_pins.mk
+include checks/views_slack/views_slack.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
@@ -139,6 +140,7 @@ signoff: synth equiv flow backend
 	$(MAKE) check-abutment
 	$(MAKE) views
 	$(MAKE) check-boundary
+	$(MAKE) check-views-slack
 	$(MAKE) check-lef
 	$(MAKE) check-lef-fault
 	$(MAKE) report-exceptions
