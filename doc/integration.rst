@@ -436,7 +436,10 @@ found no difference in the size and the 475 pins in 695 shapes. ``make check-lef
 M4 track and passes only if the check reports it.
 
 The routed netlist is proved against the RTL with ``scan_en`` at 0
-(``make equiv-route``).
+(``make equiv-route``). ``make check-views-slack`` times ``qnt.v`` with each
+corner's SPEF and the functional constraints in the open timer, and fails
+if the setup or hold slack of any corner is more than 1 ps from sign-off's.
+On run 012's layout every figure came within 0.3 ps.
 
 State
 -----

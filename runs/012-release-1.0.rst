@@ -145,6 +145,31 @@ Own checks on the same layout
    exceptions: mode shift   11 exceptions,   1702 endpoints
    exceptions: 15 exceptions as written, 3444 endpoints over 2 modes
 
+On the same layout, after the run
+---------------------------------
+
+Two measurements were added after commit 9cec535 and run on this run's
+layout and sign-off extraction, from the working copy of commits fbfaab5
+(power) and 459cd94 (views slack), with ``FLOW_DIR`` and ``VIEWS_DIR``
+pointing at the release build:
+
+* ``make report-power-corners``: workload power 143.6 mW at SS, 149.8 mW at
+  TT and 161.7 mW at FF, with the SRAMs at 110.6 mW (an estimate) and every
+  pin annotated. At SS it reads 1.4% above sign-off's 141.6 mW, mostly in
+  combinational power. It took 11 minutes.
+* ``make check-views-slack``: the hand-off netlist and SPEF, in the open
+  timer with the functional constraints, reproduce sign-off's slack:
+
+.. code-block:: text
+
+   views_slack: pass SS setup views +17.17 ps, sign-off +17.17 ps, difference +0.00 ps (limit 1)
+   views_slack: pass SS hold views +34.02 ps, sign-off +34.02 ps, difference +0.00 ps (limit 1)
+   views_slack: pass TT setup views +132.33 ps, sign-off +132.23 ps, difference +0.09 ps (limit 1)
+   views_slack: pass TT hold views +21.34 ps, sign-off +21.34 ps, difference +0.00 ps (limit 1)
+   views_slack: pass FF setup views +172.32 ps, sign-off +172.57 ps, difference -0.25 ps (limit 1)
+   views_slack: pass FF hold views +14.17 ps, sign-off +14.17 ps, difference +0.00 ps (limit 1)
+   views_slack: PASS 6 figures within 1 ps of sign-off
+
 Not run or not judged
 ---------------------
 
