@@ -23,7 +23,10 @@ ASAP7_SS_LIBS = $(foreach vt,LVT RVT SLVT,\
 ASAP7_MACRO_LIBS = $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 
 # Synthesize into folder $(1): netlist, reports, stages and reference.
-synth_run = $(SYNTH) tools/synth.tcl $(1) design.json > $(1)/synth.log 2>&1 \
+synth_run = $(call synth_run_design,$(1),design.json)
+
+# Synthesize the design that description $(2) gives into folder $(1).
+synth_run_design = $(SYNTH) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
   || { tail -30 $(1)/synth.log; exit 1; }; \
   grep -h 'FLOW-040\|^synth:' $(1)/synth.log
 
