@@ -48,12 +48,13 @@ equiv_run = build_root=$$(readlink -f build); \
   status=$$?; grep -h 'Verdict' $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; \
   test $$status -eq 0 || { tail -20 $(patsubst build/%,%,$(EQUIV_DIR))/$(4).out; echo "equiv: $(4) exit $$status"; exit 1; }
 
-# Write a reference without the scan outputs, for netlists with stitched chains.
+# Write reference $(1) without the scan outputs, for netlists with stitched
+# chains, from the RTL files $(2), or the design's own when $(2) is empty.
 EQUIV_SCAN_OUTPUTS = scan_out scan_out_ring
 equiv_reference_no_scan = $(SYNTH) ref --top qnt $(foreach lib,$(ASAP7_SS_LIBS),--lib $(lib)) \
   $(foreach lib,$(ASAP7_MACRO_LIBS),--lib $(lib)) \
   $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) --ignore-assertions \
-  --threads 4 --findings $(basename $(1)).findings -o $(1) $(RTL_FILES)
+  --threads 4 --findings $(basename $(1)).findings -o $(1) $(or $(2),$(RTL_FILES))
 
 # Copy layout netlist $(1) to $(2) without the scan outputs, with open scan
 # inputs tied to 0, since the checker refuses an open input pin.
