@@ -65,3 +65,11 @@ reason = "acknowledge of the handshake and core status bits, each a single regis
 what = "latch"
 names = ["lockup_scan_out*"]
 reason = "each scan chain ends in a lockup latch on its own clock, so that abutted copies shift with half a period of hold margin"
+
+# A copy whose ring node reloads the held configuration after the request
+# has risen must stop the testbench's own runs at the held-data check.
+[[fault]]
+name = "held_data_change"
+patch = "tests/faults/held_data_change.patch"
+command = "make bench BENCH_DIR=build/fault_bench"
+says = "held data: xfer_config changed in a transfer"
