@@ -15,7 +15,10 @@ include checks/views_slack/views_slack.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
-.PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff FORCE
+include eco/eco.mk
+
+.PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff \
+  signoff-1.0 ci-release-1.0 FORCE
 
 all: synth equiv
 
@@ -95,7 +98,8 @@ early-synth: $(SYNTH_DIR)/qnt.v
 
 # the checks that CI runs on every landing; coverage since the RTL freeze
 signoff-ci:
-	$(call signoff_run,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(SIGNOFF_DIR)/ci)
+	$(call signoff_run,-j $(SIGNOFF_CI_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
+	  --out $(SIGNOFF_DIR)/ci)
 
 # placed slack against the open items
 flow-slack: flow-report
@@ -114,12 +118,23 @@ own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-vt-share
 	$(MAKE) check-pass-through
 
-# the test command: function and coverage, synthesis and its proof, the flow
-# to placement with the floorplan and scan check, placed slack and the early
-# sign-off checks, then routing, the routed checks, the proof of the routed
-# netlist and the project's own checks
+# The test command runs release 1.0's and release 1.1's parts side by side,
+# each sign-off run on a pinned number of cores, then the ECO on the routed
+# layout of release 1.0, its routed check and the proof of its netlist.
+SIGNOFF_CI_CORES ?= 7
 ci:
+	$(MAKE) -j2 ci-release-1.0 ci-release-1.1
+	$(MAKE) eco-layout
+	$(MAKE) eco-route-check
+	$(MAKE) eco-equiv
+
+# Release 1.0's part: function and coverage and the testbench's own runs,
+# synthesis and its proof, the flow to placement with the floorplan and scan
+# check, placed slack and the early sign-off checks, then routing, the routed
+# checks, the proof of the routed netlist and the project's own checks.
+ci-release-1.0:
 	$(MAKE) signoff-ci
+	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) equiv
 	$(MAKE) flow
@@ -131,23 +146,23 @@ ci:
 	$(MAKE) equiv-route
 	$(MAKE) own-checks
 
-# the whole sign-off from a clean checkout, then the project's own checks,
-# the hand-off views and their checks, and the exceptions' endpoints
-# (SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv)
-signoff: synth equiv flow backend
+# Release 1.0's whole sign-off and the project's own checks on its layout.
+signoff-1.0: synth equiv flow backend
 	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
 	$(MAKE) own-checks
-	$(MAKE) check-abutment
-	$(MAKE) views
-	$(MAKE) check-boundary
-	$(MAKE) check-views-slack
-	$(MAKE) check-lef
-	$(MAKE) check-lef-fault
-	$(MAKE) report-exceptions
 
-# the README's picture of the final layout, 800 pixels wide
-readme-picture: $(FLOW_DIR)/final.png
-	convert $(FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
+# Release 1.1 from a clean checkout: release 1.0 as above, then the ECO on
+# its routed layout with its own sign-off and checks, and the hand-off views
+# of the ECO layout with the boundary, abstract, two-copy and exceptions
+# checks (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv)
+signoff: signoff-1.0
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
+	$(MAKE) eco-views
+
+# the README's picture of the ECO layout, 800 pixels wide
+readme-picture: $(ECO_FLOW_DIR)/final.png
+	convert $(ECO_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
 
 comma := ,
 

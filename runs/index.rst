@@ -131,3 +131,13 @@ figures with it. Run 012 wrote the present file.
      - 0 judged, 0 router violations
      - 13,185
      - ``012-release-1.0.rst``
+   * - 013
+     - release 1.1 ECO on release 1.0's routed layout, layout sign-off
+       checks (22 pass, goals open for want of the testbench)
+     - +17.2
+     - 0
+     - +14.2 (FF)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,188
+     - ``013-eco-trials.rst``
