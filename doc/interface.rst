@@ -12,6 +12,9 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
+The guide covers release 1.0 and release 1.1, which differ only in the
+register values that a write may carry (see Registers). A rule that holds in
+one release only names that release.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
 or driven at a rising edge of its clock. A transfer
@@ -261,7 +264,8 @@ A packet has these fields.
      - 1 write, 0 read
    * - 41
      - executed
-     - set by the copy that executes a unicast packet
+     - set by the copy that executes a unicast packet, and by every copy
+       on a broadcast write
    * - 40
      - error
      - set by a refused write or a broadcast read
@@ -353,7 +357,8 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - ``GROUP``
      - RW
      - 3
-     - bits 2:0, log2 of the quantization group size, 3 to 6
+     - bits 2:0, log2 of the quantization group size, written as the whole
+       data word (see Accepted values)
    * - 0x07
      - ``SLICE_QP``
      - RW
@@ -363,7 +368,7 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - ``CHROMA_OFFSET``
      - RW
      - 0
-     - bits 4:0 Cb offset, bits 12:8 Cr offset, signed, -12 to 12
+     - bits 4:0 Cb offset, bits 12:8 Cr offset, each signed
    * - 0x09
      - ``BANK``
      - RW
@@ -384,16 +389,16 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - ``CHROMA_TABLE``
      - RW
      - identity
-     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16 and 30:24 of 0x40 + i
+     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16 and 30:24 of 0x40 + i,
+       each signed
 
-Bits that a register does not list are ignored on a write and read as 0.
-Reads of ``WEIGHT_DATA`` and of unlisted addresses return 0. The registers
+Bits that a register does not list read as 0 and are ignored on a write,
+except that a ``GROUP`` write is judged on its whole data word. Reads of
+``WEIGHT_DATA`` and of unlisted addresses return 0. The registers
 ``LAMBDA``, ``CODEC``, ``GROUP``, ``SLICE_QP``, ``CHROMA_OFFSET``, ``BANK``
 and ``CHROMA_TABLE`` form the configuration. The meaning of each setting is
 given in the specification's sections Quantizer arithmetic, QP tracking and
-Weights. A ``GROUP`` write outside 3 to 6 is refused. The outcome of any
-other value outside its stated range is not specified, so you must write
-only values in range.
+Weights.
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +418,22 @@ only values in range.
      - the core's registered reset, as the ring domain sees it
    * - 3
      - crossing busy
-     - a transfer to the core has not finished
+     - a transfer to the core has not finished, or the core has not taken
+       its configuration since its reset ended
    * - 4
      - sticky error
      - a write has been refused since ``ERRORS`` was last written
 
 Bits 0 and 2 pass through two-flop synchronizers, so they follow the core
 within three ``ring_clk`` cycles. Bits 1 and 3 are set at the edge of the
-write that causes them. Bit 3 is also set from a core reset until the core
-has taken its configuration again. Bit 4 is 0 after a ring reset.
+write that causes them. Bit 4 is 0 after a ring reset.
+
+A core reset shows in bit 2 only. While bit 2 is set, bit 3 is set only
+until a handshake that was under way has ended. From the cycle in which bit
+2 clears, bit 3 is set until the core has taken its configuration again and
+that handshake has ended (see Core reset). A core reset too short for bit 2
+to show sets bit 3 in the same way. Bit 3 can therefore be clear during a
+core reset, so before a write wait for bits 2 and 3 both to be clear.
 
 A write to ``ERRORS`` is never refused. Any other write is refused in these
 cases:
@@ -430,14 +442,113 @@ cases:
 * the address is in ``WEIGHT_DATA`` (0x10 to 0x17) and ``STATUS`` shows a
   bank change pending (bit 1);
 * the address is unlisted, or the register is ``ID`` or ``STATUS``;
-* the register is ``GROUP`` and the value is outside 3 to 6.
+* the value is one that the register does not accept (see Accepted values),
+  which in release 1.0 can happen only on ``GROUP``.
 
 The first case covers ``WEIGHT_ADDR`` and the sub-words at 0x10 to 0x16 as
 well, although they start no transfer, because they are assembled in the
 held data that a transfer carries. A refused write changes no register and
-starts no transfer. Its packet leaves with the error bit set, ``STATUS`` bit
-4 is set, and ``ERRORS`` counts one. A write to ``ERRORS`` of any value
-clears the count and bit 4.
+starts no transfer. Its packet leaves with the executed and error bits set,
+``STATUS`` bit 4 is set, and ``ERRORS`` counts one. Every case has this same
+outcome, so the packet does not tell you which case refused the write. A
+write to ``ERRORS`` of any value clears the count and bit 4.
+
+Accepted values
+~~~~~~~~~~~~~~~
+
+Release 1.1 refuses a write whose value lies outside what its register
+accepts, as listed below. The value of a field is its listed bits, read as
+an unsigned number or, for a signed field, as a two's-complement number of
+the field's width. Bits outside the listed fields stay ignored, so a
+``SLICE_QP`` write of 0x74 and one of 0xFFFFFFF4 both give -12. ``GROUP`` is
+the exception. In both releases its whole 32-bit data word is compared,
+unsigned, with the accepted range, so a write of 0x104 is refused although
+its bits 2:0 read 4. When one field of a write is out of range, the whole
+write is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Register
+     - Value judged
+     - Accepted in release 1.1
+   * - ``ERRORS``
+     - none
+     - every write
+   * - ``LAMBDA``
+     - bits 27:0, unsigned
+     - every value
+   * - ``CODEC``
+     - bit 0
+     - 1 always, 0 only while ``SLICE_QP`` holds -12 to 51
+   * - ``GROUP``
+     - the whole data word, unsigned
+     - 3 to 6, as in release 1.0
+   * - ``SLICE_QP``
+     - bits 6:0, signed
+     - -12 to 51 while ``CODEC`` holds 0 (HEVC), -12 to 63 while it holds 1
+       (VVC)
+   * - ``CHROMA_OFFSET``
+     - bits 4:0 and bits 12:8, each signed
+     - each offset -12 to 12
+   * - ``BANK``
+     - bit 0
+     - every value
+   * - ``WEIGHT_ADDR``
+     - bits 5:0, unsigned
+     - every value
+   * - ``WEIGHT_DATA``
+     - bits 31:0
+     - every value
+   * - ``CHROMA_TABLE``
+     - the four entries, each 7 bits signed
+     - each entry -12 to 63, under either codec
+
+``SLICE_QP`` is judged against the copy's ``CODEC`` register as it stands at
+the write, whatever codec the core has committed, and a ``CODEC`` write is
+judged against the copy's ``SLICE_QP``. The two registers therefore stay
+consistent after every accepted write, and the configuration that a copy
+sends to the core is always legal. To use a slice QP above the HEVC range,
+write ``CODEC`` with 1 first. To return to HEVC, first write a slice QP in
+the HEVC range, and then ``CODEC`` with 0. The same order applies when you
+write the configuration again after a ring reset, which returns ``CODEC``
+to 0.
+
+``WEIGHT_DATA`` is never refused for its value, because word 63 and entries
+8 to 15 of word 62 are unused and may hold anything, and every 16-bit entry
+gives a defined step product (see the specification's section Weight and
+step product).
+
+A broadcast write is judged in each copy on that copy's own registers. A
+broadcast ``CODEC`` write of 0 can therefore be taken by some copies and
+refused by others. Its packet returns with the error bit set if any copy
+refused it, so read ``CODEC`` or ``ERRORS`` in each copy to find out which.
+
+Release 1.0 checks the value of ``GROUP`` only. The outcome of any other
+value outside the ranges above is not specified, so with release 1.0 you
+must write only values in range.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with a functional ECO of the ring's write checks.
+For firmware it differs in these ways:
+
+* Every write that release 1.0 took with a value outside the accepted values
+  above is refused by release 1.1. ``GROUP`` is checked as before.
+* The refusal is the same as release 1.0's other refusals, and nothing in the
+  packet tells it apart from a refusal for a busy crossing. A value out of
+  range is refused however often you write it again, so a loop that retries
+  on the error bit must check the value first or limit its retries.
+* Reads, the other refusals and ``ERRORS`` are unchanged, and ``ID`` still
+  reads 0x514E5401.
+
+The registers do not tell the two releases apart. Firmware that writes only
+the values listed in Accepted values, in the order given there, sees the
+same outcome on both releases and does not need to know which one it runs
+on. Where you need the release of a chip, take it from the chip's own
+records.
 
 Configuration and weights
 -------------------------
@@ -448,14 +559,17 @@ assembled word with the address in ``WEIGHT_ADDR``. Either one sets
 ``STATUS`` bit 3 at its edge, and the bit clears when the handshake with the
 core has ended. That takes several ``ring_clk`` cycles, and the exact count
 depends on the phase between the clocks. Because every write but one to
-``ERRORS`` is refused while bit 3 is set, you must either read bit 3 before
-the next write to the copy or check the error bit of each returned packet
-and write again.
+``ERRORS`` is refused while bit 2 or 3 is set, you must either read
+``STATUS`` and wait for bits 2 and 3 to be clear before the next write to
+the copy, or check the error bit of each returned packet and write again.
+In release 1.1 write again only a value that the register accepts, because
+any other value is refused every time (see Accepted values).
 
 A request that sees no acknowledge for 16 ``ring_clk`` cycles is dropped.
 This happens only around a core reset, which can be too short for the ring
 domain to see. A dropped configuration is sent again when the core leaves
-reset, and a dropped weight word is lost (see Core reset).
+reset, and a dropped weight word may or may not have been written, so you
+must write it again (see Core reset).
 
 The core keeps the configuration it receives and commits it at read starts
 in the candidate buffers. Lambda is committed at the read start of every
@@ -481,10 +595,10 @@ A weight word is written into the bank that the core does not read. The words
 and entries of a bank are laid out as in the specification's section
 Weights. To load a new scaling-list set and use it, do the following:
 
-1. Read ``STATUS`` and wait for bits 1 and 3 to be clear.
+1. Read ``STATUS`` and wait for bits 1, 2 and 3 to be clear.
 2. For each word, write ``WEIGHT_ADDR``, then ``WEIGHT_DATA`` at 0x10 to 0x17
-   in any order with 0x17 last, and wait for bit 3 to clear before the next
-   word's first write.
+   in any order with 0x17 last, and wait for bits 2 and 3 to be clear
+   before the next word's first write.
 3. Write ``BANK`` with the bank just loaded (the complement of ``STATUS``
    bit 0).
 4. The core starts to read the new bank at the next row-start block, and
@@ -629,6 +743,13 @@ port, and their outcomes.
    * - two writes of one row setting, ``BANK`` included, before one row
        start
      - the later value is committed, and the earlier one is never used
+   * - ``SLICE_QP`` write against the copy's ``CODEC``, or ``CODEC`` write
+       against its ``SLICE_QP``
+     - judged on the other register as the copy holds it at the write,
+       whether or not the core has committed it (release 1.1)
+   * - broadcast write to copies whose registers differ
+     - judged in each copy on its own registers, so some copies can take it
+       while others refuse it
    * - core read of one bank while a weight word is written
      - no conflict, because the word goes to the other bank
    * - record and level beat in one cycle

@@ -24,6 +24,12 @@ the north pins answers the boundary check of run 009, in which the SS model's
 macro's, against a limit of 10 ps (run 009's record, section on the hand-off
 views). A ring hop takes two ``ring_clk`` cycles since.
 
+Release 1.0 is commit 9cec535. Release 1.1 is release 1.0 with a functional
+ECO of the ring's write checks, which refuses a configuration write whose
+value lies outside its range (see Registers). Release 1.0's RTL stays as it is, and the ECO's RTL change is a
+patch that the build applies to a copy. A rule that holds in one release
+only names that release, and every other rule holds in both.
+
 Clocks, resets and modes
 ------------------------
 
@@ -291,6 +297,10 @@ For a candidate with luma QP ``q``:
 ``log2n = 2 + coef_size``, ``tshift = 5 - log2n`` (3 to 0),
 ``qbits = 14 + per + tshift`` (14 to 29).
 
+For chroma, the range of ``qp'`` rests on the range of the chroma table
+entries (see Registers), which release 1.1 enforces on every write and
+release 1.0 leaves to you.
+
 Weight and step product
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -405,6 +415,11 @@ parallel processing enabled, one slice per picture row start, and a CTU of
 * When a transfer with ``coef_cu_last`` is decided, every QP map entry of the
   CU's area is written with ``group_qp``, and ``last_qp`` becomes
   ``group_qp``.
+
+The committed slice QP lies in the QP range of the committed codec (see
+Selection) in release 1.1, because the ring refuses every write that would
+leave it outside. Release 1.0 does not check it, and the outcome of a slice
+QP outside that range is not specified.
 
 The QP map holds the current CTU at 4x4 granularity (16 x 16 entries of 7
 bits), so VVC's 4x4 CUs keep their own neighbour QPs.
@@ -536,7 +551,8 @@ Registers
      - ``SLICE_QP``
      - RW
      - 32
-     - 7-bit signed slice QP, taken at a row start
+     - 7-bit signed slice QP in the codec's QP range (see Selection), taken
+       at a row start
    * - 0x08
      - ``CHROMA_OFFSET``
      - RW
@@ -563,18 +579,48 @@ Registers
      - ``CHROMA_TABLE``
      - RW
      - identity
-     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16, 30:24 of word 0x40 + i;
-       entry j gives the chroma QP for ``qi = j - 12``; taken at a row start
+     - entries 4i to 4i+3 in bits 6:0, 14:8, 22:16, 30:24 of word 0x40 + i,
+       each 7-bit signed (-12 to 63); entry j gives the chroma QP for
+       ``qi = j - 12``; taken at a row start
 
 Reads of other addresses, and of ``WEIGHT_DATA``, return 0. Writes to
-``ID``, ``STATUS`` and other addresses are refused, as is a ``GROUP`` write
-outside 3 to 6. Unused bits are ignored on a write and read as 0. A refused
-write changes no register, sets ``error`` and ``executed`` in the packet,
-counts in ``ERRORS`` and sets the sticky error bit. A broadcast read sets
-``error`` but neither counts nor sets the sticky bit. Writes to ``ERRORS``
-are never refused. ``WEIGHT_ADDR`` does not advance by itself. ``SLICE_QP``
-reads back zero-extended. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k of the word. A
-broadcast packet's nonzero hop count is decremented like a unicast one's.
+``ID``, ``STATUS`` and other addresses are refused. Unused bits read as 0
+and are ignored on a write, except by the ``GROUP`` check below. The value
+of a signed field is its listed bits read as a two's-complement number of
+the field's width. ``WEIGHT_ADDR`` does not advance by itself. ``SLICE_QP``
+reads back zero-extended. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k
+of the word. A broadcast packet's nonzero hop count is decremented like a
+unicast one's.
+
+In both releases a ``GROUP`` write is refused when its whole 32-bit data
+word, taken as unsigned, lies outside 3 to 6. A write of 0x104 is therefore
+refused although its bits 2:0 are 4. Release 1.0 checks no other value, and
+the outcome of any other value outside its range is not specified.
+
+Release 1.1 also refuses a configuration write in these cases:
+
+* ``SLICE_QP`` outside the QP range of the codec that the copy's ``CODEC``
+  register holds at the write, whatever codec the core has committed;
+* ``CODEC`` written with 0 while ``SLICE_QP`` lies above the HEVC range;
+* ``CHROMA_OFFSET`` with either offset outside its range in the table;
+* ``CHROMA_TABLE`` with any of the word's four entries outside its range in
+  the table, under either codec.
+
+One field out of range refuses the whole write. The first two cases keep
+the ring's configuration legal after every accepted write, and every
+transfer to the core carries the whole configuration, so the core never
+commits a slice QP outside its codec's range. ``LAMBDA``, ``BANK`` and
+``WEIGHT_ADDR`` are never refused for a value, because every value of their
+bits is in range. Neither is ``WEIGHT_DATA``, because word 63 and entries 8
+to 15 of word 62 are unused and may hold anything, and every 16-bit entry
+gives a defined ``ws`` (see Weight and step product). A broadcast write is
+judged in each copy on that copy's own registers.
+
+Every refusal, in either release and for any cause, has the same outcome.
+The write changes no register and starts no transfer, the packet leaves with
+``error`` and ``executed`` set, ``ERRORS`` counts one and the sticky error
+bit is set. A broadcast read sets ``error`` but neither counts nor sets the
+sticky bit. Writes to ``ERRORS`` are never refused.
 
 The crossing
 ~~~~~~~~~~~~
@@ -592,8 +638,10 @@ reset ended, and raises the acknowledge.
 * Every write but one to ``ERRORS`` is refused while the crossing is busy
   or the core is in reset, because the weight sub-words and address are
   assembled in the held data itself. The crossing stays busy until the
-  synchronized acknowledge has fallen. A write is therefore refused exactly
-  when ``STATUS`` bit 2 or 3 is set, or bit 1 for ``WEIGHT_DATA``.
+  synchronized acknowledge has fallen. A write to a writable register other
+  than ``ERRORS``, with a value that its release accepts, is therefore
+  refused exactly when ``STATUS`` bit 2 or 3 is set, or bit 1 for
+  ``WEIGHT_DATA``.
 * A request that sees no acknowledge for 16 ``ring_clk`` cycles is dropped.
   A core reset of two ``clk`` cycles can pass unseen by the ring domain,
   and the core takes no request that it has not seen low since its reset, so
@@ -604,12 +652,20 @@ reset ended, and raises the acknowledge.
 * The core keeps a received copy of the configuration and commits it: lambda
   when a block's read starts, everything else when a row-start block's read
   starts.
-* Whenever the core reports that it has not taken a configuration since its
-  reset (a level, synchronized into the ring domain), the ring domain drops
-  any request in progress, waits for the acknowledge to fall, and sends the
-  whole configuration again. ``coef_ready`` rises only after the core has
-  taken it. This also covers a core reset shorter than a ``ring_clk``
-  period.
+* The core reports whether it has taken a configuration since its reset,
+  as a level that is synchronized into the ring domain. While the ring
+  domain sees the core out of reset and this level low, the crossing is
+  busy, and once the handshake is idle with the acknowledge low, the ring
+  domain sends the whole configuration again. ``coef_ready`` rises only
+  after the core has taken it. The level also covers a core reset shorter
+  than a ``ring_clk`` period, which ``STATUS`` bit 2 may never show.
+* A request in progress is not dropped for this level. It ends by its
+  acknowledge, by the 16-cycle time-out, or when the ring domain sees the
+  core in reset. The ring domain then waits for the acknowledge to fall,
+  and sends the whole configuration again if the core has not taken one
+  since its reset. While the ring domain sees the core in reset, the
+  crossing is busy only until such a handshake has ended, so ``STATUS``
+  bit 3 can be clear while bit 2 is set.
 * A weight word in flight when the core is reset may or may not be written;
   write it again.
 
@@ -740,6 +796,12 @@ have ``r`` = 4096.
    * - VVC row start
      - above QP -12 available, winner 63
      - pred -12, ``res_dqp`` -1, ``res_qp`` 63
+   * - Range refusals, release 1.1
+     - HEVC: ``SLICE_QP`` 0x73 (-13), then 52. VVC: ``SLICE_QP`` 52, then
+       ``CODEC`` 0. ``CHROMA_OFFSET`` 0x0D0C. ``CHROMA_TABLE`` word 0x52
+       written with 0xF33E3D3C
+     - refused, refused; taken, refused; refused (Cr is 13); refused (the
+       entry in bits 30:24 is -13)
 
 Floorplan
 ---------
@@ -1161,7 +1223,73 @@ In all, 15 exceptions cover 3,444 endpoints (1,742 in
 ``func``, 1,702 in ``shift``). Two things are timed in neither mode.
 ``scan_en`` and ``test_mode`` are constant in both, so their paths to the
 scan enables and the reset selects are checked only by the pass-through
-check, to their north outputs. The held data of the configuration transfer
-has no proof or assertion that it stays still from before the request
-rises until the acknowledge falls; the crossing check checks its structure
-only.
+check, to their north outputs. The crossing check judges the structure of
+the configuration transfer, not whether its held data stays still. That is
+asserted by the testbench's own runs (``make bench``, and ``make eco-bench``
+for release 1.1), which bind a check to the ring node and the configuration
+receiver and stop at any change of the held data from the rise of the
+request to the fall of the acknowledge. Sign-off's testbench runs may not
+reach inside the design, so they build without it, and the gate-level runs
+have no such check.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built as a functional ECO on release 1.0's routed layout,
+so that 1.0 keeps its database and 1.1 changes no placed cell. The RTL,
+model and testbench changes are one patch (``eco/release_1_1.patch``),
+which ``make eco-src`` applies to a copy under ``build/eco/src``. The
+patched RTL is synthesized on its own, and sign-off proves the ECO's
+netlist against that synthesis.
+
+The ring already refuses every write to an unlisted address. The ECO
+reuses that path rather than the refusal logic, whose gates synthesis
+merged with the address decode and gave no names. A write out of range
+makes the decode see address bit 5 as 1, which moves ``CODEC``,
+``SLICE_QP``, ``CHROMA_OFFSET`` and ``CHROMA_TABLE`` to unlisted addresses
+(0x25, 0x27, 0x28 and 0x60 to 0x7F). ``ERRORS``, ``WEIGHT_DATA`` and every
+read keep their addresses, and the packet that leaves the copy keeps its own
+address bits, because the forwarding register and the scan chain keep the
+input register's true output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Gates
+     - Cells
+     - Inputs
+   * - Address decode of the four registers
+     - 10
+     - ``in_data[39:32]``
+   * - ``SLICE_QP`` range under each codec
+     - 4
+     - ``in_data[6:2]``, ``codec_reg``
+   * - ``CODEC`` write against the held ``SLICE_QP``
+     - 2
+     - ``in_data[0]``, ``slice_qp_reg[6:2]``
+   * - ``CHROMA_OFFSET`` fields
+     - 9
+     - ``in_data[4:0]``, ``in_data[12:8]``
+   * - ``CHROMA_TABLE`` entries
+     - 9
+     - ``in_data[6:2]`` and the same bits of the other three entries
+   * - Refusal of a write out of range
+     - 6
+     - the terms above, ``in_data[42]``
+   * - Gate on address bit 5 at the decode
+     - 1
+     - the decode's own copy of bit 5
+
+The script (``eco/eco.tcl``) finds the registers by the names that synthesis
+kept, follows address bit 5 from its register through inverters and
+buffers, and moves every load but the forwarding register and the scan
+input behind the new gate. It takes out the fill near the new cells, locks
+every other cell, places the 41 new cells in free sites next to their pins,
+routes the nets that gained or lost a pin, puts back the fill that still
+fits, and fills the rest of the gaps. The ECO's sign-off configuration
+(``signoff/qnt_eco.toml``) takes release 1.0's routed DEF as its start and
+keeps its ports, pins, pin order, outline, clock tree and placement. Its
+targets come from this plan: 41 cells added, none removed or moved, and 85
+nets routed again (the 44 existing nets that gain or lose a pin and the 41
+new ones).
