@@ -62,6 +62,22 @@ The entry was removed, and the targets were tightened to the plan's gate and
 net counts: 41 cells added, none removed or moved, and 85 nets routed again.
 The run had 41 added, 0 removed, 0 moved and 84 rerouted.
 
+The ECO's own proof
+-------------------
+
+``make eco-equiv`` proves the ECO's routed netlist against a reference of
+the patched RTL, both without the scan outputs, as CI does for release 1.0's
+routed netlist. With release 1.0's synthesis stages as hints the checker
+paired no registers and ended without a proof:
+
+.. code-block:: text
+
+   diagnosis: 1440 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+With the stages of the patched synthesis as hints it proved the two equal,
+with ``scan_en`` at 0, in about a minute (Verdict: EQUIVALENT, exit 0).
+
 Sign-off of the layout
 ----------------------
 
