@@ -458,6 +458,142 @@ The review found three faults, all outside the RTL.
      - the documents
      - fixed
 
+Release 1.1 range checks
+------------------------
+
+Release 1.1 refuses configuration writes whose value lies outside its range
+(specification, section Registers). The change gets the same review as the
+plan. One reviewer who had no part in it was given the requirements, the
+changed sections of the specification and the interface guide, and the
+change to the ring RTL with the 1.0 ring node for context. It worked each
+case below through them cycle by cycle, ran a small simulation of a column
+of eight ring nodes for both releases that is not kept in the repository,
+and reported only faults that it could show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - A write out of range while the crossing is busy
+     - no fault. Each refusal counts once and sets ``STATUS`` bit 4, and
+       the held data, the register and the core keep their values.
+     - ``ranges`` (busy lines of the range cases)
+   * - A write out of range while the core is in reset, and in the first
+       ring cycle after a ring reset and after a core reset
+     - worked in part. Refused as specified. Finding RR-11-2 came from it.
+     - ``ranges`` (ring reset and core reset lines)
+   * - The error packet of a refused write through a column of eight, and a
+       broadcast write out of range where the copies differ in ``CODEC``
+     - no fault. Copies north of the refusing one pass the packet on
+       unchanged, and each copy judges a broadcast on its own registers.
+     - ``ranges`` (broadcast lines, design at position 3 of a column)
+   * - ``ERRORS`` at 0xFFFF with more refusals, and an ``ERRORS`` write in
+       the same stream
+     - no fault
+     - ``ranges`` (saturation line)
+   * - Switching between HEVC and VVC in every order with ``SLICE_QP`` at
+       51, 52, 63 and -12, and all 128 ``SLICE_QP`` codes under both codecs
+     - no fault. No accepted write leaves the configuration out of range,
+       and the core takes codec and QP from one received copy.
+     - ``ranges`` (``CODEC`` and ``SLICE_QP`` lines)
+   * - A ring reset while a write out of range is in a copy's input or
+       output register
+     - no fault
+     - ``ring_reset``, ``ranges`` (ring reset lines)
+   * - Reading of values, unlisted bits, the whole-word ``GROUP`` compare,
+       one bad ``CHROMA_OFFSET`` field, every ``CHROMA_TABLE`` code in each
+       position, and the reset values against the ranges
+     - worked in part, no fault. ``CHROMA_TABLE`` under HEVC was not worked
+       against the QP index, whose section was not among those given.
+     - ``ranges`` (range lines)
+
+The review found six faults, all in the documents. The RTL refuses exactly
+what the documents say. Severity L is a fault in the documents that gives
+no wrong output when you follow the interface guide and check each error
+bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-11-1
+     - M
+     - The interface guide told firmware to tell release 1.1 from 1.0 by
+       writing ``SLICE_QP`` with -13 (0x73). On release 1.0, a core reset of
+       two ``clk`` cycles between the ``STATUS`` read and the write leaves
+       the crossing busy, so 1.0 refuses the write as 1.1 does. Without the
+       reset, 1.0 takes the write and sends slice QP -13 to the core.
+     - The advice is removed. The guide says that no register tells the
+       releases apart, and that firmware which writes only accepted values
+       sees the same outcome on both. No version register is added, so the
+       ECO keeps its size and ``ID`` stays 0x514E5401.
+     - the documents; no test can show a release that the registers do not
+       tell
+     - fixed
+   * - RR-11-2
+     - L
+     - The guide said that ``STATUS`` bit 3 is set from a core reset until
+       the core has taken its configuration again. In the RTL, bit 3 is
+       clear during a long core reset once a handshake under way has ended,
+       so steps that waited on bit 3 alone write into a refusal.
+     - The guide describes bit 3 as the RTL drives it, and every step waits
+       on bits 2 and 3 (weight loading on bits 1, 2 and 3). The RTL is
+       unchanged.
+     - ``ranges``, "core reset held 40 ring cycles". It fails on a copy in
+       which bit 3 follows the core reset and on one without the term for a
+       core that has no configuration.
+     - passes (run 014)
+   * - RR-11-3
+     - L
+     - The specification said that a write with an accepted value is refused
+       exactly when ``STATUS`` bit 2 or 3 is set. A write to ``ERRORS`` is
+       accepted while bit 3 is set.
+     - The sentence names a writable register other than ``ERRORS``.
+     - ``ranges``, "ERRORS write into a busy crossing". It fails on a copy
+       that refuses the write.
+     - passes (run 014)
+   * - RR-11-4
+     - L
+     - In the text that was reviewed, the title line of Configuration and
+       weights stood twice above its underline, so the section was lost.
+     - The guide in the repository has the title once, and the section
+       parses at the top level. The doubled line came from the extract
+       given to the review.
+     - the documents
+     - fixed
+   * - RR-11-5
+     - L
+     - The guide's packet table said that ``executed`` is set by the copy
+       that executes a unicast packet. A broadcast write sets it in every
+       copy.
+     - The table says so.
+     - ``ring``, the design's returned packet against the model (design at
+       position 0). It fails on a copy whose broadcast write leaves
+       ``executed`` clear.
+     - passes (run 014)
+   * - RR-11-6
+     - L
+     - The specification said that the ring drops any request in progress
+       when the core reports no configuration. In the RTL a request ends by
+       its acknowledge, the 16-cycle time-out, or the core reset seen in
+       the ring domain.
+     - The specification describes the three ends, and the resend after
+       them.
+     - ``ranges``, "short core reset under a weight request": bit 3 lasts
+       18 to 28 ring cycles and the next row start takes the configuration
+       sent again. It fails on copies without the time-out, with the resend
+       sent as a weight word, or with the request dropped early.
+     - passes (run 014)
+
 Surviving mutant
 ----------------
 

@@ -4,8 +4,9 @@ The ring node refuses a write to CODEC, SLICE_QP, CHROMA_OFFSET or
 CHROMA_TABLE whose value lies outside the range that the specification
 states, as it refuses a bad GROUP write. The reference model refuses the
 same writes, and the testbench gains the run ranges with the directed cases
-of tests/cases/config_ranges.txt. make eco-src applies this patch with
-patch -p1 to a copy of rtl, model, tb and design.json under build/eco/src.
+of tests/cases/config_ranges.txt and the checks of STATUS, ERRORS and the
+resend around core resets. make eco-src applies this patch with patch -p1
+to a copy of rtl, model, tb and design.json under build/eco/src.
 
 diff -ruN a/design.json b/design.json
 --- a/design.json
@@ -196,7 +197,7 @@ diff -ruN a/tb/qnt_tb_base.svh b/tb/qnt_tb_base.svh
 diff -ruN a/tb/qnt_tb_ranges.svh b/tb/qnt_tb_ranges.svh
 --- a/tb/qnt_tb_ranges.svh
 +++ b/tb/qnt_tb_ranges.svh
-@@ -0,0 +1,331 @@
+@@ -0,0 +1,691 @@
 +// Configuration range refusals
 +
 +  // what each configuration register of the design must read, by address
@@ -510,9 +511,369 @@ diff -ruN a/tb/qnt_tb_ranges.svh b/tb/qnt_tb_ranges.svh
 +    note($sformatf("%0d range writes of %s checked", writes, name));
 +  endtask
 +
-+  // writes at the ends of every range, then blocks on a configuration at the ends
++  // packets that came back from one stream, in the order sent
++  ring_packet_t stream_returns [$];
++  int range_handshake_cycles = -1;
++  int range_ready_edge;
++
++  // send packets back to back, so that the design handles one in every ring cycle
++  // Every copy forwards a packet in a fixed time, so packet i of the stream
++  // reaches the design i ring cycles after the first, and a STATUS read in it
++  // shows that cycle.
++  task automatic range_stream(ring_packet_t packets [$]);
++    ring_packet_t returned;
++    stream_returns.delete();
++    /*verilator unroll_disable*/
++    foreach (packets[i]) begin
++      ring_send(packets[i]);
++    end
++    /*verilator unroll_disable*/
++    foreach (packets[i]) begin
++      ring_collect(returned);
++      stream_returns.push_back(returned);
++    end
++  endtask
++
++  // add STATUS reads to a stream
++  function automatic void range_status_reads(ref ring_packet_t packets [$], input int count);
++    /*verilator unroll_disable*/
++    for (int i = 0; i < count; i++) begin
++      packets.push_back(make_packet(dut_position, 1'b0, 1'b0, ADDR_STATUS, 0));
++    end
++  endfunction
++
++  // count the STATUS reads from one index on that show bit 3 set, up to the first clear one
++  function automatic int range_busy_run(int first);
++    int count;
++    count = 0;
++    /*verilator unroll_disable*/
++    for (int i = first; i < stream_returns.size(); i++) begin
++      if (!stream_returns[i].data[3]) begin
++        return count;
++      end
++      count++;
++    end
++    return -1;
++  endfunction
++
++  // note the first ring edge, counted from the stream's first packet, at which coef_ready is back after the reset
++  task automatic range_watch_ready(int edges);
++    bit dropped;
++    range_ready_edge = -1;
++    dropped = 1'b0;
++    @(dut_capture_event);
++    /*verilator unroll_disable*/
++    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
++      @(posedge ring_clk);
++      if (coef_ready !== 1'b1) begin
++        dropped = 1'b1;
++      end else if (dropped && range_ready_edge < 0) begin
++        range_ready_edge = edge_index;
++      end
++    end
++  endtask
++
++  // measure how long one configuration write keeps STATUS bit 3 set
++  task automatic range_measure_handshake();
++    ring_packet_t packets [$];
++    longint lambda;
++    dut_wait_idle();
++    dut_read(ADDR_LAMBDA, lambda);
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda ^ 'h5A5));
++    range_status_reads(packets, 16);
++    range_stream(packets);
++    check(stream_returns[0].executed && !stream_returns[0].error, $sformatf("ranges: plain handshake: LAMBDA write came back %s", packet_text(stream_returns[0])));
++    range_handshake_cycles = range_busy_run(1);
++    check(range_handshake_cycles > 0, $sformatf("ranges: plain handshake: STATUS bit 3 set for %0d ring cycles after a LAMBDA write (-1: still set after 16)", range_handshake_cycles));
++    note($sformatf("plain handshake: one configuration write keeps STATUS bit 3 set for %0d ring cycles", range_handshake_cycles));
++  endtask
++
++  // an ERRORS write with STATUS bit 3 set is accepted and clears the count
++  task automatic range_errors_while_busy();
++    ring_packet_t packets [$];
++    longint lambda;
++    longint value;
++    string label;
++    label = "ranges: ERRORS write into a busy crossing";
++    note("ERRORS write into a busy crossing");
++
++    // leave one refusal to clear
++    dut_wait_idle();
++    dut_write(ADDR_ERRORS, 0, 0);
++    dut_write(ADDR_ID, 0, 1);
++    dut_read(ADDR_LAMBDA, lambda);
++
++    // write ERRORS one ring cycle behind an accepted LAMBDA write, with STATUS read on each side
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda ^ 'h0F0));
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b0, ADDR_STATUS, 0));
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_ERRORS, 'h0000_8001));
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b0, ADDR_STATUS, 0));
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b0, ADDR_ERRORS, 0));
++    range_stream(packets);
++    check(stream_returns[0].executed && !stream_returns[0].error, $sformatf("%s: LAMBDA write ahead came back %s", label, packet_text(stream_returns[0])));
++    check(stream_returns[1].data[4:3] == 2'b11, $sformatf("%s: STATUS reads %02h ahead of the ERRORS write, expected bits 3 and 4 set", label, stream_returns[1].data));
++    check(stream_returns[2].executed && !stream_returns[2].error, $sformatf("%s: ERRORS write came back %s, expected no error", label, packet_text(stream_returns[2])));
++    check(stream_returns[3].data[4:3] == 2'b01, $sformatf("%s: STATUS reads %02h behind the ERRORS write, expected bit 3 set and bit 4 clear", label, stream_returns[3].data));
++    check(stream_returns[4].data == 0, $sformatf("%s: ERRORS reads %0d in the busy crossing, expected 0", label, stream_returns[4].data));
++
++    // check the count and bit 4 once the crossing is idle
++    dut_wait_idle();
++    dut_read(ADDR_ERRORS, value);
++    check(value == 0, $sformatf("%s: ERRORS reads %0d afterwards, expected 0", label, value));
++    dut_read(ADDR_STATUS, value);
++    check(value[4] == 1'b0, $sformatf("%s: STATUS reads %02h afterwards, expected bit 4 clear", label, value));
++  endtask
++
++  // STATUS read in every ring cycle through a core reset held for 40 ring cycles
++  // The reset starts three ring cycles after a LAMBDA write, while its
++  // handshake is under way. A WEIGHT_ADDR write and a SLICE_QP write in range
++  // go to the design in the middle of the reset.
++  task automatic range_status_core_reset();
++    ring_packet_t packets [$];
++    longint lambda;
++    longint weight_addr;
++    longint value;
++    int weight_index;
++    int config_index;
++    int reset_first;
++    int reset_last;
++    int quiet;
++    int busy_run;
++    int cleared;
++    string label;
++    label = "ranges: core reset held 40 ring cycles";
++    note("STATUS in every ring cycle through a core reset held for 40 ring cycles");
++    dut_wait_idle();
++    dut_write(ADDR_ERRORS, 0, 0);
++    dut_read(ADDR_LAMBDA, lambda);
++    dut_read(ADDR_WEIGHT_ADDR, weight_addr);
++
++    // build the stream: the write, reads, the two writes in the reset, reads past the release
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_LAMBDA, lambda ^ 'h33));
++    range_status_reads(packets, 19);
++    weight_index = packets.size();
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_ADDR, weight_addr ^ 'h15));
++    range_status_reads(packets, 1);
++    config_index = packets.size();
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_SLICE_QP, 45));
++    range_status_reads(packets, 50);
++
++    // hold rst_n low from three ring cycles after the LAMBDA write is taken
++    fork
++      begin
++        @(dut_capture_event);
++        ring_cycles(3);
++        #1.0;
++        rst_n = 1'b0;
++        ring_cycles(40);
++        #1.0;
++        rst_n = 1'b1;
++      end
++      range_watch_ready(packets.size() + 4);
++      range_stream(packets);
++    join
++    wait_core_out_of_reset();
++    check(stream_returns[0].executed && !stream_returns[0].error, $sformatf("%s: LAMBDA write ahead came back %s", label, packet_text(stream_returns[0])));
++
++    // find the reads with bit 2 set
++    reset_first = -1;
++    reset_last = -1;
++    /*verilator unroll_disable*/
++    foreach (stream_returns[i]) begin
++      if (!stream_returns[i].write && stream_returns[i].data[2] && reset_first < 0) begin
++        reset_first = i;
++      end
++    end
++    if (reset_first < 0) begin
++      mismatch($sformatf("%s: STATUS bit 2 never set", label));
++      return;
++    end
++    reset_last = reset_first;
++    /*verilator unroll_disable*/
++    while (reset_last + 1 < stream_returns.size() && (stream_returns[reset_last + 1].write || stream_returns[reset_last + 1].data[2])) begin
++      reset_last++;
++    end
++    check(reset_last - reset_first + 1 >= 20, $sformatf("%s: STATUS bit 2 set in %0d reads in a row, expected at least 20", label, reset_last - reset_first + 1));
++
++    // expect bit 3 clear in the reset once the LAMBDA handshake has ended
++    quiet = -1;
++    /*verilator unroll_disable*/
++    for (int i = reset_first; i <= reset_last; i++) begin
++      if (quiet < 0 && !stream_returns[i].write && !stream_returns[i].data[3]) begin
++        quiet = i;
++      end
++      if (quiet >= 0 && !stream_returns[i].write) begin
++        check(stream_returns[i].data[3:2] == 2'b01, $sformatf("%s: STATUS reads %02h at read %0d in the reset, expected bit 2 set and bit 3 clear", label, stream_returns[i].data, i));
++      end
++    end
++    check(quiet >= 0 && quiet - reset_first <= range_handshake_cycles, $sformatf("%s: STATUS bit 3 still set %0d reads after bit 2 rose, expected clear within the %0d of one handshake", label, (quiet < 0) ? reset_last - reset_first + 1 : quiet - reset_first, range_handshake_cycles));
++
++    // expect both writes in the reset refused with bit 2 alone set around them
++    check(weight_index > quiet && config_index < reset_last && quiet >= 0, $sformatf("%s: the writes at reads %0d and %0d are not inside the quiet part of the reset, %0d to %0d", label, weight_index, config_index, quiet, reset_last));
++    check(stream_returns[weight_index].executed && stream_returns[weight_index].error, $sformatf("%s: WEIGHT_ADDR write in the reset came back %s, expected refused", label, packet_text(stream_returns[weight_index])));
++    check(stream_returns[config_index].executed && stream_returns[config_index].error, $sformatf("%s: SLICE_QP write in the reset came back %s, expected refused", label, packet_text(stream_returns[config_index])));
++    check(stream_returns[weight_index - 1].data[4:2] == 3'b001, $sformatf("%s: STATUS reads %02h before the writes in the reset, expected bit 2 set and bits 3 and 4 clear", label, stream_returns[weight_index - 1].data));
++    check(stream_returns[config_index - 1].data[4:2] == 3'b101, $sformatf("%s: STATUS reads %02h between the writes in the reset, expected bits 2 and 4 set and bit 3 clear", label, stream_returns[config_index - 1].data));
++    check(stream_returns[config_index + 1].data[4:2] == 3'b101, $sformatf("%s: STATUS reads %02h after the writes in the reset, expected bits 2 and 4 set and bit 3 clear", label, stream_returns[config_index + 1].data));
++
++    // expect bit 3 set from the read in which bit 2 clears until the core has its configuration
++    if (reset_last + 1 >= stream_returns.size()) begin
++      mismatch($sformatf("%s: STATUS bit 2 still set at the last read", label));
++      return;
++    end
++    busy_run = range_busy_run(reset_last + 1);
++    check(busy_run > 0, $sformatf("%s: STATUS reads %02h in the cycle in which bit 2 cleared, expected bit 3 set", label, stream_returns[reset_last + 1].data));
++    if (busy_run < 0) begin
++      mismatch($sformatf("%s: STATUS bit 3 still set at the last read, %0d reads after bit 2 cleared", label, stream_returns.size() - reset_last - 1));
++      return;
++    end
++    cleared = reset_last + 1 + busy_run;
++    check(range_ready_edge >= 0 && range_ready_edge <= cleared + 1, $sformatf("%s: STATUS bit 3 cleared at read %0d, before the core took its configuration (coef_ready back at ring edge %0d)", label, cleared, range_ready_edge));
++    /*verilator unroll_disable*/
++    for (int i = reset_last + 1; i < stream_returns.size(); i++) begin
++      check(stream_returns[i].data[2] == 1'b0 && (i < cleared || stream_returns[i].data[3] == 1'b0), $sformatf("%s: STATUS reads %02h at read %0d, after bit 2 had cleared at read %0d and bit 3 at read %0d", label, stream_returns[i].data, i, reset_last + 1, cleared));
++    end
++    note($sformatf("bit 2 set for %0d ring cycles, bit 3 clear from %0d cycles after bit 2 rose, then set for %0d cycles from the release until the configuration was taken", reset_last - reset_first + 1, quiet - reset_first, busy_run));
++
++    // count both refusals, then write once both bits are clear
++    dut_read(ADDR_ERRORS, value);
++    check(value == 2, $sformatf("%s: ERRORS reads %0d after two writes in the reset, expected 2", label, value));
++    dut_read(ADDR_WEIGHT_ADDR, value);
++    check(value == weight_addr, $sformatf("%s: WEIGHT_ADDR reads %0d after the refused write, expected %0d", label, value, weight_addr));
++    packets.delete();
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_SLICE_QP, 45));
++    range_stream(packets);
++    check(stream_returns[0].executed && !stream_returns[0].error, $sformatf("%s: SLICE_QP write after bits 2 and 3 cleared came back %s, expected accepted", label, packet_text(stream_returns[0])));
++    dut_read(ADDR_SLICE_QP, value);
++    check(value == 45, $sformatf("%s: SLICE_QP reads %0d after the write, expected 45", label, value));
++    dut_wait_idle();
++    dut_write(ADDR_ERRORS, 0, 0);
++  endtask
++
++  // a two-cycle core reset under a weight-word request, then a row-start skip on the configuration sent again
++  task automatic range_weight_request_reset();
++    ring_packet_t packets [$];
++    longint value;
++    int busy_run;
++    int bound;
++    int waited;
++    bit record_seen;
++    logic [6:0] record_qp;
++    logic record_error;
++    tb_block block;
++    int unsigned generator_state;
++    string label;
++    label = "ranges: short core reset under a weight request";
++    note("two-cycle core reset while a weight-word request is up");
++
++    // Select the bank that the core reads, so that the weight word is not
++    // refused for a bank change and the core's bank stays put in the reset.
++    dut_wait_idle();
++    dut_read(ADDR_STATUS, value);
++    dut_set(ADDR_BANK, value[0]);
++    dut_read(ADDR_STATUS, value);
++    check(value[1] == 1'b0, $sformatf("%s: STATUS reads %02h before the weight word, expected no bank change pending", label, value));
++
++    // set a codec and slice QP that only a configuration sent again can bring back
++    dut_set(ADDR_CODEC, 1);
++    dut_set(ADDR_SLICE_QP, 57);
++
++    // write word 63, which no block reads, up to its last sub-word
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_ADDR, 63));
++    /*verilator unroll_disable*/
++    for (int sub = 0; sub < 7; sub++) begin
++      packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + sub, 'h1111_1111 * sub));
++    end
++    range_stream(packets);
++    /*verilator unroll_disable*/
++    foreach (stream_returns[i]) begin
++      check(stream_returns[i].executed && !stream_returns[i].error, $sformatf("%s: weight write %0d came back %s", label, i, packet_text(stream_returns[i])));
++    end
++
++    // Drop rst_n for two core cycles just under a core period before the
++    // request rises. The core's reset then covers the request's arrival, so
++    // the core never sees it low and never answers, and the pulse ends
++    // between two ring edges, so the ring domain never sees the reset.
++    packets.delete();
++    packets.push_back(make_packet(dut_position, 1'b0, 1'b1, ADDR_WEIGHT_DATA + 7, 'h7777_7777));
++    range_status_reads(packets, 40);
++    fork
++      begin
++        @(dut_capture_event);
++        ring_cycles(2);
++        #(ring_period_ns - 0.9);
++        core_reset_pulse(2);
++      end
++      range_stream(packets);
++    join
++    wait_core_out_of_reset();
++    check(stream_returns[0].executed && !stream_returns[0].error, $sformatf("%s: last sub-word came back %s", label, packet_text(stream_returns[0])));
++    /*verilator unroll_disable*/
++    foreach (stream_returns[i]) begin
++      if (i > 0) begin
++        check(!stream_returns[i].data[2], $sformatf("%s: STATUS reads %02h at read %0d, the reset was to pass unseen", label, stream_returns[i].data, i));
++      end
++    end
++
++    // Bound bit 3 by the word's LOAD and ARM cycles, the 16-cycle time-out,
++    // RELEASE and the IDLE cycle that starts the resend, and one handshake.
++    // Nothing ends this request before its time-out, so bit 3 lasts at least
++    // LOAD, ARM and the 16 cycles.
++    busy_run = range_busy_run(1);
++    bound = 2 + 16 + 2 + range_handshake_cycles;
++    check(busy_run >= 0 && busy_run <= bound, $sformatf("%s: STATUS bit 3 set for %0d ring cycles after the last sub-word (-1: past the %0d reads), expected at most %0d", label, busy_run, stream_returns.size() - 1, bound));
++    check(busy_run < 0 || busy_run >= 2 + 16, $sformatf("%s: STATUS bit 3 set for only %0d ring cycles, so the request ended before its 16-cycle time-out", label, busy_run));
++    /*verilator unroll_disable*/
++    for (int i = 1 + busy_run; busy_run >= 0 && i < stream_returns.size(); i++) begin
++      check(stream_returns[i].data[3:2] == 2'b00, $sformatf("%s: STATUS reads %02h at read %0d, after bit 3 had cleared", label, stream_returns[i].data, i));
++    end
++    note($sformatf("bit 3 set for %0d ring cycles after the last sub-word, bound %0d", busy_run, bound));
++
++    // expect the slice QP written before the reset in a row-start skip's record
++    dut_wait_idle();
++    record_seen = 1'b0;
++    record_qp = '0;
++    record_error = 1'b0;
++
++    // Restore the generator's state after drawing the skip, so that the rows
++    // that follow are the ones that this run played before these checks.
++    generator_state = gen.state;
++    gen.row_first = 1'b1;
++    gen.ctu_first = 1'b1;
++    gen.row_above_avail = 1'b0;
++    block = gen.new_skip(0, 0, 15, 15, 1'b1);
++    gen.state = generator_state;
++    fork
++      begin
++        waited = 0;
++        while (!record_seen && waited < 20000) begin
++          @(posedge clk);
++          waited++;
++          if (res_valid === 1'b1) begin
++            record_seen = 1'b1;
++            record_qp = res_qp;
++            record_error = res_error;
++          end
++        end
++      end
++      begin
++        gen.send(block);
++        drain(40000);
++      end
++    join
++    check(record_seen && !record_error && record_qp == 7'd57, $sformatf("%s: row-start skip after the reset gave a record %0d with QP %0d and error %0d, expected QP 57 from the configuration sent again", label, record_seen, $signed(record_qp), record_error));
++
++    // select the loaded bank again for the rows that follow
++    dut_set(ADDR_BANK, 1);
++  endtask
++
++  // writes at the ends of every range, checks of the crossing around core resets, then blocks on a configuration at the ends
 +  task automatic test_ranges();
 +    range_cases("config_ranges.txt");
++    range_measure_handshake();
++    range_errors_while_busy();
++    range_status_core_reset();
++    range_weight_request_reset();
 +    note("blocks on VVC QP 63 with chroma offsets at the range ends");
 +    set_row(1, 4, 63, 12, -12);
 +    gen.chroma = 1'b1;
