@@ -13,7 +13,7 @@ ECO_SCRIPTS := eco/eco.tcl eco/eco_steps.tcl flow/settings.tcl flow/common.tcl f
 
 # The layout checks read the ECO's files in place; -o keeps make from
 # rebuilding the release 1.0 stages under the ECO's folder.
-eco_layout_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \
+eco_layout_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) RESET_X_SYNTH_NETLIST=$(ECO_SYNTH_DIR)/qnt.v \
   VIEWS_DIR=$(ECO_FLOW_DIR)/views VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   VIEWS_SLACK_REPORT=$(ECO_SIGNOFF_OUT)/report.json ABUTMENT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   ABUTMENT_DIR=$(ECO_DIR)/abutment RESET_X_DIR=$(ECO_DIR)/checks/reset_x \
