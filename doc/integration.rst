@@ -13,13 +13,51 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on
+release 1.0's routed layout. A copy now refuses a configuration write whose
+value lies outside its range, as it already refused a bad ``GROUP`` write:
+``SLICE_QP`` outside -12 to 51 under HEVC or -12 to 63 under VVC, a
+``CHROMA_OFFSET`` field outside -12 to 12, a ``CHROMA_TABLE`` entry below
+-12, and a ``CODEC`` write of HEVC while ``SLICE_QP`` holds 52 to 63. The
+packet returns with its error bit, ``STATUS`` bit 4 is set and ``ERRORS``
+counts one, and no register changes. Firmware that writes only accepted
+values sees no difference. Switch from VVC to HEVC by writing ``SLICE_QP``
+first, and from HEVC to VVC by writing ``CODEC`` first. The interface
+guide, sections Accepted values and Changes in release 1.1, gives the rules,
+and no register tells the releases apart.
+
+For the chip, the ECO added 41 gates in free sites of the ring logic and
+moved no cell, so the outline, pins, power grid and clock tree are release
+1.0's. The views change as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from release 1.0
+   * - ``qnt.lef``
+     - none, byte for byte
+   * - ``qnt.gds``, ``qnt.v``
+     - the 41 gates and the wires of 84 nets in the ring logic
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - the parasitics of those nets
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - cell area 3.3 um2 larger, and arcs within fractions of a picosecond
+       of release 1.0's
+   * - ``qnt.sdc``
+     - the same budgets, referred to other registers' clock pins
+
 Placing the column
 ------------------
 
 The die is sized from the netlist so that cells, taps and macros fill 62% of
 the core at the start (runs 002 and 004), as the specification's section
-Floorplan derives it. It is 266.004 x 166.320 um (44,241.8 um2) in run 012,
-the release run. Pins are placed by edge as follows.
+Floorplan derives it. It is 266.004 x 166.320 um (44,241.8 um2) in both releases (runs
+012 and 014). Pins are placed by edge as follows.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +100,7 @@ wires over the macro, on any layer, and connect your supply grid only to the
 M9 straps (see Power).
 
 ``make check-abutment`` places a second copy directly north of the first. In
-run 012 all 68 south pins met their own north partners at identical x, layer
+run 014, on the ECO layout, all 68 south pins met their own north partners at identical x, layer
 and width, every M9 strap met its own net's strap, and the kit's deck found
 no marker on a strip 3 um each side of the seam that the two edges apart did
 not have.
@@ -119,7 +157,8 @@ power, and neither counts glitches.
 Static drop is to stay within 2% of each rail at SS (12.6 mV) for the macro
 and your grid together, because their drops add. At 141.6 mW, fed over the
 whole length of every M9 strap, sign-off read 1.34% on VDD (8.4 mV) and
-1.63% on VSS (10.3 mV) in run 012. The drop of your grid from its source to
+1.63% on VSS (10.3 mV) in run 012, and the same on the ECO layout in run
+014. The drop of your grid from its source to
 the M9 straps must therefore stay within 4.2 mV on VDD and 2.3 mV on VSS.
 
 Clocks
@@ -133,7 +172,7 @@ The target for the insertion delay of ``clk`` to the registers and SRAM
 clock pins is at most 380 ps at SS, with a skew of 60 ps. You balance that
 delay against the transform and entropy clusters. Each Liberty model states
 the insertion delay of both clocks in its comment, late and with the 5%
-derate, over the registers and SRAM clock pins. The models of run 012 state
+derate, over the registers and SRAM clock pins. The models of run 014 state
 the following.
 
 .. list-table::
@@ -143,18 +182,18 @@ the following.
      - ``clk`` mean, max, skew (ps)
      - ``ring_clk`` mean, max, skew (ps)
    * - SS
-     - 184.0, 193.2, 25.6
-     - 142.4, 145.7, 11.8
+     - 184.0, 193.2, 25.7
+     - 142.4, 145.7, 11.7
    * - TT
      - 146.2, 153.8, 23.0
-     - 113.5, 117.0, 8.6
+     - 113.5, 117.0, 8.5
    * - FF
      - 126.2, 136.4, 25.0
      - 98.0, 101.7, 7.2
 
 The models take these figures on sign-off's extraction. The project's own
 clock check, on the router's extraction, reads 218.1 ps of insertion and
-26.7 ps of skew for ``clk`` at SS in run 012, against the 380 ps and 60 ps
+26.7 ps of skew for ``clk`` at SS in runs 012 and 014, against the 380 ps and 60 ps
 targets.
 
 Skew between neighbouring copies
@@ -171,7 +210,7 @@ which the south copy's clock may lag. ``make check-abutment`` prints both for
 each clock, mode and corner, in its lines that begin with ``abutment: pass
 skew`` and ``abutment: skew allowance``.
 
-The table gives the two-copy check of run 012. Each copy carries
+The table gives the two-copy check of run 014, on the ECO layout. Each copy carries
 sign-off's parasitics, and the slacks already include the specification's
 uncertainty (20 ps setup, 8 ps hold) and the 5% derate.
 
@@ -187,12 +226,12 @@ uncertainty (20 ps setup, 8 ps hold) and the 5% derate.
      - ``func``
      - FF
      - 158.1
-     - 3,562.7
+     - 3,561.2
    * - ``ring_clk``
      - ``func``
      - SS
-     - 344.8
-     - 3,107.8
+     - 344.9
+     - 3,104.0
    * - ``ring_clk``
      - ``shift``
      - FF
@@ -338,7 +377,7 @@ the northmost copy. ``scan_en_out`` and ``test_mode_out`` of each copy feed
 
 The chains are stitched by location after placement, with the core flops
 shared evenly over the 16 core chains and every ``ring_clk`` flop in the ring
-chain. Run 012 has 16 core chains of 1,020 or 1,021 flops and a ring chain of
+chain. Runs 012 and 014 have 16 core chains of 1,020 or 1,021 flops and a ring chain of
 1,564 flops, the ring output register included. A core chain through eight
 copies is therefore 8,160 or 8,168 flops long, and the ring chain 12,512.
 
@@ -360,10 +399,10 @@ Every chain ends in a lockup latch on its own clock in each copy, so the
 next copy receives the data half a period (2.5 ns) after the edge, which
 gives the seam its hold margin in ``shift``. ``scan_en_out`` and
 ``test_mode_out`` followed their inputs within 177.8 and 97.3 ps at SS in
-run 012, so a column of eight adds under 1.5 ns to the enable, well within
+runs 012 and 014, so a column of eight adds under 1.5 ns to the enable, well within
 one 5.0 ns period of the ``shift`` mode. The scan shift simulation through
-every chain of the final netlist passes with both resets released (run
-012).
+every chain of the final netlist passes with both resets released (runs
+012 and 014).
 
 The macro is timed in ``func`` and ``shift`` only. A capture cycle, with
 ``scan_en`` at 0 while ``test_mode`` is 1, is timed by neither mode.
@@ -371,13 +410,16 @@ The macro is timed in ``func`` and ``shift`` only. A capture cycle, with
 Hand-off files
 --------------
 
-``make views`` writes the hand-off files into ``build/flow/views``. It needs
-the routed layout from ``make backend`` and sign-off's parasitics, which it
-reads from ``build/signoff/qnt/parasitics`` unless ``VIEWS_SPEF_DIR`` names
-another folder. ``make signoff`` runs the whole chain from a clean checkout:
-synthesis, layout, sign-off, the project's own checks, the two-copy check,
-the views and the boundary check. The files you receive come from the release
-run, run 012 on commit 9cec535, and none is kept in the repository.
+``make eco-views`` writes the hand-off files of release 1.1 into
+``build/eco/flow/views``. It needs the ECO layout from ``make eco-layout``
+and the ECO sign-off's parasitics, which it reads from
+``build/signoff/qnt_eco/parasitics``. ``make views`` does the same for
+release 1.0's layout into ``build/flow/views``. ``make signoff`` runs the
+whole chain from a clean checkout: release 1.0's synthesis, layout,
+sign-off and own checks, then the ECO, its sign-off and own checks, the
+views of the ECO layout, the boundary check, the abstract check and the
+two-copy check. The files you receive come from the release run, run 014
+on commit fd6616c, and none is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -427,24 +469,29 @@ conditions and fails on any arc more than 10 ps apart. On the layout of run
 009 every arc was within 4.8 ps except the clock-to-output arcs of a few
 ``ring_out_data`` bits, driven then through the packet logic, which missed
 by up to 25.8 ps at SS. The ring output register was added to remove those
-arcs. In run 012 the check compared 1,880 arcs at each corner, and the worst
+arcs. In run 014, on the ECO layout, the check compared 1,880 arcs at each corner, and the worst
 arc was 3.3 ps at SS, 2.2 ps at TT and 1.5 ps at FF, each on the clock-to-output of ``ring_out_valid``.
 
 ``make check-lef`` compares the abstract's size, pins and obstructions with
-the GDS's pin shapes and labels, and fails on any difference. In run 012 it
+the GDS's pin shapes and labels, and fails on any difference. In run 014 it
 found no difference in the size and the 475 pins in 695 shapes. ``make check-lef-fault`` moves one pin of a copy by one
 M4 track and passes only if the check reports it.
 
-The routed netlist is proved against the RTL with ``scan_en`` at 0
-(``make equiv-route``). ``make check-views-slack`` times ``qnt.v`` with each
+The routed netlist of release 1.0 is proved against its RTL with ``scan_en``
+at 0 (``make equiv-route``), and the ECO's netlist against the patched RTL
+(``make eco-equiv``, and sign-off's own proof against the patched
+synthesis). ``make check-views-slack`` times ``qnt.v`` with each
 corner's SPEF and the functional constraints in the open timer, and fails
 if the setup or hold slack of any corner is more than 1 ps from sign-off's.
-On run 012's layout every figure came within 0.3 ps.
+On run 012's layout every figure came within 0.3 ps, and on the ECO layout
+of run 014 within 0.2 ps.
 
 State
 -----
 
-Version 1.0 is commit 9cec535. Run 012, its whole sign-off from a clean
-checkout, gave SIGNOFF PASS, and the project's own checks, the two-copy
-check, the views, the boundary check and the LEF check passed on the same
-layout. What stays open is listed in the README, section Open items.
+Release 1.1 is commit fd6616c, release 1.0 is commit 9cec535. Run 014,
+release 1.1's whole sign-off from a clean checkout, gave SIGNOFF PASS for
+release 1.0's layout and for the ECO layout, and the project's own checks
+passed on both. The views, the boundary check, the abstract check and the
+two-copy check passed on the ECO layout. Run 012 is release 1.0's own
+release run. What stays open is listed in the README, section Open items.

@@ -24,11 +24,12 @@ the north pins answers the boundary check of run 009, in which the SS model's
 macro's, against a limit of 10 ps (run 009's record, section on the hand-off
 views). A ring hop takes two ``ring_clk`` cycles since.
 
-Release 1.0 is commit 9cec535. Release 1.1 is release 1.0 with a functional
-ECO of the ring's write checks, which refuses a configuration write whose
-value lies outside its range (see Registers). Release 1.0's RTL stays as it is, and the ECO's RTL change is a
-patch that the build applies to a copy. A rule that holds in one release
-only names that release, and every other rule holds in both.
+Release 1.0 is commit 9cec535. Release 1.1, commit fd6616c, is release 1.0
+with a functional ECO of the ring's write checks, which refuses a
+configuration write whose value lies outside its range (see Registers).
+Release 1.0's RTL stays as it is, and the ECO's RTL change is a patch that
+the build applies to a copy. A rule that holds in one release only names
+that release, and every other rule holds in both.
 
 Clocks, resets and modes
 ------------------------

@@ -9,7 +9,8 @@ the worst hold slack over every corner.
 
 ``signoff.csv`` is generated: the whole sign-off writes it when run with
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
-figures with it. Run 012 wrote the present file.
+figures with it. Run 014 wrote the present file, with the figures of release
+1.0 (``qnt``) and of the ECO layout (``qnt-eco``).
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,13 @@ figures with it. Run 012 wrote the present file.
      - 0 judged, 0 router violations
      - 13,188
      - ``013-eco-trials.rst``
+   * - 014
+     - sign-off (SIGNOFF PASS) of release 1.0 and of the ECO layout,
+       release 1.1
+     - +17.2
+     - 0
+     - +14.2 (FF)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,188
+     - ``014-release-1.1.rst``

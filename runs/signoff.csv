@@ -21,3 +21,25 @@ qnt,setup_slack_ns,0.017169
 qnt,synth_cells,71575
 qnt,timed_endpoints,75371
 qnt,wire_length_um,546610
+qnt-eco,bench_16x16_one_cycles_per_block,32
+qnt-eco,bench_4x4_alternate_cycles_per_block,5
+qnt-eco,bench_4x4_four_cycles_per_block,17
+qnt-eco,bench_4x4_one_cycles_per_block,5
+qnt-eco,bench_8x8_alternate_cycles_per_block,8
+qnt-eco,bench_8x8_four_cycles_per_block,32
+qnt-eco,bench_8x8_one_cycles_per_block,8
+qnt-eco,bench_cycles,8361
+qnt-eco,bench_cycles_per_candidate,128
+qnt-eco,cell_area_um2,13188.4
+qnt-eco,core_area_um2,43312.6
+qnt-eco,die_area_um2,44241.8
+qnt-eco,excepted_endpoints,3444
+qnt-eco,exceptions,15
+qnt-eco,hold_slack_ns,0.014171
+qnt-eco,max_delays_ns,0.6734
+qnt-eco,period_ns,0.6734
+qnt-eco,power_mw,141.649
+qnt-eco,setup_slack_ns,0.017169
+qnt-eco,synth_cells,72366
+qnt-eco,timed_endpoints,75371
+qnt-eco,wire_length_um,547189
