@@ -79,6 +79,66 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 1.6]
 
+# Scan capture at the shift rate: test_mode at 1, scan_en timed from the
+# tester, one capture pulse per clock. The entries are optional because
+# configurations signed off in func and shift alone have no capture mode.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+optional = true
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+optional = true
+
+[[timing.port]]
+name = "coef_*"
+modes = ["capture"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.300]
+optional = true
+
+[[timing.port]]
+name = "lvl_*"
+modes = ["capture"]
+output_ns = [0.0, 0.335]
+optional = true
+
+[[timing.port]]
+name = "res_*"
+modes = ["capture"]
+output_ns = [0.0, 0.335]
+optional = true
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 1.6]
+optional = true
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 1.6]
+optional = true
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 1.6]
+optional = true
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 1.6]
+optional = true
+
 # static drop at the slow corner, 2.0 mW for each SRAM on top of its Liberty power
 [power]
 corner = "SS"
