@@ -32,7 +32,7 @@ endef
 
 # synthesis
 $(SYNTH_DIR)/inputs.sum: FORCE
-	$(call content_stamp,$@,design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc))
+	$(call content_stamp,$@,design.json $(RTL_FILES) tools/synth.tcl $(LAYOUT_SDC))
 
 $(SYNTH_DIR)/qnt.v: $(SYNTH_DIR)/inputs.sum
 	@echo "synth: $(words $(RTL_FILES)) RTL files into $(SYNTH_DIR)"

@@ -15,6 +15,7 @@ if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
   set constraints_dir constraints
 }
 source [file join $constraints_dir qnt_ports.sdc]
+source [file join $constraints_dir qnt_async.sdc]
 
 # Cut the scan inputs, because with scan_en held at 0 no flop takes its scan input, which the proof of the layout netlist against the RTL shows.
 set_false_path -from [get_ports {scan_in[*] scan_in_ring}]

@@ -17,4 +17,5 @@ if {![file exists [file join $constraints_dir qnt_ports.sdc]]} {
   set constraints_dir constraints
 }
 source [file join $constraints_dir qnt_ports.sdc]
+source [file join $constraints_dir qnt_async.sdc]
 

@@ -9,7 +9,7 @@ ECO_THREADS ?= 8
 ECO_SIGNOFF_OUT = $(SIGNOFF_DIR)/qnt_eco
 ECO_SOURCES = design.json $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
 ECO_SCRIPTS := eco/eco.tcl eco/eco_steps.tcl flow/settings.tcl flow/common.tcl flow/backend.tcl \
-  $(wildcard constraints/*.sdc)
+  $(LAYOUT_SDC)
 
 # The layout checks read the ECO's files in place; -o keeps make from
 # rebuilding the release 1.0 stages under the ECO's folder.
@@ -46,7 +46,7 @@ eco-bench: eco-src
 
 # synthesis of the patched RTL
 $(ECO_SYNTH_DIR)/inputs.sum: $(ECO_SRC)/design.json FORCE
-	$(call content_stamp,$@,$(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) tools/synth.tcl $(wildcard constraints/*.sdc))
+	$(call content_stamp,$@,$(ECO_SRC)/design.json $(wildcard $(ECO_SRC)/rtl/*.sv) tools/synth.tcl $(LAYOUT_SDC))
 
 $(ECO_SYNTH_DIR)/qnt.v: $(ECO_SYNTH_DIR)/inputs.sum
 	@mkdir -p $(ECO_SYNTH_DIR)

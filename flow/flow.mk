@@ -14,7 +14,10 @@ flow_previous_tap := pdn
 flow_previous_scan_swap := tap
 flow_previous_place := scan_swap
 flow_inputs_floorplan := $(FLOW_NETLIST)
-flow_inputs_place := $(wildcard constraints/*.sdc)
+# constraints that synthesis and the layout stages read; the capture mode's
+# are read only by sign-off and the views
+LAYOUT_SDC := $(filter-out constraints/qnt_capture.sdc,$(wildcard constraints/*.sdc))
+flow_inputs_place := $(LAYOUT_SDC)
 flow_common := flow/settings.tcl flow/common.tcl
 
 .PHONY: flow flow-check flow-report flow-picture flow-early flow-netlist $(addprefix flow-,$(FLOW_STAGES)) FORCE
