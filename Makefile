@@ -16,6 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_DIR ?= build/signoff
 
 include eco/eco.mk
+include eco/eco_1_2.mk
 
 .PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff \
   signoff-1.0 ci-release-1.0 FORCE

@@ -11,10 +11,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $flow_dir/final.def
 
-# draw cells, macros and pins, and the ECO's gates on top
+# draw cells, macros and pins, and each ECO's cells on top in a colour of its own
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
-select -type Inst -name eco11_* -highlight 0
+foreach {pattern group} [flow_env ECO_HIGHLIGHT "eco11_* 0"] {
+  select -type Inst -name $pattern -highlight $group
+}
 set die [[ord::get_db_block] getDieArea]
 set area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 save_image -area $area -width [flow_env FLOW_IMAGE_WIDTH 2000] $image

@@ -1,0 +1,120 @@
+# Alkanet-QNT release 1.2: release 1.1 signed off in func, shift and
+# capture, with a second ECO on its routed layout
+include = "signoff/qnt.limits.toml"
+name = "qnt-1.2"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/qnt.v"
+def = "build/eco12/flow/final.def"
+gds = "build/eco12/flow/final.gds"
+
+# Release 1.1's routed layout is the start. The second ECO adds hold cells
+# in free sites and moves or removes no cell of the start; the fill that it
+# takes out under them is not counted as a cell.
+[frozen]
+start = "build/eco/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+# functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/qnt_func.sdc"]
+
+# scan shift at 200 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/qnt_shift.sdc"]
+
+# scan capture at 200 MHz: clk pulses, then ring_clk, with scan_en timed
+[[mode]]
+name = "capture"
+sdc = ["constraints/qnt_capture.sdc"]
+
+# candidate and level buffers
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.v"]
+
+# weight banks, whose kit model is an empty stub
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["build/eco/src/tb/models/fakeram7_64x256.v"]
+
+# scan ports, tied in the RTL until the chains are stitched
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en_out", "test_mode_out"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement, and the RTL ties the scan outputs low until then"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled only by the two-flop reset synchronizer of its own clock"
+
+# In capture the core reset pin reaches, through its bypass, the ring's
+# synchronizer of the core reset.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring.u_sync_core_reset.stage1"]
+modes = ["capture"]
+reason = "with test_mode at 1 the core reset pin drives the core reset directly, and the ring domain samples that reset only through its two-flop synchronizer"
+
+# ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.xfer_req"]
+reason = "configuration request of the four-phase handshake, synchronized by two flops in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.xfer_is_weight", "u_ring.xfer_config", "u_ring.xfer_weight_addr", "u_ring.g_weight[*].sub_word"]
+reason = "held data, stable from before the request rises until the acknowledge falls, and taken by the core on the synchronized request"
+
+# core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_rx.xfer_ack", "u_reset_core.stage2_n", "u_cfg_rx.cfg_taken", "u_read_ctrl.active_bank"]
+reason = "acknowledge of the handshake and core status bits, each a single register synchronized by two flops in the ring domain"
+
+# lockup latches at the chain tails
+[[allow]]
+what = "latch"
+names = ["lockup_scan_out*"]
+reason = "each scan chain ends in a lockup latch on its own clock, so that abutted copies shift with half a period of hold margin"
+
+# The second ECO's own targets, from its plan: three hold cells (one in
+# front of the scan enable that hangs on the scan_en port's net, one in
+# front of each reset synchronizer's first stage), no start cell moved or
+# removed, and six nets routed again: the three that lose a load pin (the
+# scan_en port's net and the two reset pins' buffered nets) and the three
+# new ones.
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6
+
+# A copy whose ring node reloads the held configuration after the request
+# has risen must stop the testbench's own runs at the held-data check.
+[[fault]]
+name = "held_data_change"
+patch = "tests/faults/held_data_change.patch"
+command = "make eco-bench"
+says = "held data: xfer_config changed in a transfer"
