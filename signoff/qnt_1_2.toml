@@ -31,6 +31,31 @@ sdc = ["constraints/qnt_shift.sdc"]
 name = "capture"
 sdc = ["constraints/qnt_capture.sdc"]
 
+# Budgets of the inputs that only capture times, at one copy, derived for
+# the column of eight in the specification (section Port budgets): scan_en
+# 1.6 ns to the southmost copy and 0.25 ns through each of seven copies,
+# that pass-through share at scan_en_out, and the reset pins as the scan
+# ports.
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 3.35]
+
+[[timing.port]]
+name = "scan_en_out"
+modes = ["capture"]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 1.6]
+
 # candidate and level buffers
 [[macro]]
 name = "fakeram_256x64"
