@@ -21,16 +21,22 @@ source [file join $constraints_dir qnt_ports.sdc]
 # scan enable, free, so that its fall before the capture edge and its rise
 # before the next shift edge are timed at every scan mux and clock gate
 # test enable: 1.6 ns from the tester to the column's south copy and up to
-# 0.25 ns through each of the seven copies below the northmost
+# 0.25 ns through each of the seven copies below the northmost, against
+# each clock, because the chip does not balance one with the other
 set_input_delay {*}$core_clock -max 3350 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_clock -max 3350 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 # Leave each copy's pass-through at most 0.25 ns, the share that the budget above gives it.
 set_output_delay {*}$core_clock -max 1400 [get_ports scan_en_out]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_en_out]
 
-# reset pins through the bypass, each driven by the tester on its own clock
+# reset pins through the bypass, each driven by the tester on its own
+# clock; the core reset also reaches the ring's synchronizer of it
 set_input_delay {*}$core_clock -max 1600 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock -max 1600 -add_delay [get_ports rst_n]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports rst_n]
 set_input_delay {*}$ring_clock -max 1600 [get_ports ring_rst_n]
 set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
 
