@@ -3,8 +3,9 @@
 # Both clocks at the 200 MHz shift rate, on one waveform. The capture
 # procedure pulses clk in the first capture cycle and ring_clk in the next,
 # never both in one cycle, so a path between them is launched one period
-# before it is captured, and is timed here as a path between two clocks of
-# this waveform, setup and hold, with no exception.
+# before it is captured. It is timed as a path between two clocks of this
+# waveform, setup over that period, and hold against the edge before, as
+# the multicycle paths at the end of this file say.
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
@@ -46,7 +47,7 @@ set_input_delay {*}$ring_clock -min 0 [get_ports ring_rst_n]
 # is still 1. Check hold on the crossings against that edge, one period
 # earlier. Setup keeps the one period between the two capture cycles.
 set ring_to_core [get_cells {u_ring.xfer_req* u_ring.xfer_is_weight* u_ring.xfer_config* u_ring.xfer_weight_addr* u_ring.g_weight*sub_word*}]
-set core_to_ring [get_cells {u_cfg_rx.xfer_ack* u_reset_core.stage2_n* u_cfg_rx.cfg_taken* u_read_ctrl.active_bank*}]
+set core_to_ring [get_cells {u_cfg_rx.xfer_ack* u_cfg_rx.cfg_taken* u_read_ctrl.active_bank*}]
 # Move hold on the ring-to-core crossings to the last shift edge, because clk captures only in the cycle before ring_clk does.
 set_multicycle_path -hold 1 -from $ring_to_core -to [get_clocks clk]
 # Move hold on the core-to-ring crossings to the last shift edge, because ring_clk captures only in the cycle after clk does.
