@@ -197,7 +197,7 @@ diff -ruN a/tb/qnt_tb_base.svh b/tb/qnt_tb_base.svh
 diff -ruN a/tb/qnt_tb_ranges.svh b/tb/qnt_tb_ranges.svh
 --- a/tb/qnt_tb_ranges.svh
 +++ b/tb/qnt_tb_ranges.svh
-@@ -0,0 +1,691 @@
+@@ -0,0 +1,699 @@
 +// Configuration range refusals
 +
 +  // what each configuration register of the design must read, by address
@@ -889,6 +889,14 @@ diff -ruN a/tb/qnt_tb_ranges.svh b/tb/qnt_tb_ranges.svh
 +    gen.emit_row(1, -12, 1'b1);
 +    drain(40000);
 +  endtask
++
++  initial begin : ranges_test
++    wait (test_started);
++    if (test_name == "ranges") begin
++      test_ranges();
++      test_finished = 1'b1;
++    end
++  end
 diff -ruN a/tb/qnt_tb_tests.svh b/tb/qnt_tb_tests.svh
 --- a/tb/qnt_tb_tests.svh
 +++ b/tb/qnt_tb_tests.svh
@@ -915,11 +923,12 @@ diff -ruN a/tb/qnt_tb_tests.svh b/tb/qnt_tb_tests.svh
      offsets = (cb_offset & 'h1F) | ((cr_offset & 'h1F) << 8);
      dut_set(ADDR_CHROMA_OFFSET, offsets);
      gen.group_log2 = group_log2;
-@@ -1466,6 +1474,7 @@
-       "malformed": test_malformed();
-       "smallblocks": test_smallblocks();
-       "ties": test_ties();
-+      "ranges": test_ranges();
+@@ -1462,7 +1470,7 @@
+       bench_start(flat_bank);
+     end
+     case (test_name)
+-      "workload", "mixed", "qp", "bank", "ring", "core_reset", "ring_reset", "malformed", "smallblocks", "ties": test_started = 1'b1;
++      "workload", "mixed", "qp", "bank", "ring", "core_reset", "ring_reset", "malformed", "smallblocks", "ties", "ranges": test_started = 1'b1;
        default: bench_fail($sformatf("unknown test %s", test_name));
      endcase
-     drain(40000);
+     wait (test_finished);

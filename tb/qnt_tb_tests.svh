@@ -1446,7 +1446,13 @@
     end
   endtask
 
-  // run the selected test
+  // Start each test in a process of its own once the design is up, because
+  // sign-off's simulator compiles a process into one C++ function, and the
+  // function that held every test took about eight minutes to compile.
+  bit test_started = 1'b0;
+  bit test_finished = 1'b0;
+
+  // bring the design up, start the selected test and judge the run
   initial begin : run
     #0.01;
     note("start");
@@ -1456,18 +1462,10 @@
       bench_start(flat_bank);
     end
     case (test_name)
-      "workload": test_workload();
-      "mixed": test_mixed();
-      "qp": test_qp();
-      "bank": test_bank();
-      "ring": test_ring();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "malformed": test_malformed();
-      "smallblocks": test_smallblocks();
-      "ties": test_ties();
+      "workload", "mixed", "qp", "bank", "ring", "core_reset", "ring_reset", "malformed", "smallblocks", "ties": test_started = 1'b1;
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+    wait (test_finished);
     drain(40000);
     note($sformatf("%0d blocks, %0d records (%0d coded, %0d errors), %0d streams, most records leading %0d", blocks_accepted, records_seen, coded_seen, errors_seen, streams_done, lead_most));
     note($sformatf("error records: %0d of %0d, %0d of them random blocks; %0d random blocks given their group QP, %0d left without it", errors_seen, records_seen, random_errors_seen, settled_blocks, unsettled_blocks));
@@ -1477,5 +1475,85 @@
       $finish;
     end else begin
       bench_fail("mismatches");
+    end
+  end
+
+  initial begin : workload_test
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : mixed_test
+    wait (test_started);
+    if (test_name == "mixed") begin
+      test_mixed();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : qp_test
+    wait (test_started);
+    if (test_name == "qp") begin
+      test_qp();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : bank_test
+    wait (test_started);
+    if (test_name == "bank") begin
+      test_bank();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : ring_test
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : core_reset_test
+    wait (test_started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : ring_reset_test
+    wait (test_started);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : malformed_test
+    wait (test_started);
+    if (test_name == "malformed") begin
+      test_malformed();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : smallblocks_test
+    wait (test_started);
+    if (test_name == "smallblocks") begin
+      test_smallblocks();
+      test_finished = 1'b1;
+    end
+  end
+
+  initial begin : ties_test
+    wait (test_started);
+    if (test_name == "ties") begin
+      test_ties();
+      test_finished = 1'b1;
     end
   end
