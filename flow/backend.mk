@@ -16,7 +16,8 @@ OPENROAD ?= openroad
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 export FLOW_DIR
 
-.PHONY: backend backend-gds backend-picture check-clock-tree check-scan-shift flow-shift-report \
+.PHONY: backend backend-gds backend-picture check-clock-tree check-scan-shift check-scan-capture \
+  check-scan-capture-fault flow-shift-report \
   $(addprefix flow-,$(BACKEND_STAGES))
 
 backend: flow-finish backend-gds backend-picture
@@ -66,6 +67,41 @@ SCAN_SHIFT_DIR ?= build/backend/scan_shift
 check-scan-shift: $(FLOW_DIR)/final.odb
 	python3 checks/scan_shift/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/stitch_chains.txt \
 	  --work $(SCAN_SHIFT_DIR) --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
+
+# load, capture and unload every scan chain of the final netlist
+SCAN_CAPTURE_DIR ?= build/backend/scan_capture
+scan_capture_run = python3 checks/scan_capture/run.py --netlist $(FLOW_DIR)/final.v \
+  --chains $(FLOW_DIR)/stitch_chains.txt --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
+
+check-scan-capture: $(FLOW_DIR)/final.odb
+	$(scan_capture_run) --work $(SCAN_CAPTURE_DIR)
+
+# The capture check passes here only when it fails twice: on a copy of the
+# netlist with the SE pin of one flop tied high, naming that flop, and with
+# scan_en left high through capture.
+SCAN_CAPTURE_FAULT_FLOP ?= g_lane[3].u_lane.clipped_5[7]$$_DFF_P_
+check-scan-capture-fault: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SCAN_CAPTURE_DIR)
+	@echo 'check: capture check with the SE pin of $(SCAN_CAPTURE_FAULT_FLOP) tied high'
+	@$(scan_capture_run) --work $(SCAN_CAPTURE_DIR)/fault_se --fault-se-flop '$(SCAN_CAPTURE_FAULT_FLOP)' \
+	  > $(SCAN_CAPTURE_DIR)/fault_se.log 2>&1; \
+	status=$$?; log=$(SCAN_CAPTURE_DIR)/fault_se.log; grep '^scan_capture: FAIL' $$log; \
+	if [ $$status = 1 ] && grep -q '^scan_capture: FAIL 1 flops captured a value other than D or the loaded one (' $$log \
+	   && grep -F ' at $(SCAN_CAPTURE_FAULT_FLOP), ' $$log | grep -q '^scan_capture: capture mismatch '; then \
+	  echo 'check: PASS the capture check fails on the copy with the SE pin of $(SCAN_CAPTURE_FAULT_FLOP) tied high'; \
+	else \
+	  echo 'check: FAIL the capture check did not report the SE pin of $(SCAN_CAPTURE_FAULT_FLOP)'" (exit $$status)"; exit 1; \
+	fi
+	@echo 'check: capture check with scan_en high through capture'
+	@$(scan_capture_run) --work $(SCAN_CAPTURE_DIR)/fault_scan_en --fault-hold-scan-en \
+	  > $(SCAN_CAPTURE_DIR)/fault_scan_en.log 2>&1; \
+	status=$$?; log=$(SCAN_CAPTURE_DIR)/fault_scan_en.log; grep '^scan_capture: FAIL' $$log; \
+	if [ $$status = 1 ] && grep -q '^scan_capture: FAIL [1-9][0-9]* flops captured a value other than D or the loaded one' $$log \
+	   && grep -q '^scan_capture: fault, scan_en held high through capture' $$log; then \
+	  echo "check: PASS the capture check fails with scan_en high through capture"; \
+	else \
+	  echo "check: FAIL the capture check did not report scan_en high through capture (exit $$status)"; exit 1; \
+	fi
 
 # shift mode timing of the routed layout
 flow-shift-report: $(FLOW_DIR)/eco.odb

@@ -8,37 +8,20 @@ import shlex
 import subprocess
 import sys
 
+# keep the checkout free of compiled modules
+sys.dont_write_bytecode = True
+
+from scan_netlist import NetlistError, check_models, dut_instance, model_files, read_chains, \
+    simulation_netlist, top_module, top_ports
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-CELL_MODELS = ["AO", "INVBUF", "OA", "SIMPLE"]
-SRAM_MODELS = ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_64x256.v"]
-HELD_HIGH = {"scan_en", "test_mode"}
 DRIVEN = {"clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode", "scan_in", "scan_in_ring"}
 
 
 def fail(text):
     print(f"scan_shift: FAIL {text}")
     sys.exit(1)
-
-
-def read_chains(path):
-    chains = {}
-    with open(path) as stream:
-        for line in stream:
-            fields = line.split()
-            if not fields:
-                continue
-            if len(fields) != 4:
-                fail(f"unparsed line in {path}: {line.strip()}")
-            scan_in, scan_out, clock, length = fields
-            match = re.fullmatch(r"scan_in\[(\d+)\]", scan_in)
-            index = int(match.group(1)) if match else 16 if scan_in == "scan_in_ring" else None
-            if index is None:
-                fail(f"unknown scan input {scan_in}")
-            chains[index] = (scan_in, scan_out, clock, int(length))
-    if sorted(chains) != list(range(17)):
-        fail(f"{path} lists chains {sorted(chains)}, not the 17 of the design")
-    return chains
 
 
 def main():
@@ -55,14 +38,17 @@ def main():
     for path in (args.netlist, args.chains):
         if not os.path.exists(path):
             fail(f"missing {path}")
-    chains = read_chains(args.chains)
+    try:
+        chains = read_chains(args.chains)
+        with open(args.netlist) as stream:
+            netlist = simulation_netlist(stream.read())
+        body = top_module(netlist)
+        models = model_files(ROOT)
+        check_models(body, models)
+    except NetlistError as error:
+        fail(str(error))
     os.makedirs(args.work, exist_ok=True)
 
-    # Map every flavor to the RVT models, the only ones the kit has. The
-    # flavors differ in timing alone.
-    with open(args.netlist) as stream:
-        netlist = stream.read()
-    netlist = re.sub(r"_ASAP7_75t_(?:SL|L)\b", "_ASAP7_75t_R", netlist)
     flops = len(re.findall(r"^\s*SDFH\w+\s", netlist, re.M))
     stitched = sum(chain[3] for chain in chains.values())
     print(f"scan_shift: {flops} scan flops in {args.netlist}, {stitched} in the chains")
@@ -72,44 +58,15 @@ def main():
     with open(sim_netlist, "w") as stream:
         stream.write(netlist)
 
-    # every cell must have a model
-    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-    model_dir = os.path.join(platform, "verilog", "stdcell")
-    models = []
-    for group in CELL_MODELS:
-        models += [os.path.join(model_dir, name) for name in os.listdir(model_dir)
-                   if name.startswith(f"asap7sc7p5t_{group}_RVT")]
-    models += [os.path.join(model_dir, name) for name in os.listdir(model_dir)
-               if name.startswith("asap7sc7p5t_SEQ_RVT")]
-    models += [os.path.join(ROOT, path) for path in SRAM_MODELS]
-    defined = set()
-    for path in models:
-        with open(path) as stream:
-            defined |= set(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.M))
-    top = re.search(r"^module\s+qnt\s*\((.*?)\);(.*?)^endmodule", netlist, re.M | re.S)
-    if not top:
-        fail("no module qnt in the netlist")
-    used = set(re.findall(r"^\s*(\w+)\s+\\?[^\s(]+\s*\(", top.group(2), re.M)) - {"wire", "input", "output", "assign"}
-    missing = sorted(used - defined)
-    if missing:
-        fail(f"no model for {', '.join(missing[:8])}")
-
     # the instance, with every input that shifting does not use held low
-    ports = re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", top.group(2), re.M)
-    lines = ["qnt u_dut ("]
     connections = []
-    for direction, width, names in ports:
-        for name in (name.strip() for name in names.split(",")):
-            if direction == "input" and name not in DRIVEN:
-                connections.append(f"  .{name}('0)")
-            elif direction == "input" or name in ("scan_out", "scan_out_ring"):
-                connections.append(f"  .{name}({name})")
-            else:
-                connections.append(f"  .{name}()")
-    lines.append(",\n".join(connections))
-    lines.append(");")
+    for direction, name, bits in top_ports(body):
+        if direction == "input":
+            connections.append((name, name if name in DRIVEN else "'0"))
+        else:
+            connections.append((name, name if name in ("scan_out", "scan_out_ring") else ""))
     with open(os.path.join(args.work, "scan_shift_dut.svh"), "w") as stream:
-        stream.write("\n".join(lines) + "\n")
+        stream.write(dut_instance(connections))
 
     # chain lengths, and cycles enough to pass every chain twice over
     cycles = 2 * max(chain[3] for chain in chains.values()) + 64
