@@ -97,7 +97,7 @@ early: flow-early
 early-synth: $(SYNTH_DIR)/qnt.v
 	$(call signoff_run,--early $(SYNTH_DIR)/qnt.v --out $(SIGNOFF_DIR)/early-synth)
 
-# the checks that CI runs on every landing; coverage since the RTL freeze
+# release 1.0's function checks, which CI leaves to its whole sign-off
 signoff-ci:
 	$(call signoff_run,-j $(SIGNOFF_CI_CORES) --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage \
 	  --out $(SIGNOFF_DIR)/ci)
@@ -115,55 +115,53 @@ own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-reset-x
 	$(MAKE) check-reset-x-fault
 	$(MAKE) check-scan-shift
+	$(MAKE) check-scan-capture
+	$(MAKE) check-scan-capture-fault
 	$(MAKE) check-clock-tree
 	$(MAKE) check-vt-share
 	$(MAKE) check-pass-through
 
-# The test command runs release 1.0's and release 1.1's parts side by side,
-# each sign-off run on a pinned number of cores, then the ECO on the routed
-# layout of release 1.0, its routed check and the proof of its netlist.
-SIGNOFF_CI_CORES ?= 7
+# The test command runs the shipping configuration's function checks beside
+# release 1.0's layout, then both ECOs on that layout beside release 1.0's
+# routed checks, with their routed checks, the proofs of their netlists and
+# the capture simulation of release 1.2. Release 1.0's function checks are
+# left to make signoff, which signs release 1.0 off in full. A step's
+# prerequisites are evaluated by a single make, because two makes that
+# refresh the same stamps at once can remove each other's files.
+SIGNOFF_CI_CORES ?= 4
 ci:
-	$(MAKE) -j2 ci-release-1.0 ci-release-1.1
-	$(MAKE) eco-layout
-	$(MAKE) eco-route-check
-	$(MAKE) eco-equiv
+	$(MAKE) -j2 ci-release-1.2 ci-release-1.0
+	$(MAKE) -j5 flow-route-check equiv-route own-checks eco-route-check eco-equiv eco12-route-check eco12-equiv \
+	  eco12-scan-capture
 
-# Release 1.0's part: function and coverage and the testbench's own runs,
-# synthesis and its proof, the flow to placement with the floorplan and scan
-# check, placed slack and the early sign-off checks, then routing, the routed
-# checks, the proof of the routed netlist and the project's own checks.
+# Release 1.0's part: the testbench's own runs, synthesis, its proof beside
+# the flow to placement with the floorplan and scan check, then the proof of
+# the placed netlist, the placed slack and the early sign-off checks beside
+# clock tree, routing and the timing ECO stage.
 ci-release-1.0:
-	$(MAKE) signoff-ci
 	$(MAKE) bench
 	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) flow
-	$(MAKE) equiv-place
-	$(MAKE) flow-slack
-	$(MAKE) early
-	$(MAKE) backend
-	$(MAKE) flow-route-check
-	$(MAKE) equiv-route
-	$(MAKE) own-checks
+	$(MAKE) -j2 equiv flow
+	$(MAKE) -j4 equiv-place flow-slack early backend
 
 # Release 1.0's whole sign-off and the project's own checks on its layout.
 signoff-1.0: synth equiv flow backend
 	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
 	$(MAKE) own-checks
 
-# Release 1.1 from a clean checkout: release 1.0 as above, then the ECO on
-# its routed layout with its own sign-off and checks, and the hand-off views
-# of the ECO layout with the boundary, abstract, two-copy and exceptions
+# Release 1.2 from a clean checkout: release 1.0 as above, then release
+# 1.1's ECO on its routed layout and release 1.2's on that, the sign-off of
+# release 1.2 in func, shift and capture with its own checks, and its
+# hand-off views with the boundary, abstract, two-copy and exceptions
 # checks (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv)
 signoff: signoff-1.0
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
-	$(MAKE) eco-views
+	$(MAKE) eco12-signoff
+	$(MAKE) eco12-checks
+	$(MAKE) eco12-views
 
-# the README's picture of the ECO layout, 800 pixels wide
-readme-picture: $(ECO_FLOW_DIR)/final.png
-	convert $(ECO_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
+# the README's picture of release 1.2's layout, 800 pixels wide
+readme-picture: $(ECO12_FLOW_DIR)/final.png
+	convert $(ECO12_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
 
 comma := ,
 

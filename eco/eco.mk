@@ -18,11 +18,12 @@ eco_layout_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) RESET_X_
   VIEWS_SLACK_REPORT=$(ECO_SIGNOFF_OUT)/report.json ABUTMENT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics \
   ABUTMENT_DIR=$(ECO_DIR)/abutment RESET_X_DIR=$(ECO_DIR)/checks/reset_x \
   SCAN_SHIFT_DIR=$(ECO_DIR)/checks/scan_shift EXCEPTIONS_DIR=$(ECO_DIR)/checks/exceptions \
+  SCAN_CAPTURE_DIR=$(ECO_DIR)/checks/scan_capture \
   EXCEPTIONS_CONFIG=signoff/qnt_eco.toml \
   -o $(ECO_FLOW_DIR)/final.odb -o $(ECO_FLOW_DIR)/final.gds -o $(ECO_FLOW_DIR)/eco.odb
 
 .PHONY: eco-src eco-bench eco-synth eco-layout eco-equiv eco-route-check eco-signoff eco-signoff-ci eco-checks eco-views \
-  eco-all ci-release-1.1
+  eco-all
 
 # patched copy of the RTL, model and testbench, with its design description
 $(ECO_SRC)/inputs.sum: FORCE
@@ -122,16 +123,11 @@ eco-route-check: $(ECO_FLOW_DIR)/final.odb
 eco-signoff: eco-synth eco-layout
 	$(SIGNOFF) run signoff/qnt_eco.toml $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_OUT)
 
-# the ECO configuration's lock, design and testbench checks, for CI
+# the ECO configuration's function checks, for CI
 eco-signoff-ci: eco-src
 	$(SIGNOFF) run signoff/qnt_eco.toml -j $(SIGNOFF_CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_DIR)/ci_eco
 
-# Release 1.1's part of CI: the patched copy's sign-off checks and its own
-# testbench runs, then the ECO on the routed layout that release 1.0's part
-# builds beside it, and the ECO layout's routed check.
-ci-release-1.1: eco-signoff-ci
-	$(MAKE) eco-bench
 
 # the project's own checks on the ECO layout and its synthesized netlist
 eco-checks: eco-synth eco-layout
@@ -139,6 +135,7 @@ eco-checks: eco-synth eco-layout
 	@$(eco_layout_make) CHECK_DB=$(ECO_FLOW_DIR)/final.odb CHECK_WORK=$(ECO_DIR)/checks check-clock-tree
 	@$(eco_layout_make) CHECK_SPEF=$(ECO_FLOW_DIR)/final.spef check-pass-through
 	@$(eco_layout_make) check-scan-shift
+	@$(eco_layout_make) check-scan-capture check-scan-capture-fault
 	@FLOW_DIR=$(ECO_FLOW_DIR) FLOW_CHECK_START=$(FLOW_DIR)/scan_swap.def FLOW_CHECK_PLACED=$(ECO_FLOW_DIR)/final.def \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl
 

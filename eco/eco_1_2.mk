@@ -11,11 +11,13 @@ eco12_layout_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO12_FLOW_DIR) RESE
   VIEWS_DIR=$(ECO12_FLOW_DIR)/views VIEWS_SPEF_DIR=$(ECO12_SIGNOFF_OUT)/parasitics \
   VIEWS_SLACK_REPORT=$(ECO12_SIGNOFF_OUT)/report.json ABUTMENT_SPEF_DIR=$(ECO12_SIGNOFF_OUT)/parasitics \
   ABUTMENT_DIR=$(ECO12_DIR)/abutment RESET_X_DIR=$(ECO12_DIR)/checks/reset_x \
-  SCAN_SHIFT_DIR=$(ECO12_DIR)/checks/scan_shift EXCEPTIONS_DIR=$(ECO12_DIR)/checks/exceptions \
+  SCAN_SHIFT_DIR=$(ECO12_DIR)/checks/scan_shift SCAN_CAPTURE_DIR=$(ECO12_DIR)/checks/scan_capture \
+  EXCEPTIONS_DIR=$(ECO12_DIR)/checks/exceptions \
   EXCEPTIONS_CONFIG=signoff/qnt_1_2.toml \
   -o $(ECO12_FLOW_DIR)/final.odb -o $(ECO12_FLOW_DIR)/final.gds -o $(ECO12_FLOW_DIR)/eco.odb
 
-.PHONY: eco12-layout eco12-equiv eco12-route-check eco12-signoff eco12-signoff-ci eco12-checks eco12-views eco12-all
+.PHONY: eco12-layout eco12-equiv eco12-route-check eco12-signoff eco12-signoff-ci eco12-scan-capture eco12-checks \
+  eco12-views eco12-all ci-release-1.2
 
 ifneq ($(FLOW_DIR),$(ECO12_FLOW_DIR))
 
@@ -79,12 +81,29 @@ eco12-route-check: $(ECO12_FLOW_DIR)/final.odb
 eco12-signoff: eco-synth eco12-layout
 	$(SIGNOFF) run signoff/qnt_1_2.toml $(SIGNOFF_ARGS) --out $(ECO12_SIGNOFF_OUT)
 
+# release 1.2's function checks, for CI; its design is release 1.1's
+eco12-signoff-ci: eco-src
+	$(SIGNOFF) run signoff/qnt_1_2.toml -j $(SIGNOFF_CI_CORES) --only lock,design,bench,mutants,coverage \
+	  --out $(SIGNOFF_DIR)/ci_1_2
+
+# Release 1.2's part of CI: the function checks of its configuration, the
+# patched copy's own testbench runs and the synthesis that the proofs of
+# the ECO netlists take their hints from.
+ci-release-1.2: eco12-signoff-ci
+	$(MAKE) eco-bench
+	$(MAKE) eco-synth
+
+# load, capture and unload every chain of release 1.2's routed netlist, and
+# the capture check's failing cases
+eco12-scan-capture: eco12-layout
+	@$(eco12_layout_make) check-scan-capture check-scan-capture-fault
+
 # the project's own checks on the second ECO's layout
 eco12-checks: eco-synth eco12-layout
 	@$(eco12_layout_make) check-reset-x check-reset-x-fault check-vt-share
 	@$(eco12_layout_make) CHECK_DB=$(ECO12_FLOW_DIR)/final.odb CHECK_WORK=$(ECO12_DIR)/checks check-clock-tree
 	@$(eco12_layout_make) CHECK_SPEF=$(ECO12_FLOW_DIR)/final.spef check-pass-through
-	@$(eco12_layout_make) check-scan-shift
+	@$(eco12_layout_make) check-scan-shift check-scan-capture check-scan-capture-fault
 	@FLOW_DIR=$(ECO12_FLOW_DIR) FLOW_CHECK_START=$(FLOW_DIR)/scan_swap.def FLOW_CHECK_PLACED=$(ECO12_FLOW_DIR)/final.def \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl
 
