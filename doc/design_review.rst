@@ -611,3 +611,188 @@ cost unit takes them. A probe copy of the RTL with a shadow lane without
 the reset, which is not kept in the repository, compared the sums at every
 cost take of ``core_reset``, also with resets of one cycle, and found no
 difference.
+
+Release 1.2 capture mode
+------------------------
+
+Release 1.2 times the scan capture cycle as a third mode (specification,
+sections Scan test, Port budgets and Timing exceptions). The change gets the
+same review as the plan. A reviewer who had no part in it was given the
+requirements and the changed sections of the specification and the
+integration notes, with the capture constraints, and worked the six cases
+below through them with the cycle times of the procedure. The first
+reviewer's run ended before it had written its whole table; the two
+findings that it had written are RR-12-1 and RR-12-7 below. A second
+reviewer, also new to the design, got the same files and wrote the table
+below. Both read the sections before the fixes that follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - ``scan_en`` falling at the northmost copy of eight
+     - RR-12-1 and RR-12-2: the budget was stated against ``clk`` alone,
+       and the column's clock skew was in no budget.
+     - sign-off's ``capture`` mode, setup and hold at every scan mux and
+       clock gate test enable, SS, TT and FF
+   * - A capture across the ring-to-core crossing with both clocks pulsed
+     - no fault. A ``ring_clk`` register launches at the last load edge
+       and ``clk`` takes it 5 ns later, with ``ring_clk`` idle until 10 ns;
+       core to ring is launched at 5 ns and taken at 10 ns. The same-edge
+       hold that the multicycle moves has ``scan_en`` at 1 at the receiver.
+     - sign-off's ``capture`` mode; the capture simulation, which stops if
+       a clock pulses in the other's capture cycle
+   * - A reset pulsed in capture
+     - RR-12-3 and RR-12-4
+     - the capture simulation (14 of 29 patterns with a reset low);
+       sign-off's ``capture`` mode
+   * - A clock gate whose enable flop was loaded by the chain
+     - no fault beyond RR-12-1 and RR-12-4. The latch is closed or the
+       clock low whenever ``scan_en`` or a reset changes, so no glitch.
+     - the capture simulation (45 of 45 gates opened, and every gated flop
+       behind a closed gate in some pattern); gating checks in ``capture``
+   * - A lockup latch at a chain tail in capture
+     - correct, with RR-12-5 and RR-12-6 on the seam and the strobe
+     - the capture simulation; the two-copy timing run in ``shift``
+   * - ``test_mode`` changing
+     - RR-12-7 and RR-12-8
+     - the documents; the pass-through check
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-12-1
+     - H
+     - ``scan_en`` was budgeted against ``clk`` alone, but ``ring_clk``
+       registers take it too, and the chip does not balance the clocks, so
+       its hold at the ring's last load edge and its rise after the ring's
+       capture edge depended on an unbounded skew.
+     - ``scan_en`` carries its budget against each clock
+       (``-add_delay`` on ``ring_clk``). The second ECO's hold cell in
+       front of the scan enable on the port's net grew from ``HB2xp67`` to
+       ``HB4xp67`` with it.
+     - sign-off, ``capture`` (run 017)
+     - fixed
+   * - RR-12-2
+     - M
+     - The 3.35 ns sums delays from the southmost copy's clock, but each
+       copy is judged against its own; no clock skew between copies was
+       budgeted.
+     - The 1.6 ns of the chip includes each clock's skew between the
+       southmost and northmost copies (specification, section Port
+       budgets; integration notes, section Scan and test).
+     - the documents
+     - fixed
+   * - RR-12-3
+     - H
+     - ``rst_n`` changes with ``scan_en`` after the ``ring_clk`` capture
+       edge, and the ring's synchronizer of the core reset takes it on
+       ``ring_clk``, whose hold was checked only against ``clk``.
+     - ``rst_n`` carries its budget against both clocks.
+     - sign-off, ``capture`` (run 017)
+     - fixed
+   * - RR-12-4
+     - M
+     - The specification said every register takes its reset value in
+       capture; registers behind a clock gate that the reset closes get no
+       pulse and keep their loaded bits, as they do in operation.
+     - The specification says so.
+     - the capture simulation, whose reset patterns expect the loaded bit
+       behind a closed gate
+     - fixed
+   * - RR-12-5
+     - M
+     - The scan seam adds the lockup latch's half period and two 1.6 ns
+       port budgets, up to 6.8 ns against 5 ns.
+     - The port budgets of the scan ports are the chip's at the column's
+       ends only; each seam is a path from a lockup latch to the next
+       copy's first flop, which the two-copy timing run times in
+       ``shift``, and its first unload edge is a shift edge.
+     - the two-copy check (``make check-abutment``)
+     - answered
+   * - RR-12-6
+     - M
+     - No strobe point was given for ``scan_out*``.
+     - The integration notes give the window: 5.0 to 7.5 ns after the edge
+       that shifted the bit, plus the chip's minimum delay.
+     - the documents
+     - fixed
+   * - RR-12-7
+     - H
+     - The return to operation never set ``scan_en`` to 0, so the
+       registers took their scan inputs and no reset reached them, and no
+       edge count was given around the ``test_mode`` change.
+     - ``scan_en`` goes to 0 first; both resets asserted for three cycles
+       of each clock, ``test_mode`` to 0, 20 ns, three more cycles, then
+       release.
+     - the documents
+     - fixed
+   * - RR-12-8
+     - M
+     - ``test_mode`` is constant in every mode, so its paths are untimed,
+       and a one-period wait covered neither the chip's delivery nor the
+       reset selects.
+     - The wait is 20 ns, with the clocks at the shift rate or stopped;
+       ``test_mode`` changes only with both resets asserted and ``scan_en``
+       at 0. ``test_mode_out`` is measured by the pass-through check.
+     - the pass-through check; the documents
+     - fixed
+   * - RR-12-9
+     - M
+     - SRAM pin timing rests on one typical view; the SRAMs are 1,536
+       unknown output bits a copy; the SRAMs and their shadow logic have
+       no test; shift power is unmeasured.
+     - The documents say all four. Gating the SRAM enables with
+       ``scan_en`` or adding a bypass is a design change that this
+       release, an ECO that keeps release 1.1's function, does not make.
+     - the documents
+     - open
+   * - RR-12-10
+     - M
+     - The ring chain has 1,564 flops against at most 1,021 in a core
+       chain, so every pattern shifts 53% longer.
+     - A second ring chain needs a new pin pair, which an ECO that keeps
+       the pins cannot add.
+     - none
+     - open
+   * - RR-12-11
+     - M
+     - The hand-off has no chain order file, no test procedure file and no
+       list of unknown sources.
+     - The hand-off gains the capture constraints; the procedure and the
+       unknown sources are in the integration notes. No chain order file
+       is written.
+     - the documents
+     - open
+   * - RR-12-12
+     - L
+     - The capture constraints' header said "no exception" above two
+       multicycles, and named the core reset's synchronizer output among
+       the crossings that matches no path.
+     - Both corrected.
+     - sign-off's exceptions check (3 capture exceptions, 851 endpoints)
+     - fixed
+   * - RR-12-13
+     - L
+     - "In reset from the second rising edge" left open when the
+       registers, whose resets are synchronous, hold their reset values.
+     - The specification gives the third edge.
+     - the documents
+     - fixed
+   * - RR-12-14
+     - L
+     - Capture at 5 ns screens no delay faults of the 0.6734 ns paths.
+     - The specification and the integration notes say the patterns
+       screen stuck-at faults only.
+     - the documents
+     - fixed

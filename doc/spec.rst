@@ -28,8 +28,11 @@ Release 1.0 is commit 9cec535. Release 1.1, commit fd6616c, is release 1.0
 with a functional ECO of the ring's write checks, which refuses a
 configuration write whose value lies outside its range (see Registers).
 Release 1.0's RTL stays as it is, and the ECO's RTL change is a patch that
-the build applies to a copy. A rule that holds in one release only names
-that release, and every other rule holds in both.
+the build applies to a copy. Release 1.2 has release 1.1's RTL and function.
+It times the scan capture cycle as a third mode, ``capture`` (see Scan
+test), and adds three hold cells to release 1.1's routed layout by a
+second ECO (see Release 1.2 ECO). A rule that holds in some releases only
+names them, and every other rule holds in all three.
 
 Clocks, resets and modes
 ------------------------
@@ -53,9 +56,11 @@ Clocks, resets and modes
      - ``ring_rst_n``
      - active low, asynchronous input
    * - Modes
-     - ``func``, ``shift``
+     - ``func``, ``shift``, ``capture``
      - ``shift`` runs both clocks at 200 MHz with ``scan_en`` = 1 and
-       ``test_mode`` = 1
+       ``test_mode`` = 1; ``capture`` pulses ``clk`` and then ``ring_clk``
+       once each, one 200 MHz cycle apart, with ``scan_en`` = 0 and
+       ``test_mode`` = 1 (section Scan test)
    * - Sizing parameter
      - ``LANES``
      - 8 quantizer lanes
@@ -68,9 +73,12 @@ bypassed and the pin drives the reset directly. ``test_mode`` may change only
 while both resets are asserted. Both clocks must run while a reset is
 asserted.
 
-With the synchronizer, the core is in reset from the second rising edge of
-``clk`` that samples ``rst_n`` low, and leaves reset on the second rising
-edge that samples it high. The ring domain behaves the same on ``ring_clk``.
+With the synchronizer, the core's synchronized reset is asserted after
+the second rising edge of ``clk`` that samples ``rst_n`` low, and the
+registers, whose resets are synchronous, hold their reset values after the
+third. It is released after the second rising edge that samples ``rst_n``
+high, and the registers leave their reset values at the third. The ring
+domain behaves the same on ``ring_clk``.
 
 Ports
 -----
@@ -685,6 +693,104 @@ A ring reset alone returns every ring register to its reset value. The core
 keeps running on its committed configuration. A request that the core had not
 seen when the ring reset took effect is never executed.
 
+Scan test
+---------
+
+Every register is a scan flop. Each copy has 16 core chains on ``clk`` and
+one ring chain on ``ring_clk``; a chain never changes clock. The kit's scan
+flop has only an inverted output, so every chain inverts from flop to flop,
+and each chain ends in a lockup latch on its own clock that drives its
+``scan_out`` pin. A test runs in three modes, each timed at SS, TT and FF:
+``shift`` while the chains load and unload, ``capture`` for the capture
+cycles between them, and ``func`` in operation. ``test_mode`` is 1 in
+``shift`` and ``capture`` and 0 in ``func``. It may change only while both
+resets are asserted and ``scan_en`` is 0, and the tester waits 20 ns
+after it changes before the next clock edge that matters; the clocks may
+run at the shift rate or stop meanwhile. That covers seven pass-throughs
+of at most 0.25 ns, the chip's 1.6 ns and the few gates of the reset
+selects. To return to operation
+after a test, the tester sets ``scan_en`` to 0, asserts both resets for two
+cycles of each clock, which with the bypass open resets every register,
+sets ``test_mode`` to 0 and keeps the resets asserted for two more cycles
+of each clock, so that the synchronizers fill, before it releases them.
+With ``scan_en`` at 1 every register takes its scan input, and a reset
+would reach none.
+
+The tester runs at the shift rate, 200 MHz, and each tester cycle starts
+with the rising edge of the clocks that pulse in it.
+
+#. Load. ``scan_en`` is 1 and both resets are released. ``clk`` and
+   ``ring_clk`` pulse together in every cycle until every chain holds its
+   pattern.
+#. ``scan_en`` falls. The tester changes it after the last load edge, so
+   that it reaches each copy within the budget below, and it reaches every
+   scan mux and clock gate test enable before the next edge.
+#. Capture, first cycle: ``clk`` pulses once and ``ring_clk`` stays low.
+   Every ``clk`` register takes its functional input.
+#. Capture, second cycle: ``ring_clk`` pulses once and ``clk`` stays low.
+   Every ``ring_clk`` register takes its functional input.
+#. ``scan_en`` rises. The tester changes it after the second capture edge,
+   and it reaches every scan enable before the first unload edge.
+#. Unload, with the next load shifting in behind it, as in the first step.
+
+Each capture cycle has one pulse of one clock, and the two clocks never
+pulse in the same cycle while ``scan_en`` is 0. A crossing from ``ring_clk``
+to ``clk`` is therefore launched at the last load edge and captured one
+period later, in the first capture cycle, before ``ring_clk`` pulses again.
+A crossing from ``clk`` to ``ring_clk`` is launched in the first capture
+cycle and captured in the second. Both are timed as paths between two
+clocks of one 5 ns waveform: setup over the one period, and hold against the
+capturing clock's edge one period earlier, because the edge at which the
+source launches is, for the capturing clock, the last load edge, at which
+``scan_en`` is still 1 and the register takes its scan input (section
+Timing exceptions). The timer thus needs neither a false path nor a clock
+group between the clocks in ``capture``. Two capture cycles in this order
+also make the result independent of the skew between the two clock trees,
+which the chip does not balance.
+
+In ``capture`` the reset bypass is open, so ``rst_n`` and ``ring_rst_n``
+are synchronous data inputs of their domains. The tester holds them high
+while the chains shift. A pattern may drive either of them low through both
+capture cycles, changing it with ``scan_en``, and drives it high again
+before the first unload edge. Every register whose clock pulses then takes its reset value
+through the same logic as in operation, and the registers of the reset
+synchronizers take the pin as data. A register behind a clock gate that
+the reset closes gets no pulse and keeps its loaded bit, as such registers
+keep their values through a reset in operation. The core reset pin also
+reaches the ring domain's synchronizer of the core reset, which samples it
+in the second capture cycle.
+
+Every clock gate has its test enable on ``scan_en``. While the chains shift
+each gate is open. In a capture cycle each gate passes the pulse only if its
+functional enable is 1, and its enable comes from registers that the load
+set, so a register behind a closed gate keeps the bit it was loaded with.
+The gate's latch is transparent while its clock is low, so ``scan_en``
+falling there makes no glitch; its setup and hold against the capture edge
+are timed at the gate's test enable. A lockup latch is open while its clock
+is low and passes the last flop's captured bit to ``scan_out`` after the
+capture edge; it holds no data of its own, and the first unload edge shifts
+that bit into the copy to the north.
+
+The SRAMs are clocked by ``clk`` without a gate. Their enables, write
+enables, addresses and data come from registers, so while the chains shift
+and in the first capture cycle they read and write wherever the chain
+contents point. This matters in four ways, and none breaks the chains.
+Their read data depend on what earlier shifts wrote, which a pattern
+generator does not model: treat all 1,536 SRAM output bits of a copy
+(16 x 64 and 2 x 256) as unknown, and do not compare the bits that
+registers capture from them. Logic that only the SRAM outputs reach, and
+the SRAMs themselves, are therefore not tested by scan, and the design has
+no memory self-test. The SRAM pins are timed in ``shift`` and ``capture``
+as in ``func``, on the SRAMs' one typical view with the 10% derate, which
+makes those figures estimates. And the contents of the candidate, level and
+weight banks are lost: after any scan test, reset both domains, configure
+every copy and load its weights again. The SRAMs' power while shifting has
+not been measured.
+
+The capture cycles run at the shift rate, so scan with this procedure
+screens stuck-at faults; it does not screen delay faults of the 0.6734 ns
+core paths.
+
 Records and streams
 -------------------
 
@@ -1090,6 +1196,60 @@ two abutted copies a ring path runs from one copy's output register to the
 next copy's input register, which the two-copy timing run checks (see the
 Alkanet-QNT integration notes, section Abutment).
 
+In ``shift`` and ``capture`` both clocks run at 5.0 ns, and the same
+budgets apply to the ports above and to ``scan_in*`` and ``scan_out*``
+(1.6 ns on the clock of each chain). ``capture`` adds budgets for the
+inputs that only it times. They are given for one copy and hold at every
+copy of the column of eight. An input that reaches registers of both
+clocks meets its budget against each clock's mean arrival at the copy,
+because the chip does not balance ``clk`` with ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - Port
+     - Budget
+     - Clock
+     - Derivation
+   * - ``scan_en``
+     - 0 to 3.35 ns
+     - ``clk`` and ``ring_clk``
+     - The tester changes ``scan_en`` no earlier than the clock edge, and
+       the chip brings it to the southmost copy within 1.6 ns, the share of
+       the scan ports; that 1.6 ns includes the skew of either clock
+       between the southmost and the northmost copy. Each copy passes it
+       north within 0.25 ns, so the
+       northmost copy, seven copies on, sees it by 1.6 + 7 x 0.25 =
+       3.35 ns. Copies further north see it only later, so the earliest
+       change, at 0, is the southmost copy's. This leaves
+       5000 - 3350 - 20 = 1630 ps for the enable tree to every scan enable
+       of both clocks.
+   * - ``scan_en_out``
+     - 1.4 ns
+     - ``clk``
+     - 5.0 - 3.35 - 0.25 ns, so that a copy's pass-through keeps to its
+       0.25 ns share less the uncertainty and the clocks' on-chip variation.
+   * - ``rst_n``
+     - 0 to 1.6 ns
+     - ``clk`` and ``ring_clk``
+     - Each copy takes its resets from the chip, not from its neighbour, so
+       the column adds nothing to the 1.6 ns of the scan ports. In
+       ``capture`` the core reset pin also reaches the ring's synchronizer
+       of the core reset.
+   * - ``ring_rst_n``
+     - 0 to 1.6 ns
+     - ``ring_clk``
+     - As for ``rst_n``.
+   * - ``test_mode``
+     - none
+     - none
+     - Held at 1 in ``shift`` and ``capture``, and untimed in every mode.
+       It changes only while both resets are asserted and ``scan_en`` is 0,
+       and the tester waits 20 ns before the next edge (section Scan test).
+       The pass-through check measures ``test_mode_out`` against its
+       0.25 ns share.
+
 The ring inputs have a minimum input delay of -60 ps: they are held for
 data that changes 60 ps before the mean ``ring_clk`` arrival. The south
 neighbour's output register stands at the seam, so this is the ``ring_clk``
@@ -1102,14 +1262,15 @@ The record's latency chain of 23 cycles (see Throughput and latency) leaves
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The table lists every exception of the two sign-off modes, ``func`` and
-``shift``. Both modes read the port budgets, the crossing bounds and the
-reset bounds of the shared port constraints, and each such line counts
-once. Endpoints are those of the routed layout of run 012, the release run, counted by
-``make report-exceptions`` as sign-off counts them: setup and hold endpoints
-of each path exception together, added up over the modes. Case analysis
-counts as an exception but adds no endpoints, so its row gives the timing
-endpoints behind the held pins instead.
+The table lists every exception of the three sign-off modes, ``func``,
+``shift`` and ``capture``. All three read the port budgets of the shared
+port constraints; ``func`` and ``shift`` also read the shared crossing and
+reset bounds, and each such line counts once. Release 1.0 is signed off in
+``func`` and ``shift`` only. Endpoints are those of the routed layout of
+release 1.2, counted by ``make report-exceptions`` as sign-off counts them:
+setup and hold endpoints of each path exception together, added up over
+the modes. Case analysis counts as an exception but adds no endpoints, so
+its row gives the timing endpoints behind the held pins instead.
 
 .. list-table::
    :header-rows: 1
@@ -1219,12 +1380,43 @@ endpoints behind the held pins instead.
        0, the timer would stop the clock behind the gates that a reset
        closes, although ``scan_en`` keeps them open.
      - The scan shift simulation shifts with both resets released.
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - capture
+     - none counted. It holds 3,077, as in ``func``.
+     - The reset pins bypass their synchronizers, as the tester drives them
+       (section Scan test).
+     - The scan capture simulation captures with ``test_mode`` at 1, with
+       and without the resets asserted.
+   * - ``set_multicycle_path -hold 1`` from the ring's crossing registers
+       to ``clk``
+     - capture
+     - 848, the request synchronizer and the registers and gate enables
+       that take the held transfer
+     - ``clk`` captures only in the first capture cycle, so the ``ring_clk``
+       edge that launches at the same time is the last load edge, at which
+       ``scan_en`` is still 1 and these registers take their scan inputs.
+       Hold is checked against the ``clk`` edge one period earlier, and
+       setup keeps the one period.
+     - Between clocks. The capture procedure (section Scan test) never
+       pulses both clocks in one cycle with ``scan_en`` at 0, which the
+       scan capture simulation asserts.
+   * - ``set_multicycle_path -hold 1`` from the core's crossing registers
+       to ``ring_clk``
+     - capture
+     - 3, the first stages of the ring's synchronizers of the acknowledge,
+       ``cfg_taken`` and the core bank (the core reset's synchronizer
+       takes the reset pin in ``capture``)
+     - ``ring_clk`` captures only in the second capture cycle, one period
+       after ``clk``. Hold is checked against the ``ring_clk`` edge one
+       period earlier, the last load edge.
+     - As above.
 
-In all, 15 exceptions cover 3,444 endpoints (1,742 in
-``func``, 1,702 in ``shift``). Two things are timed in neither mode.
-``scan_en`` and ``test_mode`` are constant in both, so their paths to the
-scan enables and the reset selects are checked only by the pass-through
-check, to their north outputs. The crossing check judges the structure of
+In all, 18 exceptions cover 4,295 endpoints (1,742 in ``func``, 1,702 in
+``shift``, 851 in ``capture``). ``capture`` times ``scan_en`` at every scan
+mux and clock gate test enable and the reset pins through the bypass (see
+Port budgets); ``test_mode`` is constant in every mode, so its paths to the
+reset selects are checked only by the pass-through check, to its north
+output. The crossing check judges the structure of
 the configuration transfer, not whether its held data stays still. That is
 asserted by the testbench's own runs (``make bench``, and ``make eco-bench``
 for release 1.1), which bind a check to the ring node and the configuration
@@ -1294,3 +1486,39 @@ keeps its ports, pins, pin order, outline, clock tree and placement. Its
 targets come from this plan: 41 cells added, none removed or moved, and 85
 nets routed again (the 44 existing nets that gain or lose a pin and the 41
 new ones).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 signs off release 1.1's layout in a third mode, ``capture``
+(section Scan test). Timed in ``capture`` as it stood (run 015), release
+1.1 missed hold at three kinds of endpoint. The crossings from ``ring_clk``
+to ``clk`` missed at TT and FF (685 endpoints at FF, worst -22.2 ps) only
+because the first draft of the capture constraints checked their hold at
+the shared edge, which the procedure never pulses; the constraints now
+state the procedure (section Timing exceptions). The other two were real:
+
+* One scan enable, of ``g_lane[0].u_lane.product_high_2[21]``, hangs on the
+  ``scan_en`` port's own net, which a repair of the flow had split, so that
+  it sees the tester's change ahead of every other enable: hold -18.4 ps at
+  SS, and sign-off's port buffer rule failed, because ``scan_en`` switches
+  in ``capture``.
+* The first stage of the ring reset synchronizer sits next to its pin:
+  hold -8.8 ps at FF for ``ring_rst_n``, which ``capture`` times as data.
+  The core reset's first stage kept +4.0 ps at FF.
+
+The second ECO (``eco/eco_1_2.tcl``) works on release 1.1's routed
+database. It puts a hold cell in front of each of the three pins, the
+scan enable and the two first stages, places each at its load, sizes it
+from ``HB1xp67`` up to the smallest that gives 20 ps of hold at SS and FF
+on the start's extraction (``HB4xp67`` for the scan enable and the core
+reset, ``HB3xp67`` for the ring reset, with ``scan_en`` and ``rst_n``
+timed against both clocks), and routes the six nets that it touched, with
+every other cell locked and the fill around the new cells taken out and
+put back. Its functional effect is none: the proof of its netlist against
+the patched RTL is release 1.1's. Its configuration
+(``signoff/qnt_1_2.toml``) takes release 1.1's routed DEF as its start and
+keeps its ports, pins, pin order, outline, clock tree and placement. Its
+targets come from this plan: 3 cells added, none removed or moved, and 6
+nets routed again (the ``scan_en`` port's net and the two reset pins'
+buffered nets, each losing a load, and the three new nets).
