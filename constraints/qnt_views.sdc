@@ -22,10 +22,10 @@ unset_path_exceptions -to [get_ports {scan_out[*] scan_out_ring}]
 
 # Hold the reset selects of both reset synchronizers in their functional
 # state at the gates themselves, so that test_mode stays free for its
-# pass-through arc. With the bypass open, rst_n and ring_rst_n would reach the
-# registers and outputs directly, which neither mode does, because shift mode
-# holds both resets released. The model has no such pins, so this applies to
-# the routed macro only.
+# pass-through arc. With the bypass open, rst_n and ring_rst_n reach the
+# registers and outputs directly, as in capture, whose own model carries
+# those arcs. The model has no such pins, so this applies to the routed macro
+# only.
 set bypass_selects [get_pins -quiet {u_reset_core.u_bypass/A u_reset_ring.u_bypass/A}]
 set synced_selects [get_pins -quiet {u_reset_core.u_synced/A u_reset_ring.u_synced/A}]
 if {[llength $bypass_selects] == 2 && [llength $synced_selects] == 2} {

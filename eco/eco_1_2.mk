@@ -109,6 +109,6 @@ eco12-checks: eco-synth eco12-layout
 
 # hand-off views of release 1.2, with the boundary, LEF and two-copy checks
 eco12-views: eco12-layout
-	@$(eco12_layout_make) views check-boundary check-views-slack check-lef check-lef-fault check-abutment report-exceptions
+	@$(eco12_layout_make) views check-boundary check-boundary-fault check-views-slack check-lef check-lef-fault check-abutment report-exceptions
 
 eco12-all: eco12-signoff eco12-checks eco12-views

@@ -4,10 +4,20 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 set views_dir [flow_env VIEWS_DIR $flow_dir/views]
-set views_sdc [flow_env VIEWS_SDC constraints/qnt_views.sdc]
 set step [flow_env VIEWS_STEP corner]
 set corner [string tolower [flow_env VIEWS_CORNER ss]]
+set mode [flow_env VIEWS_MODE func]
 file mkdir $views_dir
+
+# constraints of each mode, for the chip and for the models
+set mode_files {
+  func {sdc constraints/qnt_func.sdc views constraints/qnt_views.sdc chip qnt.sdc}
+  capture {sdc constraints/qnt_capture.sdc views constraints/qnt_views_capture.sdc chip qnt_capture.sdc}
+}
+if {![dict exists $mode_files $mode]} {
+  error "views: unknown mode $mode, expected one of [dict keys $mode_files]"
+}
+set views_sdc [dict get $mode_files $mode views]
 
 # Pick the kit's cells at one corner. The SRAMs have a typical view only,
 # which serves every corner under the constraints' 10% derate.
@@ -88,32 +98,44 @@ if {$step eq "abstract"} {
     error "views: netlist ports and abstract pins differ"
   }
   puts "views: netlist and abstract have the same [llength $lef_pins] signal pins"
+  exit
+}
 
-  # functional constraints as the chip reads them, on this corner's wires
+if {$step eq "constraints"} {
+  # one mode's constraints as the chip reads them, on this corner's wires
   read_spef $spef_file
   set ::clock_tree_built 1
-  read_sdc $sdc_file
-  write_sdc $views_dir/qnt.sdc
-  puts "views: wrote $views_dir/qnt.sdc"
+  read_sdc [dict get $mode_files $mode sdc]
+  set chip_sdc $views_dir/[dict get $mode_files $mode chip]
+  write_sdc $chip_sdc
+  puts "views: wrote $chip_sdc"
   exit
 }
 
 # Take the sign-off extraction of this corner, so that the netlist and
-# parasitics reproduce the macro's own sign-off slack in the open timer.
-set signoff_spef [file join [flow_env VIEWS_SPEF_DIR build/signoff/qnt/parasitics] [string toupper $corner].spef]
-if {![file exists $signoff_spef]} {
-  error "views: no sign-off parasitics $signoff_spef, run sign-off first"
+# parasitics reproduce the macro's own sign-off slack in the open timer. The
+# functional session copies it, and the capture session reads that copy.
+if {$mode eq "func"} {
+  set signoff_spef [file join [flow_env VIEWS_SPEF_DIR build/signoff/qnt/parasitics] [string toupper $corner].spef]
+  if {![file exists $signoff_spef]} {
+    error "views: no sign-off parasitics $signoff_spef, run sign-off first"
+  }
+  file copy -force $signoff_spef $spef_file
+  # Date the copy now, because the copy keeps the extraction's time and make would redo it.
+  file mtime $spef_file [clock seconds]
+  puts "views: wrote $spef_file from the sign-off extraction"
+} elseif {![file exists $spef_file]} {
+  error "views: no parasitics $spef_file, write the functional model first"
 }
-file copy -force $signoff_spef $spef_file
 read_spef $spef_file
-puts "views: wrote $spef_file from the sign-off extraction"
 
-# timing model with the propagated tree
+# timing model of this mode with the propagated tree
 set ::clock_tree_built 1
 read_sdc $views_sdc
-set model_file $views_dir/qnt_$corner.lib
+file mkdir $views_dir/modes
+set model_file $views_dir/modes/qnt_${corner}_$mode.lib
 write_timing_model -library_name qnt_$corner -cell_name qnt $model_file.new
-puts "views: wrote the model at $corner"
+puts "views: wrote the $mode model at $corner"
 
 # State the insertion delay in the model's comment, as the flow measures it
 # at the registers and SRAM clock pins, late and with the constraints'

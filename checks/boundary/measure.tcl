@@ -82,12 +82,18 @@ if {$side eq "flat"} {
 }
 puts "boundary: $side at $corner linked"
 
-# Read the views' constraints before the tree counts, so that every port
-# delay is a plain one that the measurement below may replace. Both sides
-# keep the derates: the model holds them in its checks but not in its delay
-# arcs, which take them again as they will in the chip.
+# Read the mode's constraints before the tree counts, so that every port
+# delay is a plain one that the measurement below may replace. Leave out the
+# port driver, as the views do. Both sides keep the derates: the model holds
+# them in its checks but not in its delay arcs, which take them again as they
+# will in the chip.
 set ::clock_tree_built 0
+rename set_driving_cell boundary_set_driving_cell
+proc set_driving_cell {args} {}
 source $boundary_sdc
+rename set_driving_cell {}
+rename boundary_set_driving_cell set_driving_cell
+puts "boundary: $side read $boundary_sdc"
 set_propagated_clock [all_clocks]
 set_clock_uncertainty 0 [all_clocks]
 set clocks [all_clocks]
@@ -165,12 +171,9 @@ foreach port $data_inputs {
         continue
       }
       set role [$path_end check_role]
-      # A path delay bound or an unclocked check is keyed by its kind alone.
+      # An unclocked check is keyed by its kind alone.
       set clock_edge [$path_end target_clk_edge]
-      if {[$path_end is_path_delay]} {
-        set clock max_delay
-        set clock_mark -
-      } elseif {$clock_edge eq "NULL"} {
+      if {$clock_edge eq "NULL"} {
         set clock unclocked
         set clock_mark -
       } else {
@@ -188,6 +191,10 @@ foreach port $data_inputs {
         set kind hold
       } else {
         error "boundary: check $role from $port_name is not read"
+      }
+      # A bound of set_max_delay stands for the setup arc of its register.
+      if {[$path_end is_path_delay]} {
+        set kind max_delay
       }
       keep [list $kind $port_name $clock $clock_mark $data_edge] $value
     }
@@ -248,6 +255,56 @@ foreach output $outputs {
   }
 }
 puts "boundary: $side has $pairs pairs of ports joined through logic"
+
+# Time the pass-through of an input that the mode holds constant with that
+# hold lifted for this one pair, because no mode times it otherwise.
+set release_pairs {}
+if {[info exists ::env(BOUNDARY_RELEASE)]} {
+  set release_pairs $::env(BOUNDARY_RELEASE)
+}
+foreach {input output} $release_pairs {
+  if {[llength [get_ports -quiet $input]] != 1 || [llength [get_ports -quiet $output]] != 1} {
+    puts "boundary: FAIL no port pair $input and $output to release"
+    exit 1
+  }
+  unset_case_analysis [get_ports $input]
+  foreach data_edge {rise fall} {
+    foreach delay {max min} {
+      set path_ends [find_timing_paths -from [get_ports $input] -${data_edge}_to [get_ports $output] \
+                       -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $path_ends] == 1} {
+        set arrival [get_property [lindex [get_property [lindex $path_ends 0] points] end] arrival]
+        row through_$delay $output $input - $data_edge [format %.2f $arrival]
+      }
+    }
+  }
+  puts "boundary: $side timed $input to $output with $input released"
+}
+
+# Take the insertion delay of each clock without derates, as the model's
+# clock tree arcs state it.
+unset_timing_derate
+foreach clock $clocks {
+  set name [get_name $clock]
+  with_output_to_variable report [list report_clock_latency -include_internal_latency -clock $name]
+  set found 0
+  foreach {match edge} [regexp -all -inline {(rise|fall) -> \1} $report] {
+    set after [string range $report [expr {[string first $match $report] + [string length $match]}] end]
+    if {![regexp {\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\n} $after -> earliest latest]} {
+      puts "boundary: FAIL no latency of $name in: $report"
+      exit 1
+    }
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    row tree_min $port - $edge - $earliest
+    row tree_max $port - $edge - $latest
+    incr found
+  }
+  if {$found != 2} {
+    puts "boundary: FAIL $found edges in the latency of $name"
+    exit 1
+  }
+}
+puts "boundary: $side timed the insertion of every clock"
 
 close $stream
 puts "boundary: $side at $corner wrote $rows arcs to $table_file"

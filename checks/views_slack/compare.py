@@ -11,7 +11,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views' slack with sign-off's.")
     parser.add_argument("--report", required=True, help="sign-off report.json")
     parser.add_argument("--limit-ps", type=float, default=1.0)
-    parser.add_argument("logs", nargs="+", help="one timer log a corner")
+    parser.add_argument("--list-modes", action="store_true", help="print the modes that sign-off timed, and stop")
+    parser.add_argument("logs", nargs="*", help="one timer log a corner and mode")
     args = parser.parse_args()
 
     try:
@@ -19,22 +20,37 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         sys.exit(f"views_slack: FAIL cannot read {args.report}: {error}")
 
-    # compare each corner's setup and hold in the func mode
+    # the modes of sign-off's slack figures, the functional one first
+    modes = sorted({found.group(1) for found in (re.match(r"setup_slack_(\w+)_(SS|TT|FF)_ns$", key)
+                                                 for key in figures) if found},
+                   key=lambda mode: (mode != "func", mode))
+    if "func" not in modes:
+        sys.exit(f"views_slack: FAIL {args.report} has no slack of the func mode")
+    if args.list_modes:
+        print(" ".join(modes))
+        return 0
+    if not args.logs:
+        sys.exit("views_slack: FAIL no timer log given")
+
+    # compare each corner's setup and hold in each mode
     failed = 0
     compared = 0
+    timed = set()
     for log in args.logs:
         try:
             text = open(log).read()
         except OSError as error:
             sys.exit(f"views_slack: FAIL cannot read {log}: {error}")
-        found = re.search(r"^views_slack: (\w+) setup (\S+) ns hold (\S+) ns$", text, re.M)
+        found = re.search(r"^views_slack: (\w+) (\w+) setup (\S+) ns hold (\S+) ns$", text, re.M)
         if not found:
             print(f"views_slack: FAIL no slack line in {log}")
             failed += 1
             continue
         corner = found.group(1).upper()
-        for kind, value in (("setup", found.group(2)), ("hold", found.group(3))):
-            key = f"{kind}_slack_func_{corner}_ns"
+        mode = found.group(2)
+        timed.add((mode, corner))
+        for kind, value in (("setup", found.group(3)), ("hold", found.group(4))):
+            key = f"{kind}_slack_{mode}_{corner}_ns"
             if key not in figures:
                 print(f"views_slack: FAIL sign-off report has no {key}")
                 failed += 1
@@ -46,8 +62,11 @@ def main():
             verdict = "pass" if abs(difference) <= args.limit_ps else "FAIL"
             if verdict == "FAIL":
                 failed += 1
-            print(f"views_slack: {verdict} {corner} {kind} views {views:+.2f} ps, sign-off {signoff:+.2f} ps, "
+            print(f"views_slack: {verdict} {corner} {mode} {kind} views {views:+.2f} ps, sign-off {signoff:+.2f} ps, "
                   f"difference {difference:+.2f} ps (limit {args.limit_ps:g})")
+    for mode, corner in sorted({(mode, corner) for mode in modes for _, corner in timed} - timed):
+        print(f"views_slack: FAIL sign-off timed {mode} at {corner}, the views were not")
+        failed += 1
     if failed or compared == 0:
         print(f"views_slack: FAIL {failed} of {compared} figures differ or could not be read")
         return 1

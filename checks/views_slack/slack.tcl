@@ -1,6 +1,10 @@
 # Slack of the hand-off netlist and parasitics
 
 set corner [string tolower $::env(VIEWS_SLACK_CORNER)]
+set mode func
+if {[info exists ::env(VIEWS_SLACK_MODE)]} {
+  set mode $::env(VIEWS_SLACK_MODE)
+}
 set views_dir $::env(VIEWS_DIR)
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 
@@ -25,8 +29,13 @@ read_verilog $views_dir/qnt.v
 link_design qnt
 read_spef $views_dir/qnt_$corner.spef
 
-# time the functional mode with the built tree
+# time the mode with the built tree
+set sdc constraints/qnt_$mode.sdc
+if {![file exists $sdc]} {
+  puts "views_slack: FAIL no constraints $sdc for mode $mode"
+  exit 1
+}
 set ::clock_tree_built 1
-source constraints/qnt_func.sdc
-puts [format "views_slack: %s setup %.6f ns hold %.6f ns" $corner \
+source $sdc
+puts [format "views_slack: %s %s setup %.6f ns hold %.6f ns" $corner $mode \
   [expr {[worst_slack -max] / 1000.0}] [expr {[worst_slack -min] / 1000.0}]]

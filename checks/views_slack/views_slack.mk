@@ -7,14 +7,20 @@ STA ?= sta
 
 .PHONY: check-views-slack
 
-# time the views' netlist and SPEF in the open timer, a session a corner
+# Time the views' netlist and SPEF in the open timer, a session for each
+# corner and each mode that sign-off timed.
 check-views-slack:
 	@mkdir -p $(VIEWS_SLACK_DIR)
-	@for corner in $(VIEWS_CORNERS); do \
-	  echo "views_slack: timing corner $$corner"; \
-	  VIEWS_SLACK_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) $(STA) -exit checks/views_slack/slack.tcl \
-	    > $(VIEWS_SLACK_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(VIEWS_SLACK_DIR)/$$corner.log; echo "views_slack: FAIL timer at $$corner"; exit 1; }; \
-	done
-	python3 checks/views_slack/compare.py --report $(VIEWS_SLACK_REPORT) --limit-ps $(VIEWS_SLACK_LIMIT_PS) \
-	  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_SLACK_DIR)/$(corner).log)
+	@modes=$$(python3 checks/views_slack/compare.py --report $(VIEWS_SLACK_REPORT) --list-modes) || exit 1; \
+	logs=; \
+	for corner in $(VIEWS_CORNERS); do \
+	  for mode in $$modes; do \
+	    echo "views_slack: timing corner $$corner in $$mode"; \
+	    log=$(VIEWS_SLACK_DIR)/$${corner}_$$mode.log; \
+	    VIEWS_SLACK_CORNER=$$corner VIEWS_SLACK_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(STA) -threads 1 -exit \
+	      checks/views_slack/slack.tcl > $$log 2>&1 \
+	      || { tail -5 $$log; echo "views_slack: FAIL timer at $$corner in $$mode"; exit 1; }; \
+	    logs="$$logs $$log"; \
+	  done; \
+	done; \
+	python3 checks/views_slack/compare.py --report $(VIEWS_SLACK_REPORT) --limit-ps $(VIEWS_SLACK_LIMIT_PS) $$logs
