@@ -12,8 +12,10 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
-The guide covers release 1.0 and release 1.1, which differ only in the
-register values that a write may carry (see Registers). A rule that holds in
+The guide covers releases 1.0, 1.1 and 1.2. Release 1.0 and release 1.1
+differ only in the register values that a write may carry (see Registers).
+Release 1.2 behaves as release 1.1 at every pin and register, and adds a
+timed scan capture procedure (see Scan and test). A rule that holds in
 one release only names that release.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
@@ -65,7 +67,7 @@ periods of its own clock.
 
 When ``test_mode`` is 1 the synchronizers are bypassed and each pin drives its
 reset directly. You may change ``test_mode`` only while both resets are
-asserted.
+asserted and ``scan_en`` is 0.
 
 Coefficient stream
 ------------------
@@ -640,10 +642,17 @@ the scan outputs are tied low in the RTL.
 
 To scan the macro, assert both resets, set ``test_mode`` to 1, release both
 resets, and then shift with ``scan_en`` at 1, keeping the resets released
-while the chains shift, as the ``shift`` mode is timed. To return to
-functional operation, assert both resets again before you set ``test_mode``
-to 0, and release them afterwards, so that the block never starts from scan
-data.
+while the chains shift, as the ``shift`` mode is timed. To capture, set
+``scan_en`` to 0 after the last shift edge, pulse ``clk`` once in one
+200 MHz cycle and ``ring_clk`` once in the next, never both in one cycle,
+and set ``scan_en`` to 1 again before the first unload edge; a pattern may
+hold either reset low through the two capture cycles. Release 1.2 times
+this in its ``capture`` mode (specification, section Scan test). To return
+to functional operation, set ``scan_en`` to 0 first, because with it at 1
+every register takes its scan input and no reset reaches it; then assert
+both resets for three cycles of each clock, set ``test_mode`` to 0, keep the
+resets asserted for three more cycles of each clock, and release them, so
+that the block never starts from scan data.
 
 Core reset
 ----------
