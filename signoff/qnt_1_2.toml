@@ -82,14 +82,13 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled only by the two-flop reset synchronizer of its own clock"
 
-# In capture the core reset pin reaches, through its bypass, the ring's
-# synchronizer of the core reset.
+# In capture the reset bypass makes the core reset pin a data input of
+# both domains, which the tester drives against each clock.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
-to = ["u_ring.u_sync_core_reset.stage1"]
 modes = ["capture"]
-reason = "with test_mode at 1 the core reset pin drives the core reset directly, and the ring domain samples that reset only through its two-flop synchronizer"
+reason = "with test_mode at 1 the core reset pin drives the core reset directly, as the tester drives it in the capture cycles; the capture constraints time it against both clocks with the budget of the specification's section Port budgets, at every core register and at the ring's synchronizer of the core reset"
 
 # ring to core
 [[crossing]]
