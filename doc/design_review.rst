@@ -681,7 +681,7 @@ below. Both read the sections before the fixes that follow from them.
        (``-add_delay`` on ``ring_clk``). The second ECO's hold cell in
        front of the scan enable on the port's net grew from ``HB2xp67`` to
        ``HB4xp67`` with it.
-     - sign-off, ``capture`` (run 017)
+     - sign-off, ``capture`` (run 018)
      - fixed
    * - RR-12-2
      - M
@@ -699,7 +699,7 @@ below. Both read the sections before the fixes that follow from them.
        edge, and the ring's synchronizer of the core reset takes it on
        ``ring_clk``, whose hold was checked only against ``clk``.
      - ``rst_n`` carries its budget against both clocks.
-     - sign-off, ``capture`` (run 017)
+     - sign-off, ``capture`` (run 018)
      - fixed
    * - RR-12-4
      - M

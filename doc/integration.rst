@@ -13,6 +13,45 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 signed off in a third mode, ``capture``, which
+times the scan capture cycle, with three hold cells added to release 1.1's
+routed layout by a second ECO. Its function at every pin and register is
+release 1.1's. What changes for you is the test procedure, which the macro
+now times at SS, TT and FF (section Scan and test): the clocks capture in
+turn, ``clk`` in one 200 MHz cycle and ``ring_clk`` in the next, and
+``scan_en``, ``rst_n`` and ``ring_rst_n`` have capture budgets at each
+copy. Nothing of the capture cycle is left for you to time inside the
+macro.
+
+The second ECO put a hold cell in front of the one scan enable that hung
+on the ``scan_en`` port's own net, and in front of the first stage of each
+reset synchronizer, which ``capture`` times as data. It moved no cell, so
+the outline, pins, power grid and clock tree are release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from release 1.1
+   * - ``qnt.lef``
+     - none, byte for byte
+   * - ``qnt.gds``, ``qnt.v``
+     - three hold cells and the wires of six nets
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - the parasitics of those nets
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - the capture arcs added under a Liberty mode on ``test_mode`` (see
+       Hand-off files); the functional arcs as written from the functional
+       constraints alone
+   * - ``qnt.sdc``
+     - the same budgets
+   * - ``qnt_capture.sdc``
+     - new: the capture constraints
+
 Release 1.1
 -----------
 
@@ -100,7 +139,7 @@ wires over the macro, on any layer, and connect your supply grid only to the
 M9 straps (see Power).
 
 ``make check-abutment`` places a second copy directly north of the first. In
-run 014, on the ECO layout, all 68 south pins met their own north partners at identical x, layer
+run 018, on release 1.2's layout (as in run 014 on release 1.1's), all 68 south pins met their own north partners at identical x, layer
 and width, every M9 strap met its own net's strap, and the kit's deck found
 no marker on a strip 3 um each side of the seam that the two edges apart did
 not have.
@@ -157,8 +196,8 @@ power, and neither counts glitches.
 Static drop is to stay within 2% of each rail at SS (12.6 mV) for the macro
 and your grid together, because their drops add. At 141.6 mW, fed over the
 whole length of every M9 strap, sign-off read 1.34% on VDD (8.4 mV) and
-1.63% on VSS (10.3 mV) in run 012, and the same on the ECO layout in run
-014. The drop of your grid from its source to
+1.63% on VSS (10.3 mV) in run 012, and the same on release 1.1's layout in
+run 014 and on release 1.2's in run 018. The drop of your grid from its source to
 the M9 straps must therefore stay within 4.2 mV on VDD and 2.3 mV on VSS.
 
 Clocks
@@ -173,7 +212,7 @@ clock pins is at most 380 ps at SS, with a skew of 60 ps. You balance that
 delay against the transform and entropy clusters. Each Liberty model states
 the insertion delay of both clocks in its comment, late and with the 5%
 derate, over the registers and SRAM clock pins. The models of run 014 state
-the following.
+the following; release 1.2's, of run 018, state the same within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +232,8 @@ the following.
 
 The models take these figures on sign-off's extraction. The project's own
 clock check, on the router's extraction, reads 218.1 ps of insertion and
-26.7 ps of skew for ``clk`` at SS in runs 012 and 014, against the 380 ps and 60 ps
+26.7 ps of skew for ``clk`` at SS in runs 012 and 014 (218.2 ps and 26.7 ps on
+release 1.2's layout in run 018), against the 380 ps and 60 ps
 targets.
 
 Skew between neighbouring copies
@@ -210,7 +250,9 @@ which the south copy's clock may lag. ``make check-abutment`` prints both for
 each clock, mode and corner, in its lines that begin with ``abutment: pass
 skew`` and ``abutment: skew allowance``.
 
-The table gives the two-copy check of run 014, on the ECO layout. Each copy carries
+The table gives the two-copy check of run 018, on release 1.2's layout; it
+times ``func`` and ``shift``, and every figure equals run 014's on release
+1.1's layout but the first, 158.1 ps there. Each copy carries
 sign-off's parasitics, and the slacks already include the specification's
 uncertainty (20 ps setup, 8 ps hold) and the 5% derate.
 
@@ -225,7 +267,7 @@ uncertainty (20 ps setup, 8 ps hold) and the 5% derate.
    * - ``ring_clk``
      - ``func``
      - FF
-     - 158.1
+     - 158.2
      - 3,561.2
    * - ``ring_clk``
      - ``func``
@@ -381,45 +423,129 @@ chain. Runs 012 and 014 have 16 core chains of 1,020 or 1,021 flops and a ring c
 1,564 flops, the ring output register included. A core chain through eight
 copies is therefore 8,160 or 8,168 flops long, and the ring chain 12,512.
 
-To shift the column:
+A test runs in two modes of the macro, ``shift`` and ``capture``, both at
+200 MHz on both clocks, and both with ``test_mode`` at 1. Each tester cycle
+starts with the rising edge of the clocks that pulse in it.
 
 #. Assert ``rst_n`` and ``ring_rst_n`` of every copy, with both clocks
    running.
 #. Set ``test_mode`` to 1. It may change only while both resets are
-   asserted.
+   asserted and ``scan_en`` is 0; wait 20 ns before the next clock edge
+   that matters, with the clocks at the shift rate or stopped. That covers
+   its seven pass-throughs, your 1.6 ns and the reset selects.
 #. Release both resets and keep them released while the chains shift. With
-   ``test_mode`` at 1 the reset synchronizers are bypassed, and the ``shift``
-   mode is timed with both resets held high.
-#. Set ``scan_en`` to 1 and shift on both clocks at up to 200 MHz.
-   ``scan_en`` also drives the test enable of every clock gate.
-#. To return to functional operation, assert both resets, set ``test_mode``
-   to 0, and release the resets as at power-up.
+   ``test_mode`` at 1 the reset synchronizers are bypassed, and the reset
+   pins act on the registers in the cycle in which they change.
+#. Load: set ``scan_en`` to 1 and shift on both clocks, pulsing together,
+   at up to 200 MHz. ``scan_en`` also opens every clock gate.
+#. After the last load edge, set ``scan_en`` to 0.
+#. Capture in two cycles: pulse ``clk`` once with ``ring_clk`` low, then
+   ``ring_clk`` once with ``clk`` low. Never pulse both in one cycle while
+   ``scan_en`` is 0. A pattern may hold ``rst_n``, ``ring_rst_n`` or both
+   low through these two cycles, and must drive them high again before the
+   first unload edge.
+#. After the ``ring_clk`` capture edge, set ``scan_en`` to 1, and unload
+   while the next pattern loads.
+#. To return to functional operation, set ``scan_en`` to 0 first, since
+   with ``scan_en`` at 1 every register takes its scan input and no reset
+   reaches it. Then assert both resets for three cycles of each clock, set
+   ``test_mode`` to 0, wait 20 ns, keep the resets asserted for three more
+   cycles of each clock so that the synchronizers fill and the registers
+   take their reset values, and release them as at power-up.
+
+The clocks take turns in capture because the macro's two clock trees are
+not balanced with each other, and neither are yours. With ``ring_clk``
+pulsing a cycle after ``clk``, a crossing in either direction has one
+period, 5 ns less the skew between the trees, and no hold race. A clock gate passes its
+capture pulse only if the enable that the load set is 1, so the registers
+behind a closed gate unload the bits they were loaded with. The SRAMs read
+and write while the chains shift and in the ``clk`` capture cycle, with
+addresses and data from the chain contents: treat their outputs as unknown
+in your patterns (1,536 output bits a copy), mask the bits captured from
+them, and after a test reset both domains, configure every copy and load
+its weights again. The SRAMs and the logic that only their outputs reach
+are not tested by scan, and the macro has no memory self-test. The capture
+cycles run at 200 MHz, so these patterns screen stuck-at faults, not delay
+faults of the 1.485 GHz paths.
 
 Every chain ends in a lockup latch on its own clock in each copy, so the
 next copy receives the data half a period (2.5 ns) after the edge, which
-gives the seam its hold margin in ``shift``. ``scan_en_out`` and
-``test_mode_out`` followed their inputs within 177.8 and 97.3 ps at SS in
-runs 012 and 014, so a column of eight adds under 1.5 ns to the enable, well within
-one 5.0 ns period of the ``shift`` mode. The scan shift simulation through
-every chain of the final netlist passes with both resets released (runs
-012 and 014).
+gives the seam its hold margin in ``shift``. In ``capture`` the latch
+passes the last flop's captured bit to the north copy's first flop, which
+takes it at the first unload edge, a shift edge. The path across each seam,
+from a lockup latch to the next copy's first flop, is timed by the
+two-copy timing run in ``shift`` (section Abutment); the 1.6 ns budgets of
+``scan_in*`` and ``scan_out*`` are yours at the column's ends only.
 
-The macro is timed in ``func`` and ``shift`` only. A capture cycle, with
-``scan_en`` at 0 while ``test_mode`` is 1, is timed by neither mode.
+Strobe ``scan_out*`` and ``scan_out_ring`` of the northmost copy late: the
+lockup latch opens when its clock falls, 2.5 ns after the edge that
+shifted the bit, and the bit is at the pin by 3.4 ns and holds until the
+latch opens again 2.5 ns after the next edge. With your delay of up to
+1.6 ns, the bit is steady at your tester from 5.0 ns to 7.5 ns after the
+edge that shifted it, plus your minimum delay, so strobe it in the first
+half of the next cycle.
+
+The ``capture`` mode times the following inputs at each copy, as budgets
+from the mean clock arrival at that copy's registers. They hold at every
+copy of the column of eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Input
+     - Budget
+     - What it asks of you
+   * - ``scan_en``
+     - 0 to 3.35 ns, ``clk`` and ``ring_clk``
+     - Change ``scan_en`` no earlier than the later of the two clock edges
+       at the southmost copy, and bring it there within 1.6 ns of the
+       earlier one, with the skew of each clock between the southmost and
+       northmost copies taken out of that 1.6 ns. Each copy
+       passes it north within 0.25 ns, so the northmost copy sees it by
+       3.35 ns, and its enable tree reaches every scan enable of both
+       clocks in the 1.63 ns left.
+   * - ``rst_n``
+     - 0 to 1.6 ns, ``clk`` and ``ring_clk``
+     - Each copy's reset pins come from your reset source, not from the
+       copy to the south; change them with ``scan_en``. In ``capture`` the
+       core reset pin also reaches the ring's synchronizer of the core
+       reset, so it meets its budget against both clocks.
+   * - ``ring_rst_n``
+     - 0 to 1.6 ns, ``ring_clk``
+     - As ``rst_n``, on ``ring_clk`` alone.
+   * - ``test_mode``
+     - none
+     - Static in ``shift`` and ``capture``; see the steps above.
+   * - ``scan_in*``, ``scan_out*``
+     - 1.6 ns
+     - As in ``shift``, on the clock of each chain, at the end copies only.
+
+Release 1.2 meets these budgets at SS, TT and FF in sign-off's ``capture``
+mode (run 018). With ``scan_en`` at its 3.35 ns, the worst scan enable has
++289.9 ps of setup at SS, and the earliest change, at 0, leaves +14.0 ps of
+hold at FF. The reset pins keep +2,723.6 ps (``rst_n``) and +1,280.9 ps
+(``ring_rst_n``) of setup at SS and +32.9 and +25.1 ps of hold at FF.
+``scan_en_out`` and ``test_mode_out`` followed their inputs within 170.8
+and 97.3 ps at SS, inside the 0.25 ns share of each copy. The scan shift
+and scan capture simulations of the routed netlist pass: every chain
+shifts, and in 29 patterns every one of the 17,887 flops took its
+functional input, with it different from its scan input at least once,
+and every clock gate opened.
 
 Hand-off files
 --------------
 
-``make eco-views`` writes the hand-off files of release 1.1 into
-``build/eco/flow/views``. It needs the ECO layout from ``make eco-layout``
-and the ECO sign-off's parasitics, which it reads from
-``build/signoff/qnt_eco/parasitics``. ``make views`` does the same for
-release 1.0's layout into ``build/flow/views``. ``make signoff`` runs the
-whole chain from a clean checkout: release 1.0's synthesis, layout,
-sign-off and own checks, then the ECO, its sign-off and own checks, the
-views of the ECO layout, the boundary check, the abstract check and the
-two-copy check. The files you receive come from the release run, run 014
-on commit fd6616c, and none is kept in the repository.
+``make eco12-views`` writes the hand-off files of release 1.2 into
+``build/eco12/flow/views``. It needs release 1.2's layout from
+``make eco12-layout`` and its sign-off's parasitics, which it reads from
+``build/signoff/qnt_1_2/parasitics``. ``make eco-views`` and ``make views``
+do the same for release 1.1's and release 1.0's layouts. ``make signoff``
+runs the whole chain from a clean checkout: release 1.0's synthesis,
+layout, sign-off and own checks, then both ECOs, release 1.2's sign-off
+and own checks, its views, the boundary check, the abstract check and the
+two-copy check. The files you receive come from the release run, run 017
+on commit d473510, and none is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +563,8 @@ on commit fd6616c, and none is kept in the repository.
      - ``make views``
    * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
      - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-       FF (0.77 V, 0 C), each stating the insertion delay of both clocks
+       FF (0.77 V, 0 C), each stating the insertion delay of both clocks,
+       with the arcs of ``func`` and ``capture`` selected by ``test_mode``
      - ``make views``
    * - ``qnt.v``
      - the flat netlist with the scan chains, without taps, fill, antenna
@@ -450,41 +577,65 @@ on commit fd6616c, and none is kept in the repository.
      - the macro's functional constraints with the port budgets, as the
        routed layout reads them
      - ``make views``
+   * - ``qnt_capture.sdc``
+     - the macro's capture constraints with the port budgets, as the
+       routed layout reads them
+     - ``make views``
 
 The kit's extraction rules have one corner, so the three parasitic files
 hold the same resistance and capacitance. Each model is written on its
 corner's parasitics in a session that loads only that corner.
 
-The models are written under constraints that differ from the functional
-ones in three ways. The port driver is left out, because a driver on the
-clock port would add its delay to every arc. ``scan_en`` and ``test_mode``
-are left free and the scan ports are timed, so that one model serves both
-modes and carries the pass-through arcs. The reset bypass is held closed, as
-in ``func``. The models therefore describe functional resets only, and they do not cover test
-capture with the reset bypass open. Time that from the netlist and parasitics
-if you need it.
+Each model joins two models of its corner, written in sessions of their
+own under the functional and the capture constraints, both without the port
+driver, because a driver on the clock port would add its delay to every
+arc. The functional one leaves ``scan_en`` and ``test_mode`` free and times
+the scan ports, so it carries the scan and pass-through arcs. Where the
+modes differ, the cell holds both sets of arcs under a Liberty mode on
+``test_mode``: at 0 your timer uses the functional arcs, at 1 the capture
+arcs. These are the arcs of ``rst_n`` and ``ring_rst_n`` to their clocks
+(at the synchronizer's first stage in ``func``, through the bypass in
+``capture``, where ``rst_n`` also reaches ``ring_clk``), the capture-only
+paths from ``rst_n`` to ``coef_ready``, ``lvl_valid`` and ``res_valid`` and
+from ``ring_rst_n`` to ``ring_out_valid``, and the clock-to-output arcs of
+those four outputs. Set the case analysis on the ``test_mode`` pin of every
+copy, because the model does not pass a constant on to ``test_mode_out``; a
+copy whose ``test_mode`` is free takes both sets of arcs.
 
-``make check-boundary`` times the routed macro and each model under the same
-conditions and fails on any arc more than 10 ps apart. On the layout of run
-009 every arc was within 4.8 ps except the clock-to-output arcs of a few
-``ring_out_data`` bits, driven then through the packet logic, which missed
-by up to 25.8 ps at SS. The ring output register was added to remove those
-arcs. In run 014, on the ECO layout, the check compared 1,880 arcs at each corner, and the worst
-arc was 3.3 ps at SS, 2.2 ps at TT and 1.5 ps at FF, each on the clock-to-output of ``ring_out_valid``.
+``make check-boundary`` times the routed macro and each model alike in
+``func`` and in ``capture``, each under its own constraints, and fails on
+any arc more than 10 ps apart or on any arc of the model that no mode
+compares. ``shift`` is not timed there: with ``scan_en`` held at 1 the open
+timer passes no clock through a clock gate's test enable, and ``capture``
+times every port that ``shift`` does. The pass-through of ``test_mode``,
+which every mode holds constant, is timed in ``capture`` with ``test_mode``
+released. The check does not compare six arcs: the functional hold of
+``rst_n`` and of ``ring_rst_n`` (``func`` drops hold on these asynchronous
+pins and ``shift`` holds them at 1), and the minimum pulse width and period
+of each clock, which are limits of the clock waveform that sign-off checks
+on the macro. In run 018, on release 1.2's layout, 966 of 972 arcs were
+compared at each corner, 1,736 in ``func`` and 1,912 in ``capture``. The
+worst were 3.3, 2.2 and 1.5 ps in ``func`` (clock-to-output of
+``ring_out_valid``) and 8.9, 6.3 and 4.8 ps in ``capture`` (setup of
+``rst_n`` at the clock gate enable of ``u_cfg_rx``) at SS, TT and FF.
+``make check-boundary-fault`` moves the
+capture setup of ``rst_n`` to ``clk`` by 20 ps in a copy of the SS model
+and passes only if the check fails at that arc alone.
 
 ``make check-lef`` compares the abstract's size, pins and obstructions with
-the GDS's pin shapes and labels, and fails on any difference. In run 014 it
-found no difference in the size and the 475 pins in 695 shapes. ``make check-lef-fault`` moves one pin of a copy by one
+the GDS's pin shapes and labels, and fails on any difference. In runs 014
+and 018 it found no difference in the size and the 475 pins in 695 shapes. ``make check-lef-fault`` moves one pin of a copy by one
 M4 track and passes only if the check reports it.
 
 The routed netlist of release 1.0 is proved against its RTL with ``scan_en``
-at 0 (``make equiv-route``), and the ECO's netlist against the patched RTL
-(``make eco-equiv``, and sign-off's own proof against the patched
-synthesis). ``make check-views-slack`` times ``qnt.v`` with each
-corner's SPEF and the functional constraints in the open timer, and fails
+at 0 (``make equiv-route``), and the ECOs' netlists against the patched RTL
+(``make eco-equiv``, ``make eco12-equiv``, and sign-off's own proof against
+the patched synthesis). ``make check-views-slack`` times ``qnt.v`` with each
+corner's SPEF in every mode that sign-off timed, in the open timer, and fails
 if the setup or hold slack of any corner is more than 1 ps from sign-off's.
-On run 012's layout every figure came within 0.3 ps, and on the ECO layout
-of run 014 within 0.2 ps.
+On run 012's layout every figure came within 0.3 ps, on release 1.1's of run
+014 within 0.2 ps, and on release 1.2's of run 018 all 18 figures of the
+three modes within 0.74 ps (setup in ``func`` at FF).
 
 State
 -----

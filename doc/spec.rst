@@ -1522,3 +1522,12 @@ keeps its ports, pins, pin order, outline, clock tree and placement. Its
 targets come from this plan: 3 cells added, none removed or moved, and 6
 nets routed again (the ``scan_en`` port's net and the two reset pins'
 buffered nets, each losing a load, and the three new nets).
+
+Run 018, the release run, met them: 3 cells added, none removed, moved or
+resized, 6 nets routed again, 0 router violations. ``func`` and ``shift``
+keep release 1.1's figures within 0.2 ps (setup at SS +17.2 and +354.2 ps,
+hold at FF +14.2 ps). ``capture`` has setup +61.1, +109.9 and +135.4 ps at
+SS, TT and FF, at ``scan_en_out``, and hold +34.0, +21.3 and +14.0 ps; the
+FF figure is the scan enable behind the new hold cell. At the reset pins'
+first stages, hold at FF is +32.9 ps (``rst_n``) and +25.1 ps
+(``ring_rst_n``).

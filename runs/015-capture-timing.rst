@@ -140,7 +140,7 @@ LVS, placement, parasitics, equiv, electrical, slack (54 of 54, all three
 modes), corners, crossings, rtl, power, bench, exceptions, constrained,
 clocks, coverage, macros and routing, and failed sdc on the budget entries
 above, which the configuration then gained. It was stopped before mutants,
-gatesim, DRC, goals and faults to free the machine for a CI run; run 017
+gatesim, DRC, goals and faults to free the machine for a CI run; run 018
 runs them all on the final ECO.
 
 The constraints' split

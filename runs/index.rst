@@ -9,8 +9,8 @@ the worst hold slack over every corner.
 
 ``signoff.csv`` is generated: the whole sign-off writes it when run with
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
-figures with it. Run 014 wrote the present file, with the figures of release
-1.0 (``qnt``) and of the ECO layout (``qnt-eco``).
+figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), and
+run 018 those of release 1.0 (``qnt``) and release 1.2 (``qnt-1.2``).
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,41 @@ figures with it. Run 014 wrote the present file, with the figures of release
      - 0 judged, 0 router violations
      - 13,188
      - ``014-release-1.1.rst``
+   * - 015
+     - release 1.1 timed in ``capture`` (hold -18.4 ps at SS, -22.2 ps at
+       FF, on the first draft of the constraints), second ECO trials
+     - +17.2
+     - 0
+     - -22.2 (FF, capture)
+     - n/a (incremental)
+     - 0 router violations
+     - 13,188
+     - ``015-capture-timing.rst``
+   * - 016
+     - CI on a clean clone, 605 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``016-ci-time.rst``
+   * - 017
+     - first release run of release 1.2: release 1.0 SIGNOFF PASS, release
+       1.2 failed crossings only
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,189
+     - ``017-release-1.2-first.rst``
+   * - 018
+     - sign-off (SIGNOFF PASS) of release 1.0 and release 1.2
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,189
+     - ``018-release-1.2.rst``
