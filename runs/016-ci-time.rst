@@ -118,3 +118,8 @@ placement, routed release 1.0, release 1.1's ECO, release 1.2's ECO, all
 EQUIVALENT), the own checks with the capture simulation and its failing
 cases on release 1.0's layout, and release 1.2's ECO with its routed check
 and capture simulation.
+
+``.ci/run`` on a clean clone of commit 87ff72c (release 1.2 and its
+records), with the machine to itself: **passed in 566 s** (9.4 minutes),
+with the same checks, five equivalence proofs EQUIVALENT and both capture
+simulations passing.
