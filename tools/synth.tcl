@@ -53,10 +53,10 @@ set_design_rules -same_polarity
 read_rtl -top $top -ignore_assertions $rtl_files
 link_design $top
 
-# Keep the clock gates and synchronizers as instantiated.
+# Keep the clock gates, synchronizers and revision ties as instantiated.
 set kept {}
-foreach cell [get_cells -quiet {*u_sync* u_reset_* *u_gate*}] {
-  if {[regexp {(^|\.)u_(sync|gate|reset)[^.]*$} [get_full_name $cell]]} {
+foreach cell [get_cells -quiet {*u_sync* u_reset_* *u_gate* *u_revision}] {
+  if {[regexp {(^|\.)u_(sync|gate|reset|revision)[^.]*$} [get_full_name $cell]]} {
     lappend kept $cell
   }
 }
