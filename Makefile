@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/netlist.mk
 include flow/backend.mk
 include checks/checks.mk
 include checks/exceptions/exceptions.mk
@@ -11,15 +12,18 @@ include checks/abutment/abutment.mk
 include flow/views.mk
 include checks/lef_pins/lef_pins.mk
 include checks/views_slack/views_slack.mk
+include checks/scan_chains/scan_chains.mk
+include checks/spares/spares.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
 include eco/eco.mk
 include eco/eco_1_2.mk
+include eco/eco_1_3.mk
 
 .PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff \
-  signoff-1.0 ci-release-1.0 FORCE
+  signoff-1.0 ci-release-1.0 views-1.0 FORCE
 
 all: synth equiv
 
@@ -120,19 +124,23 @@ own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-clock-tree
 	$(MAKE) check-vt-share
 	$(MAKE) check-pass-through
+	$(MAKE) check-pass-through-fault
+	$(MAKE) check-scan-chains
+	$(MAKE) check-scan-chains-fault
 
 # The test command runs the shipping configuration's function checks beside
-# release 1.0's layout, then both ECOs on that layout beside release 1.0's
-# routed checks, with their routed checks, the proofs of their netlists and
-# the capture simulation of release 1.2. Release 1.0's function checks are
-# left to make signoff, which signs release 1.0 off in full. A step's
-# prerequisites are evaluated by a single make, because two makes that
-# refresh the same stamps at once can remove each other's files.
+# release 1.0's layout, then the three ECOs on that layout beside release
+# 1.0's routed checks, with their routed checks, the proofs of their
+# netlists, and release 1.3's capture simulation, spare check and testbench
+# on its routed netlist. Release 1.0's function checks are left to make
+# signoff, which signs release 1.0 off in full. A step's prerequisites are
+# evaluated by a single make, because two makes that refresh the same stamps
+# at once can remove each other's files.
 SIGNOFF_CI_CORES ?= 4
 ci:
-	$(MAKE) -j2 ci-release-1.2 ci-release-1.0
+	$(MAKE) -j2 ci-release-1.3 ci-release-1.0
 	$(MAKE) -j5 flow-route-check equiv-route own-checks eco-route-check eco-equiv eco12-route-check eco12-equiv \
-	  eco12-scan-capture
+	  eco13-route-check eco13-equiv eco13-scan-capture eco13-spares eco13-bench-netlist
 
 # Release 1.0's part: the testbench's own runs, synthesis, its proof beside
 # the flow to placement with the floorplan and scan check, then the proof of
@@ -149,19 +157,26 @@ signoff-1.0: synth equiv flow backend
 	$(call signoff_run,$(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/qnt)
 	$(MAKE) own-checks
 
-# Release 1.2 from a clean checkout: release 1.0 as above, then release
-# 1.1's ECO on its routed layout and release 1.2's on that, the sign-off of
-# release 1.2 in func, shift and capture with its own checks, and its
-# hand-off views with the boundary, abstract, two-copy and exceptions
-# checks (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv)
-signoff: signoff-1.0
-	$(MAKE) eco12-signoff
-	$(MAKE) eco12-checks
-	$(MAKE) eco12-views
+# release 1.0's hand-off views and their checks, as released
+views-1.0: backend
+	$(MAKE) views check-boundary check-boundary-fault check-views-slack check-lef check-lef-fault check-abutment \
+	  report-exceptions
 
-# the README's picture of release 1.2's layout, 800 pixels wide
-readme-picture: $(ECO12_FLOW_DIR)/final.png
-	convert $(ECO12_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
+# Release 1.3 from a clean checkout: release 1.0 as above, then the ECOs of
+# releases 1.1, 1.2 and 1.3, each on the routed layout of the one before,
+# the sign-off of release 1.3 in func, shift and capture with its own
+# checks, release 1.0's views, and release 1.3's views with their checks
+# (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv).
+# Release 1.2's configuration stays runnable as make eco12-signoff.
+signoff: signoff-1.0
+	$(MAKE) eco13-signoff
+	$(MAKE) eco13-checks
+	$(MAKE) views-1.0
+	$(MAKE) eco13-views
+
+# the README's picture of release 1.3's layout, 800 pixels wide
+readme-picture: $(ECO13_FLOW_DIR)/final.png
+	convert $(ECO13_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
 
 comma := ,
 

@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 export FLOW_DIR
 
-.PHONY: check-pass-through check-vt-share
+.PHONY: check-pass-through check-pass-through-fault check-vt-share
 
 # four-state reset check of the netlists
 RESET_X_DIR ?= build/checks/reset_x
@@ -78,6 +78,24 @@ check-reset-x-fault:
 check-pass-through:
 	@test -n "$(PNR)" || { echo "check: FAIL PNR is not set, include tools/tools.mk"; exit 1; }
 	$(PNR) -threads $(FLOW_THREADS) -exit checks/pass_through.tcl
+
+# Run the same check with a limit of 150 ps, between the two pairs' usual
+# figures. It passes here only when scan_en fails and test_mode does not.
+PASS_THROUGH_DIR ?= build/checks/pass_through
+PASS_THROUGH_FAULT_LIMIT ?= 150
+
+check-pass-through-fault:
+	@test -n "$(PNR)" || { echo "check: FAIL PNR is not set, include tools/tools.mk"; exit 1; }
+	@mkdir -p $(PASS_THROUGH_DIR)
+	@CHECK_PASS_THROUGH_LIMIT=$(PASS_THROUGH_FAULT_LIMIT) $(PNR) -threads $(FLOW_THREADS) -exit \
+	  checks/pass_through.tcl > $(PASS_THROUGH_DIR)/fault.log 2>&1; \
+	status=$$?; log=$(PASS_THROUGH_DIR)/fault.log; grep '^check: ' $$log; \
+	if [ $$status = 1 ] && grep -q '^check: FAIL scan_en to scan_en_out [0-9.]* ps over $(PASS_THROUGH_FAULT_LIMIT) ps' $$log \
+	   && grep -q '^check: pass test_mode to test_mode_out ' $$log; then \
+	  echo "check: PASS the pass-through check fails on scan_en at a limit of $(PASS_THROUGH_FAULT_LIMIT) ps"; \
+	else \
+	  echo "check: FAIL the pass-through check did not fail on scan_en alone at $(PASS_THROUGH_FAULT_LIMIT) ps (exit $$status)"; exit 1; \
+	fi
 
 # count the SLVT share of the cells in the final layout
 check-vt-share:

@@ -4,10 +4,22 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
 set database [flow_env CHECK_DB $flow_dir/final.odb]
 set spef [flow_env CHECK_SPEF $flow_dir/eco.spef]
-# limit of the interface guide, section Scan and test
-set limit_ps [flow_env CHECK_PASS_THROUGH_LIMIT 400]
 set pairs {scan_en scan_en_out test_mode test_mode_out}
 set derate 0.05
+
+# Hold each copy to the 0.25 ns share of the column budget (specification,
+# section Port budgets). capture times scan_en with it, and test_mode is
+# measured against the same share because its 20 ns settling wait counts
+# seven such pass-throughs (section Scan test). func and shift hold both
+# inputs constant, so they set no figure of their own.
+set limits_ps {scan_en 250 test_mode 250}
+set limit_override [flow_env CHECK_PASS_THROUGH_LIMIT ""]
+if {$limit_override ne ""} {
+  foreach input [dict keys $limits_ps] {
+    dict set limits_ps $input $limit_override
+  }
+  puts "check: limit set to $limit_override ps for every pair"
+}
 
 proc fail {text} {
   puts "check: FAIL $text"
@@ -91,6 +103,7 @@ foreach {input output} $pairs {
     puts [format "check: %s to %s, %s at the output, %.1f ps through %d cells" $input $output $edge $delay $cells]
     set worst [expr {max($worst, $delay)}]
   }
+  set limit_ps [dict get $limits_ps $input]
   if {$worst > $limit_ps} {
     puts [format "check: FAIL %s to %s %.1f ps over %s ps" $input $output $worst $limit_ps]
     incr failures

@@ -22,7 +22,7 @@ export FLOW_DIR VIEWS_DIR VIEWS_SPEF_DIR
 .NOTPARALLEL: views check-boundary check-boundary-fault
 
 views: $(VIEWS_DIR)/qnt.gds $(VIEWS_DIR)/qnt.lef $(VIEWS_DIR)/qnt.v $(VIEWS_DIR)/qnt.sdc $(VIEWS_DIR)/qnt_capture.sdc \
-  $(views_models) $(views_parasitics)
+  $(views_models) $(views_parasitics) $(VIEWS_DIR)/qnt_scan_chains.json
 
 # layout of the same database, with the SRAMs as black boxes
 $(VIEWS_DIR)/qnt.gds: $(FLOW_DIR)/final.gds
@@ -57,6 +57,23 @@ $(VIEWS_DIR)/qnt.lef $(VIEWS_DIR)/qnt.v &: $(views_inputs)
 	@VIEWS_STEP=abstract VIEWS_CORNER=ss $(PNR) -threads $(VIEWS_THREADS) -exit -log $(VIEWS_DIR)/abstract.log \
 	  flow/views.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 	@grep -h '^views: ' $(VIEWS_DIR)/abstract.log
+
+# spare list and routed layout of a release with spare groups, for planning
+# a metal-only change
+$(VIEWS_DIR)/qnt_spares.txt: $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/spares.txt $@
+
+$(VIEWS_DIR)/qnt.def: $(FLOW_DIR)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(FLOW_DIR)/final.def $@
+
+# scan chains for pattern generation, traced in the routed layout
+SCAN_CHAINS_LIBERTY ?= $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)
+$(VIEWS_DIR)/qnt_scan_chains.json: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stitch_chains.txt flow/scan_chains.py
+	@mkdir -p $(VIEWS_DIR)
+	@python3 flow/scan_chains.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/stitch_chains.txt \
+	  --liberty $(SCAN_CHAINS_LIBERTY) --out $@
 
 # each mode's constraints as the chip reads them, on the slow corner's wires
 define views_constraints

@@ -1,0 +1,68 @@
+# Spare groups and revision ties of the routed layout
+
+FLOW_DIR ?= build/flow
+SPARES_DIR ?= build/checks/spares
+SPARES_DEF ?= $(FLOW_DIR)/final.def
+SPARES_LIST ?= $(FLOW_DIR)/spares.txt
+SPARES_REVISION ?= 0x13
+SPARES_PLATFORM = $(FLOW_HOME)/platforms/asap7
+SPARES_LEFS = $(foreach vt,R L SL,$(SPARES_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SPARES_PLATFORM)/lef/fakeram_256x64.lef $(SPARES_PLATFORM)/lef/fakeram7_64x256.lef
+
+# Liberty files of the three Vt flavors at corner $(1)
+spares_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(SPARES_PLATFORM)/lib/NLDM/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+
+# Check DEF $(1) and leave the log and exit status in folder $(2).
+define spares_check
+	@mkdir -p $(2) && rm -f $(2)/status
+	@{ python3 checks/spares/check.py --def $(1) --list $(SPARES_LIST) --revision $(SPARES_REVISION) \
+	    --distance 30 --box 5 --lef $(SPARES_LEFS) --liberty-tt $(call spares_liberty,TT) \
+	    --liberty-ss $(call spares_liberty,SS); echo $$? > $(2)/status; } 2>&1 | tee $(2)/check.log
+endef
+
+.PHONY: check-spares check-spares-fault
+
+check-spares:
+	$(call spares_check,$(SPARES_DEF),$(SPARES_DIR))
+	@status=$$(cat $(SPARES_DIR)/status 2>/dev/null); test "$$status" = 0
+
+# Remove one whole group, its cells and tie net, from a copy of the DEF, once
+# the first group and once the last. The check passes here only when it fails
+# on each copy for the layout's own reason, not merely the ECO's list: the
+# gap in the numbers or the distance rule for the first group, and the
+# distance rule for the last, whose removal leaves no gap.
+define spares_fault
+	@mkdir -p $(SPARES_DIR)/fault_$(1)
+	python3 checks/spares/remove_group.py --def $(SPARES_DEF) --group $(2) --out $(SPARES_DIR)/fault_$(1)/final.def
+	$(call spares_check,$(SPARES_DIR)/fault_$(1)/final.def,$(SPARES_DIR)/fault_$(1))
+	@log=$(SPARES_DIR)/fault_$(1)/check.log; status=$$(cat $(SPARES_DIR)/fault_$(1)/status); \
+	group=$$(cat $(SPARES_DIR)/fault_$(1)/final.def.group); \
+	if [ "$$status" = 1 ] && ! grep -q '^check: FAIL could not finish' $$log \
+	   && grep -q "$(3)" $$log; then \
+	  rm -f $(SPARES_DIR)/fault_$(1)/final.def; \
+	  echo "check: PASS the spare check fails on the copy without $$group"; \
+	else \
+	  echo "check: FAIL the spare check did not report the removed group $$group (exit $$status)"; exit 1; \
+	fi
+endef
+
+check-spares-fault:
+	$(call spares_fault,first,spare_g00,^check: FAIL group spare_g00 is missing\|^check: FAIL distance rule: )
+	$(call spares_fault,last,last,^check: FAIL distance rule: )
+
+# Which register inputs the nearest spare group serves within their slack,
+# from a sign-off run's func timing at SS and the detour's cost at SS
+SPARES_TIMING ?= $(SIGNOFF_DIR)/qnt_1_3/timing/func/SS/sta.tsv
+STA ?= sta
+
+.PHONY: report-spare-reach
+
+report-spare-reach:
+	@mkdir -p $(SPARES_DIR)
+	python3 checks/spares/slack_spread.py $(SPARES_TIMING) | tee $(SPARES_DIR)/slack_spread.txt
+	python3 checks/spares/detour.py --sta $(STA) --lengths 0,5,10,15,20,25,30,35,40,50,60 \
+	  --json $(SPARES_DIR)/detour.json | tee $(SPARES_DIR)/detour.txt
+	python3 checks/spares/reach.py --def $(SPARES_DEF) --sta-tsv $(SPARES_TIMING) --losses $(SPARES_DIR)/detour.json \
+	  --unit u_select.u_tracker. --unit u_cost. | tee $(SPARES_DIR)/reach.txt
