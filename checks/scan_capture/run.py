@@ -24,6 +24,7 @@ from scan_netlist import CHAINS, NetlistError, check_models, dut_instance, model
 SCAN_FLOP = re.compile(r"SDFH\w+")
 LATCH = re.compile(r"DLL\w+")
 CLOCK_GATE = re.compile(r"ICG\w+")
+TIE_CELL = re.compile(r"TIE(HI|LO)\w+")
 CAPTURE_LEVELS = {"test_mode": 1, "scan_en": 0, "rst_n": 1, "ring_rst_n": 1}
 CONTROL = {"clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode", "scan_in", "scan_in_ring"}
 SRAM_OUTPUTS = {"fakeram_256x64": {"rd_out"}, "fakeram7_64x256": {"rd_out"}}
@@ -118,11 +119,21 @@ def order_chains(netlist, chains):
     following = {}
     first = {}
     scan_in_inverted = {}
+    netlist.off_chain = []
     for flop in flops:
         _, source, inverted = netlist.trace_back(netlist.pins[flop]["SI"])
         if source is None:
             raise NetlistError(f"the SI pin of {flop} has no driver")
         name, pin_name = source
+
+        # A spare flop has SI, SE and its clock tied, so it never captures and
+        # sits on no chain.
+        if name != "port" and TIE_CELL.fullmatch(netlist.cells[name][0]):
+            tied = [netlist.trace_back(netlist.pins[flop][pin])[1] for pin in ("SE", "CLK")]
+            if all(pin is not None and pin[0] != "port" and TIE_CELL.fullmatch(netlist.cells[pin[0]][0])
+                   for pin in tied):
+                netlist.off_chain.append(flop)
+                continue
         if name == "port":
             first[pin_name] = flop
             scan_in_inverted[pin_name] = inverted
@@ -157,8 +168,9 @@ def order_chains(netlist, chains):
         ordered.append({"name": f"{scan_in} -> {scan_out}", "flops": chain, "links": links,
                         "in": scan_in_inverted[scan_in], "out": inverted})
     stitched = sum(len(chain["flops"]) for chain in ordered)
-    if stitched != len(flops):
-        raise NetlistError(f"the chains hold {stitched} of the {len(flops)} scan flops")
+    if stitched + len(netlist.off_chain) != len(flops):
+        raise NetlistError(f"the chains hold {stitched} of the {len(flops) - len(netlist.off_chain)} scan flops"
+                           f" that are not tied off")
     return ordered
 
 
@@ -416,7 +428,8 @@ def main():
         fail(str(error))
     flops = [flop for chain in ordered for flop in chain["flops"]]
     gates = sorted(name for name, (cell, _) in netlist.cells.items() if CLOCK_GATE.fullmatch(cell))
-    print(f"scan_capture: {len(flops)} scan flops in {CHAINS} chains of {args.netlist}")
+    print(f"scan_capture: {len(flops)} scan flops in {CHAINS} chains of {args.netlist}"
+          + (f", {len(netlist.off_chain)} tied-off spare flops on no chain" if netlist.off_chain else ""))
     os.makedirs(args.work, exist_ok=True)
 
     # tie one flop's SE high in the copy

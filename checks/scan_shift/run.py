@@ -49,9 +49,21 @@ def main():
         fail(str(error))
     os.makedirs(args.work, exist_ok=True)
 
-    flops = len(re.findall(r"^\s*SDFH\w+\s", netlist, re.M))
+    # A spare flop has SI, SE and CLK on tie-cell nets, so it never shifts and
+    # sits on no chain.
+    tie_nets = {match.group(1).strip() for match in
+                re.finditer(r"^\s*TIE(?:HI|LO)\w+\s+\S+\s*\(\s*\.[HL]\(([^)]*)\)", netlist, re.M)}
+    flops = 0
+    tied = 0
+    for match in re.finditer(r"^\s*SDFH\w+\s+\S+\s*\((.*?)\);", netlist, re.M | re.S):
+        pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", match.group(1)))
+        if all(pins.get(pin, "").strip() in tie_nets for pin in ("SI", "SE", "CLK")):
+            tied += 1
+        else:
+            flops += 1
     stitched = sum(chain[3] for chain in chains.values())
-    print(f"scan_shift: {flops} scan flops in {args.netlist}, {stitched} in the chains")
+    print(f"scan_shift: {flops} scan flops in {args.netlist}, {stitched} in the chains"
+          + (f", {tied} tied-off spare flops on no chain" if tied else ""))
     if flops == 0 or flops != stitched:
         fail(f"the chains hold {stitched} flops and the netlist {flops}")
     sim_netlist = os.path.join(args.work, "netlist.v")
