@@ -770,10 +770,13 @@ below. Both read the sections before the fixes that follow from them.
      - The hand-off has no chain order file, no test procedure file and no
        list of unknown sources.
      - The hand-off gains the capture constraints; the procedure and the
-       unknown sources are in the integration notes. No chain order file
-       is written.
-     - the documents
-     - open
+       unknown sources are in the integration notes. Release 1.3's views
+       add the chain description ``qnt_scan_chains.json`` (order,
+       inversions, lockup latches, ``scan_en`` and ``test_mode`` in each
+       mode).
+     - the chain check of release 1.3 (``make check-scan-chains`` and its
+       failing case, run 020)
+     - fixed in release 1.3
    * - RR-12-12
      - L
      - The capture constraints' header said "no exception" above two
@@ -796,3 +799,347 @@ below. Both read the sections before the fixes that follow from them.
        screen stuck-at faults only.
      - the documents
      - fixed
+
+Release 1.3 revision field and spare cells
+------------------------------------------
+
+Release 1.3 adds a revision field to ``ID`` and groups of spare cells for
+later metal-only fixes (specification, sections Revision field, Release 1.3
+ECO and Spare cells and metal-only changes). The change gets the same
+review as the plan. One reviewer who had no part in it was given the
+requirements and the changed sections of the specification, the interface
+guide and the integration notes, and nothing else. It ran no tools and
+left aside the figures that the release run was still to fill in. It
+worked seven cases through the sections step by step:
+
+#. a new register beside the one-cycle QP loop;
+#. a revision bit changed by a release 1.4;
+#. a tie cell shared by two groups;
+#. spare flip-flops and the scan chains;
+#. ``capture`` and ``shift`` with the spares in the layout;
+#. the four-state reset check and equivalence after a metal-only change;
+#. the leakage and IR drop of the spares.
+
+The figures that it recomputed, the revision bits, the ECO's cell, net and
+pin counts, the area that one group reaches and the slack that a detour
+loses, agreed with the sections. It reported only faults that it could
+show, each with its failing case, and it read the sections before the
+fixes that follow from them.
+
+Here severity H is a fix or a test that the documents would let fail, M a
+rule that is incomplete or that nothing checks, and L a figure or sentence
+that is wrong or unclear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-13-1
+     - H
+     - A new register beside the QP loop was not shown to fit. A register
+       as wide as a QP needs the flip-flops of four groups, the groups in
+       reach of the tracker were not counted, and a register inside the
+       one-cycle loop or on the result path was not ruled on.
+     - The specification (section Fixes near the QP tracker) gives the
+       groups and spare flip-flops within reach of the tracker and its
+       least margin, rules out a register inside the loop as a metal-only
+       fix, and points a stage on the result path at the cycles that the
+       record's bound leaves.
+     - the reach report (``make report-spare-reach``, run 019)
+     - open: no trial metal-only change near the tracker has been made
+   * - RR-13-2
+     - H
+     - D_MAX was derived from the median slack, so for a quarter or more of
+       the registers the typical fix through the nearest group misses
+       timing, and by its own definition D_MAX would be about 42 um for
+       the typical fix and 28 um behind the weakest driver.
+     - D_MAX is a chosen placement bound between the two. The reach report
+       gives the share of register inputs that the nearest group serves
+       within their own slack, by unit, and the specification says that
+       the others cannot take such a fix in metal alone.
+     - the reach report (run 019)
+     - answered
+   * - RR-13-3
+     - H
+     - The ECO changes the D cone of ``u_ring.out_data_q[7:0]``, so release
+       1.2's patterns expect 0x01 where a captured read of ``ID`` gives
+       0x13, but the integration notes said that the test procedure was
+       release 1.2's.
+     - The integration notes say that chains and procedure are unchanged
+       and that the patterns must be generated again from release 1.3's
+       netlist. The project ships no patterns, so no replay of release
+       1.2's patterns and no coverage report exist.
+     - the scan capture simulation of release 1.3's routed netlist
+       (``make eco13-scan-capture``)
+     - planned
+   * - RR-13-4
+     - M
+     - The spare check's tests were not given. Two tie nets joined by a
+       fix pass LVS and equivalence, and cutting one pin's tie wire can cut
+       off other pins of the same group.
+     - The specification (section Checking the groups) lists the check's
+       tests. The rest of a tie net must stay connected, which LVS shows,
+       and a fix never takes a constant from a spare tie net.
+     - ``make check-spares`` and ``make check-spares-fault``, which removes
+       a whole group
+     - passes (run 019). A copy with two tie nets joined has not been
+       tried.
+   * - RR-13-5
+     - M
+     - The spare list has no used or free state, so after a fix it shows
+       used spares as free, and the reach rule still passes on a group
+       whose spares are all used.
+     - A release that uses spares writes the list again from its layout,
+       and the integration notes tell you to read a spare's state from
+       ``qnt.v``. No used or free field is added.
+     - the spare check's comparison of the list with the layout
+     - open: the list has no such field, and the check takes no list of
+       used spares
+   * - RR-13-6
+     - M
+     - One ``TIELOx1`` drives 32 pins, with no comparison against sign-off's
+       fanout and capacitance limits, and a repair step could split or
+       merge the tie nets.
+     - The tie nets pass sign-off's electrical checks, the ECO runs no
+       repair on them, and a later change must not buffer or split one.
+     - sign-off's fanout, capacitance and slew checks; the spare check's
+       one driver for each tie net
+     - passes (run 019)
+   * - RR-13-7
+     - M
+     - A spliced inverting flip-flop was said to flip the bits after it
+       only. It also flips the unload of the cells before it, and in the
+       abutted column the chains of all eight copies change.
+     - The specification gives both effects. Each copy's chain grows by
+       one, and the integration notes give the rule by which the
+       description's polarities carry through the column.
+     - the scan chain check and the scan shift simulation of a change that
+       splices
+     - fixed in the documents; no splice has been made
+   * - RR-13-8
+     - M
+     - A splice between flip-flops of different clock branches needs a
+       lockup latch, which a group lacks, and shift hold and the chain
+       checks after a splice were not covered.
+     - A splice is made only between flip-flops on the spare's own leaf
+       clock net. Shift hold at FF is timed again, and the description and
+       the chain check, which fails on a spare flip-flop on a chain, change
+       with the splice.
+     - sign-off's hold in ``shift`` at FF and the scan chain check of the
+       change
+     - fixed in the documents; no splice has been made
+   * - RR-13-9
+     - M
+     - A used spare flip-flop left off the chains is an unknown in capture,
+       and the documents called every spare untested by scan, which is
+       wrong for a spare gate that a fix uses.
+     - Pattern generation treats an off-chain spare flip-flop's captured
+       value as unknown. A used spare gate is tested through the chains,
+       and an unused spare's faults count as unused, not untestable.
+     - the documents
+     - fixed
+   * - RR-13-10
+     - M
+     - Nothing said how sign-off's endpoint and clock checks treat 102
+       unclocked spare flip-flops with constant inputs, although CI fails
+       on any unconstrained endpoint.
+     - The specification says that a spare flip-flop is no timing endpoint
+       and that sign-off passes its constrained and clocks checks with
+       them. No check compares the unclocked registers with the spare
+       list.
+     - sign-off in ``func``, ``shift`` and ``capture``
+     - passes (run 019)
+   * - RR-13-11
+     - M
+     - The extracts disagreed on what the ECO's netlist is proved against,
+       and a used spare flip-flop keeps the spare's name, so matching by
+       name to the RTL's new register fails.
+     - The specification states both proofs, against the synthesis of the
+       patched copy and against the patched RTL. A fix that uses a spare
+       flip-flop gives a map from the new register to the spare's name.
+     - sign-off's equivalence and ``make eco13-equiv``
+     - passes (run 019), the project's proof on an earlier trial's
+       netlist; the map is untried
+   * - RR-13-12
+     - M
+     - The four-state reset simulation was not among the checks of a
+       metal-only change, and no rule said when a used spare flip-flop
+       needs a reset term, which works only while its clock runs.
+     - The integration notes list the four-state simulation of the routed
+       netlist. A used spare flip-flop takes a reset gate on D unless its
+       output provably reaches no control output, and it must not sit
+       behind a clock gate that the reset closes.
+     - the four-state reset simulation of release 1.3's routed netlist
+       (``make eco13-checks``)
+     - planned
+   * - RR-13-13
+     - M
+     - The clock connection of a used spare flip-flop had no layer, length
+       or check, the frozen exception had no key, and one hold cell in a
+       group may not cover hold repair.
+     - The specification gives the leaf net within D_MAX, the clock
+       layers, the clock-tree, model and boundary checks to run again, a
+       frozen table with ``except`` and ``reason``, and the hold cells of
+       other groups.
+     - sign-off's frozen and clock checks, the clock-tree check and the
+       boundary check of the change
+     - open: no change has clocked a spare flip-flop
+   * - RR-13-14
+     - M
+     - The integration notes and the specification gave different grid
+       layers, the frozen base layers held M1 only, and it was unclear
+       whether V1 was held.
+     - The integration notes refer to the specification for the grid. The
+       base layers are M1, M8 and M9, and V1 is not one of them. The
+       specification says that the grid's rails on M2, its lower straps and
+       its via stacks are not held by the frozen check.
+     - sign-off's frozen check, LVS and grid and drop checks of a
+       metal-only change
+     - open: the base layers have not been checked on a change
+   * - RR-13-15
+     - M
+     - Reach is measured between cell origins and ignores the SRAMs and
+       pair channels, and a group square of 10 um allowed a spare 20 um
+       from its tie cell.
+     - The check holds a group to a square of 5 um. The specification
+       lists the distance's blindness to the SRAMs as a weakness.
+     - the spare check (widest group 4.32 um)
+     - passes (run 019) for the square; the distance stays as it is
+   * - RR-13-16
+     - M
+     - Firmware that compares the whole of ``ID`` with 0x514E5401 rejects
+       release 1.3.
+     - The interface guide tells you to compare bits 31:8 only and to
+       update such firmware.
+     - the testbench's reads of ``ID`` on release 1.3's routed netlist
+     - fixed
+   * - RR-13-17
+     - M
+     - Nothing shows the revision value, and equivalence cannot, because
+       RTL and netlist take it from the same patch.
+     - The spare check reads the field from the tie wiring, and the
+       testbench on the routed netlist reads ``ID``, each against an
+       expected value of its own, written apart from the RTL. The next
+       release counts the revision nets that it moves.
+     - ``make check-spares``; ``make eco13-bench-netlist``, whose fault
+       case on release 1.2's netlist fails on the ``ID`` reads alone
+     - passes (run 019)
+   * - RR-13-18
+     - L
+     - The 64.0% utilization could not be reproduced from the cell, SRAM
+       and core areas.
+     - The specification gives sign-off's formula, in which the taps count
+       and the cell area does not hold them.
+     - the documents
+     - fixed
+   * - RR-13-19
+     - L
+     - Leakage at FF, the state assumed for the spare flip-flops, the IR
+       drop and the fill taken out were not given.
+     - The specification averages both states of a spare flip-flop, says
+       that leakage at FF was not computed, gives sign-off's static drop of
+       release 1.3, and says that the layout has no decap cells to take
+       out.
+     - the spare check's leakage and sign-off's static drop (run 019)
+     - open for the leakage at FF
+   * - RR-13-20
+     - L
+     - "The ECO also keeps the SRAMs and clock gates within reach"
+       contradicted the rule, which does not count clock gates, and gave
+       no figure.
+     - The sentence gives the spare check's largest distances of the clock
+       gates and SRAMs, which it reports but does not hold.
+     - the spare check (run 019)
+     - fixed
+   * - RR-13-21
+     - L
+     - "Ten gates" left out the buffer and hold cell, and release 1.1's 41
+       gates need more than four groups.
+     - Twelve gates, and several groups.
+     - the documents
+     - fixed
+   * - RR-13-22
+     - L
+     - The BCD minor number has no code for a tenth minor release.
+     - Release 2.0 (0x20) follows release 1.9.
+     - the documents
+     - fixed
+   * - RR-13-23
+     - L
+     - The targets gave 795 and 787 cells added without saying which the
+       configuration holds, and no release 1.2 patch was mentioned.
+     - The configuration holds 787, sign-off's count of the cells with a
+       signal net, and release 1.2 has no RTL patch.
+     - sign-off's frozen goals of release 1.3
+     - fixed
+   * - RR-13-24
+     - L
+     - The hand-off lists the functional and capture constraints, but none
+       of ``shift``, which sign-off times.
+     - The integration notes say that the hand-off has no ``shift`` file
+       and how that mode follows from the other two.
+     - the documents
+     - fixed
+
+The cases stand as follows after the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Case
+     - Verdict after the fixes
+     - Covered by
+   * - A new register beside the QP loop
+     - Worked out in part. The specification gives the groups within reach
+       of the tracker, rules out a register inside the loop as a metal-only
+       fix, and sets the clock, reset, hold, scan and proof rules for a
+       used spare flip-flop. Whether a one-bit register beside the tracker
+       routes and meets timing is not shown, because no trial change has
+       been made.
+     - the reach report; none for a routed fix
+   * - A revision bit changed by release 1.4
+     - Correct. Bits 2:0 move as three net stubs, which the plan of that
+       release counts, and ``ID`` reads 0x514E5414. Two checks hold the
+       value against expected values of their own, and firmware compares
+       bits 31:8 only.
+     - ``make check-spares``, which fails on release 1.3 when told 0x14;
+       ``make eco13-bench-netlist``
+   * - A tie cell shared by two groups
+     - The rule is stated and the spare check tests it, one driver for each
+       tie net and no load outside its group. A copy with two tie nets
+       joined has not been tried, and the check must learn which spares a
+       fix used before it can judge the first metal-only change.
+     - ``make check-spares`` and ``make check-spares-fault``
+   * - Spare flip-flops and the scan chains
+     - Correct after RR-13-7 to RR-13-9. An off-chain spare is an unknown in
+       capture, and a splice is made only on the spare's own leaf net,
+       changes the polarity on both sides of it, and changes the
+       description and the chain check with it. No splice has been made.
+     - the documents; the scan chain check
+   * - ``capture`` and ``shift`` with spares in the layout
+     - Correct. No spare flip-flop is clocked or on a chain, and sign-off
+       passes its endpoint and clock checks with them. Release 1.2's
+       patterns are replaced by patterns generated from release 1.3's
+       netlist.
+     - sign-off (run 019); the scan capture simulation of release 1.3
+   * - The four-state check and equivalence
+     - Correct for release 1.3, whose unused spare flip-flops drive nothing
+       and leave the proofs passing, although its four-state simulation has
+       not run yet. After a metal-only change the four-state simulation
+       runs on the routed netlist, a used spare flip-flop takes a reset gate
+       unless its output reaches no control output, and the proof takes a
+       map for the spare's name.
+     - sign-off's equivalence and ``make eco13-equiv`` (run 019)
+   * - Leakage and IR drop of the spares
+     - Negligible. The groups leak under a microwatt at SS, with both
+       states of each spare flip-flop averaged, and sign-off's static drop
+       is release 1.2's. The fill taken out was filler cells only, and
+       leakage at FF was not computed.
+     - the spare check (run 019); sign-off's static drop
