@@ -876,8 +876,8 @@ that is wrong or unclear.
        netlist. The project ships no patterns, so no replay of release
        1.2's patterns and no coverage report exist.
      - the scan capture simulation of release 1.3's routed netlist
-       (``make eco13-scan-capture``)
-     - planned
+       (``make eco13-scan-capture``, run 020: 17,887 flops, 0 wrong)
+     - fixed
    * - RR-13-4
      - M
      - The spare check's tests were not given. Two tie nets joined by a
@@ -964,8 +964,8 @@ that is wrong or unclear.
        patched copy and against the patched RTL. A fix that uses a spare
        flip-flop gives a map from the new register to the spare's name.
      - sign-off's equivalence and ``make eco13-equiv``
-     - passes (run 019), the project's proof on an earlier trial's
-       netlist; the map is untried
+     - passes (runs 019 and 020), the project's proof on release 1.3's
+       netlist in CI on commit 40dfe75; the map is untried
    * - RR-13-12
      - M
      - The four-state reset simulation was not among the checks of a
@@ -976,8 +976,8 @@ that is wrong or unclear.
        output provably reaches no control output, and it must not sit
        behind a clock gate that the reset closes.
      - the four-state reset simulation of release 1.3's routed netlist
-       (``make eco13-checks``)
-     - planned
+       (``make eco13-checks``, run 020: passes, its failing case fails)
+     - fixed
    * - RR-13-13
      - M
      - The clock connection of a used spare flip-flop had no layer, length
@@ -1131,12 +1131,13 @@ The cases stand as follows after the fixes.
      - sign-off (run 019); the scan capture simulation of release 1.3
    * - The four-state check and equivalence
      - Correct for release 1.3, whose unused spare flip-flops drive nothing
-       and leave the proofs passing, although its four-state simulation has
-       not run yet. After a metal-only change the four-state simulation
+       and leave the proofs passing, and its four-state simulation passes
+       (run 020). After a metal-only change the four-state simulation
        runs on the routed netlist, a used spare flip-flop takes a reset gate
        unless its output reaches no control output, and the proof takes a
        map for the spare's name.
-     - sign-off's equivalence and ``make eco13-equiv`` (run 019)
+     - sign-off's equivalence (runs 019 and 020), ``make eco13-equiv`` (CI
+       on commit 40dfe75) and the four-state simulation (run 020)
    * - Leakage and IR drop of the spares
      - Negligible. The groups leak under a microwatt at SS, with both
        states of each spare flip-flop averaged, and sign-off's static drop

@@ -13,6 +13,53 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with two additions, made by a third ECO on
+release 1.2's routed layout. The low byte of ``ID`` becomes a revision
+field that reads the release number in BCD, 0x13, where releases 1.0 to
+1.2 read 0x01 (interface guide, section Telling the releases apart). And
+51 groups of spare cells stand in free sites across the logic,
+so that a later functional fix can be made by changing metal alone
+(section Spare cells and metal-only changes). Every other pin and register
+behaves as in release 1.2. The ECO moved no cell and put the spare
+flip-flops on no clock tree and no scan chain, so the outline, pins, power
+grid, clock trees, scan chains and test procedure are release 1.2's.
+
+Generate your scan patterns again from release 1.3's netlist, because
+release 1.2's patterns are not valid for it. A read of ``ID`` that a
+pattern loads into the packet register is captured into
+``u_ring.out_data_q[7:0]`` as 0x13 where release 1.2 captured 0x01, and the
+revision field's selects and decode are new logic to test. The project
+ships no patterns. Its scan capture simulation runs on release 1.3's
+routed netlist (``make eco13-scan-capture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from release 1.2
+   * - ``qnt.lef``
+     - none, byte-identical (run 020)
+   * - ``qnt.gds``, ``qnt.v``
+     - the revision field's 30 cells, 765 spare cells, and the wires of
+       148 nets (run 020)
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - the parasitics of those nets
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - area 27,323.3 um2 in place of 27,231.0 with the new cells; the
+       same 473 pins and 972 arcs, within 0.7 ps of release 1.2's worst
+       boundary figures, insertion figures within 0.1 ps (run 020)
+   * - ``qnt.sdc``, ``qnt_capture.sdc``
+     - the same budgets
+   * - ``qnt_scan_chains.json``
+     - new: the scan chain description (section Scan chain description)
+   * - ``qnt_spares.txt``, ``qnt.def``
+     - new: the spare list and the routed layout, to plan a metal-only
+       change (section Spare cells and metal-only changes)
+
 Release 1.2
 -----------
 
@@ -533,19 +580,240 @@ shifts, and in 29 patterns every one of the 17,887 flops took its
 functional input, with it different from its scan input at least once,
 and every clock gate opened.
 
+Scan chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+``qnt_scan_chains.json`` describes the 17 chains of one copy so that your
+pattern generation can read them. It is a JSON file in the project's own
+format, named ``qnt-scan-chains`` version 1, not a DEF ``SCANCHAINS``
+section or a STIL file, so make your reader refuse any other format name
+or version. ``make views`` traces the chains in the routed layout and
+writes the file beside ``qnt.v``. Every instance name in it is the name of
+an instance in ``qnt.v``, the escaped identifier without its backslash and
+closing space (for example ``g_lane[0].u_lane.clipped_5[11]$_DFF_P_``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Key
+     - Content
+   * - ``format``, ``version``
+     - ``"qnt-scan-chains"`` and 1
+   * - ``design``
+     - ``"qnt"``
+   * - ``generated``
+     - the script and the layout files that wrote the file
+   * - ``modes.shift``
+     - the levels held while the chains shift (``scan_en``,
+       ``test_mode``, ``rst_n`` and ``ring_rst_n`` all at 1), ``clocks``,
+       the clocks that pulse together in every shift cycle, and
+       ``period_ns``, 5.0
+   * - ``modes.capture``
+     - ``scan_en`` 0 and ``test_mode`` 1, ``clock_order``, the clock that
+       pulses once in the first capture cycle and the one that pulses once
+       in the second (``clk``, then ``ring_clk``), ``pattern_inputs``, the
+       reset pins that a pattern may drive low through both capture
+       cycles, and ``period_ns``, 5.0
+   * - ``chains``
+     - one object for each chain, core chains 0 to 15 and then the ring
+       chain
+
+.. list-table:: Keys of a chain
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Key
+     - Content
+   * - ``scan_in``, ``scan_out``
+     - the chain's ports
+   * - ``clock``, ``edge``
+     - the clock port whose tree reaches every cell and the lockup latch of
+       the chain, and the edge on which the cells shift (``"rising"``)
+   * - ``length``
+     - the number of scan flops, without the lockup latch
+   * - ``scan_out_inverted``
+     - 1 if ``scan_out`` shows the complement of the bit that you applied
+       at ``scan_in`` ``length`` shift cycles earlier
+   * - ``lockup``
+     - the lockup latch: ``instance``, ``cell``, ``transparent``
+       (``"low"``, open while its clock is low), and ``d_inverted`` and
+       ``q_inverted``, its inversion at D and at Q relative to ``scan_in``
+   * - ``cells``
+     - the scan flops in order from ``scan_in`` to ``scan_out``, each with
+       ``instance``, ``cell``, ``si_inverted`` (1 if the SI pin sees the
+       complement of ``scan_in``) and ``qn_inverted`` (1 if QN holds the
+       complement of the bit that was at ``scan_in``)
+
+The kit's scan flop has only an inverted output, so the inversion
+alternates from cell to cell, and ``qn_inverted`` is always the complement
+of ``si_inverted``. The inversions include the buffers and inverters that
+the layout put on the chain nets.
+
+The lockup latch adds no shift cycle. In a load of ``length`` cycles, the
+first bit that you apply ends in the last cell, ``cells[length-1]``, and
+the last bit in ``cells[0]``. To load the value v into the QN of a cell,
+apply v XOR ``qn_inverted``. When you unload, a cell whose QN holds v shows
+v XOR ``qn_inverted`` XOR ``scan_out_inverted`` at ``scan_out``, and the
+first bit out comes from the last cell.
+
+In the column, chain j runs through all eight copies with no inversion at
+the seams. Number the copies k = 0 to 7 from the south. Relative to the
+column's ``scan_in``, a cell of copy k is inverted by its ``qn_inverted``
+XOR k times the chain's ``scan_out_inverted``, modulo 2. A chain of even
+length does not invert, and one of odd length does. In releases 1.2 and
+1.3 the core chains 5, 10 and 15 are the odd ones, so over eight copies no
+chain inverts.
+
+``make check-scan-chains`` traces every chain in the routed netlist from
+its ``scan_in`` port through the SI and QN pins, the buffers and inverters
+on the way and the lockup latch to its ``scan_out`` port. It compares the
+result with the description and fails on any difference in the number of
+chains, their ports, length, order, cell types, clock and edge, inversion,
+lockup latch, or the ``scan_en`` level that selects the scan inputs. The
+spare flip-flops are in ``qnt.v`` but not in the description, and the check
+also fails on a register that is on no chain and on a spare flip-flop that
+is on one. The check knows the cells by their names in the kit, and the
+script that writes the description knows them by their Liberty functions,
+so the two do not share a view of the cells.
+``make check-scan-chains-fault`` runs the check on two faulty copies of the
+description, one with two neighbouring cells of chain 7 swapped and one
+with the inversion of one ring chain cell flipped, and passes only if the
+check fails on each copy at that place alone. Both passed on release 1.2's
+layout in run 019, and on release 1.3's layout in run 020, where the check
+found 17 chains of 17,887 flops and the 102 spare flip-flops on no chain. The check takes ``test_mode``'s level, the shift
+clocks and the capture order from the test procedure rather than tracing
+them, and it does not show that the chains shift, which the scan shift and
+capture simulations do.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 leaves spare cells in the macro so that a functional fix can be
+made later by a change of metal alone. Such a change keeps every cell in
+its place and redraws only wires and vias, so the layers below V1 stay as
+they are. The specification, section Spare cells and metal-only
+changes, gives what a group holds, how its cells are tied, the reach D_MAX
+within which every register has a group, and the layers that such a change
+may touch. These notes tell you how to plan a change from the hand-off
+views.
+
+The spare list
+~~~~~~~~~~~~~~
+
+``qnt_spares.txt`` lists the groups, one line a group after a comment line
+that begins with ``#``. The fields are separated by spaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Field
+     - Content
+   * - name
+     - ``spare_gNN``, with NN from 00
+   * - x, y
+     - the origin of the group's tie cell in um, from the macro's
+       lower-left corner in R0
+   * - seed
+     - the unit at whose registers the group was seeded (for example
+       ``ring`` or ``lane_3``), or ``cover`` for a group added to reach
+       the registers that the seeded groups did not
+   * - cells
+     - the group's 15 instances, separated by commas, the tie cell first
+
+To plan a fix, find in ``qnt.v`` the registers and nets that it changes.
+``qnt.gds`` carries the cells without their instance names, so take the
+places of those registers from ``qnt.def``, the routed layout of the
+release, and choose the groups whose tie cells lie nearest them by
+Manhattan distance. Every register has at least one
+group within D_MAX, and the cells of a group stand close around its tie
+cell. Each spare's inputs are on the group's tie net
+(``spare_gNN_tie_net``) and its output is open, so the fix cuts the tie
+wires of the inputs that it uses and routes the new connections. A spare
+flip-flop has its clock tied low and is on no scan chain. A fix that clocks
+one adds a sink to a clock tree and either leaves it off the chains, where
+your pattern generation must treat its captured value as unknown, or
+splices it into a chain, which changes the chain description.
+
+In release 1.3 every spare in the list is free. A release that uses spares
+writes the list again from its layout, and the spare check compares the
+list with the layout. A spare keeps its name when a fix uses it, and the
+list has no field that marks it as used, so tell a used spare from a free
+one in ``qnt.v``. A spare is free when every input is on its group's tie
+net and its output has no net.
+
+The spares drive nothing and take no clock, so they add no arc to the
+models and no load to your clock or scan connections. An unused spare has
+no function, so count its faults as unused, not untestable, when you merge
+the macro's pattern results into the chip's coverage. A spare gate that a
+fix uses is tested through the chains like any other logic.
+
+The revision field
+~~~~~~~~~~~~~~~~~~
+
+Each bit b of the field is a net (``u_ring.revision[b]``) on one of two tie
+cells that stand side by side, ``u_ring.u_revision.g_bit[b].u_high``
+(``TIEHIx1``) and ``u_ring.u_revision.g_bit[b].u_low`` (``TIELOx1``). In
+release 1.3 bits 0, 1 and 4 are on ``u_high`` and the other five on
+``u_low``. Every later metal-only release writes its own number, by moving
+the net of each bit that changes from one cell's output pin to the
+other's. The specification, section Revision field,
+gives the encoding and an example.
+
+Layers
+~~~~~~
+
+A metal-only change routes on M2 to M7 with the vias V1 to V6, and reaches
+the cells' pins through V1 onto M1, or on M2 at the D, SE and SI pins of
+the scan flip-flops. It leaves M1, the cells with everything drawn inside
+them, the fill, the rails, the power grid (specification, section Power
+grid) and the pins as they are. The abstract, which blocks M1 to M7 over
+the whole macro, does not change, so your floorplan, your routing around
+the column and your supply grid need no change.
+
+After a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a new release of the macro, built as an ECO on the last
+released layout, and it is checked as every release is:
+
+* sign-off in ``func``, ``shift`` and ``capture`` at SS, TT and FF, with a
+  frozen table that takes the released layout as its start and keeps
+  ports, pins, pin order, outline, clock tree, placement and base layers,
+  with M1, M8 and M9 as the base layers (a spare flip-flop that the fix
+  clocks is named as an exception to the clock tree);
+* the proofs of the routed netlist against the patched RTL and against
+  its synthesis, with a map from each new register to the spare
+  flip-flop that holds it;
+* the project's own checks on the layout, among them the four-state reset
+  simulation of the routed netlist, the scan shift and scan capture
+  simulations, the check of the scan chain description, and the check of
+  the spare groups and the revision ties;
+* new views, with the boundary check, the abstract check, which must find
+  ``qnt.lef`` unchanged, and the two-copy check.
+
+You receive a new ``qnt.gds``, ``qnt.v``, SPEF, Liberty and spare list,
+and a new scan chain description if the fix spliced a flip-flop into a
+chain. Read ``ID`` to confirm the release on the chip (interface guide,
+section Telling the releases apart).
+
 Hand-off files
 --------------
 
-``make eco12-views`` writes the hand-off files of release 1.2 into
-``build/eco12/flow/views``. It needs release 1.2's layout from
-``make eco12-layout`` and its sign-off's parasitics, which it reads from
-``build/signoff/qnt_1_2/parasitics``. ``make eco-views`` and ``make views``
-do the same for release 1.1's and release 1.0's layouts. ``make signoff``
-runs the whole chain from a clean checkout: release 1.0's synthesis,
-layout, sign-off and own checks, then both ECOs, release 1.2's sign-off
-and own checks, its views, the boundary check, the abstract check and the
-two-copy check. The files you receive come from the release run, run 017
-on commit d473510, and none is kept in the repository.
+``make eco13-views`` writes the hand-off files of release 1.3 into
+``build/eco13/flow/views``, with the spare list ``qnt_spares.txt`` and the
+routed layout ``qnt.def`` that the third ECO writes. It needs release
+1.3's layout from ``make eco13-layout`` and its sign-off's parasitics,
+which it reads from ``build/signoff/qnt_1_3/parasitics``.
+``make eco12-views``, ``make eco-views`` and ``make views`` do the same
+for the layouts of releases 1.2, 1.1 and 1.0. ``make signoff`` runs the
+whole chain from a clean checkout: release 1.0's synthesis, layout,
+sign-off and own checks, then the three ECOs, release 1.3's sign-off and
+own checks, release 1.0's views, and release 1.3's views with the
+boundary, abstract, chain and two-copy checks. The files you receive come
+from the release run, run 020 on commit 40dfe75, and none is kept in the
+repository.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +838,12 @@ on commit d473510, and none is kept in the repository.
      - the flat netlist with the scan chains, without taps, fill, antenna
        and end cells, and without supply pins
      - ``make views``
+   * - ``qnt_scan_chains.json``
+     - the scan chains of one copy for pattern generation: ports, clock,
+       order and inversion of the cells, lockup latch, and the levels of
+       ``scan_en`` and ``test_mode`` in ``shift`` and ``capture`` (see Scan
+       chain description)
+     - ``make views``
    * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
      - sign-off's extraction of the routed macro, one file a corner
      - sign-off, copied by ``make views``
@@ -581,6 +855,18 @@ on commit d473510, and none is kept in the repository.
      - the macro's capture constraints with the port budgets, as the
        routed layout reads them
      - ``make views``
+   * - ``qnt_spares.txt``, ``qnt.def``
+     - release 1.3 on: the spare groups, one line a group, and the routed
+       layout with every instance's place (see Spare cells and metal-only
+       changes)
+     - the release 1.3 ECO, copied by ``make eco13-views``
+
+The hand-off has no constraints file of ``shift``. That mode runs both
+clocks at 5.0 ns, as ``qnt_capture.sdc`` does, with the same port budgets
+and the crossing bounds of ``qnt.sdc``, and holds ``scan_en``,
+``test_mode``, ``rst_n`` and ``ring_rst_n`` at 1 (specification, section
+Timing exceptions). ``qnt_capture.sdc`` times every port that ``shift``
+times.
 
 The kit's extraction rules have one corner, so the three parasitic files
 hold the same resistance and capacitance. Each model is written on its

@@ -12,11 +12,13 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
-The guide covers releases 1.0, 1.1 and 1.2. Release 1.0 and release 1.1
-differ only in the register values that a write may carry (see Registers).
-Release 1.2 behaves as release 1.1 at every pin and register, and adds a
-timed scan capture procedure (see Scan and test). A rule that holds in
-one release only names that release.
+The guide covers releases 1.0, 1.1, 1.2 and 1.3. Release 1.0 and release
+1.1 differ only in the register values that a write may carry (see
+Registers). Release 1.2 behaves as release 1.1 at every pin and register,
+and adds a timed scan capture procedure (see Scan and test). Release 1.3
+behaves as release 1.2 except that ``ID`` reads its release number (see
+Telling the releases apart). A rule that holds in one release only names
+that release.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
 or driven at a rising edge of its clock. A transfer
@@ -333,8 +335,9 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401
-     - block identification
+     - 0x514E5401, in release 1.3 0x514E5413
+     - bits 31:8 block identification, bits 7:0 revision from release 1.3
+       (see Telling the releases apart)
    * - 0x01
      - ``STATUS``
      - RO
@@ -552,6 +555,58 @@ same outcome on both releases and does not need to know which one it runs
 on. Where you need the release of a chip, take it from the chip's own
 records.
 
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 on, the low byte of ``ID`` is a revision field that holds
+the release number in BCD, the major number in bits 7:4 and the minor
+number in bits 3:0. Bits 31:8 read 0x514E54 in every release, and the field
+cannot be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Release
+     - ``ID``
+     - Bits 7:0
+     - What firmware sees
+   * - 1.0
+     - 0x514E5401
+     - 0x01
+     - checks the value of ``GROUP`` only
+   * - 1.1
+     - 0x514E5401
+     - 0x01
+     - refuses every value outside Accepted values, and counts it in
+       ``ERRORS``
+   * - 1.2
+     - 0x514E5401
+     - 0x01
+     - as release 1.1
+   * - 1.3
+     - 0x514E5413
+     - 0x13
+     - as release 1.2, with the revision field
+
+To find the release, read ``ID`` and check that bits 31:8 read 0x514E54.
+Bits 7:0 then give the release number, such as 0x13 for release 1.3, and a
+later release that changes metal only reads its own number (0x14 for a
+release 1.4). The value 0x01 means release 1.0, 1.1 or 1.2, which have no
+field, because no release has the major number 0.
+
+Compare bits 31:8 alone when you identify the block. Firmware that
+compares the whole of ``ID`` with 0x514E5401 rejects release 1.3, so
+update it before it runs on a release 1.3 chip.
+
+Releases 1.0, 1.1 and 1.2 read alike. Releases 1.1 and 1.2 differ from
+release 1.0 only in the values that a write may carry (see Changes in
+release 1.1), and from each other in nothing that firmware can see. A write
+of a value out of range would show the first difference, but release 1.0
+takes such a write with an outcome that this guide does not specify, so
+the guide gives no such probe. For these three releases, take the release
+from the chip's own records.
+
 Configuration and weights
 -------------------------
 
@@ -633,10 +688,10 @@ Scan and test
      - ``test_mode_out``
      - test mode, passed through without a register
 
-``scan_en_out`` and ``test_mode_out`` follow their inputs within 0.4 ns at the
-SS corner. ``scan_en`` also drives the test enable of every clock gate. In the
-``shift`` mode both clocks run at 200 MHz with ``scan_en`` and ``test_mode``
-at 1. Every chain ends in a lockup latch on its own clock, so its output
+``scan_en_out`` and ``test_mode_out`` follow their inputs within 0.25 ns at
+the SS corner, the share of one copy in the capture budget. ``scan_en``
+also drives the test enable of every clock gate. In the ``shift`` mode both
+clocks run at 200 MHz with ``scan_en`` and ``test_mode`` at 1. Every chain ends in a lockup latch on its own clock, so its output
 changes half a period after the rising edge. Until the chains are stitched,
 the scan outputs are tied low in the RTL.
 

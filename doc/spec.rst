@@ -31,8 +31,12 @@ Release 1.0's RTL stays as it is, and the ECO's RTL change is a patch that
 the build applies to a copy. Release 1.2 has release 1.1's RTL and function.
 It times the scan capture cycle as a third mode, ``capture`` (see Scan
 test), and adds three hold cells to release 1.1's routed layout by a
-second ECO (see Release 1.2 ECO). A rule that holds in some releases only
-names them, and every other rule holds in all three.
+second ECO (see Release 1.2 ECO). Release 1.3 has release 1.2's function
+but for a revision field in the low byte of ``ID`` (see Registers), and a
+third ECO adds it and groups of spare cells to release 1.2's routed layout,
+so that a later fix can be made by a change of metal alone (see Release 1.3
+ECO and Spare cells and metal-only changes). A rule that holds in some
+releases only names them, and every other rule holds in all four.
 
 Clocks, resets and modes
 ------------------------
@@ -527,8 +531,9 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401
-     - block identification
+     - 0x514E5401, in release 1.3 0x514E5413
+     - block identification, with the revision field in bits 7:0 from
+       release 1.3 (see Revision field)
    * - 0x01
      - ``STATUS``
      - RO
@@ -631,6 +636,61 @@ The write changes no register and starts no transfer, the packet leaves with
 bit is set. A broadcast read sets ``error`` but neither counts nor sets the
 sticky bit. Writes to ``ERRORS`` are never refused.
 
+Revision field
+~~~~~~~~~~~~~~
+
+From release 1.3 on, bits 7:0 of ``ID`` hold the release number in BCD,
+the major number in bits 7:4 and the minor number in bits 3:0. Bits 31:8
+keep 0x514E54. Release 1.3 reads 0x13, so ``ID`` reads 0x514E5413.
+Releases 1.0, 1.1 and 1.2 have no field and read 0x01 there. No release has
+the major number 0, so 0x01 stands for these three and for no number of
+the scheme. The field holds minor numbers 0 to 9, so release 2.0 (0x20)
+follows release 1.9, and no tenth minor release is planned.
+
+Each bit b comes from a pair of tie cells that stand side by side, a
+``TIEHIx1`` (``u_ring.u_revision.g_bit[b].u_high``) and a ``TIELOx1``
+(``u_ring.u_revision.g_bit[b].u_low``). The bit's net
+(``u_ring.revision[b]``) leaves the cell that gives the bit its value, and
+the other cell's output is open. In the patched RTL the wrapper
+``qnt_revision`` (instance ``u_ring.u_revision``, parameter ``VALUE``)
+holds the pairs, and the read logic takes the eight bits as nets.
+
+.. list-table:: Revision field of release 1.3 (0x13)
+   :header-rows: 1
+
+   * - Bit
+     - Value
+     - Net on
+   * - 7, 6, 5
+     - 0
+     - ``u_low``
+   * - 4
+     - 1
+     - ``u_high``
+   * - 3, 2
+     - 0
+     - ``u_low``
+   * - 1, 0
+     - 1
+     - ``u_high``
+
+Each later release that changes metal only writes its own number. For every
+bit in which its number differs from the one before, it moves the bit's net
+from the output pin of one cell of the pair to the output pin of the other,
+which changes one wire and its via onto the M1 pin (see Spare cells and
+metal-only changes). Release 1.4, for example, would read 0x14, which
+differs from 0x13 in bits 2:0 (0x13 XOR 0x14 = 0x07). It would move bits 1
+and 0 from ``u_high`` to ``u_low`` and bit 2 from ``u_low`` to
+``u_high``. The plan of such a release counts the revision nets that it
+moves among its nets routed again, three for release 1.4.
+
+The proof of the netlist against the patched RTL cannot catch a wrong
+``VALUE``, because both sides take it from the same patch. Two checks
+therefore hold an expected value of their own, written apart from the RTL.
+The spare check reads the field from the tie wiring of the routed layout
+(see Checking the groups), and the testbench on the routed netlist compares
+every read of ``ID`` with its own value (see Release 1.3 ECO).
+
 The crossing
 ~~~~~~~~~~~~
 
@@ -709,9 +769,9 @@ after it changes before the next clock edge that matters; the clocks may
 run at the shift rate or stop meanwhile. That covers seven pass-throughs
 of at most 0.25 ns, the chip's 1.6 ns and the few gates of the reset
 selects. To return to operation
-after a test, the tester sets ``scan_en`` to 0, asserts both resets for two
+after a test, the tester sets ``scan_en`` to 0, asserts both resets for three
 cycles of each clock, which with the bypass open resets every register,
-sets ``test_mode`` to 0 and keeps the resets asserted for two more cycles
+sets ``test_mode`` to 0 and keeps the resets asserted for three more cycles
 of each clock, so that the synchronizers fill, before it releases them.
 With ``scan_en`` at 1 every register takes its scan input, and a reset
 would reach none.
@@ -770,6 +830,16 @@ are timed at the gate's test enable. A lockup latch is open while its clock
 is low and passes the last flop's captured bit to ``scan_out`` after the
 capture edge; it holds no data of its own, and the first unload edge shifts
 that bit into the copy to the north.
+
+The hand-off views contain a description of the chains for pattern
+generation (``qnt_scan_chains.json``). It gives each chain's ports, clock,
+length and lockup latch, and the order and inversion of its cells, as the
+routed layout has them, with the levels of ``scan_en`` and ``test_mode``
+in ``shift`` and ``capture``. Its format is given in the Alkanet-QNT
+integration notes, section Scan chain description. A check
+(``make check-scan-chains``) traces every chain in the routed netlist and
+compares it with the description. It fails on any difference, on a
+register that is on no chain and on a spare flip-flop that is on one.
 
 The SRAMs are clocked by ``clk`` without a gate. Their enables, write
 enables, addresses and data come from registers, so while the chains shift
@@ -1146,7 +1216,14 @@ of the mean.
 
 ``scan_en_out`` is driven straight from the ``scan_en`` port, ahead of the
 enable tree, and ``test_mode_out`` from ``test_mode``, so that each passes
-through a copy within 0.4 ns at SS (177.8 and 97.3 ps in run 012).
+through a copy within its share of the capture budget at SS (see Port
+budgets). From release 1.3 on the pass-through check holds both to that
+share, where it allowed 0.4 ns before. It times them on the routed
+parasitics with the 5% derate and with the port driver and load that the
+integration notes give (section Port budgets). It measured 177.8 and
+97.3 ps in run 012, 170.8 and 97.3 ps in run 018, and 170.9 and 97.3 ps
+on release 1.3 in run 019. Run with a limit of 150 ps, the check fails on
+``scan_en_out`` alone (``make check-pass-through-fault``).
 
 Crossing paths
 ~~~~~~~~~~~~~~
@@ -1531,3 +1608,559 @@ SS, TT and FF, at ``scan_en_out``, and hold +34.0, +21.3 and +14.0 ps; the
 FF figure is the scan enable behind the new hold cell. At the reset pins'
 first stages, hold at FF is +32.9 ps (``rst_n``) and +25.1 ps
 (``ring_rst_n``).
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 is built as a third ECO (``eco/eco_1_3.tcl``) on release 1.2's
+routed database. Release 1.2 has no RTL patch of its own, so release 1.1's
+patch and ``eco/release_1_3.patch`` are applied to a copy of the RTL, model
+and testbench. The ECO adds the revision field of ``ID`` (section Revision
+field) and the spare groups of the next section, and changes nothing else.
+
+In release 1.2's layout a read of ``ID`` loads 0x514E5401 into the ring
+output register. The ECO therefore puts a select in front of the D pin of
+each of ``u_ring.out_data_q[7:0]``, the low byte of that register. Each
+select is an ``AO22x1`` that passes the revision bit on a read of ``ID``
+and the old data otherwise, with one inverter shared by all eight. A read
+of ``ID`` is decoded from the packet register: ``in_valid`` is 1, bits
+47:41 and 39:32 are 0 (hop count 0, unicast, a read, not executed, address
+0x00), and the ring reset is released. The error bit is left out, because a
+read that arrives with it set still executes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Count
+     - Inputs
+   * - Decode of a read of ``ID`` (three ``AND5x1``, a ``NOR2xp33`` and
+       an ``AND4x1``)
+     - 5
+     - inverted outputs of ``in_data[47:41]``, ``in_data[39:32]`` and
+       ``in_valid``, the ring reset
+   * - Inverter of the selects
+     - 1
+     - the decode
+   * - Selects (``AO22x1``)
+     - 8
+     - the decode and its inverse, the revision bit, the old D of
+       ``out_data_q[b]``
+   * - Tie pairs (``TIEHIx1`` and ``TIELOx1``)
+     - 16
+     - none
+
+The new logic cells are named ``eco13_*``, and the tie pairs keep their
+RTL names. Each select stands at its register and each tie pair next to its
+select, in free sites, with the fill there taken out and no start cell
+moved. The configuration (``signoff/qnt_1_3.toml``) takes release 1.2's
+routed DEF as its start and keeps its ports, pins, pin order, outline,
+clock tree and placement. Its targets come from this plan and the spare
+groups. The ECO adds 795 cells, the 30 above and 765 spare cells, and the
+configuration holds the 787 of them that have a signal net, because
+sign-off counts only those. None is removed or moved, and 148 nets are
+routed again. These are the 73 new nets, the 25 that gain or lose a pin,
+and 50 nets beside the spare groups whose wires the router takes up and
+routes again to reach the new pins (run 019).
+
+Two proofs cover the function. Sign-off proves the routed netlist against
+the synthesis of the patched copy, register by register, and
+``make eco13-equiv`` proves it against the patched RTL, with the registers
+paired by function. The unused spare flip-flops drive nothing, so no
+output of either proof depends on them. Sign-off's proof passed in runs 019
+and 020, and the project's proof found release 1.3's routed netlist
+EQUIVALENT in CI on commit 40dfe75, the commit of run 020.
+
+The testbench also runs on the routed netlist
+(``make eco13-bench-netlist``), with the kit's cell models and no delays,
+so it checks function, not timing. The kit has models of its RVT cells
+only, and the L and SL cells are simulated on them. The held-data check
+binds inside the design and is not built for a flat netlist. Every test
+reads ``ID`` after reset. In runs 019 and 020 the target's test,
+``malformed``, passed on release 1.3's routed netlist and read 0x514E5413,
+and all eleven tests passed on the netlist of an earlier trial of the ECO
+(run 019). The target's fault case, the same testbench on release 1.2's
+netlist, failed on its two reads of ``ID`` alone, as it must.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 places groups of unused cells across the logic, so that a later
+functional fix can be made by a change of metal alone. Such a change keeps
+every cell in its place and redraws only wires and vias (see Metal-only
+changes below), so a respin needs new masks only above the cells. Every
+group holds the same cells, and the groups are spread so that every
+register has one within reach.
+
+Group
+~~~~~
+
+A group holds 15 cells, one tie cell and 14 spares, all of the RVT flavor
+(``*_ASAP7_75t_R``). The mix follows what the ECOs so far needed. Release
+1.1's 41 gates were AND, OR, NAND and NOR terms of two to five inputs,
+``AOI211xp5`` range checks and inverters. Release 1.2 needed hold cells,
+``HB4xp67`` twice and ``HB3xp67`` once, and release 1.3's select is an
+``AO22x1`` with an inverter. A functional fix commonly adds a missed term
+to a decode, inverts a condition, selects between two values, or adds a
+pipeline stage or a state bit, and a timing fix buffers a long net or
+repairs hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 8 46
+
+   * - Cells
+     - Cell
+     - Count
+     - Use
+   * - ``spare_gNN_tie``
+     - ``TIELOx1``
+     - 1
+     - holds every input of the group at 0
+   * - ``spare_gNN_inv0``, ``spare_gNN_inv1``
+     - ``INVx1``
+     - 2
+     - inverts a condition, or the select of the multiplexer
+   * - ``spare_gNN_nand0``, ``spare_gNN_nand1``
+     - ``NAND2xp5``
+     - 2
+     - AND and OR terms, with the inverters
+   * - ``spare_gNN_nor0``, ``spare_gNN_nor1``
+     - ``NOR2x1``
+     - 2
+     - AND and OR terms, with the inverters
+   * - ``spare_gNN_aoi``
+     - ``AOI21xp5``
+     - 1
+     - a term and its qualifier in one cell
+   * - ``spare_gNN_oai``
+     - ``OAI21xp5``
+     - 1
+     - the same in the other polarity
+   * - ``spare_gNN_xor``
+     - ``XOR2xp5``
+     - 1
+     - a compare bit, or an inversion under control
+   * - ``spare_gNN_mux``
+     - ``AO22x1``
+     - 1
+     - a 2:1 multiplexer with one of the group's inverters on its select,
+       because the kit has no multiplexer cell
+   * - ``spare_gNN_buf``
+     - ``BUFx4``
+     - 1
+     - drives a long or heavily loaded net
+   * - ``spare_gNN_hold``
+     - ``HB4xp67``
+     - 1
+     - hold repair
+   * - ``spare_gNN_ff0``, ``spare_gNN_ff1``
+     - ``SDFHx1``
+     - 2
+     - a pipeline stage or a state bit
+
+NN is the group's number in two digits from 00, and the group's tie net is
+``spare_gNN_tie_net``. The twelve gates of a group, the buffer and hold cell
+included, serve a fix of a few gates. A fix of release 1.1's size would take
+the gates of several groups and is not planned as a metal-only change. A
+spare keeps its name when a fix uses it, so the spare list of the hand-off
+views (Alkanet-QNT integration notes, section Spare cells and metal-only
+changes) stays a map of the layout.
+
+Ties and open outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input pin of a group, the flip-flops' D, SI, SE and CLK included, is
+on the group's own tie net, 32 pins on one ``TIELOx1``. No input floats,
+because a floating gate leaks and leaves its output unknown. The inputs are
+tied through a cell rather than to the rail, so that each tie is a routed
+wire above M1, and a fix frees an input by removing that wire. The rest of
+the tie net must stay connected, which LVS of the change shows. No tie net
+leaves its group, so a cut in one group never leaves an input of another
+floating, and a fix never takes a constant from a spare tie net. Every
+output pin is open, with no net, so an unused spare drives nothing and a fix
+that uses it has no wire to take off its output.
+
+The tie nets pass sign-off's fanout, capacitance and slew checks in run
+019. The ECO runs no repair on them, and a later change
+must not buffer or split one, because the group would then have a second
+tie net.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The CLK pin of a spare flip-flop is tied low, so the flip-flop is no sink
+of either clock tree. The trees keep release 1.2's load, skew and clock
+power, and sign-off's frozen check keeps the clock tree. SE and SI are tied
+low too, and the spare flip-flops are on no scan chain, so the chains and
+their description stay release 1.2's. With its clock and D constant, a
+spare flip-flop is no timing endpoint in any mode, and sign-off passes its
+constrained and clocks checks with the 102 unclocked spare flip-flops in
+run 019.
+
+An unused spare has no function, so its faults count as unused, not as
+untestable. A spare gate that a fix uses sits in logic that the chains
+test, and it is tested like any other gate.
+
+A fix that uses a spare flip-flop drives its D from the fix's logic and
+follows these rules.
+
+* Clock. CLK takes a leaf net of the clock that the new stage needs, behind
+  the clock gate that it needs, where that net runs within D_MAX of the
+  group. The new wire is routed on the clock layers (section Pins and
+  layers). The change runs the clock-tree check again against the
+  insertion and skew limits of section Clocking, writes the models'
+  insertion figures again and runs the boundary check. Its frozen table
+  names the flip-flop as an exception to the clock tree, with the reason
+  (see Metal-only changes).
+* Reset. Like every register of the design, the flip-flop has no reset
+  pin. It takes a reset gate on D with its domain's reset, made of a spare
+  gate, unless its output provably reaches no control output. The gate
+  acts only while the flip-flop's clock runs during the reset, so the
+  flip-flop must not sit behind a clock gate that the reset closes. Both
+  clocks run while a reset is asserted (section Clocks, resets and modes).
+* Hold. A group has one hold cell. A new stage that needs more takes the
+  ``HB4xp67`` of other groups within reach.
+* Scan. The flip-flop either stays off the chains, with SE and SI left
+  tied, or is spliced by metal into a chain. Off the chains it is a
+  non-scan cell, so pattern generation must treat its captured value as
+  unknown and cannot observe its D.
+* Proof. The flip-flop keeps the spare's name, so the proof of the change
+  needs a map from the new RTL register to that name.
+
+A splice is made only between two flip-flops on the same leaf clock net as
+the spare, because a flip-flop on another branch would need a lockup latch,
+and the groups have none. The spare's SI takes the net that fed the next
+flip-flop's SI, that SI moves to the spare's QN, and the spare's SE joins
+the scan enable. Because the spare inverts, the cells after it load
+inverted, and the cells before it unload inverted. The chain of each copy
+grows by one and changes its inversion from ``scan_in`` to ``scan_out``.
+In a column of eight the copies' chains run in series, so cells of the
+copies further north change polarity as well, by the rule that the
+integration notes give (section Scan chain description). The chain
+description changes with the splice, and so does the chain check, which
+fails on a spare flip-flop on a chain (see Scan test). Shift hold at FF is
+timed again after a splice.
+
+Reach and placement
+~~~~~~~~~~~~~~~~~~~
+
+Every register of release 1.2, each flip-flop and lockup latch, lies
+within D_MAX = 30 um of the tie cell of some group, measured as the
+Manhattan distance between the two cells' origins. The spare flip-flops
+and the clock gates are not counted. The cells of a group stand within a
+square of 5 um, so that its tie net stays short. D_MAX is a placement bound,
+chosen below, and not a promise that every fix meets timing.
+
+The ECO seeds one group at the centroid of the registers of each of 16
+units in which a fix is most likely: the ring node (``u_ring``), the
+configuration receiver (``u_cfg_rx``), the QP tracker
+(``u_select.u_tracker``), the selection (``u_select``), the read control
+(``u_read_ctrl``), the input port registers (the top-level ``in_*``), the
+coefficient input (``u_coef_in``), the east port registers (``u_east``)
+and each lane (``g_lane[0]`` to ``g_lane[7]``). It then adds a group at the
+register farthest from every tie cell until the rule holds. A group goes
+to the most open ground within 6 um of its point, the 2 um bin whose
+neighbourhood holds the most fill, because spare cells in crowded rows made
+the router move many wires of their neighbours (run 019). Its tie cell
+takes the run of fill nearest that bin, and each of its other cells the run
+nearest the tie cell. The fill there is taken out, and no start cell moves.
+
+The logic outside the macros covers 43,312.6 - 14,348.0 = 28,964.6 um2
+(run 018). One group reaches a square of 2 x 30 x 30 = 1,800 um2 that
+stands on a corner, so the rule needs about 17 groups where logic fills the
+core, and more where the macro rows and pair channels cut those squares.
+Of release 1.3's groups (see Totals), 16 are seeded and
+35 added. Every register lies within 29.59 um of a tie cell
+(``u_level_buf.wr_data[237]``, 29.59 um from ``spare_g38_tie``), and the
+widest group spans 4.32 um (run 019, spare check). The ECO's loop counts
+every sequential instance, so the 45 clock gates lie within 26.41 um of a
+tie cell and the 18 SRAMs within 29.83 um, which the check reports but does
+not hold to the rule.
+
+The distance is that between cell origins, and it ignores the SRAMs and
+pair channels. A route from a register to a group on the far side of an
+SRAM runs much longer than the distance, so such a group may be out of
+reach for a fix although the rule counts it.
+
+D_MAX is chosen from the cost of a metal-only connection of that length on
+a path of typical slack. The connection is taken as the existing driver, a
+wire of D to the spare, the spare, and a wire of D back to the load, in
+place of the driver's own wire of 1.5 um, the median routed net of release
+1.2.
+
+* Wire. The flow's estimate for signal wires, from the kit, is 32.3 ohm
+  and 0.173 fF per um, so 30 um is 0.97 kohm and 5.2 fF. Sign-off's
+  extraction of release 1.2 (run 018) gives 30.8 ohm and 0.164 fF per um
+  over its 5,715 signal nets longer than 20 um, and the kit gives M2 alone
+  46.2 ohm and 0.185 fF per um.
+* Slack. The typical path is the median setup slack in ``func`` at SS over
+  the 16,861 data inputs of registers on ``clk`` in run 018, 220.0 ps, and
+  release 1.3 has the same median (run 019). A quarter of them have less
+  than 147.6 ps. The scan inputs are left out, because with ``scan_en`` at
+  0 they carry no function, and the ring's data inputs have 514.1 ps at
+  least.
+* Cells. The detour was timed in the open timer at SS with the kit's RVT
+  Liberty and the 5% derate, each wire as an RC line of ten sections, for
+  four drivers: a register's QN (``SDFHx1``), ``AO32x1`` and ``NAND2xp5``,
+  common kinds in the layout, and ``INVxp33``, the weakest common one.
+
+.. list-table:: A detour of 30 um each way at SS
+   :header-rows: 1
+
+   * - Spare
+     - Spare's delay at 5.7 fF (ps)
+     - Slack lost behind a register (ps)
+     - Slack lost over the four drivers (ps)
+     - Worst slew (ps)
+   * - ``NAND2xp5``
+     - 95.9
+     - 167
+     - 147 to 233
+     - 259
+   * - ``INVx1``
+     - 74.2
+     - 143
+     - 123 to 215
+     - 264
+   * - ``BUFx4``
+     - 73.0
+     - 121
+     - 113 to 211
+     - 261
+   * - ``AO22x1``
+     - 87.7
+     - 154
+     - 146 to 230
+     - 254
+   * - ``NOR2x1``
+     - 54.3
+     - 140
+     - 123 to 236
+     - 279
+
+Behind a register and through a ``NAND2xp5``, the register's
+clock-to-output grows from 72.9 to 113.7 ps under the wire's 5.2 fF, the
+gate takes 95.9 ps, the two wires 6.7 ps, and the receiving register's
+setup grows from 42.1 to 65.8 ps with the slower edge, 167 ps in all. That
+leaves 53 ps of the typical path's 220.0 ps, and the inverter, buffer,
+NOR and multiplexer leave more. The NOR gates are ``NOR2x1`` for this
+reason: the smaller ``NOR2xp33``, of two thirds the area, lost 227 ps
+behind a register at 30 um, more than the typical path has. Behind the
+weakest driver (``INVxp33``), the ``NAND2xp5``, ``AO22x1`` and ``NOR2x1``
+spares lose 230 to 236 ps at 30 um and fit the typical path up to about
+28 um. With the extraction's wire every loss is 3 to 6% lower, and with M2
+alone 5 to 7% higher (177 ps for the ``NAND2xp5`` behind a register).
+
+The typical fix alone, a ``NAND2xp5`` behind a register, fits the typical
+path up to about 42 um, and the spares behind the weakest driver fit it up
+to about 28 um. D_MAX is chosen between the two, at 30 um. That also stays
+below the slew bound, because the kit's limit of 320 ps at every input is
+reached at about 36 um (34 um with M2 alone), where an ``INVxp33`` drives
+its wire to the group. The margin leaves room for a group's spread around
+its tie cell and for a route longer than the Manhattan distance.
+
+Because the bound rests on the median path, the nearest group does not
+serve every register. The reach report (``make report-spare-reach``) sets
+the distance from each register data input to its nearest group against
+the input's own setup slack in ``func`` at SS, and against the slack that a
+``NAND2xp5`` behind a register loses on a detour of that distance each way,
+interpolated between the lengths that the detour was timed at. In run 019
+the nearest group serves 14,454 of the 16,861 data inputs on ``clk``
+(85.7%) and every one of the 1,565 on ``ring_clk``.
+
+.. list-table:: Data inputs on ``clk`` that the nearest group serves (run 019)
+   :header-rows: 1
+
+   * - Unit
+     - Served
+   * - ``u_cost``
+     - 61.3%
+   * - ``g_lane[0]`` to ``g_lane[7]``
+     - 78.7 to 86.3%
+   * - ``u_select``
+     - 80.9%
+   * - ``u_read_ctrl``
+     - 83.9%
+   * - ``u_weight``
+     - 86.6%
+   * - ``u_coef_in``
+     - 98.4%
+   * - ``u_east``
+     - 99.3%
+   * - ``u_ring``, ``u_cfg_rx``, ``u_level_buf``, ``u_cand_buf`` and the
+       top-level registers
+     - 100%
+
+An input that its nearest group does not serve cannot take such a fix in
+metal alone, and sign-off times every fix that is made.
+
+Fixes near the QP tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The QP tracker (``u_select.u_tracker``) closes the one-cycle QP loop
+(section QP tracking). Its 813 registers spread over x = 1.2 to 75.8 um and
+y = 87.2 to 114.8 um. Ten groups, with 20 spare flip-flops, lie within
+D_MAX of some tracker register, and two of them (``spare_g02`` and
+``spare_g05``, with 4 flip-flops) within D_MAX of the tracker's centroid
+(reach report, run 019). Four limits follow.
+
+* A register inside the one-cycle loop adds a cycle to the loop, which is
+  a change of function and of the architecture, not a metal-only fix.
+* A register as wide as a QP (7 bits, -12 to 63) takes the flip-flops of
+  four groups and a reset gate for each bit, and only two groups stand
+  within D_MAX of the centroid.
+* A stage added on the path of the result record takes one of the cycles
+  that the record's latency chain leaves of its bound (section Port
+  budgets).
+* The tracker's tightest inputs cannot take a detour within their slack.
+  The least margin among its inputs is -78.5 ps, at
+  ``u_select.u_tracker.above_qp[6]``, whose slack is 55.5 ps and whose
+  nearest group stands 22.0 um away.
+
+No trial metal-only change of the tracker has been made, so no routed fix
+shows what does fit there.
+
+Checking the groups
+~~~~~~~~~~~~~~~~~~~
+
+``make check-spares`` checks the groups and the revision field from the
+routed DEF alone, with the kit's LEF sizes and its Liberty at TT and SS.
+It sorts every cell whose name begins with ``spare_`` into group and role
+by its name. The groups must run from ``spare_g00`` without a gap, and each
+must hold exactly the 15 roles of the table in section Group, with their
+masters in any Vt flavor, every cell placed and all of them inside the
+square of section Reach and placement. Each group's tie net must have its
+own ``TIELOx1`` as its one driver and reach every input pin of the group's
+spares and no other pin, port or group, and no output pin of a spare may
+have a net.
+
+A register, for the reach rule, is every placed standard cell whose Liberty
+cell holds a flip-flop or a latch, so the lockup latches count and the
+clock gates, whose Liberty cells hold a state table, do not. The SRAMs and
+the spare flip-flops do not count either. The check measures each
+register's origin, the lower-left corner of its placed outline, against the
+origin of every tie cell, and reports the largest distance of the clock
+gates and SRAMs as well.
+
+For the revision field, each bit must have its ``TIEHIx1`` and
+``TIELOx1`` in one row, abutted or at most two sites apart, and exactly one
+of the two outputs must drive a net with loads, with no other driver on
+that net. The check reads the field from these nets and compares it with
+its own expected value (``SPARES_REVISION``, 0x13 for release 1.3). It then
+compares the ECO's list of groups with the layout, group by group. A line
+of the DEF, LEF or list that it cannot read, or a master that is missing
+from the LEF or Liberty, fails the check.
+
+``make check-spares-fault`` removes one whole group, cells and tie net,
+from a copy of the DEF, once the first group and once the last, and passes
+only if the check fails on each copy for a reason of the layout itself. In
+run 019 the check and its fault case passed, and the check read the
+revision field as expected. A copy with two tie nets joined has not been
+tried. The check takes no list of the spares that a fix has used, and every
+used spare breaks its rules, so a metal-only change must teach it which
+spares the fix took.
+
+Totals
+~~~~~~
+
+A group's area is the sum of its cells' areas, which the kit's Liberty and
+LEF agree on. A group's leakage is the sum over its cells of the mean of
+the Liberty's leakage states that the tied inputs allow, as the spare check
+computes it. A spare flip-flop's stored state is unknown, so both values of
+its output count equally. Leakage at FF was not computed. In run 019 the
+groups take 89.973 um2, 0.208% of the core, and leak 938.0 nW at SS and
+78.6 nW at TT. The macro's leakage is sign-off's, which measures power at
+SS only.
+
+Sign-off's cell area counts no fill, decap or tap cell, and its utilization
+is the area of the cells, taps and SRAMs over the core, for release 1.2
+(13,188.6 + 172.3 + 14,348.0) / 43,312.6, with 172.3 um2 of taps. The
+fill that the ECO takes out under its cells is filler cells only, because
+the layout has no decap cells. Sign-off's static drop is the same on
+release 1.3 as on release 1.2 (run 019).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A group
+     - Release 1.2 (run 018)
+     - Release 1.3 (run 020)
+   * - Spare groups
+     - 1
+     - none
+     - 51
+   * - Spare cells
+     - 15
+     - none
+     - 765
+   * - Placed cells
+     - 15
+     - 85,745
+     - 86,540
+   * - Cell area without fill, decap and taps (um2)
+     - 1.764
+     - 13,188.6
+     - 13,280.9
+   * - Utilization
+     - n/a
+     - 64.0%
+     - 64.2%
+   * - Leakage at SS
+     - 18.39 nW
+     - 3.420 mW
+     - 3.421 mW
+   * - Leakage at TT
+     - 1.54 nW
+     - not measured
+     - not measured
+   * - Leakage at FF
+     - not computed
+     - not measured
+     - not measured
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change keeps every cell, fill included, with its master and
+place, and changes only wires and vias. On ASAP7 the cells carry their own
+M1: every pin and the cells' inner wiring are M1 shapes of the cell, and
+the scan flip-flops, lockup latches and clock gates also carry V1 and M2
+shapes of their own. The rails run on M1 and M2, and the flow routes
+signals on M2 to M7 and clocks on M4 to M7 (section Pins and layers). A
+metal-only change may therefore add and remove routing on M2 to M7 and the
+vias V1 to V6. A route reaches a pin through V1 onto its M1 shape, or on
+M2 where the pin has an M2 shape of its own, as the D, SE and SI pins of
+the scan flip-flop do. The change never alters M1, a shape inside a cell,
+a rail, the power grid or a pin, and it renews the masks of V1 to M7 only,
+because M8 and M9 hold only the grid.
+
+A fix takes its cells from the groups within D_MAX of the registers that it
+touches, frees each input that it uses by removing its wire to the tie
+net, and routes. The same change writes the new release's number into the
+revision field (section Revision field).
+
+The sign-off configuration of such a change takes the released layout's
+DEF as its start, and its frozen table keeps the base layers on top of
+what the ECOs kept. A fix that clocks a spare flip-flop names it as an
+exception, with its reason (see Spare flip-flops), as in this example:
+
+.. code-block:: toml
+
+   [frozen]
+   keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+   layers = ["M1", "M8", "M9"]
+   except = ["spare_g05_ff0"]
+   reason = "spare flip-flop clocked from a leaf net of clk as the new stage of the fix"
+
+The base layers are the same cells in the same places, fill included, and
+every shape on M1, which holds the pins and the rails, and on M8 and M9,
+which hold only the grid. V1 is not a base layer, because every fix reaches
+its pins through it. The grid's rails on M2, its straps below M8 and its
+via stacks (section Power grid) lie on layers that a fix routes on, so the
+frozen check does not hold them, and only LVS and sign-off's grid and drop
+checks of the change would show a fault there. The targets are none added,
+removed, moved or resized, and the nets routed again that the fix's plan
+counts.

@@ -9,8 +9,9 @@ the worst hold slack over every corner.
 
 ``signoff.csv`` is generated: the whole sign-off writes it when run with
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
-figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), and
-run 018 those of release 1.0 (``qnt``) and release 1.2 (``qnt-1.2``).
+figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
+018 those of release 1.2 (``qnt-1.2``), and run 020 those of release 1.0
+(``qnt``) and release 1.3 (``qnt-1.3``).
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,22 @@ run 018 those of release 1.0 (``qnt``) and release 1.2 (``qnt-1.2``).
      - 0 judged, 0 router violations
      - 13,189
      - ``018-release-1.2.rst``
+   * - 019
+     - release 1.3's ECO trials and first sign-off of release 1.3 (30
+       checks pass, record waits for the release run)
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,281
+     - ``019-release-1.3-trials.rst``
+   * - 020
+     - sign-off (SIGNOFF PASS) of release 1.0 and release 1.3
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,281
+     - ``020-release-1.3.rst``
