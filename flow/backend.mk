@@ -66,12 +66,14 @@ check-clock-tree: $(FLOW_DIR)/eco.odb
 SCAN_SHIFT_DIR ?= build/backend/scan_shift
 check-scan-shift: $(FLOW_DIR)/final.odb
 	python3 checks/scan_shift/run.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/stitch_chains.txt \
-	  --work $(SCAN_SHIFT_DIR) --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
+	  --work $(SCAN_SHIFT_DIR) --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS) \
+	  $(if $(SPARES_PLAN),--plan $(SPARES_PLAN))
 
 # load, capture and unload every scan chain of the final netlist
 SCAN_CAPTURE_DIR ?= build/backend/scan_capture
 scan_capture_run = python3 checks/scan_capture/run.py --netlist $(FLOW_DIR)/final.v \
-  --chains $(FLOW_DIR)/stitch_chains.txt --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS)
+  --chains $(FLOW_DIR)/stitch_chains.txt --verilate "$(SIM_VERILATE)" --threads $(FLOW_THREADS) \
+  $(if $(SPARES_PLAN),--plan $(SPARES_PLAN))
 
 check-scan-capture: $(FLOW_DIR)/final.odb
 	$(scan_capture_run) --work $(SCAN_CAPTURE_DIR)

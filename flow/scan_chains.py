@@ -8,6 +8,11 @@ import os
 import re
 import sys
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "checks", "spares"))
+
+from plan import PlanError, read_plan, used_flops  # noqa: E402
+
 FORMAT = "qnt-scan-chains"
 FORMAT_VERSION = 1
 SCAN_ENABLE_PORT = "scan_en"
@@ -179,7 +184,12 @@ def classify(name, liberty, cache):
     pins = cell["pins"]
     inputs = [pin for pin, attributes in pins.items() if attributes.get("direction") == "input"]
     outputs = [pin for pin, attributes in pins.items() if attributes.get("direction") == "output"]
-    kind = {"kind": "other", "inputs": inputs, "outputs": outputs}
+    kind = {"kind": "other", "inputs": inputs, "outputs": outputs, "sequential": bool(cell["ff"] or cell["latch"]),
+            "constant": None}
+    if not inputs and len(outputs) == 1 and "function" in pins[outputs[0]]:
+        function = parse_expression(pins[outputs[0]]["function"])
+        if function[0] == "const":
+            kind["constant"] = function[1]
 
     # scan flop: a scan input that the scan enable selects, and its clock edge
     if cell["ff"]:
@@ -328,6 +338,7 @@ class Layout:
         self.nets = nets
         self.liberty = liberty
         self.kinds = {}
+        self.non_scan = set()
         self.pin_net = {}
         for net, connections in nets.items():
             for instance, pin in connections:
@@ -360,7 +371,8 @@ class Layout:
                 continue
             kind = self.kind(instance)
             if kind["kind"] == "scan_flop" and pin == kind["scan_in"]:
-                targets.append((instance, pin, inverted))
+                if instance not in self.non_scan:
+                    targets.append((instance, pin, inverted))
             elif kind["kind"] == "latch" and pin == kind["data"]:
                 targets.append((instance, pin, inverted))
             elif kind["kind"] == "buffer" and pin == kind["input"]:
@@ -457,6 +469,45 @@ def trace_chain(layout, chain, scan_enable_inverted):
     }
 
 
+def off_chain_flops(layout, chains, planned):
+    # A flop on no chain is left out when SI, SE and CLK are all on tie
+    # nets, as a free spare is, or when the plan puts it to use. Any other
+    # is an error.
+    on_chain = {cell["instance"] for chain in chains for cell in chain["cells"]}
+    on_chain |= {chain["lockup"]["instance"] for chain in chains}
+    tied = []
+    non_scan = []
+    connected = {instance for instance, _ in layout.pin_net}
+    for instance, master in sorted(layout.masters.items()):
+        if instance not in connected:
+            continue
+        kind = layout.kind(instance)
+        if not kind["sequential"] or instance in on_chain:
+            if instance in planned:
+                raise DescriptionError(f"{instance}, which the plan puts to use, is on a chain")
+            continue
+        pins = [kind.get(pin) for pin in ("scan_in", "scan_enable", "clock")]
+        drivers = [layout.driver(layout.pin_net.get((instance, pin))) if pin else None for pin in pins]
+        if all(driver and driver[0] != "PIN" and layout.kind(driver[0])["constant"] is not None
+               for driver in drivers):
+            if instance in planned:
+                raise DescriptionError(f"{instance}, which the plan puts to use, is still tied off")
+            tied.append(instance)
+            continue
+        if instance not in planned:
+            raise DescriptionError(f"{instance} ({master}) is on no chain, is not tied off and is not "
+                                   "a spare flop of the plan")
+        clock, clock_inverted = layout.source(instance, kind["clock"])
+        edge = kind.get("edge", "rising")
+        if clock_inverted:
+            edge = "falling" if edge == "rising" else "rising"
+        non_scan.append({"instance": instance, "cell": master, "clock": clock, "edge": edge, "state": "unknown"})
+    missing = sorted(set(planned) - {cell["instance"] for cell in non_scan})
+    if missing:
+        raise DescriptionError(f"the plan puts {missing[0]} to use, which is no flop of the layout on its own clock")
+    return non_scan, tied
+
+
 def compact_json(value, indent=""):
     # Write each object or list that holds no other on one line, so that
     # every cell has a line of its own.
@@ -471,7 +522,7 @@ def compact_json(value, indent=""):
     return "[\n" + ",\n".join(lines) + f"\n{indent}]"
 
 
-def write_description(path, chains, scan_enable):
+def write_description(path, chains, non_scan, scan_enable):
     # The tester's levels and clocks follow the test procedure. Only the
     # level of scan_en comes from the layout.
     description = {
@@ -486,6 +537,7 @@ def write_description(path, chains, scan_enable):
                         "pattern_inputs": ["rst_n", "ring_rst_n"], "period_ns": 5.0},
         },
         "chains": chains,
+        "non_scan_cells": non_scan,
     }
     with open(f"{path}.new", "w") as stream:
         stream.write(compact_json(description) + "\n")
@@ -497,15 +549,18 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True, help="stitch list: scan_in scan_out clock length")
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--plan", help="plan of a metal-only change whose spare flops are on no chain")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
+        planned = set(used_flops(read_plan(args.plan))) if args.plan else set()
         stitch = read_stitch(args.chains)
         liberty = read_liberty(args.liberty)
         print(f"views: scan chains, {len(liberty)} Liberty cells, reading {args.def_path}", flush=True)
         masters, nets = read_def(args.def_path)
         layout = Layout(masters, nets, liberty)
+        layout.non_scan = planned
 
         # scan_en value that selects the scan inputs
         enable_net = layout.port_net.get(SCAN_ENABLE_PORT)
@@ -525,12 +580,19 @@ def main():
             chains.append(traced)
             print(f"views: chain {traced['scan_in']:13} -> {traced['scan_out']:14} on {traced['clock']:8} "
                   f"{traced['length']:5} cells, lockup {traced['lockup']['instance']}", flush=True)
-        write_description(args.out, chains, 1 - enable_inverted)
-    except DescriptionError as error:
+
+        # flops on no chain
+        non_scan, tied = off_chain_flops(layout, chains, planned)
+        for cell in non_scan:
+            print(f"views: non-scan cell {cell['instance']} on the {cell['edge']} edge of {cell['clock']}, "
+                  "unknown to pattern generation", flush=True)
+        print(f"views: {len(tied)} tied-off spare flops and {len(non_scan)} non-scan cells on no chain", flush=True)
+        write_description(args.out, chains, non_scan, 1 - enable_inverted)
+    except (DescriptionError, PlanError) as error:
         print(f"views: scan chains FAIL {error}")
         sys.exit(1)
     total = sum(chain["length"] for chain in chains)
-    print(f"views: wrote {args.out}, {len(chains)} chains of {total} scan flops")
+    print(f"views: wrote {args.out}, {len(chains)} chains of {total} scan flops, {len(non_scan)} non-scan cells")
 
 
 if __name__ == "__main__":

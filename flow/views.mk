@@ -58,11 +58,13 @@ $(VIEWS_DIR)/qnt.lef $(VIEWS_DIR)/qnt.v &: $(views_inputs)
 	  flow/views.tcl > /dev/null || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
 	@grep -h '^views: ' $(VIEWS_DIR)/abstract.log
 
-# spare list and routed layout of a release with spare groups, for planning
-# a metal-only change
-$(VIEWS_DIR)/qnt_spares.txt: $(FLOW_DIR)/final.odb
+# Write the spare list and copy the routed layout of a release with spare
+# groups, for planning a metal-only change. The list takes each cell's state
+# from the layout and the function of a used cell from the change's plan.
+$(VIEWS_DIR)/qnt_spares.txt: $(FLOW_DIR)/final.odb flow/spare_list.py checks/spares/plan.py $(SPARES_PLAN)
 	@mkdir -p $(VIEWS_DIR)
-	cp $(FLOW_DIR)/spares.txt $@
+	@python3 flow/spare_list.py --def $(FLOW_DIR)/final.def --list $(SPARES_LIST) \
+	  $(if $(SPARES_PLAN),--plan $(SPARES_PLAN)) --out $@
 
 $(VIEWS_DIR)/qnt.def: $(FLOW_DIR)/final.odb
 	@mkdir -p $(VIEWS_DIR)
@@ -70,10 +72,11 @@ $(VIEWS_DIR)/qnt.def: $(FLOW_DIR)/final.odb
 
 # scan chains for pattern generation, traced in the routed layout
 SCAN_CHAINS_LIBERTY ?= $(ASAP7_SS_LIBS) $(ASAP7_MACRO_LIBS)
-$(VIEWS_DIR)/qnt_scan_chains.json: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stitch_chains.txt flow/scan_chains.py
+$(VIEWS_DIR)/qnt_scan_chains.json: $(FLOW_DIR)/final.odb $(FLOW_DIR)/stitch_chains.txt flow/scan_chains.py \
+  checks/spares/plan.py $(SPARES_PLAN)
 	@mkdir -p $(VIEWS_DIR)
 	@python3 flow/scan_chains.py --def $(FLOW_DIR)/final.def --chains $(FLOW_DIR)/stitch_chains.txt \
-	  --liberty $(SCAN_CHAINS_LIBERTY) --out $@
+	  --liberty $(SCAN_CHAINS_LIBERTY) --out $@ $(if $(SPARES_PLAN),--plan $(SPARES_PLAN))
 
 # each mode's constraints as the chip reads them, on the slow corner's wires
 define views_constraints

@@ -16,8 +16,10 @@ sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "checks", "scan_shift"))
+sys.path.insert(0, os.path.join(ROOT, "checks", "spares"))
 
 from justify import Justifier, liberty_files, read_functions  # noqa: E402
+from plan import PlanError, read_plan, used_flops  # noqa: E402
 from scan_netlist import CHAINS, NetlistError, check_models, dut_instance, model_files, read_chains, \
     simulation_netlist, top_module, top_ports  # noqa: E402
 
@@ -114,13 +116,22 @@ class Netlist:
         return None
 
 
-def order_chains(netlist, chains):
+def order_chains(netlist, chains, planned):
     flops = [name for name, (cell, _) in netlist.cells.items() if SCAN_FLOP.fullmatch(cell)]
     following = {}
     first = {}
     scan_in_inverted = {}
     netlist.off_chain = []
+    netlist.non_scan = []
+    missing = sorted(planned - set(flops))
+    if missing:
+        raise NetlistError(f"the plan puts {missing[0]} to use, which is no scan flop of the netlist")
     for flop in flops:
+        # A spare flop that the plan puts to use takes its SI from logic and
+        # sits on no chain, so its value is unknown in every pattern.
+        if flop in planned:
+            netlist.non_scan.append(flop)
+            continue
         _, source, inverted = netlist.trace_back(netlist.pins[flop]["SI"])
         if source is None:
             raise NetlistError(f"the SI pin of {flop} has no driver")
@@ -168,9 +179,10 @@ def order_chains(netlist, chains):
         ordered.append({"name": f"{scan_in} -> {scan_out}", "flops": chain, "links": links,
                         "in": scan_in_inverted[scan_in], "out": inverted})
     stitched = sum(len(chain["flops"]) for chain in ordered)
-    if stitched + len(netlist.off_chain) != len(flops):
-        raise NetlistError(f"the chains hold {stitched} of the {len(flops) - len(netlist.off_chain)} scan flops"
-                           f" that are not tied off")
+    left_out = len(netlist.off_chain) + len(netlist.non_scan)
+    if stitched + left_out != len(flops):
+        raise NetlistError(f"the chains hold {stitched} of the {len(flops) - left_out} scan flops"
+                           f" that are neither tied off nor spare flops of the plan")
     return ordered
 
 
@@ -257,7 +269,7 @@ def directed_groups(netlist, ordered, flops, gates):
         def leaf_value(net, source):
             if source is None:
                 return ("fixed", CAPTURE_LEVELS[net]) if net in CAPTURE_LEVELS else ("unknown",)
-            if SCAN_FLOP.fullmatch(netlist.cells[source[0]][0]) and source[1] == "QN" \
+            if source[0] in domain and source[1] == "QN" \
                     and (capture_clock == "clk" or domain[source[0]] == "ring_clk"):
                 return ("flop",)
             return ("unknown",)
@@ -408,6 +420,7 @@ def main():
     parser.add_argument("--wall", type=int, default=600, help="seconds the simulation may run")
     parser.add_argument("--fault-se-flop", help="tie the SE pin of this scan flop high in the copy")
     parser.add_argument("--fault-hold-scan-en", action="store_true", help="leave scan_en high through capture")
+    parser.add_argument("--plan", help="plan of a metal-only change, whose spare flops are on no chain")
     args = parser.parse_args()
     start = time.time()
 
@@ -416,6 +429,7 @@ def main():
         if not os.path.exists(path):
             fail(f"missing {path}")
     try:
+        planned = set(used_flops(read_plan(args.plan))) if args.plan else set()
         chains = read_chains(args.chains)
         with open(args.netlist) as stream:
             netlist_text = simulation_netlist(stream.read())
@@ -423,13 +437,15 @@ def main():
         models = model_files(ROOT)
         check_models(body, models)
         netlist = Netlist(body, models)
-        ordered = order_chains(netlist, chains)
-    except NetlistError as error:
+        ordered = order_chains(netlist, chains, planned)
+    except (NetlistError, PlanError) as error:
         fail(str(error))
     flops = [flop for chain in ordered for flop in chain["flops"]]
     gates = sorted(name for name, (cell, _) in netlist.cells.items() if CLOCK_GATE.fullmatch(cell))
     print(f"scan_capture: {len(flops)} scan flops in {CHAINS} chains of {args.netlist}"
-          + (f", {len(netlist.off_chain)} tied-off spare flops on no chain" if netlist.off_chain else ""))
+          + (f", {len(netlist.off_chain)} tied-off spare flops on no chain" if netlist.off_chain else "")
+          + (f", {len(netlist.non_scan)} spare flops of the plan on no chain, unknown in every pattern"
+             f" ({', '.join(sorted(netlist.non_scan))})" if netlist.non_scan else ""))
     os.makedirs(args.work, exist_ok=True)
 
     # tie one flop's SE high in the copy

@@ -3,9 +3,15 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import time
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "spares"))
+
+from plan import PlanError, read_plan, used_flops  # noqa: E402
 
 # Cell families of the kit by name. The check reads no Liberty, so that it
 # does not share its view of the cells with the generator of the description.
@@ -17,6 +23,7 @@ INVERTER = re.compile(r"(INV|CKINV)\w*")
 CLOCK_GATE = re.compile(r"ICG\w*")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 SPARE_FLOP = r"spare_g\d+_ff\d+"
+TIE = re.compile(r"TIE(HI|LO)\w*")
 
 # The test procedure holds test_mode at 1 in shift and capture. It opens the
 # reset bypass, which the netlist alone does not show.
@@ -156,6 +163,7 @@ class Netlist:
             self.ports, self.instances, aliases = read_netlist(path)
         except (IndexError, ValueError):
             raise CheckError(f"cannot parse {path}, which ends early or is not a flat gate netlist") from None
+        self.non_scan = set()
         self.root = {}
         for left, right in aliases:
             self.root[self.find(left)] = self.find(right)
@@ -222,7 +230,8 @@ class Netlist:
             for name, pin in self.connections.get(net, []):
                 cell_role = role(self.instances[name][0])
                 if cell_role == "scan_flop" and pin == "SI":
-                    found.append((name, pin, inverted))
+                    if name not in self.non_scan:
+                        found.append((name, pin, inverted))
                 elif cell_role == "latch" and pin == "D":
                     found.append((name, pin, inverted))
                 elif cell_role == "stage" and not CLOCK_GATE.fullmatch(family(self.instances[name][0])) \
@@ -232,6 +241,17 @@ class Netlist:
                     if output is not None:
                         pending.append((output, inverted ^ flip))
         return found
+
+
+def tied(netlist, instance, pin):
+    net = netlist.net(instance, pin)
+    if net is None:
+        return False
+    try:
+        source, _ = netlist.driver(net)
+    except CheckError:
+        return False
+    return source != "port" and bool(TIE.fullmatch(family(netlist.instances[source][0])))
 
 
 def trace(netlist, scan_in):
@@ -290,6 +310,8 @@ def load_description(path):
         require(chain["lockup"], ("instance", "cell", "transparent", "d_inverted", "q_inverted"), f"{where} lockup")
         for position, cell in enumerate(chain["cells"]):
             require(cell, ("instance", "cell", "si_inverted", "qn_inverted"), f"{where} cells[{position}]")
+    for position, cell in enumerate(description.get("non_scan_cells", [])):
+        require(cell, ("instance", "cell", "clock", "edge", "state"), f"{path} non_scan_cells[{position}]")
     return description
 
 
@@ -375,13 +397,16 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--description", required=True)
     parser.add_argument("--spare-flops", default=SPARE_FLOP, help="names of spare flops, which are on no chain")
+    parser.add_argument("--plan", help="plan of a metal-only change, whose spare flops are non-scan cells")
     args = parser.parse_args()
     start = time.time()
 
     try:
+        planned = set(used_flops(read_plan(args.plan))) if args.plan else set()
         description = load_description(args.description)
         print(f"scan_chains: {len(description['chains'])} chains described in {args.description}", flush=True)
         netlist = Netlist(args.netlist)
+        netlist.non_scan = planned
         print(f"scan_chains: {len(netlist.instances)} instances in {args.netlist}, read in "
               f"{time.time() - start:.1f} s", flush=True)
         problems = []
@@ -431,24 +456,52 @@ def main():
             problems.append(f"capture pulses {', '.join(capture_clocks)}, the chains need each of "
                             f"{', '.join(sorted(chain_clocks))} once")
 
-        # every register on a chain, spare flops on none
+        # Every register is on a chain, except the spare flops. A free spare
+        # has SI, SE and CLK on tie cells; one that the plan puts to use is
+        # a non-scan cell of the description, on its clock.
         spare = re.compile(args.spare_flops)
         spares = []
+        used = []
         off_chain = []
+        described = {cell["instance"]: cell for cell in description.get("non_scan_cells", [])}
         for name, (cell, _) in netlist.instances.items():
             if not REGISTER.match(family(cell)):
                 continue
-            if spare.fullmatch(name):
-                spares.append(name)
-                if name in on_chain:
-                    problems.append(f"spare flop {name} is on chain {on_chain[name]}")
-            elif name not in on_chain:
-                off_chain.append(f"{name} ({family(cell)})")
+            if not spare.fullmatch(name):
+                if name not in on_chain:
+                    off_chain.append(f"{name} ({family(cell)})")
+                continue
+            spares.append(name)
+            if name in on_chain:
+                problems.append(f"spare flop {name} is on chain {on_chain[name]}")
+                continue
+            if name not in planned:
+                loose = [pin for pin in ("SI", "SE", "CLK") if not tied(netlist, name, pin)]
+                if loose:
+                    problems.append(f"spare flop {name} has {', '.join(loose)} off its tie cell and is in no plan")
+                continue
+            used.append(name)
+            clock, inverted = netlist.origin(name, "CLK")
+            edge = SCAN_FLOP_EDGE[family(cell)[:4]]
+            if inverted:
+                edge = "falling" if edge == "rising" else "rising"
+            listed = described.get(name)
+            if listed is None:
+                problems.append(f"non-scan cell {name} of the plan is not in the description")
+            elif (listed["cell"], listed["clock"], listed["edge"], listed["state"]) != (cell, clock, edge, "unknown"):
+                problems.append(f"non-scan cell {name} is {cell} on the {edge} edge of {clock}, described "
+                                f"{listed['cell']} on the {listed['edge']} edge of {listed['clock']}, "
+                                f"state {listed['state']}")
+        for name in sorted(set(described) - set(used)):
+            problems.append(f"non-scan cell {name} of the description is no spare flop that the plan puts to use")
+        for name in sorted(planned - set(spares)):
+            problems.append(f"spare flop {name} of the plan is not in the netlist")
         if off_chain:
             problems.append(f"{len(off_chain)} registers on no chain: {', '.join(off_chain[:DETAIL_LIMIT])}")
         spares_on_chain = sum(name in on_chain for name in spares)
-        print(f"scan_chains: {len(spares)} spare flops, {spares_on_chain or 'none'} on a chain", flush=True)
-    except CheckError as error:
+        print(f"scan_chains: {len(spares)} spare flops, {spares_on_chain or 'none'} on a chain, "
+              f"{len(used)} used as non-scan cells" + (f" ({', '.join(sorted(used))})" if used else ""), flush=True)
+    except (CheckError, PlanError) as error:
         print(f"check: FAIL {error}")
         sys.exit(1)
     except (KeyError, TypeError, AttributeError) as error:
@@ -465,7 +518,8 @@ def main():
         sys.exit(1)
     print(f"check: PASS {len(description['chains'])} chains of {flops} flops in {args.netlist} as described: "
           f"order, clocks, inversion, lockup latches and test levels; "
-          f"{f'{len(spares)} spare flops on no chain' if spares else 'no spare flops'}; {time.time() - start:.1f} s")
+          f"{f'{len(spares)} spare flops on no chain' if spares else 'no spare flops'}"
+          f"{f', {len(used)} of them non-scan cells as described' if used else ''}; {time.time() - start:.1f} s")
 
 
 if __name__ == "__main__":

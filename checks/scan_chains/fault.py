@@ -8,16 +8,29 @@ import sys
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chain", required=True, help="scan input of the chain to change")
-    parser.add_argument("--index", type=int, required=True, help="position in the chain's cells")
+    parser.add_argument("--chain", help="scan input of the chain to change")
+    parser.add_argument("--index", type=int, help="position in the chain's cells")
     parser.add_argument("--swap", action="store_true", help="swap the cell with the next one")
     parser.add_argument("--flip", action="store_true", help="invert the cell's recorded inversion")
+    parser.add_argument("--drop-non-scan", metavar="INSTANCE", help="leave this non-scan cell out")
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()
 
     with open(args.source) as stream:
         description = json.load(stream)
+
+    # leave one non-scan cell out
+    if args.drop_non_scan:
+        kept = [cell for cell in description.get("non_scan_cells", []) if cell["instance"] != args.drop_non_scan]
+        if len(kept) + 1 != len(description.get("non_scan_cells", [])):
+            print(f"scan_chains: FAIL no non-scan cell {args.drop_non_scan} to leave out")
+            sys.exit(1)
+        description["non_scan_cells"] = kept
+        print(f"scan_chains: fault, non-scan cell {args.drop_non_scan} left out")
+        with open(args.target, "w") as stream:
+            json.dump(description, stream, indent=1)
+        return
     chains = [chain for chain in description["chains"] if chain["scan_in"] == args.chain]
     if len(chains) != 1 or not 0 <= args.index < len(chains[0]["cells"]) - 1 or args.swap == args.flip:
         print(f"scan_chains: FAIL cannot make the fault at cells[{args.index}] of chain {args.chain}")

@@ -16,6 +16,10 @@ from scan_netlist import NetlistError, check_models, dut_instance, model_files, 
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "checks", "spares"))
+
+from plan import PlanError, read_plan, used_flops  # noqa: E402
+
 DRIVEN = {"clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en", "test_mode", "scan_in", "scan_in_ring"}
 
 
@@ -33,37 +37,49 @@ def main():
     parser.add_argument("--verilate", required=True, help="simulator command that takes Verilator's options")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plan", help="plan of a metal-only change, whose spare flops are on no chain")
     args = parser.parse_args()
 
     for path in (args.netlist, args.chains):
         if not os.path.exists(path):
             fail(f"missing {path}")
     try:
+        planned = set(used_flops(read_plan(args.plan))) if args.plan else set()
         chains = read_chains(args.chains)
         with open(args.netlist) as stream:
             netlist = simulation_netlist(stream.read())
         body = top_module(netlist)
         models = model_files(ROOT)
         check_models(body, models)
-    except NetlistError as error:
+    except (NetlistError, PlanError) as error:
         fail(str(error))
     os.makedirs(args.work, exist_ok=True)
 
-    # A spare flop has SI, SE and CLK on tie-cell nets, so it never shifts and
-    # sits on no chain.
+    # A free spare flop has SI, SE and CLK on tie-cell nets, so it never
+    # shifts and sits on no chain. A spare flop that the plan puts to use is
+    # clocked but on no chain either.
     tie_nets = {match.group(1).strip() for match in
                 re.finditer(r"^\s*TIE(?:HI|LO)\w+\s+\S+\s*\(\s*\.[HL]\(([^)]*)\)", netlist, re.M)}
     flops = 0
     tied = 0
-    for match in re.finditer(r"^\s*SDFH\w+\s+\S+\s*\((.*?)\);", netlist, re.M | re.S):
-        pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", match.group(1)))
+    used = []
+    for match in re.finditer(r"^\s*SDFH\w+\s+(\S+)\s*\((.*?)\);", netlist, re.M | re.S):
+        name = match.group(1).lstrip("\\")
+        pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", match.group(2)))
         if all(pins.get(pin, "").strip() in tie_nets for pin in ("SI", "SE", "CLK")):
+            if name in planned:
+                fail(f"{name}, which the plan puts to use, is still tied off")
             tied += 1
+        elif name in planned:
+            used.append(name)
         else:
             flops += 1
+    if len(used) != len(planned):
+        fail(f"the plan puts {', '.join(sorted(planned - set(used)))} to use, which the netlist lacks")
     stitched = sum(chain[3] for chain in chains.values())
     print(f"scan_shift: {flops} scan flops in {args.netlist}, {stitched} in the chains"
-          + (f", {tied} tied-off spare flops on no chain" if tied else ""))
+          + (f", {tied} tied-off spare flops on no chain" if tied else "")
+          + (f", {len(used)} spare flops of the plan on no chain ({', '.join(sorted(used))})" if used else ""))
     if flops == 0 or flops != stitched:
         fail(f"the chains hold {stitched} flops and the netlist {flops}")
     sim_netlist = os.path.join(args.work, "netlist.v")

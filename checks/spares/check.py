@@ -4,9 +4,16 @@
 import argparse
 import gzip
 import itertools
+import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+# keep the checkout free of compiled modules
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from plan import PlanError, read_plan, signal_kind  # noqa: E402
 
 ROLES = {
     "tie": "TIELOx1",
@@ -467,11 +474,25 @@ def read_list(path):
                 x, y = float(words[1]), float(words[2])
             except ValueError:
                 raise Unparsed(f"{path}:{number}: no tie origin in {text[:120]}") from None
-            cells = [word for word in words[3:] if SPARE_CELL.match(word)]
-            seed = " ".join(word for word in words[3:] if not SPARE_CELL.match(word))
-            if words[0] in groups or not cells or not seed:
+            # A cell of a later list carries its state, as cell:free or
+            # cell:used:function.
+            cells = []
+            states = {}
+            seed = []
+            for word in words[3:]:
+                cell, _, state = word.partition(":")
+                if not SPARE_CELL.match(cell):
+                    seed.append(word)
+                    continue
+                cells.append(cell)
+                if state:
+                    kind, _, function = state.partition(":")
+                    if (kind, bool(function)) not in (("free", False), ("used", True)):
+                        raise Unparsed(f"{path}:{number}: state of {cell} is '{state}'")
+                    states[cell] = (kind, function or None)
+            if words[0] in groups or not cells or not seed or (states and len(states) != len(cells)):
                 raise Unparsed(f"{path}:{number}: {text[:120]}")
-            groups[words[0]] = {"origin": (x, y), "seed": seed, "cells": cells}
+            groups[words[0]] = {"origin": (x, y), "seed": " ".join(seed), "cells": cells, "states": states}
     if not groups:
         raise Unparsed(f"{path}: no groups")
     return groups
@@ -493,6 +514,127 @@ def master_origin(layout, masters, component):
     return corner[component["orient"]]
 
 
+class Signals:
+    """Nets of the plan's signals, found in the layout alone."""
+
+    def __init__(self, layout, masters, typical):
+        self.layout = layout
+        self.masters = masters
+        self.nets = {plain(net): net for net in layout.nets}
+        self.components = {plain(name): name for name in layout.components}
+        self.registers = defaultdict(list)
+        for name, data in layout.components.items():
+            if typical.get(data["master"], {}).get("sequential"):
+                self.registers[plain(name).split("$", 1)[0]].append(name)
+        self.leaves = {}
+        self.rejected = {}
+
+    def driver(self, net):
+        drivers = []
+        for component, pin in self.layout.nets[net]:
+            if component == "PIN":
+                drivers.append((component, pin))
+            elif self.masters[self.layout.components[component]["master"]]["pins"][pin]["direction"] != "INPUT":
+                drivers.append((component, pin))
+        return drivers
+
+    def copies(self, net):
+        # The net and the nets that buffers alone drive from it. The layout
+        # buffers long nets, so an inverter may sit behind a buffer.
+        found = {net}
+        pending = [net]
+        while pending:
+            for component, pin in self.layout.nets[pending.pop()]:
+                if component == "PIN" or pin != "A":
+                    continue
+                if base_master(self.layout.components[component]["master"])[0].startswith(("BUF", "HB")):
+                    output = self.layout.pin_nets.get((component, "Y"))
+                    if output and output not in found:
+                        found.add(output)
+                        pending.append(output)
+        return found
+
+    def register_qn(self, register):
+        found = self.registers.get(register, [])
+        if len(found) != 1:
+            raise LookupError(f"{len(found)} registers are named {register}")
+        net = self.layout.pin_nets.get((found[0], "QN"))
+        if net is None:
+            raise LookupError(f"QN of {plain(found[0])} is open")
+        return net
+
+    def clock_leaves(self, clock):
+        # Take the leaves of the clock's tree whose path up to the port
+        # holds buffers alone, so that no gate sits above the new sink.
+        if clock in self.leaves:
+            return self.leaves[clock]
+        leaf_name = re.compile(rf"clkbuf_leaf_\d+_{re.escape(clock)}$")
+        good = set()
+        for name in self.layout.components:
+            if not leaf_name.match(plain(name)):
+                continue
+            output = self.layout.pin_nets.get((name, "Y"))
+            stage = name
+            reason = None
+            for _ in range(64):
+                kind = base_master(self.layout.components[stage]["master"])[0]
+                if not kind.startswith(("BUF", "CKBUF")):
+                    reason = f"{plain(stage)} ({kind}) sits between it and port {clock}"
+                    break
+                net = self.layout.pin_nets.get((stage, "A"))
+                drivers = self.driver(net) if net else []
+                if len(drivers) != 1:
+                    reason = f"{plain(stage)}/A has {len(drivers)} drivers"
+                    break
+                if drivers[0][0] == "PIN":
+                    if drivers[0][1] != clock:
+                        reason = f"it comes from port {drivers[0][1]}"
+                    break
+                stage = drivers[0][0]
+            else:
+                reason = "no port within 64 stages"
+            if output is None:
+                reason = "its output is open"
+            if reason:
+                self.rejected[output] = f"leaf {plain(name)} is not an ungated leaf of {clock}: {reason}"
+            else:
+                good.add(output)
+        self.leaves[clock] = good
+        print(f"spares: clock {clock} has {len(good)} ungated leaves and {len(self.rejected)} other leaves", flush=True)
+        return good
+
+    def resolve(self, signal, tie_net):
+        """Nets that the signal may be on, or None for an open pin."""
+        kind, name = signal_kind(signal)
+        if kind == "open":
+            return None
+        if kind == "tie":
+            return {tie_net}
+        if kind in ("net", "new"):
+            if name not in self.nets:
+                raise LookupError(f"no net {name} in the layout")
+            return {self.nets[name]}
+        if kind == "qn":
+            return {self.register_qn(name)}
+        if kind == "true":
+            qn = self.register_qn(name)
+            outputs = set()
+            for net in self.copies(qn):
+                for component, pin in self.layout.nets[net]:
+                    if component != "PIN" and pin == "A" and \
+                            base_master(self.layout.components[component]["master"])[0].startswith("INV"):
+                        output = self.layout.pin_nets.get((component, "Y"))
+                        if output:
+                            outputs |= self.copies(output)
+            if not outputs:
+                raise LookupError(f"no inverter takes the QN net {plain(qn)} of {name} or a buffered copy of it")
+            return outputs
+        leaves = self.clock_leaves(name)
+        if not leaves:
+            raise LookupError(f"no ungated leaf of {name} in the layout")
+        return leaves
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell groups and the revision ties of a DEF.")
     parser.add_argument("--def", dest="layout", required=True)
@@ -505,6 +647,7 @@ def main():
     parser.add_argument("--revision", default="0x13", help="value of the revision field")
     parser.add_argument("--revision-bits", type=int, default=8)
     parser.add_argument("--pair-gap", type=int, default=2, help="sites allowed between a revision pair")
+    parser.add_argument("--plan", help="plan of a metal-only change that puts spare cells to use")
     args = parser.parse_args()
     failures = []
 
@@ -513,6 +656,12 @@ def main():
         print(f"check: FAIL {text}", flush=True)
 
     try:
+        # read the plan
+        plan = read_plan(args.plan) if args.plan else {"spares": {}, "pins": []}
+        if args.plan:
+            print(f"spares: plan {args.plan}, {len(plan['spares'])} spare cells put to use, "
+                  f"{len(plan['pins'])} pins of the start moved", flush=True)
+
         # read the libraries and the layout
         masters, sites = read_lef(args.lef)
         print(f"spares: {len(masters)} masters from {len(args.lef)} LEF files", flush=True)
@@ -578,6 +727,14 @@ def main():
             fail(f"tie net {net} belongs to no group")
 
         # check each group's cells, placement and ties
+        signals = Signals(layout, masters, typical)
+        planned_cells = set(plan["spares"])
+        for cell in sorted(planned_cells - {plain(name) for cells in groups.values() for name in cells.values()}):
+            fail(f"plan: spare {cell} is not in the layout")
+        planned_total = sum(len(entry["pins"]) for entry in plan["spares"].values())
+        planned_off = 0
+        new_nets = defaultdict(set)
+        used = defaultdict(list)
         group_cells = {}
         ties = {}
         widest = (0.0, None)
@@ -620,20 +777,50 @@ def main():
             expected = {(tie, outputs[0])}
             for role, name in roles.items():
                 if role == "tie":
+                    if plain(name) in planned_cells:
+                        fail(f"plan: tie cell {plain(name)} cannot be put to use")
                     continue
+                entry = plan["spares"].get(plain(name))
+                if entry:
+                    used[group].append((role, entry["function"]))
+                    unknown_pins = sorted(set(entry["pins"]) - set(masters[layout.components[name]["master"]]["pins"]))
+                    if unknown_pins:
+                        raise Unparsed(f"plan line {entry['line']}: {plain(name)} has no pin {unknown_pins[0]}")
                 for pin, data in masters[layout.components[name]["master"]]["pins"].items():
                     if data["use"] in ("POWER", "GROUND"):
                         continue
                     on = layout.pin_nets.get((name, pin))
-                    if data["direction"] == "INPUT":
+                    if entry and pin in entry["pins"]:
+                        expected.add((name, pin))
+                        signal = entry["pins"][pin]
+                        kind, new_name = signal_kind(signal)
+                        if kind == "new":
+                            new_nets[new_name].add((plain(name), pin))
+                        try:
+                            allowed = signals.resolve(signal, net)
+                        except LookupError as error:
+                            planned_off += 1
+                            fail(f"planned pin {plain(name)}/{pin} ({signal}): {error}")
+                            continue
+                        if (on is None and allowed is None) or (allowed is not None and on in allowed):
+                            continue
+                        planned_off += 1
+                        wanted = "no net" if allowed is None else ", ".join(sorted(plain(item) for item in allowed))
+                        if len(wanted) > 160:
+                            wanted = f"one of {len(allowed)} nets"
+                        reason = signals.rejected.get(on) if kind == "clock" and on else None
+                        fail(f"planned pin {plain(name)}/{pin} is on {plain(on) if on else 'no net'}, "
+                             f"the plan puts it on {signal} ({wanted})" + (f"; {reason}" if reason else ""))
+                    elif data["direction"] == "INPUT":
                         expected.add((name, pin))
                         if on != net:
                             fail(f"input {plain(name)}/{pin} is on {plain(on) if on else 'no net'}, "
                                  f"not on the tie net of {group}")
                     elif on is not None:
                         fail(f"output {plain(name)}/{pin} of a spare is on net {plain(on)}")
+            # A tie net of another group was reported above, with its own group.
             strangers = [connection for connection in layout.nets[net] if connection not in expected]
-            if strangers:
+            if strangers and plain(net) == f"{group}_tie_net":
                 component, pin = strangers[0]
                 fail(f"tie net {plain(net)} reaches {len(strangers)} pins outside its group, "
                      f"{plain(component)}/{pin} first")
@@ -642,6 +829,53 @@ def main():
         print(f"spares: groups checked for their {len(ROLES)} roles, placement and ties; widest group "
               f"{widest[1]} spans {widest[0]:.2f} um (limit {args.box:g} um); Vt "
               + ", ".join(f"{vt or 'other'} {count}" for vt, count in sorted(vt_count.items())), flush=True)
+
+        # hold the moved pins of the start to the plan
+        for entry in plan["pins"]:
+            where = f"plan line {entry['line']}: {entry['instance']}/{entry['pin']}"
+            # A register goes by its plain name, without the suffix of its cell.
+            component = signals.components.get(entry["instance"])
+            if component is None and len(signals.registers.get(entry["instance"], [])) == 1:
+                component = signals.registers[entry["instance"]][0]
+            if component is None:
+                fail(f"{where}: no instance or single register {entry['instance']} in the layout")
+                continue
+            if entry["pin"] not in masters[layout.components[component]["master"]]["pins"]:
+                raise Unparsed(f"{where}: {layout.components[component]['master']} has no pin {entry['pin']}")
+            kind, new_name = signal_kind(entry["signal"])
+            if kind == "new":
+                new_nets[new_name].add((plain(component), entry["pin"]))
+            on = layout.pin_nets.get((component, entry["pin"]))
+            try:
+                allowed = signals.resolve(entry["signal"], None)
+            except LookupError as error:
+                fail(f"{where} ({entry['signal']}): {error}")
+                continue
+            if not ((on is None and allowed is None) or (allowed is not None and on in allowed)):
+                fail(f"{where} is on {plain(on) if on else 'no net'}, the plan puts it on {entry['signal']}")
+        if plan["pins"]:
+            print(f"spares: {len(plan['pins'])} moved pins of the start compared with the plan", flush=True)
+
+        # A new net connects the pins that the plan puts on it and no more,
+        # because a metal-only change adds no cell that could buffer it.
+        for new_name, wanted in sorted(new_nets.items()):
+            net = signals.nets.get(new_name)
+            if net is None:
+                continue
+            found = {(plain(component), pin) for component, pin in layout.nets[net] if component != "PIN"}
+            extra = sorted(found - wanted)
+            if extra or any(component == "PIN" for component, _ in layout.nets[net]):
+                fail(f"new net {new_name} also reaches {len(extra)} pins outside the plan"
+                     + (f", {extra[0][0]}/{extra[0][1]} first" if extra else ", and a port"))
+        if plan["spares"]:
+            print(f"spares: {planned_total - planned_off} of {planned_total} planned spare pins on their signals, "
+                  f"{len(new_nets)} new nets", flush=True)
+            if planned_off:
+                fail(f"plan: {planned_off} of {planned_total} planned spare pins are not on their signals")
+            for group in sorted(used):
+                free = len(groups[group]) - 1 - len(used[group])
+                print(f"spares: {group} uses {len(used[group])} cells, {free} free: "
+                      + ", ".join(f"{role} {function}" for role, function in sorted(used[group])), flush=True)
 
         # measure every register to the nearest tie cell, origin to origin
         registers = [name for name, data in layout.components.items()
@@ -755,10 +989,11 @@ def main():
                    * masters[layout.components[name]["master"]]["size"][1] for name in spare_names)
         liberty_area = sum(typical[layout.components[name]["master"]]["area"] for name in spare_names
                            if layout.components[name]["master"] in typical)
+        free_names = [name for name in spare_names if plain(name) not in planned_cells]
         leakage = {}
         for corner, cells in (("TT", typical), ("SS", slow)):
             total = 0.0
-            for name in spare_names:
+            for name in free_names:
                 master = layout.components[name]["master"]
                 if "states" not in cells.get(master, {}):
                     raise Unparsed(f"{master} is in no Liberty file at {corner}")
@@ -767,7 +1002,8 @@ def main():
         print(f"spares: {len(groups)} groups, {len(spare_names)} cells ({len(ties)} tie cells), "
               f"{area:.3f} um2 by LEF size ({liberty_area:.3f} um2 in the Liberty), "
               f"{100 * area / core_area:.3f}% of the core area", flush=True)
-        print(f"spares: leakage of the spare cells with their inputs at 0, {leakage['TT']:.1f} nW at TT and "
+        print(f"spares: leakage of the {len(free_names)} free spare cells with their inputs at 0, "
+              f"{leakage['TT']:.1f} nW at TT and "
               f"{leakage['SS']:.1f} nW at SS", flush=True)
 
         # compare with the ECO's own list, as a second opinion
@@ -790,16 +1026,22 @@ def main():
                      f"the list says ({entry['origin'][0]:.3f}, {entry['origin'][1]:.3f})")
             if sorted(entry["cells"]) != sorted(plain(name) for name in groups[group].values()):
                 fail(f"group {group} has other cells in the layout than in {args.list}")
+            for cell, state in entry["states"].items():
+                listed_state = ("used", plan["spares"][cell]["function"]) if cell in planned_cells else ("free", None)
+                if state != listed_state:
+                    fail(f"{args.list} lists {cell} as {' '.join(filter(None, state))}, "
+                         f"the plan makes it {' '.join(filter(None, listed_state))}")
         print(f"spares: list compared, {seeds['seeded']} seeded groups and {seeds['cover']} added for cover",
               flush=True)
-    except (Unparsed, OSError, ValueError, IndexError, KeyError) as error:
+    except (Unparsed, PlanError, OSError, ValueError, IndexError, KeyError) as error:
         fail(f"could not finish: {type(error).__name__} {error}")
 
     if failures:
-        print(f"check: FAIL {len(failures)} findings in {args.layout}")
+        print(f"check: FAIL {len(failures)} finding{'s' if len(failures) != 1 else ''} in {args.layout}")
         sys.exit(1)
     print(f"check: PASS {len(groups)} spare groups of {len(ROLES)} cells, distance rule of {args.distance:g} um, "
-          f"revision 0x{value:02X}")
+          f"revision 0x{value:02X}"
+          + (f", {len(planned_cells)} spare cells used as planned" if args.plan else ""))
 
 
 if __name__ == "__main__":
