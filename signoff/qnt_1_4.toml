@@ -121,7 +121,7 @@ reason = "each scan chain ends in a lockup latch on its own clock, so that abutt
 # set before its first sign-off run: no cell is added, removed, moved or
 # resized. Routed again: the 81 nets that the plan makes or whose pins it
 # moves (42 new nets, 9 tie nets of the groups used, 4 ring_clk leaves, 3
-# revision bits, 8 data nets, 8 address and decode inputs, the sticky bit
+# revision bits, 8 data nets, 13 address and decode inputs, the sticky bit
 # and the live bit), and the neighbours whose wires the router rips up to
 # reach the new pins. Release 1.3's ECO ripped up 50 neighbours for 1,324 um
 # of new pin boxes (runs/020); this plan's nets span 2,014 um, so 76 are

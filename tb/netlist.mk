@@ -106,9 +106,12 @@ bench-netlist: $(BENCH_NETLIST_BINARY)
 	done; \
 	exit $$failed
 
-# The fault passes only when every run of this testbench on release 1.2's
-# netlist fails, and each of its mismatches is a read of that release's ID.
-bench_netlist_fault_mismatch = ID reads $(BENCH_NETLIST_FAULT_ID)$$\|ring: design returned v1 hop [0-9]* b0 w0 x1 e0 addr 00 data $(BENCH_NETLIST_FAULT_ID) for
+# The fault passes only when every run of this testbench on the earlier
+# release's netlist fails, and each of its mismatches is a read of that
+# release's ID or one of the new tests' own.
+# A release's new tests may add their own mismatches (BENCH_NETLIST_FAULT_NEW).
+BENCH_NETLIST_FAULT_NEW ?=
+bench_netlist_fault_mismatch = ID reads $(BENCH_NETLIST_FAULT_ID)$$\|ring: design returned v1 hop [0-9]* b0 w0 x1 e0 addr 00 data $(BENCH_NETLIST_FAULT_ID) for$(if $(BENCH_NETLIST_FAULT_NEW),\|$(BENCH_NETLIST_FAULT_NEW))
 
 bench-netlist-fault:
 	@echo "bench: fault, testbench from $(BENCH_ROOT)/tb on $(BENCH_NETLIST_FAULT)"
