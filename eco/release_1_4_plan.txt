@@ -8,6 +8,9 @@
 # the register's QN pin), true:REGISTER (the output of an inverter driven by
 # the register's QN net), clock:CLOCK (a leaf net of the clock's ungated
 # tree). A spare cell's pins that are not named stay on its group's tie net.
+# A used cell takes no constant from a tie net: where a gate serves as a
+# smaller one (OAI21 and NAND2 as a NAND2 or an inverter, AO22 as an OR),
+# its spare inputs join a used one.
 
 # Drivers for the long nets: the sticky bit and the packet's live bit fan
 # out to groups tens of microns away, and four address bits come from weak
@@ -24,9 +27,9 @@ spare spare_g34_buf drive:address[7] A=true:u_ring.in_data[39] Y=new:eco14_net_a
 # the sticky error bit is set
 spare spare_g03_nand0 decode:read_packet_n A=net:eco13_net_id_zero_0 B=net:eco13_net_id_zero_1 Y=new:eco14_net_read_packet_n
 spare spare_g03_nand1 decode:live_high_n A=new:eco14_net_live B=net:eco11_net_addr_high_zero Y=new:eco14_net_live_high_n
-spare spare_g03_aoi decode:bits_3_2_n A1=qn:u_ring.in_data[35] A2=qn:u_ring.in_data[34] Y=new:eco14_net_bits_3_2_n
-spare spare_g03_oai decode:bits_1_0_n A1=true:u_ring.in_data[33] B=true:u_ring.in_data[32] Y=new:eco14_net_bits_1_0_n
+spare spare_g03_oai decode:bits_3_2_n A1=qn:u_ring.in_data[35] A2=qn:u_ring.in_data[35] B=qn:u_ring.in_data[34] Y=new:eco14_net_bits_3_2_n
 spare spare_g03_nor0 decode:read_high A=new:eco14_net_read_packet_n B=new:eco14_net_live_high_n Y=new:eco14_net_read_high
+spare spare_g01_oai decode:bits_1_0_n A1=true:u_ring.in_data[33] A2=true:u_ring.in_data[33] B=true:u_ring.in_data[32] Y=new:eco14_net_bits_1_0_n
 spare spare_g01_nor0 decode:sticky_low A=new:eco14_net_bits_3_2_n B=new:eco14_net_sticky_n Y=new:eco14_net_sticky_low
 spare spare_g01_nand0 decode:select_n A=new:eco14_net_read_high B=new:eco14_net_sticky_low Y=new:eco14_net_select_n
 spare spare_g01_nor1 decode:select A=new:eco14_net_select_n B=new:eco14_net_bits_1_0_n Y=new:eco14_net_select

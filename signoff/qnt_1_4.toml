@@ -111,6 +111,14 @@ scheme = "synchroniser"
 from = ["u_cfg_rx.xfer_ack", "u_reset_core.stage2_n", "u_cfg_rx.cfg_taken", "u_read_ctrl.active_bank"]
 reason = "acknowledge of the handshake and core status bits, each a single register synchronized by two flops in the ring domain"
 
+# Release 1.4's ERROR_ADDR flip-flops load through their SE pin, which
+# scan_en does not drive, so sign-off searches shift mode as well as func.
+[[crossing]]
+scheme = "other"
+from = ["u_ring.xfer_is_weight"]
+modes = ["shift"]
+reason = "in shift scan_en holds the test enable of both configuration clock gates of the core high, so the enable that xfer_is_weight drives selects nothing and the registers behind the gates shift their chains; in func the crossing is qualified by the synchronized request"
+
 # lockup latches at the chain tails
 [[allow]]
 what = "latch"
