@@ -162,7 +162,7 @@ include checks/masks/masks.mk
 .PHONY: eco14-masks
 
 eco14-masks: eco14-layout
-	@$(MAKE) --no-print-directory check-masks check-masks-fault
+	@$(MAKE) --no-print-directory check-masks check-masks-fault check-components check-components-fault
 
 # The layout checks read the fourth ECO's files in place, with the plan that
 # tells used spare cells from free ones.

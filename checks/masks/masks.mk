@@ -55,3 +55,28 @@ check-masks-fault:
 	$(call masks_expect_base,$(MASKS_DIR)/fault/moved,a copy with one cell moved by a site)
 	$(call masks_diff,$(MASKS_PREVIOUS),$(MASKS_BEFORE),$(MASKS_DIR)/fault/added)
 	$(call masks_expect_base,$(MASKS_DIR)/fault/added,$(MASKS_PREVIOUS) against $(MASKS_BEFORE))
+
+# placed cells of the two releases' DEF: names, masters, places, orientations
+COMPONENTS_BEFORE ?= $(patsubst %.gds,%.def,$(MASKS_BEFORE))
+COMPONENTS_AFTER ?= $(patsubst %.gds,%.def,$(MASKS_AFTER))
+COMPONENTS_FAULT_CELL ?= spare_g05_tie
+
+.PHONY: check-components check-components-fault
+
+check-components:
+	@echo "check: placed cells of $(COMPONENTS_BEFORE) against $(COMPONENTS_AFTER)"
+	@python3 checks/masks/components.py $(COMPONENTS_BEFORE) $(COMPONENTS_AFTER)
+
+# The comparison must fail on a copy with one cell moved by a site.
+check-components-fault:
+	@mkdir -p $(MASKS_DIR)/fault
+	@python3 checks/masks/components.py $(COMPONENTS_AFTER) $(MASKS_DIR)/fault/moved.def --move $(COMPONENTS_FAULT_CELL)
+	@if python3 checks/masks/components.py $(COMPONENTS_AFTER) $(MASKS_DIR)/fault/moved.def \
+	     > $(MASKS_DIR)/fault/components.log 2>&1; then \
+	  echo "check: FAIL the comparison passes a copy with $(COMPONENTS_FAULT_CELL) moved"; exit 1; \
+	elif grep -q '^components: changed $(COMPONENTS_FAULT_CELL) ' $(MASKS_DIR)/fault/components.log \
+	     && grep -q '^components: 0 added, 0 removed, 1 moved' $(MASKS_DIR)/fault/components.log; then \
+	  echo "check: PASS the comparison fails on a copy with $(COMPONENTS_FAULT_CELL) moved by a site, and names it alone"; \
+	else \
+	  tail -3 $(MASKS_DIR)/fault/components.log; echo "check: FAIL the comparison did not name $(COMPONENTS_FAULT_CELL) alone"; exit 1; \
+	fi
