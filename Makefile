@@ -142,7 +142,7 @@ SIGNOFF_CI_CORES ?= 4
 ci:
 	$(MAKE) -j2 ci-release-1.4 ci-release-1.0
 	$(MAKE) -j5 flow-route-check equiv-route own-checks eco-route-check eco-equiv eco12-route-check eco12-equiv \
-	  eco13-route-check eco14-route-check eco14-equiv eco14-scan-capture eco14-spares eco14-bench-netlist eco14-masks
+	  eco13-route-check eco14-route-check eco14-equiv eco14-scan-capture eco14-spares eco14-bench-netlist eco14-masks eco14-nets
 
 # Release 1.0's part: the testbench's own runs, synthesis, its proof beside
 # the flow to placement with the floorplan and scan check, then the proof of

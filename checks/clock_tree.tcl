@@ -45,10 +45,15 @@ foreach pin [all_registers -clock $clock -clock_pins] {
     incr register_count
   }
 }
-set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
-set sram_pins [get_pins -quiet -of_objects $srams -filter "name == $sram_clock_pin"]
+# Every SRAM runs on clk; ring_clk clocks registers alone.
+set sram_count [expr {[flow_env CHECK_SRAMS 1] ? [llength [find_sram_macros]] : 0}]
+set sram_pins {}
+if {$sram_count > 0} {
+  set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  set sram_pins [get_pins -quiet -of_objects $srams -filter "name == $sram_clock_pin"]
+}
 set sinks [concat $sinks $sram_pins]
-if {$register_count == 0 || [llength $sram_pins] != [llength [find_sram_macros]]} {
+if {$register_count == 0 || [llength $sram_pins] != $sram_count} {
   fail "$register_count registers and [llength $sram_pins] SRAM clock pins of $clock found"
 }
 
@@ -87,7 +92,9 @@ set skew [expr {$latest - $earliest}]
 set sram_times [lmap pin $sram_pins {dict get $arrivals [get_full_name $pin]}]
 puts [format "check: %s over %d registers and %d SRAM clock pins" $clock $register_count [llength $sram_pins]]
 puts [format "check: insertion mean %.1f ps, max %.1f ps, min %.1f ps" $mean $latest $earliest]
-puts [format "check: SRAM clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+if {[llength $sram_times] > 0} {
+  puts [format "check: SRAM clock pins %.1f to %.1f ps" [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
+}
 foreach {name time} [lrange [lsort -real -stride 2 -index 1 $arrivals] 0 7] {
   puts [format "check: earliest %.1f ps at %s" $time $name]
 }

@@ -161,7 +161,7 @@ include checks/masks/masks.mk
 
 .PHONY: eco14-masks
 
-eco14-masks: eco14-layout
+eco14-masks: eco14-layout $(ECO13_FLOW_DIR)/final.gds $(ECO12_FLOW_DIR)/final.gds
 	@$(MAKE) --no-print-directory check-masks check-masks-fault check-components check-components-fault
 
 # The layout checks read the fourth ECO's files in place, with the plan that
@@ -191,10 +191,12 @@ eco14-scan-capture: eco14-layout
 eco14-checks: eco14-synth eco14-layout
 	@$(eco14_layout_make) check-reset-x check-reset-x-fault check-vt-share
 	@$(eco14_layout_make) CHECK_DB=$(ECO14_FLOW_DIR)/final.odb CHECK_WORK=$(ECO14_DIR)/checks check-clock-tree
+	@$(eco14_layout_make) CHECK_DB=$(ECO14_FLOW_DIR)/final.odb CHECK_WORK=$(ECO14_DIR)/checks/ring_clk \
+	  CHECK_CLOCK=ring_clk CHECK_SRAMS=0 check-clock-tree
 	@$(eco14_layout_make) CHECK_SPEF=$(ECO14_FLOW_DIR)/final.spef PASS_THROUGH_DIR=$(ECO14_DIR)/checks/pass_through \
 	  check-pass-through check-pass-through-fault
 	@$(eco14_layout_make) check-scan-shift check-scan-capture check-scan-capture-fault
-	@$(MAKE) --no-print-directory eco14-spares eco14-bench-netlist eco14-masks
+	@$(MAKE) --no-print-directory eco14-spares eco14-bench-netlist eco14-masks eco14-nets
 	@$(eco14_layout_make) SPARES_DIR=$(ECO14_DIR)/checks/spares SPARES_TIMING=$(ECO14_SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	  report-spare-reach
 	@FLOW_DIR=$(ECO14_FLOW_DIR) FLOW_CHECK_START=$(FLOW_DIR)/scan_swap.def FLOW_CHECK_PLACED=$(ECO14_FLOW_DIR)/final.def \
@@ -207,3 +209,26 @@ eco14-views: eco14-layout
 	  check-scan-chains check-scan-chains-fault
 
 eco14-all: eco14-signoff eco14-checks eco14-views
+
+# The nets whose pins or wires differ from release 1.3's DEF must be exactly
+# the ones that the change lists, within the goal of nets routed again, and
+# the comparison must fail on a list without its first net.
+ECO14_NETS_GOAL = 157
+
+.PHONY: eco14-nets
+
+eco14-nets: eco14-layout
+	@echo "check: nets of $(ECO13_FLOW_DIR)/final.def against $(ECO14_FLOW_DIR)/final.def"
+	@python3 checks/masks/nets.py $(ECO13_FLOW_DIR)/final.def $(ECO14_FLOW_DIR)/final.def \
+	  $(ECO14_FLOW_DIR)/eco_touched.txt --goal $(ECO14_NETS_GOAL)
+	@mkdir -p $(ECO14_DIR)/checks/nets
+	@grep -v '^#' $(ECO14_FLOW_DIR)/eco_touched.txt | sed 1d > $(ECO14_DIR)/checks/nets/short.txt
+	@first=$$(grep -v '^#' $(ECO14_FLOW_DIR)/eco_touched.txt | head -1); \
+	if python3 checks/masks/nets.py $(ECO13_FLOW_DIR)/final.def $(ECO14_FLOW_DIR)/final.def \
+	     $(ECO14_DIR)/checks/nets/short.txt > $(ECO14_DIR)/checks/nets/fault.log 2>&1; then \
+	  echo "check: FAIL the comparison passes a list without $$first"; exit 1; \
+	elif grep -qxF "nets: $$first differs but is not in the change's list" $(ECO14_DIR)/checks/nets/fault.log; then \
+	  echo "check: PASS the comparison fails on a list without $$first, and names it"; \
+	else \
+	  tail -3 $(ECO14_DIR)/checks/nets/fault.log; echo "check: FAIL the comparison did not name $$first"; exit 1; \
+	fi

@@ -265,6 +265,12 @@ foreach line $plan_lines {
 }
 puts "eco: [llength $used_cells] spare cells used, $moved_pins pins moved, [dict size $new_nets] new nets"
 puts "eco: [dict size $touched] nets gain or lose pins or are new"
+set stream [open $eco_dir/eco_touched.txt w]
+puts $stream "# nets that release 1.4's change makes or whose pins it moves"
+foreach name [lsort [dict keys $touched]] {
+  puts $stream [plain_name $name]
+}
+close $stream
 
 # Every spare cell's pins off the plan stay on its own tie net, and no net
 # is left with a single pin.

@@ -1,7 +1,7 @@
 # Release 1.4: testbench runs and fault cases of ERROR_ADDR
 
 ECO14_MUTANT_DIR := $(ECO14_DIR)/mutants
-ECO14_MUTANTS ?= tests/faults/error_addr_capture.patch tests/faults/error_addr_read.patch \
+ECO14_MUTANTS ?= tests/faults/error_addr_capture.patch tests/faults/error_addr_read.patch tests/faults/error_addr_late.patch \
   tests/faults/error_addr_bit.patch
 
 .PHONY: eco14-bench-mutants

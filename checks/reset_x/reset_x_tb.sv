@@ -418,6 +418,12 @@ module reset_x_tb;
   int drop_deadline = 0;
   int dropped_stamps = 0;
 
+  // a read of address 0x03 right behind the first packet after each ring
+  // release, which must return 0 with every bit known
+  logic read_next = 1'b0;
+  int read_deadline = 0;
+  int reads_checked = 0;
+
   // Unicast write to ERRORS with hop count 1, forwarded unchanged but for the
   // hop count, so the packet can be found at the north pins.
   function automatic logic [47:0] stamp_packet(logic [31:0] data);
@@ -478,6 +484,13 @@ module reset_x_tb;
     if (pass_deadline > 0 && packet == {4'd0, 4'b0100, 8'h02, pass_stamp}) begin
       passed_stamps++;
       pass_deadline = 0;
+    end
+    if (read_deadline > 0 && packet[47:32] === 16'h0203) begin
+      if (packet[31:0] !== 32'd0) begin
+        note_failure("read of 0x03", $sformatf("returned %h in the ring cycle after the release's marked packet", packet[31:0]));
+      end
+      reads_checked++;
+      read_deadline = 0;
     end
     if (drop_deadline > 0 && packet[31:0] == drop_stamp && packet[39:32] == 8'h02) begin
       note_failure("ring drop stamp", $sformatf("packet %h sampled at the ring release edge left the copy", packet));
@@ -547,6 +560,11 @@ module reset_x_tb;
       note_failure("ring pass stamp", $sformatf("packet %h offered in the first ring cycle after the release did not leave", stamp_packet(pass_stamp)));
       pass_deadline = 0;
     end
+    // A ring reset that comes back at once drops the read, as it may.
+    if (read_deadline > 0 && ring_cycle > read_deadline) begin
+      if (!ring_in_reset) note_failure("read of 0x03", "the read offered after the release's marked packet did not leave");
+      read_deadline = 0;
+    end
     if (drop_deadline > 0 && ring_cycle > drop_deadline) begin
       dropped_stamps++;
       drop_deadline = 0;
@@ -565,6 +583,12 @@ module reset_x_tb;
       pass_deadline = ring_cycle + 2;
       ring_in_valid = 1'b1;
       ring_in_data = stamp_packet(pass_stamp);
+      read_next = 1'b1;
+    end else if (read_next) begin
+      read_next = 1'b0;
+      read_deadline = ring_cycle + 2;
+      ring_in_valid = 1'b1;
+      ring_in_data = {4'd0, 4'b0000, 8'h03, 32'h5A5A_5A5A};
     end else begin
       drive_packet();
     end
@@ -726,6 +750,7 @@ module reset_x_tb;
              packets_in, packets_out, config_accepted, weight_words);
     $display("check: ring: %0d marked packets after a release forwarded, %0d at a release edge dropped",
              passed_stamps, dropped_stamps);
+    $display("check: ring: %0d reads of 0x03 right after a release returned 0", reads_checked);
     $display("check: ring: %0d ring reset entries, %0d with a packet leaving, ring_out_valid 1 in %0d first reset cycles",
              first_cycle_samples, ring_entries_in_packet, first_cycle_valid);
     $display("check: not checked, scan_out %h scan_out_ring %b", scan_out, scan_out_ring);
@@ -734,6 +759,7 @@ module reset_x_tb;
     reasons = "";
     if (!core_started || !ring_started) reasons = {reasons, ", the outputs did not start unknown, so the run shows nothing"};
     if (failures > 0) reasons = {reasons, $sformatf(", %0d failed samples of control outputs", failures)};
+    if (reads_checked == 0) reasons = {reasons, ", no read of 0x03 after a release was checked"};
     if (timed_out || records == 0 || streams == 0 || packets_out == 0) begin
       reasons = {reasons, ", the traffic stalled, so not every reset came in mid-traffic"};
     end
