@@ -7,10 +7,10 @@
 # the start), new:NAME (a net that the change makes), qn:REGISTER (the net on
 # the register's QN pin), true:REGISTER (the output of an inverter driven by
 # the register's QN net), clock:CLOCK (a leaf net of the clock's ungated
-# tree). A spare cell's pins that are not named stay on its group's tie net.
-# A used cell takes no constant from a tie net: where a gate serves as a
-# smaller one (OAI21 and NAND2 as a NAND2 or an inverter, AO22 as an OR),
-# its spare inputs join a used one.
+# tree). A used cell names every input and takes no constant from a tie
+# net: where a gate serves as a smaller one (OAI21 and NAND2 as a NAND2 or an
+# inverter, AO22 as an OR), its spare inputs join a used one. Every pin of a
+# free cell stays on its group's tie net.
 
 # Drivers for the long nets: the sticky bit and the packet's live bit fan
 # out to groups tens of microns away, and four address bits come from weak

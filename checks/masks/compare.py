@@ -372,6 +372,41 @@ def shift_instance(source, out, top_name, site_um):
     log(f"wrote {out}")
 
 
+def add_rectangle(source, out, top_name, layer_text, width_um, height_um):
+    """Copy a GDS with one rectangle added to the top cell on a free spot of one layer, near the middle."""
+    try:
+        layer, datatype = (int(part) for part in layer_text.split("/"))
+    except ValueError:
+        raise CompareError(f"layer {layer_text} is not LAYER/DATATYPE") from None
+    layout, top = read_layout(source, top_name)
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        raise CompareError(f"{source} has no layer {layer_text}")
+    width, height = round(width_um / layout.dbu), round(height_um / layout.dbu)
+    margin = 2 * width
+    die = top.bbox()
+    middle = die.center()
+
+    # Try spots nearest the middle first. The middle can sit on a rail, so
+    # the search steps across rows as well as along them.
+    x_step, y_step = 4 * width, max(height // 4, 1)
+    offsets = sorted(((column, row) for column in range(-200, 201) for row in range(-40, 41)),
+                     key=lambda offset: (abs(offset[0]) * x_step + abs(offset[1]) * y_step, offset))
+    for column, row in offsets:
+        left, bottom = middle.x + column * x_step, middle.y + row * y_step
+        box = kdb.Box(left, bottom, left + width, bottom + height)
+        near = kdb.RecursiveShapeIterator(layout, top, index, box.enlarged(margin, margin), False)
+        if near.at_end() and die.contains(box.p1) and die.contains(box.p2):
+            break
+    else:
+        raise CompareError(f"no free spot on {layer_text} near the middle of {top_name}")
+    top.shapes(index).insert(box)
+    log(f"added a {width_um:g} x {height_um:g} um rectangle on {layer_text} at "
+        f"({box.left * layout.dbu:.3f}, {box.bottom * layout.dbu:.3f}) um in {top_name}")
+    layout.write(out)
+    log(f"wrote {out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the mask layers that differ between two GDS files.")
     parser.add_argument("--top", default="qnt")
@@ -386,6 +421,12 @@ def main():
     shift.add_argument("source")
     shift.add_argument("out")
     shift.add_argument("--site", type=float, default=0.054, help="site width in um")
+    rectangle = subparsers.add_parser("rectangle")
+    rectangle.add_argument("source")
+    rectangle.add_argument("out")
+    rectangle.add_argument("--layer", required=True, help="LAYER/DATATYPE, such as 19/0")
+    rectangle.add_argument("--width", type=float, default=0.018, help="um")
+    rectangle.add_argument("--height", type=float, default=0.1, help="um")
     args = parser.parse_args()
 
     start = time.time()
@@ -393,6 +434,9 @@ def main():
         names = read_layer_names(args.layer_properties)
         if args.command == "shift":
             shift_instance(args.source, args.out, args.top, args.site)
+            return 0
+        if args.command == "rectangle":
+            add_rectangle(args.source, args.out, args.top, args.layer, args.width, args.height)
             return 0
         allowed = parse_allowed(args.allowed, names)
         for path in (args.before, args.after):

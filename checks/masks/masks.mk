@@ -9,9 +9,13 @@ MASKS_LAYER_PROPERTIES ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 
 # Move one cell of the newer release, and compare with a release that added
-# cells, for the fault case.
+# cells, for the fault case. Two more copies add one rectangle each, on M1
+# and on M8, so that a change to one metal layer outside the allowed set is
+# seen to fail too.
 MASKS_FAULT_SOURCE ?= $(if $(wildcard $(MASKS_AFTER)),$(MASKS_AFTER),$(MASKS_BEFORE))
 MASKS_PREVIOUS ?= build/eco12/flow/final.gds
+MASKS_FAULT_LOW ?= 19/0
+MASKS_FAULT_HIGH ?= 80/0
 
 masks_compare = $(PYTHON_KLAYOUT) checks/masks/compare.py --top $(MASKS_TOP) \
   --layer-properties $(MASKS_LAYER_PROPERTIES)
@@ -37,6 +41,19 @@ define masks_expect_base
 	fi
 endef
 
+# Fail unless folder $(1) holds a failed comparison in which layer $(2) alone
+# differs, outside the allowed set. Remove the copy $(1).gds on a pass.
+define masks_expect_layer
+	@status=$$(cat $(1)/status); \
+	if [ "$$status" = 1 ] && grep -q '^Differing layers: $(2) [^,]*$$' $(1)/report.txt \
+	   && grep -q '^Outside the allowed layers: $(2) [^,]*$$' $(1)/report.txt; then \
+	  rm -f $(1).gds; \
+	  echo "check: PASS the comparison fails on $(3) and names layer $(2) alone"; \
+	else \
+	  echo "check: FAIL the comparison did not name layer $(2) alone on $(3) (exit $$status)"; exit 1; \
+	fi
+endef
+
 .PHONY: check-masks check-masks-fault
 
 check-masks:
@@ -55,6 +72,12 @@ check-masks-fault:
 	$(call masks_expect_base,$(MASKS_DIR)/fault/moved,a copy with one cell moved by a site)
 	$(call masks_diff,$(MASKS_PREVIOUS),$(MASKS_BEFORE),$(MASKS_DIR)/fault/added)
 	$(call masks_expect_base,$(MASKS_DIR)/fault/added,$(MASKS_PREVIOUS) against $(MASKS_BEFORE))
+	$(masks_compare) rectangle $(MASKS_FAULT_SOURCE) $(MASKS_DIR)/fault/low.gds --layer $(MASKS_FAULT_LOW)
+	$(call masks_diff,$(MASKS_FAULT_SOURCE),$(MASKS_DIR)/fault/low.gds,$(MASKS_DIR)/fault/low)
+	$(call masks_expect_layer,$(MASKS_DIR)/fault/low,$(MASKS_FAULT_LOW),a copy with one rectangle added on $(MASKS_FAULT_LOW))
+	$(masks_compare) rectangle $(MASKS_FAULT_SOURCE) $(MASKS_DIR)/fault/high.gds --layer $(MASKS_FAULT_HIGH)
+	$(call masks_diff,$(MASKS_FAULT_SOURCE),$(MASKS_DIR)/fault/high.gds,$(MASKS_DIR)/fault/high)
+	$(call masks_expect_layer,$(MASKS_DIR)/fault/high,$(MASKS_FAULT_HIGH),a copy with one rectangle added on $(MASKS_FAULT_HIGH))
 
 # placed cells of the two releases' DEF: names, masters, places, orientations
 COMPONENTS_BEFORE ?= $(patsubst %.gds,%.def,$(MASKS_BEFORE))

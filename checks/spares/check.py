@@ -796,6 +796,9 @@ def main():
                         kind, new_name = signal_kind(signal)
                         if kind == "new":
                             new_nets[new_name].add((plain(name), pin))
+                        if kind == "tie" and data["direction"] == "INPUT":
+                            fail(f"plan line {entry['line']}: input {plain(name)}/{pin} of a used spare is planned on "
+                                 f"the tie net of {group}, but a used cell takes no constant from a tie net")
                         try:
                             allowed = signals.resolve(signal, net)
                         except LookupError as error:
@@ -811,6 +814,10 @@ def main():
                         reason = signals.rejected.get(on) if kind == "clock" and on else None
                         fail(f"planned pin {plain(name)}/{pin} is on {plain(on) if on else 'no net'}, "
                              f"the plan puts it on {signal} ({wanted})" + (f"; {reason}" if reason else ""))
+                    elif entry and data["direction"] == "INPUT":
+                        expected.add((name, pin))
+                        fail(f"plan line {entry['line']}: input {plain(name)}/{pin} of a used spare is not named "
+                             f"in the plan, and it is on {plain(on) if on else 'no net'}")
                     elif data["direction"] == "INPUT":
                         expected.add((name, pin))
                         if on != net:

@@ -39,14 +39,18 @@ def net_statements(lines):
 
 def main():
     parser = argparse.ArgumentParser(description="Copy a DEF with two groups' tie nets joined, or with one pin "
-                                     "moved back to its group's tie net.")
+                                     "moved back to its group's tie net and, if asked, dropped from the plan.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--join", nargs=2, metavar="GROUP", help="join the second group's tie net into the first's")
     parser.add_argument("--tie-pin", metavar="CELL/PIN", help="move a spare pin to its group's tie net")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--plan", help="with --tie-pin, also copy this plan without the pin")
+    parser.add_argument("--plan-out")
     args = parser.parse_args()
     if bool(args.join) == bool(args.tie_pin):
         fail("give exactly one of --join and --tie-pin")
+    if bool(args.plan) != bool(args.plan_out) or (args.plan and not args.tie_pin):
+        fail("give --plan and --plan-out together, with --tie-pin")
 
     with open(args.layout) as stream:
         lines = stream.readlines()
@@ -88,6 +92,20 @@ def main():
         first = statements[tie_net][0]
         lines[first] = lines[first].replace(f"- {tie_net} ", f"- {tie_net} ( {cell} {pin} ) ", 1)
         summary = f"{args.tie_pin} moved from {owners[0]} to {tie_net}"
+
+    # drop the pin from its cell's line of the plan
+    if args.plan:
+        with open(args.plan) as stream:
+            plan_lines = stream.readlines()
+        assignment = re.compile(rf"\s{re.escape(pin)}=\S+")
+        found = [index for index, line in enumerate(plan_lines)
+                 if line.split("#", 1)[0].split()[:2] == ["spare", cell] and assignment.search(line.split("#", 1)[0])]
+        if len(found) != 1:
+            fail(f"{args.plan} has {len(found)} spare lines that name {args.tie_pin}")
+        plan_lines[found[0]] = assignment.sub("", plan_lines[found[0]], count=1)
+        with open(args.plan_out, "w") as stream:
+            stream.writelines(plan_lines)
+        print(f"spares: wrote {args.plan_out} without {args.tie_pin} on line {found[0] + 1} of {args.plan}")
 
     with open(args.out, "w") as stream:
         stream.writelines(lines)

@@ -10,6 +10,7 @@ SPARES_START_DEF ?=
 SPARES_FAULT_GROUP ?= spare_g00
 SPARES_FAULT_JOIN ?= spare_g05 spare_g06
 SPARES_FAULT_PIN ?= spare_g26_ff0/SI
+SPARES_FAULT_UNNAMED ?= spare_g01_oai/A2
 SPARES_PLATFORM = $(FLOW_HOME)/platforms/asap7
 SPARES_LEFS = $(foreach vt,R L SL,$(SPARES_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(SPARES_PLATFORM)/lef/fakeram_256x64.lef $(SPARES_PLATFORM)/lef/fakeram7_64x256.lef
@@ -19,12 +20,13 @@ spares_liberty = $(foreach vt,RVT LVT SLVT,$(addprefix $(SPARES_PLATFORM)/lib/NL
   AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
 
-# Check DEF $(1) and leave the log and exit status in folder $(2).
+# Check DEF $(1) and leave the log and exit status in folder $(2), against
+# plan $(3) where given instead of SPARES_PLAN.
 define spares_check
 	@mkdir -p $(2) && rm -f $(2)/status
 	@{ python3 checks/spares/check.py --def $(1) --list $(SPARES_LIST) --revision $(SPARES_REVISION) \
 	    --distance 30 --box 5 --lef $(SPARES_LEFS) --liberty-tt $(call spares_liberty,TT) \
-	    --liberty-ss $(call spares_liberty,SS) $(if $(SPARES_PLAN),--plan $(SPARES_PLAN)); \
+	    --liberty-ss $(call spares_liberty,SS) $(if $(or $(3),$(SPARES_PLAN)),--plan $(or $(3),$(SPARES_PLAN))); \
 	  echo $$? > $(2)/status; } 2>&1 | tee $(2)/check.log
 endef
 
@@ -94,6 +96,24 @@ define spares_fault_pin
 	fi
 endef
 
+# Drop one input of a used cell from a copy of the plan, and put it back on
+# its group's tie net in a copy of the DEF. A used cell takes no constant from
+# a tie net, so the check must fail on that pin alone.
+define spares_fault_unnamed
+	@mkdir -p $(SPARES_DIR)/fault_unnamed
+	python3 checks/spares/edit_nets.py --def $(SPARES_DEF) --tie-pin $(SPARES_FAULT_UNNAMED) \
+	  --out $(SPARES_DIR)/fault_unnamed/final.def --plan $(SPARES_PLAN) --plan-out $(SPARES_DIR)/fault_unnamed/plan.txt
+	$(call spares_check,$(SPARES_DIR)/fault_unnamed/final.def,$(SPARES_DIR)/fault_unnamed,$(SPARES_DIR)/fault_unnamed/plan.txt)
+	@log=$(SPARES_DIR)/fault_unnamed/check.log; status=$$(cat $(SPARES_DIR)/fault_unnamed/status); \
+	if [ "$$status" = 1 ] && grep -q '^check: FAIL 1 finding in ' $$log \
+	   && grep -q '^check: FAIL plan line [0-9]*: input $(SPARES_FAULT_UNNAMED) of a used spare is not named in the plan, and it is on spare_g[0-9]*_tie_net$$' $$log; then \
+	  rm -f $(SPARES_DIR)/fault_unnamed/final.def; \
+	  echo "check: PASS the spare check fails on the copy with $(SPARES_FAULT_UNNAMED) left out of the plan and back on its tie net, at that pin alone"; \
+	else \
+	  echo "check: FAIL the spare check did not single out $(SPARES_FAULT_UNNAMED), left out of the plan (exit $$status, see $$log)"; exit 1; \
+	fi
+endef
+
 # The layout that the change starts from must fail with every planned pin
 # off its signal.
 define spares_fault_start
@@ -114,6 +134,7 @@ check-spares-fault:
 	$(spares_fault_join)
 ifneq ($(SPARES_PLAN),)
 	$(spares_fault_pin)
+	$(spares_fault_unnamed)
 	@test -n "$(SPARES_START_DEF)" || { echo "check: FAIL SPARES_START_DEF, the layout before the change, is not set"; exit 1; }
 	$(spares_fault_start)
 endif
