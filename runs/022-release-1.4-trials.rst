@@ -146,8 +146,8 @@ Every worst path is release 1.3's. Two lose margin, both through nets
 beside the new wires, since no net outside the plan was routed again:
 
 * func TT and FF, ``u_reset_core.stage2_n`` to ``lvl_valid``: the net of
-  ``rebuffer3487`` (the core reset's distribution) gains 0.22 fF at TT
-  (11.10 to 11.31 fF), and the path loses 0.4 ps at TT and 0.7 ps at FF.
+  ``rebuffer3487`` (the core reset's distribution) gains 0.220 fF at TT
+  (11.095 to 11.315 fF), and the path loses 0.4 ps at TT and 0.7 ps at FF.
 * shift SS, ``u_ring.xfer_is_weight`` to ``u_cfg_rx.wt_valid``: 0.08 ps.
 
 The paths that the change makes or reroutes have margin of a slow clock.
