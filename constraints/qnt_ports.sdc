@@ -26,6 +26,14 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
+# A check that times one corner at a time names sign-off's reference
+# registers here, since a session of one corner can find another register
+# nearest the mean arrival.
+if {[info exists ::reference_pins]} {
+  set core_clock [list -clock clk -reference_pin [get_pins [dict get $::reference_pins clk]]]
+  set ring_clock [list -clock ring_clk -reference_pin [get_pins [dict get $::reference_pins ring_clk]]]
+}
+
 # coefficient stream, west
 set coef_inputs [get_ports -filter "direction == input" coef_*]
 set_input_delay {*}$core_clock -max 270 $coef_inputs

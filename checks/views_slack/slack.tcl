@@ -36,6 +36,32 @@ if {![file exists $sdc]} {
   exit 1
 }
 set ::clock_tree_built 1
+
+# Take the reference registers of the port budgets that sign-off used at
+# this corner and mode, from the constraints that it wrote.
+if {[info exists ::env(VIEWS_SLACK_SIGNOFF_TIMING)] && $::env(VIEWS_SLACK_SIGNOFF_TIMING) ne ""} {
+  set written [file join $::env(VIEWS_SLACK_SIGNOFF_TIMING) $mode [string toupper $corner] effective.sdc]
+  if {![file exists $written]} {
+    puts "views_slack: FAIL no constraints $written from sign-off"
+    exit 1
+  }
+  set stream [open $written]
+  set ::reference_pins {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^set_(?:in|out)put_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]
+        && ![dict exists $::reference_pins $clock]} {
+      dict set ::reference_pins $clock $pin
+    }
+  }
+  close $stream
+  foreach clock {clk ring_clk} {
+    if {![dict exists $::reference_pins $clock]} {
+      puts "views_slack: FAIL no reference register of $clock in $written"
+      exit 1
+    }
+    puts "views_slack: port budgets of $clock from [dict get $::reference_pins $clock], as sign-off"
+  }
+}
 source $sdc
 puts [format "views_slack: %s %s setup %.6f ns hold %.6f ns" $corner $mode \
   [expr {[worst_slack -max] / 1000.0}] [expr {[worst_slack -min] / 1000.0}]]

@@ -2,6 +2,7 @@
 
 VIEWS_SLACK_DIR ?= $(VIEWS_DIR)/slack
 VIEWS_SLACK_REPORT ?= $(or $(SIGNOFF_DIR),build/signoff)/qnt/report.json
+VIEWS_SLACK_SIGNOFF_TIMING ?= $(dir $(VIEWS_SLACK_REPORT))timing
 VIEWS_SLACK_LIMIT_PS ?= 1.0
 STA ?= sta
 
@@ -17,7 +18,8 @@ check-views-slack:
 	  for mode in $$modes; do \
 	    echo "views_slack: timing corner $$corner in $$mode"; \
 	    log=$(VIEWS_SLACK_DIR)/$${corner}_$$mode.log; \
-	    VIEWS_SLACK_CORNER=$$corner VIEWS_SLACK_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) $(STA) -threads 1 -exit \
+	    VIEWS_SLACK_CORNER=$$corner VIEWS_SLACK_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	      VIEWS_SLACK_SIGNOFF_TIMING=$(VIEWS_SLACK_SIGNOFF_TIMING) $(STA) -threads 1 -exit \
 	      checks/views_slack/slack.tcl > $$log 2>&1 \
 	      || { tail -5 $$log; echo "views_slack: FAIL timer at $$corner in $$mode"; exit 1; }; \
 	    logs="$$logs $$log"; \
