@@ -851,8 +851,12 @@ that is wrong or unclear.
        least margin, rules out a register inside the loop as a metal-only
        fix, and points a stage on the result path at the cycles that the
        record's bound leaves.
-     - the reach report (``make report-spare-reach``, run 019)
-     - open: no trial metal-only change near the tracker has been made
+     - the reach report (``make report-spare-reach``, run 019); the
+       detour trial (``make trial-qp``, run 021)
+     - open: in run 021 a detour into the tracker's tightest input lost
+       84.2 ps against the estimate's 142.2 ps and left -28.7 ps. The
+       first metal-only change itself is release 1.4, which makes no fix
+       near the tracker.
    * - RR-13-2
      - H
      - D_MAX was derived from the median slack, so for a quarter or more of
@@ -887,9 +891,10 @@ that is wrong or unclear.
        tests. The rest of a tie net must stay connected, which LVS shows,
        and a fix never takes a constant from a spare tie net.
      - ``make check-spares`` and ``make check-spares-fault``, which removes
-       a whole group
-     - passes (run 019). A copy with two tie nets joined has not been
-       tried.
+       a whole group and, from release 1.4, joins the tie nets of two
+       groups
+     - passes (run 019). The copy with two tie nets joined is tried from
+       release 1.4 and fails at those two groups alone (run 022).
    * - RR-13-5
      - M
      - The spare list has no used or free state, so after a fix it shows
@@ -898,9 +903,11 @@ that is wrong or unclear.
      - A release that uses spares writes the list again from its layout,
        and the integration notes tell you to read a spare's state from
        ``qnt.v``. No used or free field is added.
-     - the spare check's comparison of the list with the layout
-     - open: the list has no such field, and the check takes no list of
-       used spares
+     - the spare check's comparison of the list with the layout, and from
+       release 1.4 with the change's plan
+     - open: from release 1.4 the list marks each spare used or free, with
+       the function of each used one, but the distance rule still counts
+       groups whose spares are used
    * - RR-13-6
      - M
      - One ``TIELOx1`` drives 32 pins, with no comparison against sign-off's
@@ -1144,3 +1151,239 @@ The cases stand as follows after the fixes.
        is release 1.2's. The fill taken out was filler cells only, and
        leakage at FF was not computed.
      - the spare check (run 019); sign-off's static drop
+
+Release 1.4 ERROR_ADDR from spare cells
+---------------------------------------
+
+Release 1.4 adds the read-only register ``ERROR_ADDR``, which keeps the
+address of a copy's first refused write, and writes 0x14 into the revision
+field. It is built from release 1.3's spare cells by a change of metal
+alone (specification, sections Registers, Spare cells and metal-only
+changes and Release 1.4 ECO, and the interface guide, section Address of
+the first refusal). The change gets the same review as the plan. One
+reviewer who had no part in it was given the requirements and the changed
+sections of the specification and the interface guide, and nothing else.
+It ran no tools and left aside the figures that were still to come. It
+worked eight cases through the sections step by step:
+
+#. a first refusal and a clear in adjacent packets;
+#. a ring reset with a refused write in the packet before it;
+#. the unknown state of the spare flip-flops at power-up and at a read;
+#. the clock hookup, its skew and hold against the ring's registers;
+#. shift and capture with the new non-scan cells;
+#. masks that change;
+#. the proof's register map;
+#. the three revision nets.
+
+The figures that it recomputed agreed with the sections: the 42 cells in 9
+groups, the 82 nets and 76 neighbours, D_MAX and the bits' groups, the
+revision bits (0x13 XOR 0x14 = 0x07, three nets), the losses of 0.4 and
+0.7 ps, the tracker's figures, the 1,536 SRAM bits and the 20 ns budget of
+``test_mode``. It found the read select to be exactly a unicast read of
+0x03 while the sticky bit is 1. A refusal and a clear record correctly in
+either order and cannot meet on one edge, and hold is positive on the new
+SE, SI and read paths. It reported only faults that it could show, each with its
+failing case, and it read the sections before the fixes that follow from
+them.
+
+Here severity H is a requirement, a fix or a test that the documents would
+let fail, M a rule that is incomplete or that nothing checks, and L a
+figure or sentence that is wrong or unclear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-14-1
+     - H
+     - The eight flip-flops of ``ERROR_ADDR`` are on no chain, so full
+       scan (requirements, Modes) no longer holds for them. Faults seen
+       only through them cannot be tested by scan: the flip-flops, their
+       eight ``INVx1``, the four ``BUFx4`` that drive only SI nets and the
+       register-bit inputs of the eight read gates. The specification said
+       that a spare gate that a fix uses is tested like any other gate.
+     - The specification (sections Scan test and Spare flip-flops, and
+       Release 1.4 ECO, section Scan) names these cells and pins as
+       untestable by scan, and says that release 1.4 is not full scan for
+       the eight flip-flops. They cannot be spliced, because their scan
+       multiplexer is their load multiplexer. No fault count was made,
+       because the project has no pattern generator.
+     - ``make check-scan-chains``, which fails if the description's
+       non-scan cells differ from the plan's flip-flops
+     - open: full scan is not met for eight flip-flops
+   * - RR-14-2
+     - H
+     - The tests would pass a load enable that comes one cycle late.
+     - A fourth hand mutant takes the load enable from a copy of the
+       sticky bit delayed by one ring cycle. The run ``error_addr`` sends
+       a clear, a refusal and reads in consecutive ring cycles, and
+       catches it.
+     - ``make eco14-bench-mutants`` (run 022: 4 of 4 caught)
+     - fixed
+   * - RR-14-3
+     - M
+     - Requests that meet left out a refused write followed by an
+       ``ERRORS`` write in the next cycle, and an ``ERRORS`` write followed
+       by a read of ``ERROR_ADDR`` in the next cycle.
+     - The interface guide has a row for each. ``STATUS`` bit 4,
+       ``ERRORS`` and a read of 0x03 all give 0.
+     - the testbench run ``error_addr``, which sends them back to back
+       (``make eco14-bench``, run 022)
+     - fixed
+   * - RR-14-4
+     - M
+     - The reset rule's exception, an output that provably reaches no
+       control output, does not fit ``ERROR_ADDR``, which reaches
+       ``ring_out_data``. That the sticky bit masks it was not checked, and
+       after power-up without a ring reset the sticky bit is unknown too.
+     - The rule now exempts an output that reaches the outputs only
+       through a gate that a register cleared by the same reset holds
+       closed. The four-state reset check reads 0x03 right behind the first
+       packet after every ring release and requires 0 with every bit
+       known. Before the first ring reset every output is unknown, as in
+       every release, because the ring reset is required after power-up.
+     - ``make check-reset-x`` in ``make eco14-checks`` (run 022: 257
+       reads on the routed netlist, none failed)
+     - fixed
+   * - RR-14-5
+     - M
+     - The mask comparison's failing cases never changed M1 or M8 alone,
+       "inside every area that differs" was not defined, and the documents
+       named two targets, ``eco14-masks`` and ``check-masks``.
+     - Two failing cases add one rectangle on M1 and one on M8, and each
+       must fail on that layer alone. The specification defines the
+       method: cells below the top compared by name, the top's instances
+       and shapes as multisets, and a flat XOR inside the boxes where they
+       differ. ``make eco14-masks`` is the release's target, which runs the
+       generic ``make check-masks`` and its failing cases.
+     - ``make eco14-masks`` (run 022: V1 to M7 differ, every failing case
+       fails, the M1 and M8 copies on that layer alone)
+     - fixed
+   * - RR-14-6
+     - M
+     - Nothing scripted stood in for sign-off's counts of cells added and
+       removed.
+     - The component comparison holds every cell's name, master, place and
+       orientation in the two releases' DEF, and fails on a copy with one
+       cell moved by a site. The goal rows of ``signoff/pending`` give the
+       six tie cells of the revision field as their cause.
+     - ``make eco14-masks`` (run 022: 583,927 cells, none differ, and the
+       failing case fails)
+     - fixed; the goal rows stay open as the command's counting
+   * - RR-14-7
+     - M
+     - The goal of 157 nets would let 75 nets outside the plan through, and
+       nothing checked that the nets routed again are exactly the plan's.
+     - ``make eco14-nets`` compares every net of release 1.3's and 1.4's
+       DEF with the ECO's list of touched nets, and fails on a list
+       without one net. The goal stays at 157, as it was set before the
+       first sign-off run, and is not derived again.
+     - ``make eco14-nets`` (run 022: 82 nets differ, exactly the list, and
+       the failing case fails)
+     - fixed
+   * - RR-14-8
+     - M
+     - The leaves were chosen by distance alone.
+       ``clknet_leaf_26_ring_clk`` also clocks ring output port registers
+       (``out_data_q[3]``, ``out_data_q[5]`` and ``out_valid_q``), so the
+       new sinks move the ``ring_out_data`` arcs, and neither the models
+       written again nor the boundary check was shown.
+     - The hand-off views are written again from the layout, and the
+       boundary check compares all three models with flat timing:
+       in run 023 every arc is within 10 ps at SS, TT and FF (worst
+       3.3 / 1.9 / 1.6 ps in ``func``, 8.9 / 6.3 / 4.8 ps in ``capture``;
+       ``ring_rst_n`` 7.0 ps at SS). The clock-tree check also takes ``ring_clk``.
+     - the boundary check of ``make eco14-views``; the clock-tree check of
+       ``ring_clk`` (run 022: 1,573 registers, insertion 171.4 ps and skew
+       12.3 ps at SS, against release 1.3's 171.3 and 12.2 ps)
+     - fixed (run 023)
+   * - RR-14-9
+     - M
+     - The register map was not checked to be one to one and to change
+       only the eight names, and had no failing case. Sign-off's ``equiv``
+       and ``rtl`` passed without a map where the project's own proof was
+       INCONCLUSIVE, and ``rtl`` rests 1,439 points on random runs.
+     - ``eco/rename_registers.py`` fails when a name is missing or found
+       twice, or the new name already exists. A map with bits 0 and 2
+       swapped was run once by hand in run 022 and ended INCONCLUSIVE
+       after 503 s, with no relation found, which fails, since only a
+       proof passes; it did not end as a found difference. Sign-off's ``equiv``, against the synthesis of the patched
+       copy, and ``rtl`` pair the renamed registers by themselves. The
+       random points of ``rtl`` lie in the lanes' products, as its report
+       notes, which was not checked point by point.
+     - ``make eco14-equiv`` (run 022: EQUIVALENT with the map,
+       INCONCLUSIVE without it)
+     - open in part
+   * - RR-14-10
+     - M
+     - Nothing checked that no input of a used cell stays on the tie net.
+     - The spare check requires every input of a used cell to be named in
+       the plan and refuses a tie net as its signal. A failing case drops
+       ``spare_g01_oai/A2`` from the plan and puts it back on its tie net.
+     - ``make eco14-spares`` (run 022: passes, and the failing case fails)
+     - fixed
+   * - RR-14-11
+     - L
+     - The ``AOI21xp5`` row of the table of cells cannot be built as
+       written.
+     - The select and the register bit go on A1 and A2, and the old data
+       on B.
+     - the documents; the spare check holds every pin to the plan
+     - fixed
+   * - RR-14-12
+     - L
+     - The interface guide holds three sections twice.
+     - None. The copy under review held them twice because of the way it
+       was cut from the guide, which has each section once.
+     - the documents
+     - no change
+   * - RR-14-13
+     - L
+     - Spare flip-flops says that the trees keep release 1.2's load and
+       skew, and that the chain description stays release 1.2's.
+     - Both sentences now speak of unused spare flip-flops, and name
+       release 1.4's eight sinks and its non-scan cells.
+     - the documents
+     - fixed
+   * - RR-14-14
+     - L
+     - The interface guide's procedure for entering scan leaves out
+       ``scan_en`` at 0 while ``test_mode`` changes, and the 20 ns wait.
+     - The guide gives both, for entering scan and for returning to
+       operation, as the specification's section Scan test does.
+     - the documents
+     - fixed
+   * - RR-14-15
+     - L
+     - 11.31 - 11.10 is 0.21 fF, not 0.22, and 55.5 + 28.7 is 84.2 ps, not
+       84.3.
+     - The net goes from 11.095 to 11.315 fF (+0.220 fF), and the detour
+       lost 84.2 ps (+55.51 to -28.73 ps).
+     - sign-off's extraction (run 022); the trial's sign-off (run 021)
+     - fixed
+   * - RR-14-16
+     - L
+     - The table Paths of the change does not say which mode it gives.
+     - It gives ``func``, and the flip-flops' rows take the worst slack of
+       ``func`` on SI and SE as well as D.
+     - sign-off's timing (run 022)
+     - fixed
+   * - RR-14-17
+     - L
+     - A surviving mutant was accepted "as in earlier releases", and "the
+       write changes no register but ``ERROR_ADDR``" is wrong, because
+       ``ERRORS`` and ``STATUS`` bit 4 change too.
+     - The survivor, the reset of lane 2's ``valid_q`` in
+       ``qnt_lane.sv``, is the one open since release 1.0 (section
+       Surviving mutant), not a new one. The guide and the specification
+       now say that a refused write changes no register that it addresses,
+       counts in ``ERRORS``, sets ``STATUS`` bit 4 and, in release 1.4, may
+       record its address in ``ERROR_ADDR``.
+     - sign-off's ``mutants`` (run 022)
+     - wording fixed; the survivor stays open

@@ -13,6 +13,96 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one functional addition, the read-only
+register ``ERROR_ADDR`` at ring address 0x03. It holds the address of the
+first write that the copy refused since ``STATUS`` bit 4 was last 0, and
+``ID`` reads 0x514E5414 (interface guide, sections Address of the first
+refusal and Changes in release 1.4). Firmware must check the revision
+field before it relies on the register, because releases 1.3 and earlier
+read 0x03 as 0. Every other pin and register behaves as in release 1.3.
+
+The change is made in metal alone on release 1.3's routed layout. It
+connects 42 spare cells of 9 groups and moves the nets of three revision
+bits, and it adds, removes, moves or resizes no cell and leaves the fill as
+it was. The outline, pins, abstract, power grid, placement and scan chains
+are therefore release 1.3's. The ``ring_clk`` tree gains eight sinks, the
+spare flip-flops that hold the register, on four of its leaf nets.
+
+A respin needs new masks of V1 to M7 only, and M1, M8, M9 and every base
+layer stay release 1.3's. The comparison of the two releases' GDS
+(``make eco14-masks``) lists the masks that differ. In run 022 it found M1
+and every base layer unchanged and V1 to M7 changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Masks
+     - Release 1.4 against release 1.3
+   * - to renew
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 (run 023)
+   * - base layers that differ
+     - none; M1, M8 and M9 unchanged as well (run 023)
+
+Generate your scan patterns again from release 1.4's netlist. The eight
+flip-flops of ``ERROR_ADDR`` are on no chain, and ``scan_en`` does not
+reach them. They are clocked by ``ring_clk`` in every mode and have no
+reset, so treat them as non-scan
+cells of unknown state, as the scan chain description lists them (section
+Scan chain description). The ring output register's low byte can capture
+their state, and the read select of the register is new logic to test, so
+release 1.3's patterns are not valid for release 1.4. The chains
+themselves, their order and their inversion are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from release 1.3
+   * - ``qnt.lef``
+     - none; the abstract check finds its size and 475 pins in 695 shapes
+       in the GDS (run 023)
+   * - ``qnt.gds``, ``qnt.v``
+     - no new instance; the connections of the 42 spare cells and the three
+       revision bits, and the wires of the 82 nets that the change routes
+       again (run 022)
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - the parasitics of those nets
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - the same area, pins and arcs; ``ring_clk`` insertion figures with
+       the eight new sinks, 0.1 ps above release 1.3's (section Clocks);
+       every boundary arc within 10 ps of flat timing, at worst 3.3, 1.9
+       and 1.6 ps in ``func`` and 8.9, 6.3 and 4.8 ps in ``capture`` at SS,
+       TT and FF (run 023). The setup arc of ``ring_rst_n`` in ``capture``
+       grows from 940 to 1,051 ps at SS, because the ring reset reaches the
+       read of ``ERROR_ADDR`` through the packet's live bit, within its
+       budget of 1.6 ns
+   * - ``qnt.sdc``, ``qnt_capture.sdc``
+     - the same budgets
+   * - ``qnt_scan_chains.json``
+     - the same chains, and the eight flip-flops of ``ERROR_ADDR`` as
+       non-scan cells
+   * - ``qnt_spares.txt``
+     - each cell marked free or used, with the function of each used one
+       (section The spare list)
+   * - ``qnt.def``
+     - release 1.4's routed layout
+
+Release 1.4 is not signed off in full. Its development sign-off of the
+final layout, run 022, passed 28 checks and failed three. Two of them are
+the sign-off command's counting: the frozen check counts each of the 72
+new V1 vias as a change of M1, and the goals count the three tie cells of
+the revision field that gain a net as added and the three that lose one as
+removed. ``signoff/pending`` lists them in three rows, and the mask
+comparison and the DEF's unchanged component list stand in for them. The
+third failure is the record's missing row, which the release run, run 023,
+writes. With the three pending rows, that run's verdict is SIGNOFF OPEN and
+not SIGNOFF PASS (specification, section Release 1.4 ECO).
+
 Release 1.3
 -----------
 
@@ -282,6 +372,14 @@ clock check, on the router's extraction, reads 218.1 ps of insertion and
 26.7 ps of skew for ``clk`` at SS in runs 012 and 014 (218.2 ps and 26.7 ps on
 release 1.2's layout in run 018), against the 380 ps and 60 ps
 targets.
+
+Release 1.4 leaves the ``clk`` tree as it was and adds eight sinks to four
+leaf nets of the ``ring_clk`` tree. Its models state a ``ring_clk`` mean,
+max and skew of 142.5, 145.7 and 11.8 ps at SS, 113.6, 117.0 and 8.6 ps at
+TT and 98.1, 101.7 and 7.2 ps at FF (run 023), and ``clk`` within 0.2 ps of
+the table. The project's clock check on ``ring_clk`` reads 171.4 ps of
+insertion and 12.3 ps of skew at SS over 1,573 registers (release 1.3 171.3
+and 12.2 ps over 1,565).
 
 Skew between neighbouring copies
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,6 +716,10 @@ closing space (for example ``g_lane[0].u_lane.clipped_5[11]$_DFF_P_``).
    * - ``chains``
      - one object for each chain, core chains 0 to 15 and then the ring
        chain
+   * - ``non_scan_cells``
+     - from release 1.4: the flip-flops on no chain that a metal-only
+       change put to use, each with ``instance``, ``cell``, ``clock`` and
+       ``edge`` as in a chain, and ``state``, ``"unknown"``
 
 .. list-table:: Keys of a chain
    :header-rows: 1
@@ -661,9 +763,18 @@ In the column, chain j runs through all eight copies with no inversion at
 the seams. Number the copies k = 0 to 7 from the south. Relative to the
 column's ``scan_in``, a cell of copy k is inverted by its ``qn_inverted``
 XOR k times the chain's ``scan_out_inverted``, modulo 2. A chain of even
-length does not invert, and one of odd length does. In releases 1.2 and
-1.3 the core chains 5, 10 and 15 are the odd ones, so over eight copies no
+length does not invert, and one of odd length does. In releases 1.2 to
+1.4 the core chains 5, 10 and 15 are the odd ones, so over eight copies no
 chain inverts.
+
+A non-scan cell is clocked in shift and capture like any register on its
+clock, but no chain loads or unloads it, and it has no reset. Release 1.4
+lists the eight flip-flops of ``ERROR_ADDR`` (``spare_g01_ff0`` and
+``_ff1``, and the same of ``spare_g23``, ``spare_g26`` and ``spare_g40``)
+on the rising edge of ``ring_clk``. Their scan select carries the
+register's load enable, so they cannot join a chain. Treat their state as
+unknown in every pattern, and mask any bit that the ring output register
+captures from them.
 
 ``make check-scan-chains`` traces every chain in the routed netlist from
 its ``scan_in`` port through the SI and QN pins, the buffers and inverters
@@ -671,9 +782,10 @@ on the way and the lockup latch to its ``scan_out`` port. It compares the
 result with the description and fails on any difference in the number of
 chains, their ports, length, order, cell types, clock and edge, inversion,
 lockup latch, or the ``scan_en`` level that selects the scan inputs. The
-spare flip-flops are in ``qnt.v`` but not in the description, and the check
-also fails on a register that is on no chain and on a spare flip-flop that
-is on one. The check knows the cells by their names in the kit, and the
+free spare flip-flops are in ``qnt.v`` but not in the description, and the
+check also fails on a spare flip-flop that is on a chain, and on a register
+that is on no chain unless it is a free spare or, from release 1.4, a
+non-scan cell of the description that the change's plan puts to use. The check knows the cells by their names in the kit, and the
 script that writes the description knows them by their Liberty functions,
 so the two do not share a view of the cells.
 ``make check-scan-chains-fault`` runs the check on two faulty copies of the
@@ -681,7 +793,12 @@ description, one with two neighbouring cells of chain 7 swapped and one
 with the inversion of one ring chain cell flipped, and passes only if the
 check fails on each copy at that place alone. Both passed on release 1.2's
 layout in run 019, and on release 1.3's layout in run 020, where the check
-found 17 chains of 17,887 flops and the 102 spare flip-flops on no chain. The check takes ``test_mode``'s level, the shift
+found 17 chains of 17,887 flops and the 102 spare flip-flops on no chain.
+From release 1.4 the fault case also drops one non-scan cell from a copy
+of the description. On release 1.4's layout the check finds 17 chains of
+17,887 flops as described and 102 spare flip-flops on no chain, 8 of them
+the non-scan cells of the description, and all three fault cases fail at
+their cells alone (run 023). The check takes ``test_mode``'s level, the shift
 clocks and the capture order from the test procedure rather than tracing
 them, and it does not show that the chains shift, which the scan shift and
 capture simulations do.
@@ -720,7 +837,10 @@ that begins with ``#``. The fields are separated by spaces.
        ``ring`` or ``lane_3``), or ``cover`` for a group added to reach
        the registers that the seeded groups did not
    * - cells
-     - the group's 15 instances, separated by commas, the tie cell first
+     - the group's 15 instances, separated by commas, the tie cell first;
+       from release 1.4 each one followed by its state, ``:free``, or
+       ``:used:`` and the function that the change gave it (for example
+       ``spare_g26_ff0:used:error_addr[0]``)
 
 To plan a fix, find in ``qnt.v`` the registers and nets that it changes.
 ``qnt.gds`` carries the cells without their instance names, so take the
@@ -728,26 +848,35 @@ places of those registers from ``qnt.def``, the routed layout of the
 release, and choose the groups whose tie cells lie nearest them by
 Manhattan distance. Every register has at least one
 group within D_MAX, and the cells of a group stand close around its tie
-cell. Each spare's inputs are on the group's tie net
+cell. Each free spare's inputs are on the group's tie net
 (``spare_gNN_tie_net``) and its output is open, so the fix cuts the tie
-wires of the inputs that it uses and routes the new connections. A spare
-flip-flop has its clock tied low and is on no scan chain. A fix that clocks
+wires of the inputs that it uses and routes the new connections. A free
+spare flip-flop has its clock tied low and is on no scan chain. A fix that clocks
 one adds a sink to a clock tree and either leaves it off the chains, where
 your pattern generation must treat its captured value as unknown, or
 splices it into a chain, which changes the chain description.
 
 In release 1.3 every spare in the list is free. A release that uses spares
 writes the list again from its layout, and the spare check compares the
-list with the layout. A spare keeps its name when a fix uses it, and the
-list has no field that marks it as used, so tell a used spare from a free
-one in ``qnt.v``. A spare is free when every input is on its group's tie
-net and its output has no net.
+list with the layout. A spare keeps its name when a fix uses it. The list
+marks it as used, and a spare is free when every input is on its group's
+tie net and its output has no net. Release 1.4 uses 42 spares of the
+groups ``spare_g00``, ``spare_g01``, ``spare_g03``, ``spare_g12``,
+``spare_g23``, ``spare_g26``, ``spare_g34``, ``spare_g40`` and
+``spare_g48``, among them the two flip-flops of each of ``spare_g01``,
+``spare_g23``, ``spare_g26`` and ``spare_g40``. Every other spare stays
+free.
 
-The spares drive nothing and take no clock, so they add no arc to the
-models and no load to your clock or scan connections. An unused spare has
-no function, so count its faults as unused, not untestable, when you merge
-the macro's pattern results into the chip's coverage. A spare gate that a
-fix uses is tested through the chains like any other logic.
+The free spares drive nothing and take no clock, so they add no arc to
+the models and no load to your clock or scan connections. An unused spare
+has no function, so count its faults as unused, not untestable, when you
+merge the macro's pattern results into the chip's coverage. A spare gate
+that a fix uses is tested through the chains like any other logic, unless
+only a non-scan cell observes or controls it. In release 1.4 scan cannot
+test the eight flip-flops of ``ERROR_ADDR``, their inverters, the four
+buffers that drive only their SI nets and the register-bit inputs of the
+eight read gates (specification, section Spare flip-flops), so count
+those faults as untestable.
 
 The revision field
 ~~~~~~~~~~~~~~~~~~
@@ -756,7 +885,8 @@ Each bit b of the field is a net (``u_ring.revision[b]``) on one of two tie
 cells that stand side by side, ``u_ring.u_revision.g_bit[b].u_high``
 (``TIEHIx1``) and ``u_ring.u_revision.g_bit[b].u_low`` (``TIELOx1``). In
 release 1.3 bits 0, 1 and 4 are on ``u_high`` and the other five on
-``u_low``. Every later metal-only release writes its own number, by moving
+``u_low``. Release 1.4 (0x14) moves bits 0 and 1 to ``u_low`` and bit 2 to
+``u_high``, so bits 2 and 4 are on ``u_high``. Every later metal-only release writes its own number, by moving
 the net of each bit that changes from one cell's output pin to the
 other's. The specification, section Revision field,
 gives the encoding and an example.
@@ -790,13 +920,17 @@ released layout, and it is checked as every release is:
   simulation of the routed netlist, the scan shift and scan capture
   simulations, the check of the scan chain description, and the check of
   the spare groups and the revision ties;
+* the comparison of its GDS with the last release's (``make
+  check-masks``), which must find only V1 to M7 changed and names the
+  masks that a respin needs;
 * new views, with the boundary check, the abstract check, which must find
   ``qnt.lef`` unchanged, and the two-copy check.
 
 You receive a new ``qnt.gds``, ``qnt.v``, SPEF, Liberty and spare list,
 and a new scan chain description if the fix spliced a flip-flop into a
-chain. Read ``ID`` to confirm the release on the chip (interface guide,
-section Telling the releases apart).
+chain or uses one off the chains. Read ``ID`` to confirm the release on
+the chip (interface guide, section Telling the releases apart). Release
+1.4 is the first such change (section Release 1.4).
 
 Hand-off files
 --------------
@@ -809,11 +943,19 @@ which it reads from ``build/signoff/qnt_1_3/parasitics``.
 ``make eco12-views``, ``make eco-views`` and ``make views`` do the same
 for the layouts of releases 1.2, 1.1 and 1.0. ``make signoff`` runs the
 whole chain from a clean checkout: release 1.0's synthesis, layout,
-sign-off and own checks, then the three ECOs, release 1.3's sign-off and
-own checks, release 1.0's views, and release 1.3's views with the
-boundary, abstract, chain and two-copy checks. The files you receive come
-from the release run, run 020 on commit 40dfe75, and none is kept in the
+sign-off and own checks, then the four ECOs, release 1.4's sign-off and
+own checks, release 1.0's views, and release 1.4's views with the
+boundary, abstract, chain and two-copy checks. Release 1.3's sign-off
+stays runnable as ``make eco13-signoff``. The files of release 1.3 come
+from its release run, run 020 on commit 40dfe75, and none is kept in the
 repository.
+
+Release 1.4's layout is built by ``make eco14-layout`` from release 1.3's,
+into ``build/eco14/flow``, and its spare list and scan chain description
+take the change's plan (``eco/release_1_4_plan.txt``) for the functions of
+the used spares and the non-scan cells. The files of release 1.4 come from
+its release run, run 023, on commit 6adfb8d, and ``make eco14-views``
+writes them.
 
 .. list-table::
    :header-rows: 1
@@ -840,9 +982,9 @@ repository.
      - ``make views``
    * - ``qnt_scan_chains.json``
      - the scan chains of one copy for pattern generation: ports, clock,
-       order and inversion of the cells, lockup latch, and the levels of
-       ``scan_en`` and ``test_mode`` in ``shift`` and ``capture`` (see Scan
-       chain description)
+       order and inversion of the cells, lockup latch, the levels of
+       ``scan_en`` and ``test_mode`` in ``shift`` and ``capture``, and from
+       release 1.4 the non-scan cells (see Scan chain description)
      - ``make views``
    * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
      - sign-off's extraction of the routed macro, one file a corner
@@ -856,9 +998,9 @@ repository.
        routed layout reads them
      - ``make views``
    * - ``qnt_spares.txt``, ``qnt.def``
-     - release 1.3 on: the spare groups, one line a group, and the routed
-       layout with every instance's place (see Spare cells and metal-only
-       changes)
+     - release 1.3 on: the spare groups, one line a group, from release
+       1.4 with each cell's state, and the routed layout with every
+       instance's place (see Spare cells and metal-only changes)
      - the release 1.3 ECO, copied by ``make eco13-views``
 
 The hand-off has no constraints file of ``shift``. That mode runs both
@@ -926,9 +1068,11 @@ three modes within 0.74 ps (setup in ``func`` at FF).
 State
 -----
 
-Release 1.1 is commit fd6616c, release 1.0 is commit 9cec535. Run 014,
-release 1.1's whole sign-off from a clean checkout, gave SIGNOFF PASS for
-release 1.0's layout and for the ECO layout, and the project's own checks
-passed on both. The views, the boundary check, the abstract check and the
-two-copy check passed on the ECO layout. Run 012 is release 1.0's own
-release run. What stays open is listed in the README, section Open items.
+Release 1.4 is commit 6adfb8d, from its release run,
+run 023. It is not signed off in full: the release run's verdict is
+SIGNOFF OPEN with the three rows of ``signoff/pending`` that section
+Release 1.4 describes. Release 1.3 is commit 40dfe75, whose release run,
+run 020, gave SIGNOFF PASS for release 1.0's layout and release 1.3's.
+Release 1.2 is commit 8a5cb23 (run 018), release 1.1 is commit fd6616c
+(run 014) and release 1.0 is commit 9cec535 (run 012). What stays open is
+listed in the README, section Open items.

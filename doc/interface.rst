@@ -12,13 +12,14 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
-The guide covers releases 1.0, 1.1, 1.2 and 1.3. Release 1.0 and release
+The guide covers releases 1.0 to 1.4. Release 1.0 and release
 1.1 differ only in the register values that a write may carry (see
 Registers). Release 1.2 behaves as release 1.1 at every pin and register,
 and adds a timed scan capture procedure (see Scan and test). Release 1.3
 behaves as release 1.2 except that ``ID`` reads its release number (see
-Telling the releases apart). A rule that holds in one release only names
-that release.
+Telling the releases apart). Release 1.4 behaves as release 1.3 and adds
+the register ``ERROR_ADDR`` (see Changes in release 1.4). A rule that
+holds in some releases only names them.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
 or driven at a rising edge of its clock. A transfer
@@ -335,7 +336,7 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401, in release 1.3 0x514E5413
+     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414
      - bits 31:8 block identification, bits 7:0 revision from release 1.3
        (see Telling the releases apart)
    * - 0x01
@@ -348,6 +349,13 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - RW
      - 0
      - bits 15:0, count of refused writes, saturating at 0xFFFF
+   * - 0x03
+     - ``ERROR_ADDR``
+     - RO
+     - 0
+     - release 1.4: bits 7:0, the address of the first refused write since
+       ``STATUS`` bit 4 was last 0, and 0 while that bit is 0 (see Address
+       of the first refusal); unlisted before release 1.4
    * - 0x04
      - ``LAMBDA``
      - RW
@@ -446,17 +454,67 @@ cases:
 * ``STATUS`` shows the crossing busy or the core in reset (bit 3 or 2);
 * the address is in ``WEIGHT_DATA`` (0x10 to 0x17) and ``STATUS`` shows a
   bank change pending (bit 1);
-* the address is unlisted, or the register is ``ID`` or ``STATUS``;
+* the address is unlisted, or the register is ``ID``, ``STATUS`` or
+  ``ERROR_ADDR``;
 * the value is one that the register does not accept (see Accepted values),
   which in release 1.0 can happen only on ``GROUP``.
 
 The first case covers ``WEIGHT_ADDR`` and the sub-words at 0x10 to 0x16 as
 well, although they start no transfer, because they are assembled in the
-held data that a transfer carries. A refused write changes no register and
-starts no transfer. Its packet leaves with the executed and error bits set,
-``STATUS`` bit 4 is set, and ``ERRORS`` counts one. Every case has this same
-outcome, so the packet does not tell you which case refused the write. A
-write to ``ERRORS`` of any value clears the count and bit 4.
+held data that a transfer carries. A refused write changes no register
+that it addresses and starts no transfer. Its packet leaves with the
+executed and error bits set, it counts in ``ERRORS``, it sets ``STATUS``
+bit 4 and, in release 1.4, it may record its address in ``ERROR_ADDR``.
+Every case has this same outcome, so the packet does
+not tell you which case refused the write. A write to ``ERRORS`` of any
+value clears the count and bit 4.
+
+Address of the first refusal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.4, ``ERROR_ADDR`` tells you which write a copy refused first.
+Its bits 7:0 hold the address field (packet bits 39:32) of the first write
+that the copy refused since its ``STATUS`` bit 4 was last 0, and bits 31:8
+read 0. While bit 4 is 0 the register reads 0. The address is recorded at
+the edge at which the refusal sets bit 4, so a read sampled one cycle after
+the refused write returns it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event at the copy
+     - ``ERROR_ADDR`` afterwards
+   * - refused write while bit 4 is 0
+     - the write's address
+   * - refused write while bit 4 is 1
+     - unchanged
+   * - write to ``ERRORS``
+     - 0, because bit 4 is cleared
+   * - ring reset
+     - 0, because bit 4 is cleared
+   * - core reset alone
+     - unchanged
+   * - accepted write, read, broadcast read
+     - unchanged
+
+After a write to ``ERRORS`` or a ring reset, the next refusal is recorded
+again. A read is never refused and records nothing, even a read of an
+unused address, which returns 0 without the error bit.
+
+``ERROR_ADDR`` is read-only. A write to 0x03 is refused like any other
+write to a read-only register, and when it is the first refusal, the
+register records 0x03.
+
+A broadcast write is judged in each copy (see Accepted values), and each
+copy that refuses it records it if it is that copy's first refusal. A
+broadcast read sets the error bit of its packet, but it neither counts in
+``ERRORS`` nor sets bit 4, so it records nothing. Read ``ERROR_ADDR`` of
+each copy with a unicast packet.
+
+A refused write in the packet that a copy sampled one edge before its ring
+reset entry edge follows the rule for that packet (see Ring reset). After
+the reset the register reads 0, because bit 4 is 0.
 
 Accepted values
 ~~~~~~~~~~~~~~~
@@ -555,6 +613,23 @@ same outcome on both releases and does not need to know which one it runs
 on. Where you need the release of a chip, take it from the chip's own
 records.
 
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with the register ``ERROR_ADDR`` at 0x03 (see
+Address of the first refusal), made by a change of metal alone. For
+firmware it differs in these ways:
+
+* ``ID`` reads 0x514E5414.
+* A read of 0x03 returns the address of the first refused write while
+  ``STATUS`` bit 4 is set. In release 1.3 and earlier, 0x03 is unlisted and
+  reads 0.
+* A write to 0x03 is refused in every release, and release 1.4 records it.
+
+Every other register, refusal and count is release 1.3's. Because 0 is also
+what ``ERROR_ADDR`` reads when nothing was refused, check that ``ID`` reads
+0x14 or above in bits 7:0 before you rely on the register.
+
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -588,16 +663,21 @@ cannot be written.
      - 0x514E5413
      - 0x13
      - as release 1.2, with the revision field
+   * - 1.4
+     - 0x514E5414
+     - 0x14
+     - as release 1.3, with ``ERROR_ADDR``
 
 To find the release, read ``ID`` and check that bits 31:8 read 0x514E54.
-Bits 7:0 then give the release number, such as 0x13 for release 1.3, and a
-later release that changes metal only reads its own number (0x14 for a
-release 1.4). The value 0x01 means release 1.0, 1.1 or 1.2, which have no
-field, because no release has the major number 0.
+Bits 7:0 then give the release number, such as 0x13 for release 1.3 and
+0x14 for release 1.4, and a later release reads its own number. The value
+0x01 means release 1.0, 1.1 or 1.2, which have no field, because no
+release has the major number 0.
 
 Compare bits 31:8 alone when you identify the block. Firmware that
-compares the whole of ``ID`` with 0x514E5401 rejects release 1.3, so
-update it before it runs on a release 1.3 chip.
+compares the whole of ``ID`` with 0x514E5401 rejects releases 1.3 and 1.4,
+and firmware that compares it with 0x514E5413 rejects release 1.4, so
+update it before it runs on a chip of a newer release.
 
 Releases 1.0, 1.1 and 1.2 read alike. Releases 1.1 and 1.2 differ from
 release 1.0 only in the values that a write may carry (see Changes in
@@ -695,9 +775,15 @@ clocks run at 200 MHz with ``scan_en`` and ``test_mode`` at 1. Every chain ends 
 changes half a period after the rising edge. Until the chains are stitched,
 the scan outputs are tied low in the RTL.
 
-To scan the macro, assert both resets, set ``test_mode`` to 1, release both
-resets, and then shift with ``scan_en`` at 1, keeping the resets released
-while the chains shift, as the ``shift`` mode is timed. To capture, set
+Change ``test_mode`` only as section Clocks and resets allows, and after
+it changes wait 20 ns before the next clock edge that must see the new
+level. The clocks may run at the shift rate or stop meanwhile. The
+specification, section Scan test, derives this wait from the column.
+
+To scan the macro, keep ``scan_en`` at 0, assert both resets, set
+``test_mode`` to 1, wait 20 ns, release both resets, and then shift with
+``scan_en`` at 1, keeping the resets released while the chains shift, as
+the ``shift`` mode is timed. To capture, set
 ``scan_en`` to 0 after the last shift edge, pulse ``clk`` once in one
 200 MHz cycle and ``ring_clk`` once in the next, never both in one cycle,
 and set ``scan_en`` to 1 again before the first unload edge; a pattern may
@@ -705,9 +791,17 @@ hold either reset low through the two capture cycles. Release 1.2 times
 this in its ``capture`` mode (specification, section Scan test). To return
 to functional operation, set ``scan_en`` to 0 first, because with it at 1
 every register takes its scan input and no reset reaches it; then assert
-both resets for three cycles of each clock, set ``test_mode`` to 0, keep the
-resets asserted for three more cycles of each clock, and release them, so
-that the block never starts from scan data.
+both resets for three cycles of each clock, set ``test_mode`` to 0, wait
+20 ns, keep the resets asserted for three more cycles of each clock, and
+release them, so that the block never starts from scan data.
+
+In release 1.4 the eight flip-flops of ``ERROR_ADDR`` are on no chain, and
+``scan_en`` does not reach them. They load in every ``ring_clk`` cycle in
+which the sticky error bit, itself on a chain, is 0, so their state after
+a test is unknown. The ring reset that ends the test
+clears ``STATUS`` bit 4, so the register reads 0 when you return to
+functional operation (see the integration notes, section Scan chain
+description).
 
 Core reset
 ----------
@@ -813,7 +907,22 @@ port, and their outcomes.
        whether or not the core has committed it (release 1.1)
    * - broadcast write to copies whose registers differ
      - judged in each copy on its own registers, so some copies can take it
-       while others refuse it
+       while others refuse it, and each copy that refuses it records it in
+       ``ERROR_ADDR`` if it is that copy's first refusal (release 1.4)
+   * - two refused writes to one copy with no ``ERRORS`` write between
+       them
+     - ``ERROR_ADDR`` keeps the first one's address (release 1.4)
+   * - ``ERRORS`` write and a refused write in the next cycle
+     - bit 4 is cleared and set again, and ``ERROR_ADDR`` holds the refused
+       write's address (release 1.4)
+   * - refused write and a read of ``ERROR_ADDR`` in the next cycle
+     - the read returns the refused write's address if it was the first
+       refusal (release 1.4)
+   * - refused write and an ``ERRORS`` write in the next cycle
+     - the ``ERRORS`` write clears the count and bit 4, so ``STATUS`` bit 4
+       and ``ERRORS`` read 0, and a read of 0x03 returns 0 (release 1.4)
+   * - ``ERRORS`` write and a read of ``ERROR_ADDR`` in the next cycle
+     - the read returns 0, because bit 4 is cleared (release 1.4)
    * - core read of one bank while a weight word is written
      - no conflict, because the word goes to the other bank
    * - record and level beat in one cycle

@@ -35,8 +35,11 @@ second ECO (see Release 1.2 ECO). Release 1.3 has release 1.2's function
 but for a revision field in the low byte of ``ID`` (see Registers), and a
 third ECO adds it and groups of spare cells to release 1.2's routed layout,
 so that a later fix can be made by a change of metal alone (see Release 1.3
-ECO and Spare cells and metal-only changes). A rule that holds in some
-releases only names them, and every other rule holds in all four.
+ECO and Spare cells and metal-only changes). Release 1.4 is the first such
+change. It adds the read-only register ``ERROR_ADDR`` and writes 0x14 into
+the revision field, built from release 1.3's spare cells by a change of
+metal alone on its routed layout (see Release 1.4 ECO). A rule that holds
+in some releases only names them, and every other rule holds in all five.
 
 Clocks, resets and modes
 ------------------------
@@ -531,7 +534,7 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401, in release 1.3 0x514E5413
+     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414
      - block identification, with the revision field in bits 7:0 from
        release 1.3 (see Revision field)
    * - 0x01
@@ -546,6 +549,12 @@ Registers
      - 0
      - count of refused writes (16 bits, saturating); a write clears it and
        the sticky error bit
+   * - 0x03
+     - ``ERROR_ADDR``
+     - RO
+     - 0
+     - release 1.4: address of the first refused write since the sticky
+       error bit was last 0 (8 bits), read as 0 while that bit is 0
    * - 0x04
      - ``LAMBDA``
      - RW
@@ -598,8 +607,9 @@ Registers
        ``qi = j - 12``; taken at a row start
 
 Reads of other addresses, and of ``WEIGHT_DATA``, return 0. Writes to
-``ID``, ``STATUS`` and other addresses are refused. Unused bits read as 0
-and are ignored on a write, except by the ``GROUP`` check below. The value
+``ID``, ``STATUS``, ``ERROR_ADDR`` and other addresses are refused. Unused
+bits read as 0 and are ignored on a write, except by the ``GROUP`` check
+below. The value
 of a signed field is its listed bits read as a two's-complement number of
 the field's width. ``WEIGHT_ADDR`` does not advance by itself. ``SLICE_QP``
 reads back zero-extended. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k
@@ -630,19 +640,34 @@ to 15 of word 62 are unused and may hold anything, and every 16-bit entry
 gives a defined ``ws`` (see Weight and step product). A broadcast write is
 judged in each copy on that copy's own registers.
 
-Every refusal, in either release and for any cause, has the same outcome.
-The write changes no register and starts no transfer, the packet leaves with
-``error`` and ``executed`` set, ``ERRORS`` counts one and the sticky error
-bit is set. A broadcast read sets ``error`` but neither counts nor sets the
-sticky bit. Writes to ``ERRORS`` are never refused.
+Every refusal, in every release and for any cause, has the same outcome.
+A refused write changes no register that it addresses and starts no
+transfer. Its packet leaves with ``error`` and ``executed`` set, it counts
+one in ``ERRORS``, it sets the sticky error bit (``STATUS`` bit 4) and, in
+release 1.4, it may record its address in ``ERROR_ADDR``. A broadcast read
+sets ``error`` but neither counts nor sets the sticky bit. Writes to
+``ERRORS`` are never refused.
+
+In release 1.4 ``ERROR_ADDR`` loads the packet's address field (bits
+39:32) in every ``ring_clk`` cycle in which the sticky error bit is 0, and
+holds from the edge at which a refusal sets that bit. It therefore keeps
+the address of the first refusal since a write to ``ERRORS`` or a ring
+reset last cleared the bit, and a later refusal leaves it unchanged. A read
+returns it in bits 7:0 while the sticky bit is 1, and 0 while the bit is 0,
+whatever the register holds. A write to 0x03 is refused and, as a first
+refusal, records 0x03. A broadcast write is judged and recorded in each
+copy, and a broadcast read records nothing. A core reset alone leaves the
+register as it is. The Alkanet-QNT interface guide, section Address of the
+first refusal, lists the cases at the ports.
 
 Revision field
 ~~~~~~~~~~~~~~
 
 From release 1.3 on, bits 7:0 of ``ID`` hold the release number in BCD,
 the major number in bits 7:4 and the minor number in bits 3:0. Bits 31:8
-keep 0x514E54. Release 1.3 reads 0x13, so ``ID`` reads 0x514E5413.
-Releases 1.0, 1.1 and 1.2 have no field and read 0x01 there. No release has
+keep 0x514E54. Release 1.3 reads 0x13, so ``ID`` reads 0x514E5413, and
+release 1.4 reads 0x14 (0x514E5414). Releases 1.0, 1.1 and 1.2 have no
+field and read 0x01 there. No release has
 the major number 0, so 0x01 stands for these three and for no number of
 the scheme. The field holds minor numbers 0 to 9, so release 2.0 (0x20)
 follows release 1.9, and no tenth minor release is planned.
@@ -655,41 +680,45 @@ the other cell's output is open. In the patched RTL the wrapper
 ``qnt_revision`` (instance ``u_ring.u_revision``, parameter ``VALUE``)
 holds the pairs, and the read logic takes the eight bits as nets.
 
-.. list-table:: Revision field of release 1.3 (0x13)
+.. list-table:: Revision field of releases 1.3 (0x13) and 1.4 (0x14)
    :header-rows: 1
 
    * - Bit
-     - Value
-     - Net on
+     - Release 1.3
+     - Release 1.4
    * - 7, 6, 5
-     - 0
-     - ``u_low``
+     - 0, on ``u_low``
+     - 0, on ``u_low``
    * - 4
-     - 1
-     - ``u_high``
-   * - 3, 2
-     - 0
-     - ``u_low``
+     - 1, on ``u_high``
+     - 1, on ``u_high``
+   * - 3
+     - 0, on ``u_low``
+     - 0, on ``u_low``
+   * - 2
+     - 0, on ``u_low``
+     - 1, on ``u_high``
    * - 1, 0
-     - 1
-     - ``u_high``
+     - 1, on ``u_high``
+     - 0, on ``u_low``
 
 Each later release that changes metal only writes its own number. For every
 bit in which its number differs from the one before, it moves the bit's net
 from the output pin of one cell of the pair to the output pin of the other,
 which changes one wire and its via onto the M1 pin (see Spare cells and
-metal-only changes). Release 1.4, for example, would read 0x14, which
-differs from 0x13 in bits 2:0 (0x13 XOR 0x14 = 0x07). It would move bits 1
-and 0 from ``u_high`` to ``u_low`` and bit 2 from ``u_low`` to
-``u_high``. The plan of such a release counts the revision nets that it
-moves among its nets routed again, three for release 1.4.
+metal-only changes). Release 1.4 differs from 0x13 in bits 2:0 (0x13 XOR
+0x14 = 0x07), so it moves bits 1 and 0 from ``u_high`` to ``u_low`` and
+bit 2 from ``u_low`` to ``u_high``. The plan of such a release counts the
+revision nets that it moves among its nets routed again, three for release
+1.4.
 
 The proof of the netlist against the patched RTL cannot catch a wrong
 ``VALUE``, because both sides take it from the same patch. Two checks
 therefore hold an expected value of their own, written apart from the RTL.
 The spare check reads the field from the tie wiring of the routed layout
 (see Checking the groups), and the testbench on the routed netlist compares
-every read of ``ID`` with its own value (see Release 1.3 ECO).
+every read of ``ID`` with its own value (see Release 1.3 ECO and Release
+1.4 ECO).
 
 The crossing
 ~~~~~~~~~~~~
@@ -756,7 +785,10 @@ seen when the ring reset took effect is never executed.
 Scan test
 ---------
 
-Every register is a scan flop. Each copy has 16 core chains on ``clk`` and
+Every register of the RTL is a scan flop on a chain, except the eight
+flip-flops of release 1.4's ``ERROR_ADDR``. They are spare cells on no
+chain, so release 1.4 is full scan but for these eight flip-flops (see
+Release 1.4 ECO, section Scan). Each copy has 16 core chains on ``clk`` and
 one ring chain on ``ring_clk``; a chain never changes clock. The kit's scan
 flop has only an inverted output, so every chain inverts from flop to flop,
 and each chain ends in a lockup latch on its own clock that drives its
@@ -835,11 +867,15 @@ The hand-off views contain a description of the chains for pattern
 generation (``qnt_scan_chains.json``). It gives each chain's ports, clock,
 length and lockup latch, and the order and inversion of its cells, as the
 routed layout has them, with the levels of ``scan_en`` and ``test_mode``
-in ``shift`` and ``capture``. Its format is given in the Alkanet-QNT
-integration notes, section Scan chain description. A check
-(``make check-scan-chains``) traces every chain in the routed netlist and
-compares it with the description. It fails on any difference, on a
-register that is on no chain and on a spare flip-flop that is on one.
+in ``shift`` and ``capture``. From release 1.4 it also lists the
+flip-flops that a metal-only change uses off the chains, as non-scan cells
+whose captured state pattern generation must treat as unknown. Its format
+is given in the Alkanet-QNT integration notes, section Scan chain
+description. A check (``make check-scan-chains``) traces every chain in
+the routed netlist and compares it with the description. It fails on any
+difference, on a register that is on no chain and is neither a tied-off
+spare nor a listed non-scan cell, and on a spare flip-flop that is on a
+chain.
 
 The SRAMs are clocked by ``clk`` without a gate. Their enables, write
 enables, addresses and data come from registers, so while the chains shift
@@ -1778,9 +1814,12 @@ tied through a cell rather than to the rail, so that each tie is a routed
 wire above M1, and a fix frees an input by removing that wire. The rest of
 the tie net must stay connected, which LVS of the change shows. No tie net
 leaves its group, so a cut in one group never leaves an input of another
-floating, and a fix never takes a constant from a spare tie net. Every
-output pin is open, with no net, so an unused spare drives nothing and a fix
-that uses it has no wire to take off its output.
+floating, and a fix never takes a constant from a spare tie net. Where a
+fix uses a gate as a smaller one (an ``OAI21xp5`` or a ``NAND2xp5`` as a
+NAND2 or an inverter, an ``AO22x1`` as an OR), the inputs that it does not
+need join one that it uses, and no input of a used cell stays on the tie
+net. Every output pin is open, with no net, so an unused spare drives
+nothing and a fix that uses it has no wire to take off its output.
 
 The tie nets pass sign-off's fanout, capacitance and slew checks in run
 019. The ECO runs no repair on them, and a later change
@@ -1790,18 +1829,31 @@ tie net.
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-The CLK pin of a spare flip-flop is tied low, so the flip-flop is no sink
-of either clock tree. The trees keep release 1.2's load, skew and clock
-power, and sign-off's frozen check keeps the clock tree. SE and SI are tied
-low too, and the spare flip-flops are on no scan chain, so the chains and
-their description stay release 1.2's. With its clock and D constant, a
-spare flip-flop is no timing endpoint in any mode, and sign-off passes its
-constrained and clocks checks with the 102 unclocked spare flip-flops in
-run 019.
+The CLK pin of an unused spare flip-flop is tied low, so the flip-flop is
+no sink of either clock tree. The unused spares leave the trees with
+release 1.2's load, skew and clock power, and sign-off's frozen check
+keeps the clock tree. Release 1.4 adds eight sinks to the ``ring_clk``
+tree, the flip-flops of ``ERROR_ADDR`` (see Release 1.4 ECO). SE and SI of
+an unused spare flip-flop are tied low too, and no spare flip-flop is on a
+scan chain, so the chains stay release 1.2's. Their description is release
+1.2's but for the non-scan cells that it lists from release 1.4 (section
+Scan test). With its clock and D constant, an unused spare flip-flop is no
+timing endpoint in any mode, and sign-off passes its constrained and
+clocks checks with the 102 unclocked spare flip-flops in run 019.
 
 An unused spare has no function, so its faults count as unused, not as
-untestable. A spare gate that a fix uses sits in logic that the chains
-test, and it is tested like any other gate.
+untestable. A spare gate that a fix uses is tested by scan like any other
+gate, unless a non-scan flip-flop of the fix stands between it and every
+chain. In release 1.4 the cells and pins that scan cannot test are these:
+
+* the eight flip-flops of ``ERROR_ADDR`` and their eight ``INVx1``;
+* the four ``BUFx4`` that drive only SI nets (``spare_g03_buf``,
+  ``spare_g12_buf``, ``spare_g34_buf`` and ``spare_g48_buf``);
+* the register-bit inputs of the eight read gates, B2 of each ``AO22x1``
+  and A2 of each ``AOI21xp5``.
+
+No fault count was made for them, because the project has no pattern
+generator.
 
 A fix that uses a spare flip-flop drives its D from the fix's logic and
 follows these rules.
@@ -1816,16 +1868,23 @@ follows these rules.
   (see Metal-only changes).
 * Reset. Like every register of the design, the flip-flop has no reset
   pin. It takes a reset gate on D with its domain's reset, made of a spare
-  gate, unless its output provably reaches no control output. The gate
+  gate, unless its output reaches the outputs only through a gate that a
+  register cleared by the same reset holds closed. The gate
   acts only while the flip-flop's clock runs during the reset, so the
   flip-flop must not sit behind a clock gate that the reset closes. Both
   clocks run while a reset is asserted (section Clocks, resets and modes).
 * Hold. A group has one hold cell. A new stage that needs more takes the
   ``HB4xp67`` of other groups within reach.
-* Scan. The flip-flop either stays off the chains, with SE and SI left
-  tied, or is spliced by metal into a chain. Off the chains it is a
-  non-scan cell, so pattern generation must treat its captured value as
-  unknown and cannot observe its D.
+* Scan. The flip-flop either stays off the chains or is spliced by metal
+  into a chain. Off the chains it either keeps SE and SI tied, or uses its
+  scan multiplexer as a load multiplexer, with SE as the load enable, SI
+  as the new value and D as the held value through a spare inverter, as
+  release 1.4 does. In both cases it is a non-scan cell that ``scan_en``
+  does not reach, so pattern generation must treat its value as unknown
+  and cannot observe its D. Its SE net is not ``scan_en``, so sign-off no
+  longer takes ``shift`` as a mode that only shifts the chains and
+  searches it for crossings as well (see Release 1.4 ECO, section
+  Sign-off).
 * Proof. The flip-flop keeps the spare's name, so the proof of the change
   needs a map from the new RTL register to that name.
 
@@ -2014,13 +2073,50 @@ D_MAX of some tracker register, and two of them (``spare_g02`` and
 * A stage added on the path of the result record takes one of the cycles
   that the record's latency chain leaves of its bound (section Port
   budgets).
-* The tracker's tightest inputs cannot take a detour within their slack.
-  The least margin among its inputs is -78.5 ps, at
-  ``u_select.u_tracker.above_qp[6]``, whose slack is 55.5 ps and whose
-  nearest group stands 22.0 um away.
+* The tracker's tightest input cannot take a detour within its slack.
+  At ``u_select.u_tracker.above_qp[6]``, whose slack is 55.5 ps and whose
+  nearest group stands 22.0 um away, the reach report leaves -78.5 ps, the
+  least margin among the tracker's inputs. A routed trial (run 021, below)
+  lost less than the report estimates, but still missed.
 
-No trial metal-only change of the tracker has been made, so no routed fix
-shows what does fit there.
+Release 1.4 uses two of the ten groups: the buffer of ``spare_g00``, and
+12 cells of ``spare_g01`` with both its flip-flops (see Release 1.4 ECO).
+That leaves 18 spare flip-flops within D_MAX of the tracker, and
+``spare_g02`` and ``spare_g05`` untouched.
+
+Run 021 routed a detour into the D pin of ``above_qp[6]`` through
+``spare_g04_nand0``, on a copy of release 1.4's layout that no release
+takes, and timed it with sign-off's timing checks. ``spare_g04`` is the
+nearest group that release 1.4 leaves untouched, with its tie cell 23.9 um
+from the register. The spare's B takes the output of ``spare_g04_inv0``,
+whose input stays on the tie net, so that the gate takes no constant from
+the tie net. The route ran 25.1 um to the spare and 24.7 um back, mostly
+on M6 and M7.
+
+.. list-table:: Setup slack of ``above_qp[6]`` in ``func`` at SS, ps
+   :header-rows: 1
+
+   * - Figure
+     - Slack
+     - Slack lost
+   * - Release 1.4 sign-off, no detour (run 022)
+     - +55.51
+     -
+   * - Reach report's estimate at 23.9 um
+     - -86.7
+     - 142.2
+   * - Detour at sign-off (run 021)
+     - -28.73
+     - 84.2
+
+The report's loss is pessimistic for this input, for three reasons. The
+router took both wires on M6 and M7, which sign-off extracts at about
+0.125 fF per um against the model's 0.173. The driver is an ``AO32x1``,
+which slows far less under the wire's load than the model's register, and
+the receiving register is an LVT ``SDFHx4``, whose setup grows less than
+the model's ``SDFHx1``. The input still cannot take a fix within its
+slack, so the tracker's limits above stand. Only one input, one spare
+kind and one group were tried.
 
 Checking the groups
 ~~~~~~~~~~~~~~~~~~~
@@ -2048,7 +2144,8 @@ For the revision field, each bit must have its ``TIEHIx1`` and
 ``TIELOx1`` in one row, abutted or at most two sites apart, and exactly one
 of the two outputs must drive a net with loads, with no other driver on
 that net. The check reads the field from these nets and compares it with
-its own expected value (``SPARES_REVISION``, 0x13 for release 1.3). It then
+its own expected value (``SPARES_REVISION``, 0x13 for release 1.3 and
+0x14 for release 1.4). It then
 compares the ECO's list of groups with the layout, group by group. A line
 of the DEF, LEF or list that it cannot read, or a master that is missing
 from the LEF or Liberty, fails the check.
@@ -2057,10 +2154,21 @@ from the LEF or Liberty, fails the check.
 from a copy of the DEF, once the first group and once the last, and passes
 only if the check fails on each copy for a reason of the layout itself. In
 run 019 the check and its fault case passed, and the check read the
-revision field as expected. A copy with two tie nets joined has not been
-tried. The check takes no list of the spares that a fix has used, and every
-used spare breaks its rules, so a metal-only change must teach it which
-spares the fix took.
+revision field as expected. A copy with two tie nets joined was not tried
+there.
+
+A spare that a fix uses breaks the rules above, so from release 1.4 the
+check takes the plan of the metal-only change (``SPARES_PLAN``). It holds
+every spare pin that the plan names, and every pin of the start that the
+plan moves, to the plan's signal, and every other spare to the rules above.
+Every input of a spare that the plan uses must be named in the plan, and
+the plan may not give a tie net as an input's signal, so that no used cell
+takes a constant from its group's tie net. The fault case then also joins
+the tie nets of two groups, moves one planned pin, drops
+``spare_g01_oai/A2`` from the plan and puts that pin back on its tie net,
+and runs the check on release 1.3's layout, where no planned pin is on its
+signal, and passes only if the check fails on each. Section Checks of the
+layout gives the results on release 1.4's layout.
 
 Totals
 ~~~~~~
@@ -2164,3 +2272,611 @@ frozen check does not hold them, and only LVS and sign-off's grid and drop
 checks of the change would show a fault there. The targets are none added,
 removed, moved or resized, and the nets routed again that the fix's plan
 counts.
+
+Sign-off's frozen check counts a V1 via as an object of M1, its lower
+layer. Every fix that reaches an M1 pin therefore changes M1 in that
+check, although the via's M1 enclosure lies on the cell's own pin shape,
+and the frozen table's M1 entry fails on every metal-only change (72 new
+vias in release 1.4, run 022). The mask comparison holds M1 instead.
+``make check-masks`` compares the GDS of a change with that of the release
+before it, layer by layer, and fails if any layer outside V1 to M7 differs.
+It compares every cell below the top cell with the cell of the same name,
+and the top cell's instances and shapes as multisets. The instances and
+shapes that differ give boxes on each layer, and inside these boxes the
+check takes a flat XOR of the merged shapes. Outside them both files hold
+the same flat geometry. Its report names the masks that a respin needs and
+the base layers that differ. ``make check-masks-fault`` moves one cell by a
+site in a copy of the newer GDS, and compares the release before with one
+that added cells, and passes only if both comparisons name base layers. It
+also adds one rectangle on M1 to one copy and one on M8 to another, and
+passes only if each comparison fails on that layer alone.
+
+Release 1.4 ECO
+---------------
+
+Release 1.4 is built as a fourth ECO (``eco/eco_1_4.tcl``), a metal-only
+change on release 1.3's routed database. The patches of releases 1.1 and
+1.3 and ``eco/release_1_4.patch`` are applied to a copy of the RTL, model
+and testbench under ``build/eco14/src``. The change adds ``ERROR_ADDR``
+(section Registers) and writes 0x14 into the revision field (section
+Revision field), and changes nothing else. Its plan
+(``eco/release_1_4_plan.txt``) names every spare cell that it uses, with
+the cell's function and the signal on each pin, and every pin of the start
+that moves to another net. The script finds each cell and net by query,
+moves the pins, checks that no spare input is left open and no net is left
+with one pin, and routes the nets that it touched.
+
+Address register
+~~~~~~~~~~~~~~~~
+
+The RTL loads the register in every ``ring_clk`` cycle in which the sticky
+error bit is 0 and holds it otherwise, rather than loading it on a refusal,
+so that a spare scan flip-flop can hold each bit with no gate in front of
+it. Its scan select (SE) is the load enable, its scan input (SI) the
+address bit, and its D the held bit. In the cycle of a refused write SE is
+still 1, so the flip-flop takes that write's address at the edge at which
+the refusal sets the sticky bit, and it holds from then on. The kit's scan
+flip-flop has only an inverted output, so a spare ``INVx1`` on QN gives the
+held bit to D and to the read.
+
+.. list-table:: Pins of each flip-flop of ``ERROR_ADDR``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Pin
+     - Net
+   * - SE
+     - the sticky error bit's inverted output (QN of
+       ``u_ring.sticky_error``), through a spare ``BUFx4``
+   * - SI
+     - address bit b of the packet register, ``u_ring.in_data[32+b]``,
+       from the inverter on its QN net nearest the pin, through a spare
+       ``BUFx4`` for bits 1, 4, 5 and 7
+   * - D
+     - the group's ``INVx1`` on QN
+   * - CLK
+     - the ungated ``ring_clk`` leaf net with a sink nearest the group's
+       tie cell, one leaf for both flip-flops of a group
+
+An ungated leaf is one whose buffer chain reaches the ``ring_clk`` port
+through buffers alone. Leaves that clock the ring reset's synchronizer are
+left out, because its capture boundary has little margin (section Release
+1.2 ECO) and a new sink would move its clock. The four groups take
+``clknet_leaf_27_ring_clk`` (``spare_g26``), ``clknet_leaf_28_ring_clk``
+(``spare_g23``), ``clknet_leaf_26_ring_clk`` (``spare_g01``) and
+``clknet_leaf_35_ring_clk`` (``spare_g40``), which adds eight sinks to the
+``ring_clk`` tree.
+
+The flip-flops have no reset. The rule of section Spare flip-flops asks for
+a reset gate unless the output reaches the outputs only through a gate that
+a register cleared by the same reset holds closed. ``ERROR_ADDR`` reaches
+``ring_out_data`` only through the read select below, which needs the
+sticky bit at 1, and the ring reset clears that bit, so the unknown
+power-up state of the flip-flops never reaches a port after a ring reset.
+Before the first ring reset the sticky bit is itself unknown, as every
+register of the ring domain is, and the ring reset is required after
+power-up. The four-state reset check reads 0x03 after every ring release
+to show this (see Checks of the layout).
+
+Read
+~~~~
+
+The read select is 1 on a unicast read of 0x03 for this copy while the
+sticky bit is 1. It takes the terms of release 1.3's decode of a read of
+``ID`` (hop count 0, unicast, a read, not executed, the packet valid and
+the ring reset released), release 1.1's term for address bits 7:4 at 0, and
+address bits 3:0 from the packet register. Eight spare gates make it.
+
+.. list-table:: Gates of the read select
+   :header-rows: 1
+   :widths: 22 16 22 40
+
+   * - Cell
+     - Kind
+     - Output
+     - Inputs
+   * - ``spare_g03_nand0``
+     - ``NAND2xp5``
+     - ``read_packet_n``
+     - ``eco13_net_id_zero_0``, ``eco13_net_id_zero_1``
+   * - ``spare_g03_nand1``
+     - ``NAND2xp5``
+     - ``live_high_n``
+     - the live bit (buffered), ``eco11_net_addr_high_zero``
+   * - ``spare_g03_oai``
+     - ``OAI21xp5`` as a NAND2
+     - ``bits_3_2_n``
+     - QN of ``in_data[35]`` on A1 and A2, QN of ``in_data[34]`` on B
+   * - ``spare_g03_nor0``
+     - ``NOR2x1``
+     - ``read_high``
+     - ``read_packet_n``, ``live_high_n``
+   * - ``spare_g01_oai``
+     - ``OAI21xp5`` as a NAND2
+     - ``bits_1_0_n``
+     - ``in_data[33]`` on A1 and A2, ``in_data[32]`` on B, each from an
+       inverter on its QN net
+   * - ``spare_g01_nor0``
+     - ``NOR2x1``
+     - ``sticky_low``
+     - ``bits_3_2_n``, the sticky bit's QN (buffered)
+   * - ``spare_g01_nand0``
+     - ``NAND2xp5``
+     - ``select_n``
+     - ``read_high``, ``sticky_low``
+   * - ``spare_g01_nor1``
+     - ``NOR2x1``
+     - ``select``
+     - ``select_n``, ``bits_1_0_n``
+
+The decode thus has three ``NAND2xp5``, three ``NOR2x1`` and two
+``OAI21xp5``, and no ``AOI21xp5``. Each ``OAI21xp5`` serves as a NAND2 with
+both A inputs joined, because no used cell may take a constant from its
+group's tie net (section Ties and open outputs). An earlier plan left
+``spare_g03_aoi/B`` and ``spare_g03_oai/A2`` on the tie net, and run 022
+changed that, moving the term of bits 1:0 to ``spare_g01_oai``, before the
+layout's final sign-off.
+
+.. list-table:: Cells of the change
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Cells
+     - Count
+     - Inputs
+   * - Read select (three ``NAND2xp5``, three ``NOR2x1`` and two
+       ``OAI21xp5``)
+     - 8
+     - ``eco13_net_id_zero_0``, ``eco13_net_id_zero_1``, the live bit,
+       ``eco11_net_addr_high_zero``, ``in_data[35:32]``, the sticky bit
+   * - Drivers (``BUFx4``)
+     - 6
+     - the sticky bit, the live bit, ``in_data[33]``, ``in_data[36]``,
+       ``in_data[37]`` and ``in_data[39]``
+   * - Register (``SDFHx1``) and its hold inverters (``INVx1``)
+     - 16
+     - see Address register
+   * - Read data, four bits (``AO22x1`` as an OR)
+     - 4
+     - the bit's old D on A1 and A2, the select on B1, the register bit
+       on B2
+   * - Read data, four bits (``AOI21xp5``, and ``NAND2xp5`` as an
+       inverter)
+     - 8
+     - the select on A1, the register bit on A2, the bit's old D on B,
+       and the ``AOI21xp5`` output on both inputs of the ``NAND2xp5``
+   * - All
+     - 42
+     - in 9 groups (see Groups)
+
+Each bit b of ``u_ring.out_data_q[7:0]`` takes its old D, the output of
+release 1.3's select of ``ID``, ORed with the register bit under the read
+select. On a read of 0x03 the old D is 0, because release 1.3 reads an
+unlisted address as 0, and on every other packet the select is 0, so the
+OR changes nothing else. A group has one ``AO22x1``, which serves as the OR
+with both A inputs on the old D. The second bit of the group takes the
+``AOI21xp5``, which gives the inverse of the OR, and a ``NAND2xp5`` with
+its inputs joined as the inverter after it.
+
+Six spare ``BUFx4`` drive the long nets. The sticky bit and the live bit
+fan out to groups tens of microns away, and the inverters of address bits
+1, 4, 5 and 7 are weak and stand far from their flip-flops, so a buffer near
+each source keeps the slew within its limit. Release 1.3's decode of a read
+of ``ID`` now takes the live bit from the new buffer, so that the weak gate
+that makes it drives one short net.
+
+Groups
+~~~~~~
+
+The flip-flops and read gates of each bit stand in one group within D_MAX
+of the bit's ``out_data_q`` register, so that the data bit makes no long
+detour. The distances in the table are those of the reach rule (section
+Reach and placement) on release 1.3's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - Bit
+     - Group
+     - Distance (um)
+     - Groups within D_MAX, nearest first (um)
+   * - 0
+     - ``spare_g26``
+     - 24.41
+     - g40 20.68, g26 24.41, g23 25.65
+   * - 1
+     - ``spare_g23``
+     - 25.38
+     - g40 20.95, g26 24.68, g23 25.38
+   * - 2
+     - ``spare_g26``
+     - 29.65
+     - g40 25.16, g26 29.65
+   * - 3
+     - ``spare_g01``
+     - 4.97
+     - g01 4.97, g00 18.47, g03 27.27
+   * - 4
+     - ``spare_g40``
+     - 26.24
+     - g40 26.24, g01 29.65
+   * - 5
+     - ``spare_g01``
+     - 7.56
+     - g01 7.56, g00 23.76
+   * - 6
+     - ``spare_g40``
+     - 27.92
+     - g40 27.92, g01 27.97
+   * - 7
+     - ``spare_g23``
+     - 20.03
+     - g40 15.61, g23 20.03
+
+A group has two flip-flops, so it serves two bits. Bits 3 and 5 take
+``spare_g01``, their nearest group by far. Bits 4 and 6 can reach only
+``spare_g40`` and ``spare_g01``, so they take ``spare_g40``. Bits 0, 1,
+2 and 7, for which ``spare_g40`` is nearest, then take ``spare_g26`` and
+``spare_g23``, the next groups within reach. Bit 2 stands 0.35 um inside
+D_MAX. The read select stands in ``spare_g03``, near release 1.3's
+decode, and in ``spare_g01``, near the sticky bit and bits 3 and 5 of the
+output register. A group has one ``OAI21xp5``, so the term of address bits
+3:2 takes that of ``spare_g03`` and the term of bits 1:0 that of
+``spare_g01``.
+
+.. list-table:: Spare cells that release 1.4 uses
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Group
+     - Cells
+     - Use
+   * - ``spare_g00``
+     - 1
+     - driver of the sticky bit
+   * - ``spare_g01``
+     - 12
+     - driver of the live bit, four gates of the read select, bits 3
+       and 5
+   * - ``spare_g03``
+     - 5
+     - driver of address bit 4, four gates of the read select
+   * - ``spare_g12``, ``spare_g34``, ``spare_g48``
+     - 1 each
+     - drivers of address bits 5, 7 and 1
+   * - ``spare_g23``
+     - 7
+     - bits 1 and 7
+   * - ``spare_g26``
+     - 7
+     - bits 0 and 2
+   * - ``spare_g40``
+     - 7
+     - bits 4 and 6
+
+The change uses 42 spare cells of 9 groups. Every other spare of those
+groups stays on its tie net, and the other 42 groups are untouched.
+
+Scan
+~~~~
+
+The eight flip-flops stay off the chains, because their SE carries the
+load enable, and ``scan_en`` does not reach them. They cannot be spliced
+into a chain either, because their scan multiplexer is their load
+multiplexer. Release 1.4 is therefore not full scan: these eight
+flip-flops, and the cells and pins that only they observe or control
+(section Spare flip-flops), are not tested by scan. They are non-scan
+cells, clocked by ``ring_clk`` in ``shift`` and ``capture`` as in
+operation, so pattern generation must treat their state as unknown, and
+with it a bit that the output register captures from them under the read
+select. The scan chain description of release 1.4 lists them (section Scan
+test), and the chain check fails if that list differs from the plan's
+flip-flops. The chains are release 1.3's, but the
+ring output register's capture now depends on these cells and the new
+gates, so release 1.3's patterns are not valid for release 1.4, and
+patterns must be generated again from release 1.4's netlist.
+
+Sign-off
+~~~~~~~~
+
+The configuration (``signoff/qnt_1_4.toml``) takes release 1.3's routed
+DEF as its start and keeps its ports, pins, pin order, outline, clock tree,
+placement and base layers, with M1, M8 and M9 as the base layers (section
+Metal-only changes). The eight flip-flops are exceptions to the clock tree,
+with the reason that they take their clock from ``ring_clk`` leaf nets in
+metal as new sinks, while the tree's buffers, their places and every other
+sink are the start's. Its targets come from this plan: no cell added,
+removed, moved or resized, and at most 157 nets routed again.
+
+The goal of 157 nets was set from the first plan, before the first
+sign-off run. That plan touched 81 nets, and release 1.3's ECO had made the
+router take up and route again 50 neighbouring nets for 1,324 um of new
+pin boxes (run 020). The pin boxes of the 81 nets spanned 2,014 um, as the
+ECO measures them on release 1.3's layout, so 50 x 2,014 / 1,324 = 76
+neighbours were allowed for. The final plan touches 82 nets: the 42 new
+nets, the 9 tie nets of the groups used, the 4 ``ring_clk`` leaf nets, the
+3 revision bits, the 8 old D nets of ``out_data_q[7:0]``, 14 address and
+decode inputs, the sticky bit and the live bit. The address and decode
+inputs are nine address nets from inverters on the packet register's QN
+nets (two for bit 1, because ``spare_g48_buf`` and ``spare_g01_oai`` each
+take the inverter nearest them), two address bits from their QN nets,
+release 1.3's two decode terms and release 1.1's high-address term. The
+ECO writes the nets that it touches to a list, and ``make eco14-nets``
+holds the routed result to it (see Checks of the layout).
+
+Because no cell is added, removed, moved or resized and the fill is not
+touched, a respin of release 1.4 needs new masks of V1 to M7 only, and M1,
+M8, M9 and the base layers stay release 1.3's. ``make eco14-masks`` is
+the release's target for the mask comparison of section Metal-only
+changes. It runs ``make check-masks`` on release 1.4's GDS against release
+1.3's, with the failing cases, and the comparison of the placed cells (see
+Checks of the layout).
+
+The ``ERROR_ADDR`` flip-flops load through SE, which ``scan_en`` does not
+drive, so sign-off no longer takes ``shift`` as a mode that only shifts
+the chains, and it searches ``shift`` for crossings as it does ``func``.
+It found ``u_ring.xfer_is_weight`` reaching the enables of the core's
+configuration clock gates (``u_cfg_rx.u_gate_config`` and
+``u_gate_weight``) with no qualifier. In ``shift`` ``scan_en`` holds the
+test enable of both gates high, so that enable selects nothing and the
+registers behind the gates shift their chains, while in ``func`` the
+crossing is qualified by the synchronized request (section The crossing).
+The configuration lists this crossing for mode ``shift`` as scheme
+``other`` with that reason.
+
+Results
+~~~~~~~
+
+Run 022 ended with the development sign-off of the final layout
+(``make eco14-signoff``, without ``--record``). 28 checks passed, and three
+failed:
+
+* ``frozen``, item ``layer/M1``: 72 changes, each a new V1 via (``VIA12``)
+  onto a spare's or a tapped net's M1 pin. The check counts a via as an
+  object of M1, although its M1 enclosure lies on the cell's own pin shape
+  (section Metal-only changes).
+* ``goals``: ``cells_added`` 3 and ``cells_removed`` 3. Sign-off counts
+  only cells that have a signal net. The revision change moves three nets
+  between the tie cells of their pairs, so the three tie cells that gain a
+  net count as added and the three that lose one as removed, although all
+  six stay placed with their masters.
+* ``record``: ``runs/signoff.csv`` has no row for release 1.4 yet. The
+  release run writes it with ``--record``.
+
+The first two are the command's counting and not the layout, and
+``signoff/pending`` lists them as rows whose reason begins with 'tool:'.
+Two checks of the project's own stand in for them. The mask comparison
+(``make eco14-masks``) takes a flat XOR inside every area that changed,
+and in run 022 it found the base layers and M1 unchanged and V1 to M7
+changed. The DEF's component list, with every name, master, place and
+orientation, is identical to release 1.3's.
+
+Only SIGNOFF PASS is signed off. With the three rows in
+``signoff/pending``, the release run (run 023) gives SIGNOFF OPEN, so
+release 1.4 is not signed off in full: the frozen check's M1 item and the
+goals of cells added and removed stay open, with the mask comparison and
+the component list as the evidence in their place.
+
+.. list-table:: Release 1.4 sign-off (run 022)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - Cells added, removed
+     - 0, 0
+     - 3, 3 (tie cells of the revision field, see above)
+   * - Cells moved, resized
+     - 0, 0
+     - 0, 0
+   * - Nets routed again
+     - at most 157
+     - 82
+   * - Masks for a respin
+     - V1 to M7
+     - V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7
+   * - Base layers that differ
+     - none
+     - none; M1, M8 and M9 unchanged as well
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF FAIL, 28 checks passed, failed ``frozen``, ``goals`` and
+       ``record``
+
+The 82 nets routed again are exactly the nets that the plan touches. The
+router took up no neighbour, because the change adds no cell and its wires
+run between the existing routes. The allowance of 76 neighbours, taken from
+release 1.3's rate, was therefore far above the result, and the goal stays
+as it was set.
+
+Checks of the layout
+~~~~~~~~~~~~~~~~~~~~
+
+The project's own checks of the change ran in run 022, on the development
+build of the final layout, and each target fails unless its check passes
+on release 1.4 and fails on its failing case.
+
+.. list-table:: Layout checks of release 1.4 (run 022)
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Target
+     - Compares
+     - Failing case
+     - Result
+   * - ``make eco14-nets``
+     - every net of release 1.3's and release 1.4's DEF, with the ECO's
+       list of the nets that it touched
+     - the list without one net
+     - 82 nets differ, exactly the list, and the failing case fails
+   * - ``make eco14-masks``, mask comparison
+     - release 1.4's GDS with release 1.3's, layer by layer
+     - one cell moved by a site, release 1.2 against release 1.3, one
+       rectangle added on M1, one on M8
+     - V1 to M7 differ, and M1, M8, M9 and the base layers do not. Every
+       failing case fails, the M1 and M8 copies on that layer alone.
+   * - ``make eco14-masks``, placed cells
+     - every cell of the two DEF files by name, master, place and
+       orientation
+     - one cell moved by a site
+     - 583,927 cells, none differ, and the failing case fails
+   * - ``make eco14-spares``
+     - every spare with the plan or the rules of its group, and the
+       revision field
+     - the six of section Checking the groups
+     - 51 groups, revision 0x14, 42 spares used as planned. Every failing
+       case fails, the joined tie nets at ``spare_g05`` and ``spare_g06``
+       alone.
+   * - Clock-tree check of ``ring_clk``
+     - insertion delay and skew at SS of every register on ``ring_clk``
+     - none of its own
+     - 1,573 registers, insertion at most 171.4 ps, skew 12.3 ps
+   * - Clock-tree check of ``clk``
+     - the same on ``clk``
+     - none of its own
+     - insertion at most 218.2 ps, skew 26.8 ps, both as in release 1.3
+   * - Four-state reset check
+     - outputs after reset, and a read of 0x03 after every ring release
+     - ``make check-reset-x-fault``
+     - 257 reads of 0x03 on the routed netlist, every one 0 with every bit
+       known
+
+The component comparison stands in for sign-off's goals of cells added
+and removed, which count only cells with a signal net (see Results). The
+``ring_clk`` figures compare with release 1.3's 171.3 ps and 12.2 ps, and
+the check holds both clocks to the insertion and skew limits of section
+Clocking, 380 ps and 60 ps.
+
+The four-state reset check sends a read of 0x03 right behind the first
+packet after every release of the ring reset and requires the read to
+return 0 with every bit known. It runs on the synthesized netlist of the
+patched RTL as well. Before the first ring reset the ring domain's outputs
+are unknown, as in every release, and the ring reset is required after
+power-up.
+
+Timing
+~~~~~~
+
+.. list-table:: Worst slack, ps, release 1.3 (run 020) and release 1.4 (run 022)
+   :header-rows: 1
+
+   * - Mode and check
+     - Release 1.3, SS / TT / FF
+     - Release 1.4, SS / TT / FF
+   * - ``func`` setup
+     - +17.2 / +132.0 / +172.0
+     - +17.2 / +131.6 / +171.3
+   * - ``func`` and ``shift`` hold
+     - +34.0 / +21.3 / +14.2
+     - +34.0 / +21.3 / +14.2
+   * - ``shift`` setup
+     - +354.1 / +466.9 / +524.0
+     - +354.0 / +466.8 / +524.0
+   * - ``capture`` setup
+     - +61.1 / +109.9 / +135.4
+     - +61.1 / +109.9 / +135.4
+   * - ``capture`` hold
+     - +34.0 / +21.3 / +14.0
+     - +34.0 / +21.3 / +14.0
+
+Every worst path is release 1.3's. The losses come from paths beside the
+change's new wires, since no other net was routed again. In ``func`` at TT
+and FF, the worst path (``u_reset_core.stage2_n`` to ``lvl_valid``) lost
+0.4 and 0.7 ps, because the net of ``rebuffer3487`` in the core reset's
+distribution gained 0.220 fF from new wires beside it (11.095 to 11.315 fF
+at TT). In ``shift`` at SS the path from ``u_ring.xfer_is_weight`` to
+``u_cfg_rx.wt_valid`` lost 0.08 ps.
+
+The paths that the change makes run on ``ring_clk`` and have a wide
+margin.
+
+.. list-table:: Paths of the change in ``func`` (run 022)
+   :header-rows: 1
+
+   * - Endpoint
+     - Worst slack
+     - Path
+   * - ``ERROR_ADDR`` flip-flops, setup at SS
+     - +3,498 ps
+     - ``spare_g01_ff0/SI`` from ``u_ring.in_data[35]``
+   * - ``ERROR_ADDR`` flip-flops, hold at FF
+     - +29.5 ps
+     - ``spare_g26_ff0/D`` from its own QN through the inverter
+   * - ``u_ring.out_data_q[7:0]``, setup at SS
+     - +2,181 ps
+     - ``out_data_q[2]/D``
+   * - ``u_ring.out_data_q[7:0]`` D, hold at FF
+     - +47.8 ps (release 1.3: +80.8 ps)
+     - ``out_data_q[3]/D`` from ``spare_g01_ff0``
+   * - ``u_ring.out_data_q[7:0]``, every pin, hold at FF
+     - +24.4 ps (release 1.3: +24.7 ps)
+     - ``out_data_q[1]/SI``
+
+The figures are those of mode ``func``, and the rows of the flip-flops
+take the worst of their D, SI and SE pins in that mode. The D hold of the
+read bits fell because the new read path from a spare
+flip-flop to the output register is short. The slew of every net of the
+change stays within the kit's 320 ps. On the ECO's own extraction the
+worst is about 263 ps at SS, on the QN net of ``u_ring.in_data[35]``,
+which now also feeds ``spare_g03_oai``. That holds only with the six spare
+``BUFx4`` drivers that run 022 added to the long nets, and before them the
+sticky bit's QN net reached 392 ps. In sign-off, the pin that the net
+reaches, ``spare_g03_oai/A1``, has the worst slew of the macro at TT and
+FF (163.0 and 118.6 ps), and the worst at SS, 258.3 ps, is outside the
+change.
+
+Proofs and tests
+~~~~~~~~~~~~~~~~
+
+Sign-off compares the routed netlist, register by register, with the
+synthesis of the patched copy (``equiv``) and with the patched RTL
+(``rtl``). In run 022 both passed with no map, 6 of 6 and 7 of 7 items.
+The ``rtl`` check rests 1,439 of its 55,613 compare points on 64 random
+runs of 20,000 cycles, so it is not a full proof of those points.
+
+``make eco14-equiv`` proves the routed netlist against the patched RTL.
+The eight spare flip-flops keep their spare names in the layout, so the
+proof's copy of the netlist renames them to the names that synthesis gives
+``ERROR_ADDR``'s registers (``eco/rename_registers.py``, with the map in
+``eco/eco_1_4.mk``). With the map the proof ends EQUIVALENT. Without it
+the checker used up its 600 s budget with no relation found between the
+registers and ended INCONCLUSIVE (run 022), which counts as a failure.
+
+.. list-table:: Function checks of release 1.4 (run 022)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco14-bench``, the patched testbench's own runs
+     - 12 of 12 BENCH PASS
+   * - ``make eco14-bench-mutants``, four faults of the new register
+     - all four caught
+   * - Sign-off's ``bench``, ``coverage`` and ``mutants``
+     - 16 of 16, 3 of 3 and 2 of 2 items passed, with one surviving control
+       mutant in ``qnt_lane.sv``, the reset of lane 2's ``valid_q``, which
+       has survived since release 1.0 and stays open
+   * - ``make eco14-bench-netlist`` on release 1.4's routed netlist
+     - ``malformed`` and ``error_addr`` BENCH PASS, ``ID`` read as
+       0x514E5414
+   * - The same on release 1.3's routed netlist (fault case)
+     - both fail on the reads of ``ID`` and, in ``error_addr``, of 0x03
+       alone, with 2 and 12 mismatches
+   * - ``make eco14-scan-capture``
+     - passes on 17,887 flops, and both fault cases fail as they must
+
+The testbench's own run ``error_addr`` checks the cases of the interface
+guide's section Address of the first refusal on a column of copies. The
+four hand mutants of ``make eco14-bench-mutants`` are a stuck address bit,
+the load enable of the wrong polarity, a read without the sticky bit's
+gate, and the load enable taken from a copy of the sticky bit one
+``ring_clk`` cycle late. The target passes only if the run fails on each.
+The last is caught because ``error_addr`` sends a clear, a refusal and a
+read in consecutive ring cycles. The testbench on a netlist runs with the
+kit's cell models and no delays, so it checks function, not timing. The
+four-state reset check on release 1.4's routed netlist is given in section
+Checks of the layout. The scan shift simulation and the chain check on
+that netlist pass in runs 022 and 023: all 17 chains shift, 17,887 flops,
+with the 94 free spare flip-flops and the eight non-scan cells on no
+chain, and the chain description agrees with the netlist, its three fault
+cases failing at their cells alone.
