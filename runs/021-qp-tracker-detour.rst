@@ -81,7 +81,7 @@ the 55.5 ps of run 020 and of the release 1.4 sign-off.
      - +55.5
      -
    * - Release 1.4 sign-off (``build/signoff/qnt_1_4``)
-     - +55.5
+     - +55.51
      -
    * - Reach estimate, ``spare_g00`` at 22.0 um (run 020)
      - -78.5
@@ -96,10 +96,10 @@ the 55.5 ps of run 020 and of the release 1.4 sign-off.
      - +48.9 before, -36.6 after
      - 85.5
    * - Trial, sign-off
-     - -28.7
-     - 84.3
+     - -28.73
+     - 84.2
 
-The detour costs 84.3 ps at sign-off, where the reach report estimates
+The detour costs 84.2 ps at sign-off, where the reach report estimates
 142.2 ps for that distance. The input still misses by 28.7 ps, so the
 specification's conclusion that the tracker's tightest inputs cannot take a
 detour stands, but it misses by 28.7 ps and not by the report's 78.5 ps.
@@ -144,10 +144,10 @@ into D grows from 0.1 to 1.1 ps, and the setup of the ``SDFHx4`` grows from
 * Receiver and flavor. The model's receiving register is an RVT
   ``SDFHx1``, whose setup grows by about 24 ps at 30 um. Here it is an LVT
   ``SDFHx4`` that grows by 10 ps, and the driver is LVT too. The last 14 ps
-  between 98 ps and the measured 84.3 ps lie here.
+  between 98 ps and the measured 84.2 ps lie here.
 
 The flow's extraction read this input 6.6 ps below sign-off before the
-change and 7.9 ps below it after, and lost 1.2 ps more than sign-off did.
+change and 7.9 ps below it after, and lost 1.3 ps more than sign-off did.
 
 Not checked
 -----------

@@ -10,8 +10,9 @@ the worst hold slack over every corner.
 ``signoff.csv`` is generated: the whole sign-off writes it when run with
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
 figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
-018 those of release 1.2 (``qnt-1.2``), and run 020 those of release 1.0
-(``qnt``) and release 1.3 (``qnt-1.3``).
+018 those of release 1.2 (``qnt-1.2``), run 020 those of release 1.0
+(``qnt``) and release 1.3 (``qnt-1.3``), and run 023 those of release 1.4
+(``qnt-1.4``), with release 1.0's rows unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,34 @@ figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
      - 0 judged, 0 router violations
      - 13,281
      - ``020-release-1.3.rst``
+   * - 021
+     - detour trial through a spare cell into the QP tracker's tightest
+       input, on a copy of release 1.4's layout, timing at sign-off only
+       (never shipped)
+     - -28.7 (at that input)
+     - n/a
+     - +14.0 (FF)
+     - n/a (incremental)
+     - 0 router violations
+     - 13,281
+     - ``021-qp-tracker-detour.rst``
+   * - 022
+     - release 1.4's metal-only change: trials and two whole sign-offs
+       (SIGNOFF FAIL on frozen, goals and record)
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,281
+     - ``022-release-1.4-trials.rst``
+   * - 023
+     - sign-off of release 1.0 (SIGNOFF PASS) and release 1.4 (SIGNOFF
+       OPEN on three tool rows)
+     - +17.2
+     - 0
+     - +14.0 (FF, capture)
+     - n/a (incremental)
+     - 0 judged, 0 router violations
+     - 13,281
+     - ``023-release-1.4.rst``

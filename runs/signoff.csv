@@ -67,6 +67,29 @@ qnt-1.3,setup_slack_ns,0.017169
 qnt-1.3,synth_cells,74016
 qnt-1.3,timed_endpoints,131008
 qnt-1.3,wire_length_um,548010
+qnt-1.4,bench_16x16_one_cycles_per_block,32
+qnt-1.4,bench_4x4_alternate_cycles_per_block,5
+qnt-1.4,bench_4x4_four_cycles_per_block,17
+qnt-1.4,bench_4x4_one_cycles_per_block,5
+qnt-1.4,bench_8x8_alternate_cycles_per_block,8
+qnt-1.4,bench_8x8_four_cycles_per_block,32
+qnt-1.4,bench_8x8_one_cycles_per_block,8
+qnt-1.4,bench_cycles,8361
+qnt-1.4,bench_cycles_per_candidate,128
+qnt-1.4,cell_area_um2,13280.9
+qnt-1.4,core_area_um2,43312.6
+qnt-1.4,die_area_um2,44241.8
+qnt-1.4,excepted_endpoints,4295
+qnt-1.4,exceptions,18
+qnt-1.4,hold_slack_ns,0.014016
+qnt-1.4,max_delays_ns,0.6734
+qnt-1.4,multicycles,1
+qnt-1.4,period_ns,0.6734
+qnt-1.4,power_mw,141.661
+qnt-1.4,setup_slack_ns,0.017169
+qnt-1.4,synth_cells,70439
+qnt-1.4,timed_endpoints,131080
+qnt-1.4,wire_length_um,549345
 qnt-eco,bench_16x16_one_cycles_per_block,32
 qnt-eco,bench_4x4_alternate_cycles_per_block,5
 qnt-eco,bench_4x4_four_cycles_per_block,17
