@@ -74,7 +74,7 @@ themselves, their order and their inversion are release 1.3's.
      - the parasitics of those nets
    * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
      - the same area, pins and arcs; ``ring_clk`` insertion figures with
-       the eight new sinks, 0.1 ps above release 1.3's (section Clocks);
+       the eight new sinks, within 0.1 ps of the figures in section Clocks;
        every boundary arc within 10 ps of flat timing, at worst 3.3, 1.9
        and 1.6 ps in ``func`` and 8.9, 6.3 and 4.8 ps in ``capture`` at SS,
        TT and FF (run 023). The setup arc of ``ring_rst_n`` in ``capture``
