@@ -65,7 +65,12 @@ if {[llength $kept]} {
   set_dont_touch $kept
 }
 
-read_sdc -read_dir /opt/signoff constraints/qnt_func.sdc
+# A speed grade names its own functional constraints.
+set sdc_file constraints/qnt_func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+  set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Time from the clock edge at the registers, because port budgets count from the
 # mean clock arrival once the tree is built, and the tree is left to layout.
