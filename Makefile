@@ -23,6 +23,7 @@ include eco/eco_1_2.mk
 include eco/eco_1_3.mk
 include eco/eco_1_4.mk
 include eco/trial_qp.mk
+include fast/fast.mk
 
 .PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff \
   signoff-1.0 ci-release-1.0 views-1.0 FORCE

@@ -1,7 +1,11 @@
 # Functional mode
 
 # core and ring clocks
-create_clock -name clk -period 673.4 [get_ports clk]
+# The fast speed grade sets core_period before it reads this file.
+if {![info exists core_period]} {
+  set core_period 673.4
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 
 # Hold scan_en at 0 so that every scan mux and clock gate test enable passes functional data only.

@@ -64,6 +64,11 @@ foreach flavor $vt_flavors {
   lappend fill_masters FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
 }
 
+# settings of a speed grade for these stages
+if {$speed_grade_settings ne ""} {
+  source $speed_grade_settings
+}
+
 # Read both corners, SS for setup and FF for hold. The SRAMs have one
 # typical view, which serves at both.
 proc read_corner_libraries {} {

@@ -55,6 +55,16 @@ for {set round 0} {$round < 4} {incr round} {
   set rows [expr {round($core_height / $row_height)}]
   set tap_estimate [expr {$rows * ($core_width / $tap_distance + 4.0) * $tap_area}]
 }
+
+# Take a fixed die where the settings give one, so that a speed grade keeps
+# another release's footprint.
+if {[llength $fixed_die] == 2} {
+  lassign $fixed_die fixed_width fixed_height
+  set core_width [expr {round(($fixed_width - 2.0 * $core_margin) / $site_width) * $site_width}]
+  set core_height [expr {round(($fixed_height - 2.0 * $core_margin) / $row_height) * $row_height}]
+  set rows [expr {round($core_height / $row_height)}]
+  set tap_estimate [expr {$rows * ($core_width / $tap_distance + 4.0) * $tap_area}]
+}
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
 puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, expected utilization %.2f %%" \

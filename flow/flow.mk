@@ -6,7 +6,8 @@ FLOW_SDC ?= constraints/qnt_func.sdc
 FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
-export FLOW_DIR FLOW_NETLIST FLOW_SDC
+FLOW_SETTINGS ?=
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SETTINGS
 
 FLOW_STAGES := floorplan pdn tap scan_swap place
 flow_previous_pdn := floorplan
@@ -18,7 +19,7 @@ flow_inputs_floorplan := $(FLOW_NETLIST)
 # are read only by sign-off and the views
 LAYOUT_SDC := $(filter-out constraints/qnt_capture.sdc,$(wildcard constraints/*.sdc))
 flow_inputs_place := $(LAYOUT_SDC)
-flow_common := flow/settings.tcl flow/common.tcl
+flow_common := flow/settings.tcl flow/common.tcl $(FLOW_SETTINGS)
 
 .PHONY: flow flow-check flow-report flow-picture flow-early flow-netlist $(addprefix flow-,$(FLOW_STAGES)) FORCE
 

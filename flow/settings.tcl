@@ -43,6 +43,8 @@ set site_name asap7sc7p5t
 set target_utilization 0.62
 set die_aspect 1.6
 set core_margin 1.08
+# die width and height in um, or empty to size the die from the netlist
+set fixed_die {}
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 
 # macro rows
@@ -150,3 +152,9 @@ set setup_repair_passes 10
 # Setup repair takes no SLVT cells, so that the share limit leaves room for
 # the SLVT clock tree and the repairs after it.
 set setup_repair_dont_use {*_ASAP7_75t_SL}
+
+# settings of a speed grade, by stage, over the ones above
+set speed_grade_settings [flow_env FLOW_SETTINGS ""]
+if {$speed_grade_settings ne ""} {
+  source $speed_grade_settings
+}
