@@ -13,7 +13,10 @@ views_inputs := $(FLOW_DIR)/final.odb flow/views.tcl flow/lef_obstructions.py fl
 views_models := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).lib)
 views_parasitics := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/qnt_$(corner).spef)
 VIEWS_SPEF_DIR ?= $(or $(SIGNOFF_DIR),build/signoff)/qnt/parasitics
-export FLOW_DIR VIEWS_DIR VIEWS_SPEF_DIR
+VIEWS_FUNC_SDC ?= constraints/qnt_func.sdc
+VIEWS_FUNC_VIEWS_SDC ?= constraints/qnt_views.sdc
+BOUNDARY_FUNC_SDC ?= $(notdir $(VIEWS_FUNC_SDC))
+export FLOW_DIR VIEWS_DIR VIEWS_SPEF_DIR VIEWS_FUNC_SDC VIEWS_FUNC_VIEWS_SDC
 
 .PHONY: views check-boundary check-boundary-fault
 
@@ -98,7 +101,7 @@ $(VIEWS_DIR)/qnt_capture.sdc: $(views_inputs) $(VIEWS_DIR)/qnt_ss.spef
 # one timing session of one thread for each mode and side
 check-boundary: views
 	python3 checks/boundary/run.py --views $(VIEWS_DIR) --work $(BOUNDARY_DIR) --corners $(VIEWS_CORNERS) \
-	  --limit $(BOUNDARY_LIMIT) --sta "$(STA)" --jobs $(BOUNDARY_JOBS)
+	  --limit $(BOUNDARY_LIMIT) --sta "$(STA)" --jobs $(BOUNDARY_JOBS) --func-sdc $(BOUNDARY_FUNC_SDC)
 
 # The check must fail on a slow model whose capture setup of rst_n to clk is
 # 20 ps late, at that arc alone.
@@ -110,7 +113,8 @@ check-boundary-fault: views
 	@python3 checks/boundary/shift_arc.py --pin rst_n --related clk --type setup_rising --mode capture \
 	  --table rise_constraint --by 20 $(VIEWS_DIR)/qnt_ss.lib $(BOUNDARY_FAULT_DIR)/views/qnt_ss.lib
 	@python3 checks/boundary/run.py --views $(BOUNDARY_FAULT_DIR)/views --work $(BOUNDARY_FAULT_DIR) --corners ss \
-	  --limit $(BOUNDARY_LIMIT) --sta "$(STA)" --jobs $(BOUNDARY_JOBS) > $(BOUNDARY_FAULT_DIR)/run.log 2>&1; \
+	  --limit $(BOUNDARY_LIMIT) --sta "$(STA)" --jobs $(BOUNDARY_JOBS) --func-sdc $(BOUNDARY_FUNC_SDC) \
+	  > $(BOUNDARY_FAULT_DIR)/run.log 2>&1; \
 	status=$$?; log=$(BOUNDARY_FAULT_DIR)/run.log; \
 	grep -h 'FAIL\|compared' $$log; \
 	if [ $$status = 1 ] && grep -q '^boundary: ss capture FAIL setup rst_n clk rise rise: .*difference +2[0-9]\.' $$log \

@@ -10,10 +10,11 @@ set mode [flow_env VIEWS_MODE func]
 file mkdir $views_dir
 
 # constraints of each mode, for the chip and for the models
-set mode_files {
-  func {sdc constraints/qnt_func.sdc views constraints/qnt_views.sdc chip qnt.sdc}
-  capture {sdc constraints/qnt_capture.sdc views constraints/qnt_views_capture.sdc chip qnt_capture.sdc}
-}
+# A speed grade names its own functional constraints.
+set mode_files [dict create \
+  func [list sdc [flow_env VIEWS_FUNC_SDC constraints/qnt_func.sdc] \
+    views [flow_env VIEWS_FUNC_VIEWS_SDC constraints/qnt_views.sdc] chip qnt.sdc] \
+  capture {sdc constraints/qnt_capture.sdc views constraints/qnt_views_capture.sdc chip qnt_capture.sdc}]
 if {![dict exists $mode_files $mode]} {
   error "views: unknown mode $mode, expected one of [dict keys $mode_files]"
 }

@@ -40,7 +40,7 @@ check-abutment-timing:
 	for run in $(ABUTMENT_TIMING_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(ABUTMENT_DIR)/timing_$${mode}_$${corner}.log; \
 	  echo "abutment: timing $$mode at $$corner"; \
-	  ABUTMENT_DIR=$(ABUTMENT_DIR) ABUTMENT_MODE=$$mode ABUTMENT_CORNER=$$corner \
+	  ABUTMENT_DIR=$(ABUTMENT_DIR) ABUTMENT_MODE=$$mode ABUTMENT_CORNER=$$corner ABUTMENT_CORE_PERIOD=$(ABUTMENT_CORE_PERIOD) \
 	    $(PNR) -threads 1 -exit -log $$log checks/abutment/seam_timing.tcl > /dev/null || failed=1; \
 	  grep -h '^abutment: ' $$log | grep -v ': \(linked\|read\) '; \
 	  grep -q '^abutment: pass timing' $$log || failed=1; \

@@ -1,7 +1,11 @@
 # Two abutted copies, functional mode
 
 # core and ring clocks, one port each for both copies
-create_clock -name clk -period 673.4 [get_ports clk]
+# A speed grade's check sets core_period before it reads this file.
+if {![info exists ::core_period]} {
+  set ::core_period 673.4
+}
+create_clock -name clk -period $::core_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
 

@@ -8,6 +8,11 @@ set mode [flow_env ABUTMENT_MODE func]
 set spef [flow_env ABUTMENT_SPEF $work/$corner.spef]
 set pair_netlist [flow_env ABUTMENT_PAIR_NETLIST $work/pair.v]
 set pair_sdc [file join [file dirname [info script]] pair_$mode.sdc]
+# core period of the speed grade, or release 1.0's in the constraints
+set period [flow_env ABUTMENT_CORE_PERIOD ""]
+if {$period ne ""} {
+  set ::core_period $period
+}
 set report_file $work/timing/${mode}_$corner.rpt
 set skew_file $work/timing/${mode}_$corner.skew
 file delete -force $skew_file

@@ -63,9 +63,12 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=10.0)
     parser.add_argument("--constraints", default="constraints", help="folder of each mode's constraints")
+    parser.add_argument("--func-sdc", default="qnt_func.sdc", help="functional constraints of the speed grade")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--jobs", type=int, default=1, help="timing sessions at once")
     args = parser.parse_args()
+    modes = [(mode, args.func_sdc if mode == "func" else sdc, model_mode, release)
+             for mode, sdc, model_mode, release in MODES]
 
     failed = []
     for corner in args.corners:
@@ -75,7 +78,7 @@ def main():
             "BOUNDARY_SPEF": os.path.join(args.views, f"qnt_{corner}.spef"),
             "BOUNDARY_MODEL": os.path.join(args.views, f"qnt_{corner}.lib"),
         }
-        for mode, sdc, _, _ in MODES:
+        for mode, sdc, _, _ in modes:
             files[f"sdc {mode}"] = os.path.join(args.constraints, sdc)
         absent = [path for path in files.values() if not os.path.exists(path)]
         if absent:
@@ -86,7 +89,7 @@ def main():
         # time both sides in every mode
         sessions = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-            for mode, sdc, _, release in MODES:
+            for mode, sdc, _, release in modes:
                 environment = {name: path for name, path in files.items() if name.startswith("BOUNDARY_")}
                 environment.update(BOUNDARY_SDC=files[f"sdc {mode}"], BOUNDARY_RELEASE=release)
                 for side in ("flat", "model"):
@@ -102,7 +105,7 @@ def main():
 
         command = [sys.executable, os.path.join(HERE, "compare.py"), "--corner", corner, "--limit", str(args.limit),
                    "--liberty", files["BOUNDARY_MODEL"], "--report", os.path.join(args.work, corner, "arcs.txt")]
-        for mode, _, model_mode, _ in MODES:
+        for mode, _, model_mode, _ in modes:
             command += ["--mode", mode, model_mode, tables[(mode, "flat")], tables[(mode, "model")]]
         sys.stdout.flush()
         if subprocess.run(command).returncode != 0:

@@ -18,9 +18,15 @@ POWER_SRAM_COUNT ?= 18
 # the specification's allowance for each SRAM macro
 POWER_SRAM_ADDED_MW ?= 2.0
 
+# A release with its own testbench copy names its folder, and a speed grade
+# its core period (+period_ns=NS).
+POWER_BENCH_ROOT ?=
+POWER_RUN_ARGS ?=
+
 POWER_SIM_DIR = $(POWER_DIR)/sim
 POWER_BINARY = $(POWER_DIR)/obj/Vpower_tb
-POWER_BENCH_SOURCES = model/qnt_model_pkg.sv tb/qnt_tb.sv checks/power/power_tb.sv
+power_bench = $(if $(POWER_BENCH_ROOT),$(POWER_BENCH_ROOT)/)
+POWER_BENCH_SOURCES = $(power_bench)model/qnt_model_pkg.sv $(power_bench)tb/qnt_tb.sv checks/power/power_tb.sv
 
 .PHONY: report-power-corners power-activity $(foreach corner,$(POWER_CORNERS),power-corner-$(corner))
 
@@ -34,13 +40,13 @@ $(POWER_SIM_DIR)/sources.f: $(POWER_NETLIST) checks/reset_x/prepare.py
 
 # Build the testbench on the netlist with SAIF tracing. Unknown values are
 # assigned 0, so that the SRAM models' idle read data does not toggle at random.
-$(POWER_BINARY): $(POWER_SIM_DIR)/sources.f $(POWER_BENCH_SOURCES) $(wildcard tb/*.svh)
+$(POWER_BINARY): $(POWER_SIM_DIR)/sources.f $(POWER_BENCH_SOURCES) $(wildcard $(power_bench)tb/*.svh)
 	@test -n "$(SIM_VERILATE)" || { echo "power: FAIL SIM_VERILATE is not set, include tools/tools.mk"; exit 1; }
 	@echo "power: building the testbench on the routed netlist"
 	@start=$$(date +%s); \
 	$(SIM_VERILATE) --binary --timing --trace-saif --trace-underscore -j $(POWER_BUILD_JOBS) \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-assign 0 --x-initial 0 \
-	  --top-module power_tb -Itb -Irtl --Mdir $(POWER_DIR)/obj -o Vpower_tb \
+	  --top-module power_tb -I$(power_bench)tb -I$(power_bench)rtl --Mdir $(POWER_DIR)/obj -o Vpower_tb \
 	  -f $(POWER_SIM_DIR)/sources.f $(POWER_BENCH_SOURCES) > $(POWER_DIR)/build.log 2>&1 \
 	  || { tail -30 $(POWER_DIR)/build.log; echo "power: FAIL the testbench build, see $(POWER_DIR)/build.log"; exit 1; }; \
 	echo "power: built in $$(( $$(date +%s) - start )) s"
@@ -48,9 +54,9 @@ $(POWER_BINARY): $(POWER_SIM_DIR)/sources.f $(POWER_BENCH_SOURCES) $(wildcard tb
 # run the workload and dump its activity
 $(POWER_DIR)/workload.saif: $(POWER_BINARY)
 	@rm -f $@ $(POWER_DIR)/workload.log
-	@echo "power: running the workload, seed $(POWER_SEED)"
+	@echo "power: running the workload, seed $(strip $(POWER_SEED) $(POWER_RUN_ARGS))"
 	@start=$$(date +%s); \
-	./$(POWER_BINARY) +test=workload +seed=$(POWER_SEED) +saif=$@ > $(POWER_DIR)/workload.log 2>&1; \
+	./$(POWER_BINARY) +test=workload +seed=$(POWER_SEED) $(POWER_RUN_ARGS) +saif=$@ > $(POWER_DIR)/workload.log 2>&1; \
 	status=$$?; grep -h '^power: \|^FIGURE\|BENCH' $(POWER_DIR)/workload.log; \
 	echo "power: workload exited $$status after $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || [ ! -s $@ ]; then \

@@ -31,6 +31,9 @@ read_spef $views_dir/qnt_$corner.spef
 
 # time the mode with the built tree
 set sdc constraints/qnt_$mode.sdc
+if {[info exists ::env(VIEWS_SLACK_SDC)] && $::env(VIEWS_SLACK_SDC) ne ""} {
+  set sdc $::env(VIEWS_SLACK_SDC)
+}
 if {![file exists $sdc]} {
   puts "views_slack: FAIL no constraints $sdc for mode $mode"
   exit 1
