@@ -131,17 +131,19 @@ own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-scan-chains
 	$(MAKE) check-scan-chains-fault
 
-# The test command runs the shipping configuration's function checks beside
-# release 1.0's layout, then the four ECOs on that layout beside release
-# 1.0's routed checks, with their routed checks, the proofs of the
-# functional ECOs' netlists, and release 1.4's capture simulation, spare
-# check, testbench on its routed netlist and mask comparison. Release 1.0's
+# The test command runs release 1.4's function checks beside release 1.0's
+# layout and release 2.0's part, which builds its own layout through
+# detailed routing and proves its placed and routed netlists, then the four
+# ECOs on release 1.0's layout beside release 1.0's routed checks, with
+# their routed checks, the proofs of the functional ECOs' netlists, and
+# release 1.4's capture simulation, spare check, testbench on its routed
+# netlist and mask comparison. Release 1.0's
 # function checks are left to make signoff, which signs release 1.0 off in
 # full. A step's prerequisites are evaluated by a single make, because two
 # makes that refresh the same stamps at once can remove each other's files.
 SIGNOFF_CI_CORES ?= 4
 ci:
-	$(MAKE) -j2 ci-release-1.4 ci-release-1.0
+	$(MAKE) -j3 ci-release-1.4 ci-release-1.0 ci-release-2.0
 	$(MAKE) -j5 flow-route-check equiv-route own-checks eco-route-check eco-equiv eco12-route-check eco12-equiv \
 	  eco13-route-check eco14-route-check eco14-equiv eco14-scan-capture eco14-spares eco14-bench-netlist eco14-masks eco14-nets
 
@@ -165,18 +167,20 @@ views-1.0: backend
 	$(MAKE) views check-boundary check-boundary-fault check-views-slack check-lef check-lef-fault check-abutment \
 	  report-exceptions
 
-# Release 1.4 from a clean checkout: release 1.0 as above, then the ECOs of
-# releases 1.1 to 1.4, each on the routed layout of the one before, the
+# Every release from a clean checkout: release 1.0 as above, then the ECOs
+# of releases 1.1 to 1.4, each on the routed layout of the one before, the
 # sign-off of release 1.4 in func, shift and capture with its own checks,
-# release 1.0's views, and release 1.4's views with their checks
-# (SIGNOFF_ARGS=--record writes both runs' figures to runs/signoff.csv).
-# The configurations of releases 1.2 and 1.3 stay runnable as make
+# release 1.0's views, release 1.4's views with their checks, and release
+# 2.0 built from its RTL, signed off with its own checks and views
+# (SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv). The
+# configurations of releases 1.2 and 1.3 stay runnable as make
 # eco12-signoff and make eco13-signoff.
 signoff: signoff-1.0
 	$(MAKE) eco14-signoff
 	$(MAKE) eco14-checks
 	$(MAKE) views-1.0
 	$(MAKE) eco14-views
+	$(MAKE) fast-all
 
 # the README's picture of release 1.4's layout, 800 pixels wide
 readme-picture: $(ECO14_FLOW_DIR)/final.png

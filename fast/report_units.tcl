@@ -85,3 +85,16 @@ foreach unit [lsort [dict keys $worst]] {
 worst_path "from coef inputs" -from [get_ports coef_*]
 worst_path "crossing clk>ring_clk" -from [get_clocks clk] -to [get_clocks ring_clk]
 worst_path "crossing ring_clk>clk" -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# the QP loop in full, from the decision registers through the map bypass to
+# the next block's neighbour registers, and the worst path to those registers
+set loop_starts [get_cells -quiet {u_select.group_qp* u_select.write_valid* u_select.write_rows* u_select.write_columns*}]
+set loop_ends [get_cells -quiet {u_select.u_tracker.left_qp* u_select.u_tracker.above_qp*}]
+if {[llength $loop_starts] == 0 || [llength $loop_ends] == 0} {
+  error "units: the QP loop's registers are not in the netlist"
+}
+worst_path "QP loop" -from $loop_starts -to $loop_ends
+worst_path "to QP neighbours" -to $loop_ends
+report_checks -path_delay max -from $loop_starts -to $loop_ends -fields {slew cap fanout} -digits 1 > $flow_dir/${stage}_qp_loop.rpt
+report_checks -path_delay max -to $loop_ends -fields {slew cap fanout} -digits 1 >> $flow_dir/${stage}_qp_loop.rpt
+puts "units: QP loop paths in $flow_dir/${stage}_qp_loop.rpt"
