@@ -82,7 +82,7 @@ FAST_FLOW_VARS += BACKEND_STAGES="stitch cts grt drt eco capture spares" backend
 FAST_SPARES_VARS = SPARES_DIR=$(FAST_DIR)/checks/spares SPARES_LIST=$(FAST_FLOW_DIR)/spares.txt \
   SPARES_REVISION=0x20 SPARES_PLAN= SPARES_FAULT_GROUP=spare_g00
 
-.PHONY: fast-spares
+.PHONY: fast-spares fast-spare-reach
 
 # Spare groups, their ties and reach, and the revision ties on the layout.
 # The layout is made in the recipe, because FAST_LAYOUT_MAKE is set further
@@ -91,8 +91,11 @@ fast-spares:
 	@$(if $(fast_routed),$(MAKE) --no-print-directory $(fast_routed))
 	@$(fast_layout_make) $(FAST_SPARES_VARS) check-spares check-spares-fault
 
-# The reach report (report-spare-reach) reads sign-off's func timing at SS,
-# so it has no target here until release 2.0 has a sign-off run.
+# how far each register's data input can reach a spare gate within its own
+# slack, from release 2.0's sign-off timing at SS
+fast-spare-reach:
+	@$(fast_layout_make) $(FAST_SPARES_VARS) SPARES_TIMING=$(FAST_SIGNOFF_OUT)/timing/func/SS/sta.tsv \
+	  SPARES_DEF=$(FAST_FLOW_DIR)/final.def report-spare-reach
 
 # Release 2.0's own checks
 
@@ -250,12 +253,12 @@ fast-checks: $(fast_routed)
 	@$(fast_layout_make) CHECK_DB=$(FAST_FLOW_DIR)/final.odb CHECK_WORK=$(FAST_DIR)/checks check-clock-tree
 	@$(fast_layout_make) CHECK_DB=$(FAST_FLOW_DIR)/final.odb CHECK_WORK=$(FAST_DIR)/checks/ring_clk \
 	  CHECK_CLOCK=ring_clk CHECK_SRAMS=0 check-clock-tree
-	@$(fast_layout_make) check-pass-through check-pass-through-fault
+	@$(fast_layout_make) CHECK_SPEF=$(FAST_FLOW_DIR)/final.spef check-pass-through check-pass-through-fault
 	@$(fast_layout_make) check-scan-shift check-scan-capture check-scan-capture-fault
 	@$(fast_layout_make) -j3 report-power-corners
 	@$(FAST_FLOW_VARS) FLOW_CHECK_START=$(FAST_FLOW_DIR)/scan_swap.def FLOW_CHECK_PLACED=$(FAST_FLOW_DIR)/final.def \
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl
-	@$(MAKE) --no-print-directory fast-spares
+	@$(MAKE) --no-print-directory fast-spares fast-spare-reach
 
 # hand-off views of release 2.0, with the boundary, LEF, two-copy and
 # footprint checks
