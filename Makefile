@@ -182,9 +182,9 @@ signoff: signoff-1.0
 	$(MAKE) eco14-views
 	$(MAKE) fast-all
 
-# the README's picture of release 1.4's layout, 800 pixels wide
-readme-picture: $(ECO14_FLOW_DIR)/final.png
-	convert $(ECO14_FLOW_DIR)/final.png -resize 800x -strip PNG8:doc/layout.png
+# the README's picture of release 2.0's layout, 800 pixels wide
+readme-picture: $(FAST_FLOW_DIR)/spares.png
+	convert $(FAST_FLOW_DIR)/spares.png -resize 800x -strip PNG8:doc/layout.png
 
 comma := ,
 

@@ -363,3 +363,8 @@ ci-release-2.0: fast-signoff-ci
 fast-all: fast-signoff
 	$(MAKE) fast-checks fast-bench-netlist fast-equiv FAST_LAYOUT_MAKE=
 	$(MAKE) fast-views fast-footprint fast-footprint-fault FAST_LAYOUT_MAKE=
+
+# picture of release 2.0's layout with the spare groups highlighted
+$(FAST_FLOW_DIR)/spares.png: $(FAST_FLOW_DIR)/final.odb eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FAST_FLOW_DIR) FLOW_IMAGE=$@ ECO_HIGHLIGHT="spare_* 3" \
+	  $(OPENROAD) -gui -exit -no_splash eco/picture.tcl
