@@ -1387,3 +1387,176 @@ figure or sentence that is wrong or unclear.
        record its address in ``ERROR_ADDR``.
      - sign-off's ``mutants`` (run 022)
      - wording fixed; the survivor stays open
+
+Release 2.0 fast speed grade
+----------------------------
+
+Release 2.0 runs release 1.4's function at 612.1 ps, synthesized again from
+the RTL and laid out in release 1.4's footprint (specification, section
+Fast speed grade). It changes the clock of the whole core, so it gets the
+same review as the plan. One reviewer who had no part in it was given the
+requirements and the section Fast speed grade, and for the latency case
+the interface guide and the locked testbench. It ran no tools. It worked
+eight cases through the section step by step:
+
+#. the QP loop at 612.1 ps with the 5% derate;
+#. the ``lvl_*`` and ``res_*`` outputs from the mean arrival, with the port
+   registers' own clock offset;
+#. the static drop at the new power;
+#. hold at FF with more SLVT cells;
+#. utilization and spare reach in the fixed outline;
+#. clock insertion under 380 ps with more buffering;
+#. the capture arc of ``ring_rst_n``;
+#. the latency against the interface guide and the locked testbench.
+
+The figures that it recomputed agreed with the section: the QP loop's
+arrival of 706.3 ps against 771.4 ps required (+65.1 ps) with the derates,
+the port budgets, the power scaled to the new clock but for RR-20-1, FF
+hold of +11.1 ps, the utilization and the spare reach, the clock tree
+(227.3 ps of insertion, 41.1 ps of skew, port registers inside the 30.6 ps
+window), and the latencies (23 cycles in 14.08 ns, 28 in 17.14 ns, 128 in
+78.35 ns). It found the testbench's watchdogs safe at the faster clock. It
+reported only faults that it could show, each with its failing case, and
+it read the section before the fixes that follow from them.
+
+Here severity H is a requirement, a fix or a test that the documents would
+let fail, M a rule that is incomplete or that nothing checks, and L a
+figure or sentence that is wrong or unclear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 34 30 18 8
+
+   * - ID
+     - Sev
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - RR-20-1
+     - H
+     - The drops of the macro and the chip add. Release 1.4's 10.3 mV left
+       the chip 12.6 - 10.3 = 2.3 mV, and the section's estimate of
+       11.06 mV leaves 1.54 mV. The chip's own drop carries the macro's
+       current, up by 152.1 / 141.66 = 1.074, so a chip built to release
+       1.4's share reads 11.06 + 2.3 x 1.074 = 13.53 mV (2.15%), over
+       12.6 mV, although the section said that the chip swaps the views
+       alone. Scaling the worst rail by the total power is not sound
+       either: the worst rails sit at clock buffers, whose power scales by
+       1.1, which bounds the drop at 11.33 mV.
+     - Sign-off measured 10.74 mV (1.70%) on VDD at ``clkbuf_5_2__f_clk``
+       at 151.47 mW. The chip's share falls from 2.3 mV to
+       12.6 - 10.74 = 1.86 mV, and its own drop under the macro rises with
+       the macro's current, by 151.47 / 141.66 = 1.069. The specification
+       drops the claim: the chip swaps the views and checks its own drop
+       again against the new share and the new power, which the
+       integration notes give by rail.
+     - sign-off's ``ir`` (run 025: 1.70% VDD, 1.62% VSS); the integration
+       notes, section Release 2.0
+     - fixed
+   * - RR-20-2
+     - M
+     - The testbench runs at release 1.4's clock. Its default period is
+       0.6734 ns and ``make bench`` passes only the run and the seed, so
+       ``make bench`` on release 2.0's copy runs at 673.4 ps. The crossing
+       and reset runs test release 1.4's phase relation, and the power
+       activity would toggle at 1.485 GHz and hide RR-20-1.
+     - ``make fast-bench-clock`` runs all 12 runs of release 2.0's copy
+       with ``+period_ns=0.6121`` and fails a run that does not state
+       "core period 0.6121 ns". Its failing case, ``make
+       fast-bench-clock-fault``, runs at the default period and must fail.
+       Both are in CI. Sign-off's testbench applies the design
+       description's 0.612 ns, and its power check states that the
+       workload runs ``clk`` at 0.612 ns and that ``func`` signs it off at
+       0.6121 ns. The project's power measurement runs the workload at
+       0.6121 ns.
+     - ``make fast-bench-clock`` and its failing case (run 025 and its CI:
+       12 runs pass, the run at 0.6734 ns fails); sign-off's ``bench`` and
+       ``power`` (run 025)
+     - fixed
+   * - RR-20-3
+     - M
+     - ``res_valid``, ``lvl_valid`` and ``coef_ready`` are launched by
+       ``u_reset_core.stage2_n``, not by a port register, so no window
+       holds its clock, and the section's figures leave a term of 2.9 to
+       4.7 ps unexplained.
+     - The term is the 5% derate on the two clock paths. The section
+       gives the budget of ``res_valid`` at SS on sign-off's extraction:
+       ``stage2_n``'s clock 209.6 ps late, the reference register's
+       182.8 ps early, 8.7 ps of reconvergence given back, and 234.1 ps
+       from ``stage2_n``'s clock to the pin, which leaves 4.9 ps (+5.0 ps
+       in a timer session with sign-off's reference register). Sign-off's
+       port check counts from the mean arrival, 198.6 ps, not from the
+       reference register's early-derated clock, 182.9 ps, and it is the
+       check that counts. No RTL or layout change.
+     - sign-off's ``slack`` (run 025: ``res_valid`` +24.1 ps at SS, +88.0
+       ps at TT, +121.7 ps at FF)
+     - fixed in the documents; of the 19.1 ps between the own session
+       and sign-off, the mean arrival accounts for 15.7 ps, the rest is
+       not traced
+   * - RR-20-4
+     - M
+     - The capture arcs of the reset pins (``ring_rst_n`` 7.0 ps off in
+       release 1.4, ``rst_n`` 8.9 ps) are not shown to stay within 10 ps,
+       and the capture-mode hold stage adds hold delay on ``rst_n``.
+     - Release 2.0's boundary check runs on its own models. Its worst
+       capture arc, the setup of ``rst_n`` to ``clk``, is 7.46, 5.55 and
+       5.16 ps off at SS, TT and FF, and the setup of ``ring_rst_n`` 0.35,
+       0.34 and 0.31 ps. The specification gives the figures.
+     - the boundary check of ``make fast-views`` and its failing case
+       (run 025: every arc within 10 ps, and the copy with the capture
+       setup of ``rst_n`` moved 20 ps fails at that arc alone)
+     - fixed (run 025)
+   * - RR-20-5
+     - L
+     - 95.8 + 6.4 + 3.42 + 36.0 is 141.62 mW, not 141.66, and
+       1.115 + 0.416 + 0.090 + 2.320 is 3.941 mW, not 3.942.
+     - The power table gives sign-off's unrounded parts (95.840, 6.400,
+       3.421 and 36.0 mW, which sum to 141.66 mW), and the leakage table
+       says that 3.942 mW is the sum of the unrounded rows.
+     - the documents
+     - fixed
+   * - RR-20-6
+     - L
+     - The leakage rows of run 024 count 85,104 cells, the SLVT table
+       85,026.
+     - The 78 more are tie cells, 69 ``TIELOx1`` and 9 ``TIEHIx1`` in the
+       trial's layout, which the flow's cell count leaves out. The
+       section says so.
+     - the documents
+     - fixed
+   * - RR-20-7
+     - L
+     - The estimate of utilization at sign-off should be about 64.0%, not
+       64.2%.
+     - Sign-off measured 64.02%, and the section gives it.
+     - sign-off's ``placement`` (run 025)
+     - fixed
+   * - RR-20-8
+     - L
+     - The first stage of the ring reset synchronizer, -3.7 ps at FF, is
+       left out of the list of capture hold misses.
+     - The list names it. The capture-mode hold stage repairs every end
+       that misses hold at SS or FF: 44 ends under its 12 ps margin, 14
+       cells changed.
+     - sign-off's ``slack`` in ``capture`` (run 025: hold +27.7, +17.5 and
+       +11.6 ps at SS, TT and FF)
+     - fixed
+   * - RR-20-9
+     - L
+     - No timing run follows the spares stage.
+     - The flow times ``func`` after the spares stage (+9.1 ps setup at
+       SS, +12.1 ps hold at FF on the router's extraction), and sign-off
+       times all three modes on the final layout (+11.5 ps setup at SS,
+       +11.6 ps hold at FF, ``capture`` hold +11.6 ps at FF).
+     - ``make fast-route-check`` in CI; sign-off's ``slack`` (run 025)
+     - fixed
+   * - RR-20-10
+     - L
+     - The section does not say which window applies to the port
+       registers, 5% of the period (30.6 ps) or the kit's 30 ps.
+     - Sign-off applies 30.605 ps, 5% of 612.1 ps (its clock check:
+       "at most 0.030605" ns), and the section says so.
+     - sign-off's ``clocks`` (run 025: 0 of 334 port registers over, the
+       farthest 10.8, 11.3 and 12.1 ps from the mean at SS, TT and FF)
+     - fixed

@@ -13,6 +13,124 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 2.0
+-----------
+
+Release 2.0 is the fast speed grade of the macro: release 1.4's function
+at a core clock of 1.6335 GHz, a period of 612.1 ps, synthesized again from
+the RTL and laid out afresh in release 1.4's footprint (specification,
+section Fast speed grade). Every pin and register behaves as in release
+1.4, with the same cycle counts, and ``ID`` reads 0x514E5420 (interface
+guide, section Changes in release 2.0). The figures below are those of run
+025, the development run of release 2.0. Release 2.0's release run is run
+026.
+
+The footprint is release 1.4's, so these stay as they are: the die of
+266.004 x 166.320 um, every pin with its name, direction, layer, shape and
+place, the obstructions, the M9 supply straps, the abutment of the column,
+the ring and its protocol on ``ring_clk``, the scan and test procedure at
+200 MHz, and every port budget in ps. The footprint check compares
+release 2.0's abstract with release 1.4's and finds the same
+266.004 x 166.32 um outline and the same 475 pins in 695 rectangles, each
+with its direction, layer, shape and place. A copy with ``ring_in_valid``
+moved by one M5 track fails at that pin alone. Two copies abutted meet at
+all 68 pin pairs and every M9 strap, and the seam adds no marker of the
+kit's deck.
+
+What you change for release 2.0:
+
+* Swap every view: the GDS, the LEF, the three Liberty models, the
+  netlist, the SPEF and the SDC of each mode. The models and ``qnt.sdc``
+  time ``clk`` at 612.1 ps, and the models state new insertion figures
+  (table below).
+* Time your clock at 612.1 ps against the new models. The macro's port
+  budgets keep their ps, so the part left inside shrinks, and sign-off
+  holds the port registers within 30.6 ps of the mean arrival, 5% of the
+  new period.
+* Keep the ``ring_clk`` skew between neighbouring copies within the new
+  seam figures. The north copy may lag by at most 154.9 ps (release 1.4:
+  159.1 ps), set by the ring's hold at FF in ``func``, and the south copy
+  by at most 2,092.7 ps. For ``clk`` the bounds are 2,561.7 and 1,939.1 ps,
+  set by the scan paths in ``shift`` (section Skew between neighbouring
+  copies).
+* Check your supply grid again. The workload draws 151.47 mW at SS, against
+  141.66 mW in release 1.4, and the macro's own static drop rises to 1.70%
+  (10.74 mV) on VDD and stays at 1.62% (10.23 mV) on VSS. Of the 12.6 mV
+  limit your grid's drop to the M9 straps may therefore take 1.86 mV on VDD
+  and 2.37 mV on VSS, where release 1.4 left 4.17 and 2.3 mV. Your own
+  drop under the macro also rises with its current, by
+  151.47 / 141.66 = 1.069, so a grid that met release 1.4's share can fail
+  with release 2.0.
+* Accept ``ID`` 0x514E5420 in your firmware (interface guide, section
+  Telling the releases apart).
+* Generate your scan patterns again from release 2.0's netlist. All 17,895
+  flops are on the 17 chains, the eight flip-flops of ``ERROR_ADDR``
+  included, and the chain description lists no non-scan cell. The core
+  chains hold 1,019 to 1,022 flops and the ring chain 1,572, so through
+  eight copies a core chain is up to 8,176 flops long and the ring chain
+  12,576. The patterns still screen stuck-at faults only, at 200 MHz.
+* Plan any later metal-only change from release 2.0's spare list, which has
+  53 groups with every cell free.
+
+.. list-table:: Insertion figures in the models of release 2.0 (run 025), ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, max, skew
+     - ``ring_clk`` mean, max, skew
+   * - SS
+     - 205.8, 220.1, 41.2
+     - 162.1, 166.7, 15.4
+   * - TT
+     - 161.2, 173.6, 33.3
+     - 127.5, 132.3, 11.7
+   * - FF
+     - 138.2, 151.4, 31.4
+     - 109.6, 115.0, 10.0
+
+The project's own clock check reads 227.3 ps of insertion and 41.1 ps of
+skew for ``clk`` at SS on the router's extraction, and 178.1 ps and 15.0 ps
+for ``ring_clk``, against the 380 ps and 60 ps targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Change from release 1.4
+   * - ``qnt.lef``
+     - none, byte for byte the same as release 1.4's
+   * - ``qnt.gds``, ``qnt.v``
+     - a new layout and netlist from a new synthesis, with 85,912 placed
+       cells (release 1.4 86,540) and the same 473 signal pins
+   * - ``qnt_ss.spef``, ``qnt_tt.spef``, ``qnt_ff.spef``
+     - sign-off's extraction of the new layout
+   * - ``qnt_ss.lib``, ``qnt_tt.lib``, ``qnt_ff.lib``
+     - new arcs at 612.1 ps and the insertion figures above, under the same
+       Liberty mode on ``test_mode``; every boundary arc within 10 ps of
+       flat timing, at worst 3.05, 1.60 and 1.20 ps in ``func`` and 7.46,
+       5.55 and 5.16 ps in ``capture`` at SS, TT and FF
+   * - ``qnt.sdc``
+     - ``clk`` at 612.1 ps, and the bound of the crossings and the reset
+       pins at 612.1 ps; the same budgets
+   * - ``qnt_capture.sdc``
+     - the same clocks and budgets, referred to the new layout's registers
+   * - ``qnt_scan_chains.json``
+     - 17 chains of 17,895 scan flops and no non-scan cell
+   * - ``qnt_spares.txt``
+     - 53 groups of 15 cells, every cell free
+   * - ``qnt.def``
+     - release 2.0's routed layout
+
+``make fast-views`` writes these files into ``build/fast/flow/views`` from
+release 2.0's layout, with the checks of ``make eco14-views`` and the
+footprint check against release 1.4's abstract. In run 025 the views'
+netlist and parasitics gave sign-off's 18 slack figures with no difference
+in the 0.01 ps that the check prints (limit 1 ps). The abstract check found
+the size and the 475 pins in 695 shapes in the GDS, and the chain check
+found the 17 chains as described, with the 106 spare flip-flops on none.
+Every failing case of these checks failed as it must.
+
 Release 1.4
 -----------
 
@@ -336,6 +454,7 @@ whole length of every M9 strap, sign-off read 1.34% on VDD (8.4 mV) and
 1.63% on VSS (10.3 mV) in run 012, and the same on release 1.1's layout in
 run 014 and on release 1.2's in run 018. The drop of your grid from its source to
 the M9 straps must therefore stay within 4.2 mV on VDD and 2.3 mV on VSS.
+Release 2.0 draws more and leaves your grid less (section Release 2.0).
 
 Clocks
 ------
@@ -463,8 +582,9 @@ Port budgets
 
 The port budgets count from the mean arrival of the clock at the macro's
 registers, not from the pin, because the SoC balances the insertion delay.
-Sign-off holds every port register within 33.7 ps of that mean arrival. A
-budget is the part of the period that your side takes outside the macro.
+Sign-off holds every port register within 33.7 ps of that mean arrival,
+5% of the period, which is 30.6 ps in release 2.0. A budget is the part of
+the period that your side takes outside the macro.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +731,7 @@ them, and after a test reset both domains, configure every copy and load
 its weights again. The SRAMs and the logic that only their outputs reach
 are not tested by scan, and the macro has no memory self-test. The capture
 cycles run at 200 MHz, so these patterns screen stuck-at faults, not delay
-faults of the 1.485 GHz paths.
+faults of the 1.485 GHz paths (1.6335 GHz in release 2.0).
 
 Every chain ends in a lockup latch on its own clock in each copy, so the
 next copy receives the data half a period (2.5 ns) after the edge, which

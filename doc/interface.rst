@@ -12,14 +12,15 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
-The guide covers releases 1.0 to 1.4. Release 1.0 and release
+The guide covers releases 1.0 to 2.0. Release 1.0 and release
 1.1 differ only in the register values that a write may carry (see
 Registers). Release 1.2 behaves as release 1.1 at every pin and register,
 and adds a timed scan capture procedure (see Scan and test). Release 1.3
 behaves as release 1.2 except that ``ID`` reads its release number (see
 Telling the releases apart). Release 1.4 behaves as release 1.3 and adds
-the register ``ERROR_ADDR`` (see Changes in release 1.4). A rule that
-holds in some releases only names them.
+the register ``ERROR_ADDR`` (see Changes in release 1.4). Release 2.0
+behaves as release 1.4 at a faster core clock (see Changes in release
+2.0). A rule that holds in some releases only names them.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
 or driven at a rising edge of its clock. A transfer
@@ -336,7 +337,8 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414
+     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414,
+       in release 2.0 0x514E5420
      - bits 31:8 block identification, bits 7:0 revision from release 1.3
        (see Telling the releases apart)
    * - 0x01
@@ -353,7 +355,7 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - ``ERROR_ADDR``
      - RO
      - 0
-     - release 1.4: bits 7:0, the address of the first refused write since
+     - from release 1.4: bits 7:0, the address of the first refused write since
        ``STATUS`` bit 4 was last 0, and 0 while that bit is 0 (see Address
        of the first refusal); unlisted before release 1.4
    * - 0x04
@@ -464,7 +466,7 @@ well, although they start no transfer, because they are assembled in the
 held data that a transfer carries. A refused write changes no register
 that it addresses and starts no transfer. Its packet leaves with the
 executed and error bits set, it counts in ``ERRORS``, it sets ``STATUS``
-bit 4 and, in release 1.4, it may record its address in ``ERROR_ADDR``.
+bit 4 and, from release 1.4, it may record its address in ``ERROR_ADDR``.
 Every case has this same outcome, so the packet does
 not tell you which case refused the write. A write to ``ERRORS`` of any
 value clears the count and bit 4.
@@ -472,7 +474,7 @@ value clears the count and bit 4.
 Address of the first refusal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.4, ``ERROR_ADDR`` tells you which write a copy refused first.
+From release 1.4, ``ERROR_ADDR`` tells you which write a copy refused first.
 Its bits 7:0 hold the address field (packet bits 39:32) of the first write
 that the copy refused since its ``STATUS`` bit 4 was last 0, and bits 31:8
 read 0. While bit 4 is 0 the register reads 0. The address is recorded at
@@ -630,6 +632,40 @@ Every other register, refusal and count is release 1.3's. Because 0 is also
 what ``ERROR_ADDR`` reads when nothing was refused, check that ``ID`` reads
 0x14 or above in bits 7:0 before you rely on the register.
 
+Changes in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is release 1.4 synthesized again from its RTL for a core clock
+of 1.6335 GHz, a period of 612.1 ps (specification, section Fast speed
+grade). For firmware it differs in one way:
+
+* ``ID`` reads 0x514E5420.
+
+Every register, refusal and count is release 1.4's, ``ERROR_ADDR``
+included, and so is every cycle count of this guide. Only the times in ns
+fall with the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - Release 1.4 at 673.4 ps
+     - Release 2.0 at 612.1 ps
+   * - Record after the block's last candidate-buffer read, at most
+     - 28
+     - 18.86 ns
+     - 17.14 ns
+   * - One 32x32 candidate, sustained
+     - 128
+     - 86.20 ns
+     - 78.35 ns
+
+The ring keeps its own clock, so a ring hop and every ``ring_clk`` count
+take the same time as before. In scan, the eight flip-flops of
+``ERROR_ADDR`` are scan flops on the chains like every other register (see
+Scan and test).
+
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -667,17 +703,22 @@ cannot be written.
      - 0x514E5414
      - 0x14
      - as release 1.3, with ``ERROR_ADDR``
+   * - 2.0
+     - 0x514E5420
+     - 0x20
+     - as release 1.4, at a core clock of 1.6335 GHz
 
 To find the release, read ``ID`` and check that bits 31:8 read 0x514E54.
-Bits 7:0 then give the release number, such as 0x13 for release 1.3 and
-0x14 for release 1.4, and a later release reads its own number. The value
+Bits 7:0 then give the release number, such as 0x13 for release 1.3,
+0x14 for release 1.4 and 0x20 for release 2.0, and a later release reads
+its own number. The value
 0x01 means release 1.0, 1.1 or 1.2, which have no field, because no
 release has the major number 0.
 
 Compare bits 31:8 alone when you identify the block. Firmware that
-compares the whole of ``ID`` with 0x514E5401 rejects releases 1.3 and 1.4,
-and firmware that compares it with 0x514E5413 rejects release 1.4, so
-update it before it runs on a chip of a newer release.
+compares the whole of ``ID`` with 0x514E5401 rejects releases 1.3 and
+later, and firmware that compares it with 0x514E5414 rejects release 2.0,
+so update it before it runs on a chip of a newer release.
 
 Releases 1.0, 1.1 and 1.2 read alike. Releases 1.1 and 1.2 differ from
 release 1.0 only in the values that a write may carry (see Changes in
@@ -801,7 +842,8 @@ which the sticky error bit, itself on a chain, is 0, so their state after
 a test is unknown. The ring reset that ends the test
 clears ``STATUS`` bit 4, so the register reads 0 when you return to
 functional operation (see the integration notes, section Scan chain
-description).
+description). In release 2.0 they are scan flops on the ring chain, like
+every other register of the ring domain.
 
 Core reset
 ----------
@@ -908,21 +950,21 @@ port, and their outcomes.
    * - broadcast write to copies whose registers differ
      - judged in each copy on its own registers, so some copies can take it
        while others refuse it, and each copy that refuses it records it in
-       ``ERROR_ADDR`` if it is that copy's first refusal (release 1.4)
+       ``ERROR_ADDR`` if it is that copy's first refusal (from release 1.4)
    * - two refused writes to one copy with no ``ERRORS`` write between
        them
-     - ``ERROR_ADDR`` keeps the first one's address (release 1.4)
+     - ``ERROR_ADDR`` keeps the first one's address (from release 1.4)
    * - ``ERRORS`` write and a refused write in the next cycle
      - bit 4 is cleared and set again, and ``ERROR_ADDR`` holds the refused
-       write's address (release 1.4)
+       write's address (from release 1.4)
    * - refused write and a read of ``ERROR_ADDR`` in the next cycle
      - the read returns the refused write's address if it was the first
-       refusal (release 1.4)
+       refusal (from release 1.4)
    * - refused write and an ``ERRORS`` write in the next cycle
      - the ``ERRORS`` write clears the count and bit 4, so ``STATUS`` bit 4
-       and ``ERRORS`` read 0, and a read of 0x03 returns 0 (release 1.4)
+       and ``ERRORS`` read 0, and a read of 0x03 returns 0 (from release 1.4)
    * - ``ERRORS`` write and a read of ``ERROR_ADDR`` in the next cycle
-     - the read returns 0, because bit 4 is cleared (release 1.4)
+     - the read returns 0, because bit 4 is cleared (from release 1.4)
    * - core read of one bank while a weight word is written
      - no conflict, because the word goes to the other bank
    * - record and level beat in one cycle

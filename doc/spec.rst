@@ -2880,3 +2880,792 @@ that netlist pass in runs 022 and 023: all 17 chains shift, 17,887 flops,
 with the 94 free spare flip-flops and the eight non-scan cells on no
 chain, and the chain description agrees with the netlist, its three fault
 cases failing at their cells alone.
+
+Fast speed grade
+----------------
+
+Release 2.0 is a fast speed grade of the macro. Its core clock runs at
+1.6335 GHz, eleven times the 148.5 MHz pixel clock, with a period of 612.1
+ps. It has release 1.4's function, synthesized again from the RTL, and it
+fits release 1.4's footprint: the die of 266.004 x 166.320 um and every pin
+with its name, direction, layer, shape and place. ``make fast-footprint``
+holds the abstract to release 1.4's. In run 025 it found them equal, and
+the file is byte for byte release 1.4's. The chip therefore keeps its floorplan, pin connections and
+abutment when it swaps the views. It
+must still check its own static drop again, because the macro draws more
+power and leaves the chip a smaller share of the limit (see Power and
+static drop). Every other target of this specification stands as its own
+section gives it, among them the ring, shift and capture clocks, the
+uncertainties and the 5% derate, the port budgets, the insertion and skew
+limits, the SLVT share, the static drop, the boundary check of the models,
+full scan with clock gating, the spare groups and the cycle counts of
+section Throughput and latency.
+
+.. list-table:: What release 2.0 changes
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 2.0
+   * - ``clk`` period
+     - 673.4 ps (1.485 GHz)
+     - 612.1 ps (1.6335 GHz)
+   * - Bound of the crossing paths and of the reset pins (section Timing
+       exceptions)
+     - 673.4 ps
+     - 612.1 ps
+   * - ``ID`` after reset
+     - 0x514E5414
+     - 0x514E5420
+   * - ``ERROR_ADDR`` flip-flops
+     - eight spare flip-flops off the chains
+     - scan flops on the chains
+   * - Workload power at SS, static drop on the worst rail
+     - 141.66 mW, 1.63% (10.3 mV, VSS)
+     - 151.47 mW, 1.70% (10.74 mV, VDD), run 025
+   * - Spare groups
+     - 51 groups of 765 cells, 42 cells used
+     - 53 groups of 795 cells, all free (run 025)
+   * - Build
+     - a metal-only change on release 1.3's routed layout
+     - synthesis and layout from the RTL, in ``build/fast``
+
+The budgets below are derived at 612.1 ps and checked against two runs.
+Run 024 was a trial that synthesized release 1.4's RTL with the revision
+0x20 at 612.1 ps and laid it out in the fixed die with release 1.0's layout
+scripts. Run 025 is the development run of release 2.0's own flow. It ran
+the same stages to the timing ECO, which gave the trial's figures again
+(+9.1 ps setup at SS and +11.9 ps hold at FF on the router's extraction),
+then the capture-mode hold stage and the spare groups (see Layout flow of
+release 2.0), a whole sign-off without ``--record``, the project's own
+checks and the views. The tables of the register paths, the QP loop and the
+clock tree are the trial's, after the timing ECO, in ``func`` at SS, on the
+router's extraction with propagated clocks. Sign-off figures are run 025's,
+on the final layout, unless a sentence names run 024. Run 025's sign-off
+passed 29 checks and failed ``record`` alone, because ``runs/signoff.csv``
+gains release 2.0's row only in its release run, run 026.
+
+Register paths
+~~~~~~~~~~~~~~
+
+A register path at SS gets the period less the 20 ps setup uncertainty, the
+capturing register's setup time and what the clock paths cost. The 5%
+derate makes the launching clock late and the capturing clock early, and
+the part of the tree that both share gives some of that back as
+reconvergence pessimism. On the worst paths of run 024 the clock paths cost
+7.5 to 26.7 ps and the setup time 20.4 to 32.3 ps, which leaves 533.2 to
+559.5 ps for the launching register's clock-to-output and the logic. At
+673.4 ps a path had 61.3 ps more.
+
+Synthesis estimated that the clock is missed by 35 ps (run 024), on the
+cost unit's distortion product (``u_cost.scale_2[2]`` to
+``u_cost.distortion_low_3[25]``, -34.6 ps), a lane's step product (-34.5
+ps) and the lanes' rate sums into the cost unit (-34.0 ps). The layout's
+repair closed all three. The table gives the worst path into each pipeline
+stage of the lanes, the cost unit and the weight store.
+
+.. list-table:: Worst setup slack by pipeline stage (run 024)
+   :header-rows: 1
+   :widths: 12 62 26
+
+   * - Unit
+     - Stage and registers
+     - Worst slack (ps)
+   * - Lanes
+     - 1, coefficient magnitude from the read distribution (``magnitude_1``)
+     - +53.7
+   * - Lanes
+     - 1, weight word from the weight store (``ws_1``)
+     - +291.3
+   * - Lanes
+     - 2, step products (``product_low_2``, ``product_mid_2``,
+       ``product_high_2``)
+     - +9.1, +10.7, +11.7
+   * - Lanes
+     - 3, product sum with the rounding offset (``rounded_3``) and without
+       it (``product_3``)
+     - +10.3, +29.4
+   * - Cost
+     - 1, halves of the lanes' sums (``error_half_1``, ``rate_half_1``)
+     - +10.4, +10.9
+   * - Cost
+     - 2, error, rate and distortion scale (``error_2``, ``rate_2``,
+       ``scale_2``)
+     - +15.6, +23.9, +38.7
+   * - Cost
+     - 3, distortion products (``distortion_low_3``, ``distortion_high_3``)
+     - +11.6, +11.1
+   * - Cost
+     - 3, lambda products (``cost_low_3``, ``cost_mid_3``, ``cost_high_3``)
+     - +12.8, +10.2, +13.1
+   * - Cost
+     - 4, product sums (``distortion_4``, ``rate_cost_4``)
+     - +26.2, +16.2
+   * - Cost
+     - 5 and 6, shifted distortion and partial cost (``distortion_5``,
+       ``partial_6``)
+     - +72.7, +13.8
+   * - Weight store
+     - step products (``product_low``, ``product_high``)
+     - +10.5, +11.3
+   * - Weight store
+     - step sum and rounding (``ws``)
+     - +11.5
+
+.. list-table:: The worst path of each group (run 024), ps
+   :header-rows: 1
+
+   * - Path
+     - Launch clock
+     - Data arrival
+     - Required
+     - Slack
+   * - ``g_lane[6].u_lane.ws_1[1]`` to ``product_low_2[22]``
+     - 211.4
+     - 750.2
+     - 759.3
+     - +9.1
+   * - ``g_lane[3].u_lane.product_low_2[7]`` to ``rounded_3[34]``
+     - 217.9
+     - 740.8
+     - 751.1
+     - +10.3
+   * - ``u_cost.rate_2[10]`` to ``u_cost.cost_mid_3[15]``
+     - 210.6
+     - 754.0
+     - 764.2
+     - +10.2
+   * - ``u_weight.scale_2[3]`` to ``u_weight.product_low[69]``
+     - 217.3
+     - 765.4
+     - 775.9
+     - +10.5
+
+The later lane stages, to the squared error and the sums, keep at least 9.1
+ps as well. The worst end of every unit lies between +9.1 and +13.9 ps, but
+for the east port registers (+57.5 ps), and the outputs keep at least +7.7
+ps (run 024). These margins are what the timing ECO aims for, 10 ps past
+zero on the router's extraction, so they show that the stages close at
+612.1 ps, not how much room they have. Sign-off's extraction of the same
+layout reads +11.5 ps at its worst (run 024), and so does that of the final
+layout in run 025, on the same path (see QP loop).
+
+QP loop
+~~~~~~~
+
+The loop of section QP tracking runs from the decision registers
+(``u_select.group_qp``, ``write_valid``, ``write_rows`` and
+``write_columns``) through the bypass of the group QP map to the next
+block's neighbour registers (``u_select.u_tracker.left_qp`` and
+``above_qp``). Its worst path in run 024 starts at ``write_valid``, which
+selects the written QP over the held one, and ends at ``left_qp[3]``.
+
+.. list-table:: QP loop, ``u_select.write_valid`` to ``left_qp[3]`` (run 024)
+   :header-rows: 1
+   :widths: 52 24 12 12
+
+   * - Stage
+     - Cells
+     - Time (ps)
+     - Arrival (ps)
+   * - Clock at the decision register
+     - clock tree
+     - 211.9
+     - 211.9
+   * - Decision register, clock to output
+     - ``SDFHx2`` (LVT)
+     - 89.6
+     - 301.5
+   * - Fan-out of ``write_valid`` to the bypass selects
+     - ``BUFx3`` with 17 loads, two ``INVx1``
+     - 150.3
+     - 451.8
+   * - Last group QP, the written QP over the held one
+     - ``OA331x1``, ``INVxp33``
+     - 75.6
+     - 527.4
+   * - Neighbour select, the bypassed QP against the map entry and the
+       group prediction
+     - ``AO221x1``, ``AO331x2`` driving 13.3 fF
+     - 125.4
+     - 652.8
+   * - Load enable of the neighbour register
+     - ``AO32x1``
+     - 53.5
+     - 706.3
+   * - Required at ``left_qp[3]``: capture clock 191.0 ps, uncertainty
+       -20.0 ps, reconvergence +8.7 ps, setup -20.4 ps
+     -
+     -
+     - 771.4
+
+The loop keeps +65.1 ps after routing and +79.5 ps at placement (run 024),
+so it stays one cycle, as the architecture fixes it. The tightest input of
+the neighbour registers is not the loop but the map read of the next
+block's position, from ``u_read_ctrl.sel_group[1]`` to ``left_qp[1]``: the
+block position decode takes 149.5 ps, the read of the map 216.1 ps, and the
+neighbour select and load enable, the same kinds of cell as in the loop,
+137.2 ps. It keeps +23.0 ps at placement, +10.6 ps after routing, and +11.5
+ps at sign-off's extraction, where it is the worst setup path of the macro
+at SS (runs 024 and 025). Because it starts at a registered position and
+not at a decision, it adds nothing to the loop.
+
+Port budgets at 612.1 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the macro stay as section Port budgets gives them, so
+the part left inside shrinks by 61.3 ps. Sign-off holds every port register
+within 5% of the period of the mean arrival, which is 30.605 ps at 612.1 ps
+(its clock check reads "at most 0.030605" ns in run 025), and a port
+register at the edge of that window loses it from its share. The slacks in
+the table are the trial's, on the router's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Left inside
+     - With the register 30.6 ps off the mean
+     - Worst slack (run 024)
+   * - ``coef_*`` inputs
+     - 270 ps
+     - 612.1 - 270 - 20 = 322.1 ps
+     - 291.5 ps
+     - +106.4 ps (``coef_qp[0]`` to ``in_qp[0]``)
+   * - ``coef_ready``
+     - 300 ps
+     - 612.1 - 300 - 20 = 292.1 ps
+     - 261.5 ps
+     - +15.8 ps
+   * - ``res_*``, ``lvl_*``
+     - 335 ps
+     - 612.1 - 335 - 20 = 257.1 ps
+     - 226.5 ps
+     - +7.7 ps (``res_valid``), +8.6 ps (``lvl_valid``), +30.8 ps
+       (``lvl_data``), +40.9 ps (``res_qp``)
+   * - ``ring_in_*``, ``ring_out_*``
+     - 1.6 ns
+     - 4000 - 1600 - 20 = 2380 ps
+     - as in release 1.4
+     - ring clock unchanged
+
+The tightest outputs are the three behind the reset gate, ``coef_ready``,
+``res_valid`` and ``lvl_valid``. They are launched by
+``u_reset_core.stage2_n``, the last stage of the core reset synchronizer,
+and not by a port register, so the window above does not hold that
+register's clock. The budget of such a path counts the 5% derate on both
+clock paths: the launching clock is taken late, the reference register's
+clock early, and the tree that they share gives back its reconvergence
+pessimism. The table gives ``res_valid`` at SS on sign-off's extraction of
+run 025's layout, timed in a session of its own.
+
+.. list-table:: Budget of ``res_valid`` at SS (run 025's layout), ps
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Term
+     - Time
+   * - Left inside, from the reference register's clock
+     - 257.1
+   * - Clock at ``stage2_n``, late, less the reference register's, early:
+       209.6 - 182.8
+     - -26.8
+   * - Reconvergence pessimism given back
+     - +8.7
+   * - Left for the path from ``stage2_n``'s clock to the pin
+     - 239.0
+   * - ``stage2_n``, clock to output
+     - 45.4
+   * - Reset select and distribution, through the reset OR and four
+       inverters
+     - 109.3
+   * - Reset gate (``NOR2``)
+     - 24.3
+   * - Output buffer
+     - 33.4
+   * - Wires, the rest of the path
+     - 21.7
+   * - Path from ``stage2_n``'s clock to the pin
+     - 234.1
+
+This sum leaves 4.9 ps, and a timer session of the project's own on the
+same layout, with sign-off's reference register named
+(``u_cfg_rx.cfg_received[111]``), reads +5.0 ps. That session takes the
+reference register's clock with its early derate, 182.9 ps. Sign-off's
+port check counts the budget from the mean clock arrival itself, 198.6 ps
+at SS, as section Port budgets defines it, and reads +24.1 ps for
+``res_valid`` at SS (run 025). The mean arrival accounts for 15.7 ps of the
+19.1 ps between the two, and the rest was not traced. The figure that
+counts is sign-off's. At TT and
+FF ``res_valid`` is the worst setup path of the macro at sign-off's
+extraction, +88.0 and +121.7 ps (run 025). No RTL or layout change is
+made for these outputs.
+
+Crossings
+~~~~~~~~~
+
+The constraints bound every path between ``clk`` and ``ring_clk``, and the
+paths from the reset pins in ``func``, to one core period, 612.1 ps, and
+the exceptions are those of section Timing exceptions with 612.1 ps in
+place of 673.4 ps. ``shift`` keeps the same bound. In run 024 the paths
+from ``ring_clk`` to ``clk`` keep +287.5 ps on the router's extraction,
+from ``u_ring.xfer_is_weight`` to ``u_cfg_rx.wt_valid``, the path whose
+bound gave release 1.4 its ``shift`` setup of +354.0 ps. Sign-off reads
++295.8 ps on it in runs 024 and 025. The paths from ``clk`` to
+``ring_clk`` keep +491.0 ps, from ``u_cfg_rx.xfer_ack`` to the ring's
+synchronizer of the acknowledge.
+
+Clock tree at 612.1 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as section Clocking describes. The figures are those of
+the flow after the timing ECO, with the 5% derate, over the registers and
+SRAM clock pins. The clock-tree check of both clocks read the same
+insertion, skew and SRAM figures on run 025's final layout, because the
+capture stage and the spare groups add no clock sink.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.4 (run 023)
+     - Runs 024 and 025
+   * - ``clk`` insertion at SS, largest
+     - 380 ps
+     - 218.2 ps
+     - 227.3 ps (mean 213.9 ps), 247.5 ps in the tree stage's estimate
+   * - ``clk`` skew at SS
+     - 60 ps
+     - 26.8 ps
+     - 41.1 ps
+   * - ``clk`` at the registers alone
+     -
+     -
+     - 198.7 to 227.3 ps, 28.6 ps apart
+   * - ``clk`` at the SRAM clock pins
+     -
+     -
+     - 186.2 to 195.6 ps, 18.3 to 27.7 ps ahead of the mean
+   * - ``clk`` at the port registers
+     - within 30.6 ps of the mean
+     -
+     - 5.4 ps before to 11.6 ps after the mean (run 024)
+   * - ``ring_clk`` insertion and skew at SS
+     - 380 ps, 60 ps
+     - 171.4 ps, 12.3 ps
+     - 178.1 ps, 15.0 ps
+
+Most of the 41.1 ps of skew is the SRAM clock pins, which the tree
+schedules early on purpose. The registers alone span 15.2 ps before to 13.4
+ps after the mean, so even a port register at either end of the tree would
+stay inside the 30.6 ps window, with 15.4 ps to spare before the mean and
+17.2 ps after it. The 182 input registers of the ``coef_*`` ports, the 132
+registers of ``lvl_*``, the 20 of ``res_*`` and the 2 of ``coef_ready`` lie
+5.4 ps before to 11.6 ps after it, and use 11.6 ps of the window (run 024).
+On sign-off's extraction of run 025 the 334 port registers of ``clk`` lie
+within 10.8 ps of the mean arrival at SS, 11.3 ps at TT and 12.1 ps at FF.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 612.1 ps gives 16.0% SLVT cells, and the layout ends with
+10.5% (run 025). Its setup repair takes no SLVT cells but in the last pass
+of the timing ECO, and the clock tree uses SLVT buffers and clock gates
+(section Clocking).
+
+.. list-table:: SLVT share
+   :header-rows: 1
+
+   * - Point
+     - Cells
+     - SLVT cells
+     - Share
+   * - Synthesis of release 1.4 at 673.4 ps (run 023)
+     - 70,457
+     - 9,530
+     - 13.5%
+   * - Synthesis at 612.1 ps (run 024)
+     - 70,373
+     - 11,276
+     - 16.0%
+   * - Placement (run 024)
+     - 78,452
+     - 8,442
+     - 10.8%
+   * - After the timing ECO (run 024)
+     - 85,026
+     - 9,019
+     - 10.6%
+   * - Final layout with the spare groups, tie cells included (run 025)
+     - 85,912
+     - 9,021
+     - 10.5%
+   * - Release 1.4's layout (run 023)
+     - 86,540
+     - 4,818
+     - 5.6%
+
+The plan is to keep release 1.0's rules, which leave 10.5% against the
+limit of 25%. The faster cells cost hold margin at FF. Sign-off's worst
+hold at FF is +11.6 ps in ``func``, ``shift`` and ``capture`` in run 025
+(+11.1 ps in the trial), against +14.2 ps in release 1.4, on a scan
+connection between two lanes (``g_lane[1].u_lane.rate_sum[3]`` to the scan
+input of ``g_lane[2].u_lane.rate_sum[6]``). The timing ECO holds such
+paths 12 ps past zero on the router's extraction.
+
+The SLVT cells also cost leakage. The table sums the kit's leakage at SS
+over the placed cells, each cell's figure independent of its state, on run
+024's layout after the timing ECO and on release 1.4's layout from run 023.
+The rows of run 024 count 85,104 cells, 78 more than the SLVT table after
+the timing ECO, because they include the 69 ``TIELOx1`` and 9 ``TIEHIx1`` cells, which the
+flow's cell count leaves out.
+
+.. list-table:: Leakage at SS
+   :header-rows: 1
+
+   * - Cells
+     - Release 1.4 (run 023's layout)
+     - Run 024
+   * - SLVT
+     - 0.756 mW (4,818 cells)
+     - 1.115 mW (9,019 cells)
+   * - LVT
+     - 0.462 mW (32,808 cells)
+     - 0.416 mW (31,251 cells)
+   * - RVT
+     - 0.097 mW (48,914 cells)
+     - 0.090 mW (44,834 cells)
+   * - SRAMs
+     - 2.320 mW
+     - 2.320 mW
+   * - Sum
+     - 3.635 mW
+     - 3.941 mW (3.942 mW from the unrounded rows)
+   * - Sign-off
+     - 3.421 mW (run 023)
+     - 3.712 mW (run 025)
+
+Sign-off's leakage of release 2.0 is what the two sums predicted,
+3.421 x 3.942 / 3.635 = 3.71 mW. The SLVT cells of run 024 are 10.6% of
+the cells and 28% of the leakage. As LVT cells of the same kinds they
+would leak 0.175 mW, so they add 0.94 mW. At the limit of 25%, with the
+trial's mean of 0.124 uW for each SLVT cell, they would leak about 2.6 mW
+(an estimate).
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures the workload's power at SS on the routed layout, and the
+static drop from it. In run 025 its testbench ran the workload at 0.612 ns,
+the period of the design description, and its power check states that the
+workload runs ``clk`` at 0.612 ns and that mode ``func`` signs it off at
+0.6121 ns. The parts are sign-off's own, and each total is its sum of the
+unrounded parts.
+
+.. list-table:: Workload power and drop at SS
+   :header-rows: 1
+
+   * - Part
+     - Release 1.4 at 673.4 ps (run 023)
+     - Release 2.0 at 612.1 ps (run 025)
+   * - Internal
+     - 95.840 mW
+     - 105.007 mW
+   * - Switching
+     - 6.400 mW
+     - 6.753 mW
+   * - Clock network, within the two above
+     - 11.20 mW
+     - 11.48 mW
+   * - Leakage
+     - 3.421 mW
+     - 3.712 mW
+   * - Added to the SRAMs, 2.0 mW each
+     - 36.0 mW
+     - 36.0 mW
+   * - Total
+     - 141.66 mW
+     - 151.47 mW
+   * - Static drop, VDD
+     - 1.34% (8.43 mV)
+     - 1.70% (10.74 mV), at ``clkbuf_5_2__f_clk``
+   * - Static drop, VSS
+     - 1.63% (10.3 mV)
+     - 1.62% (10.23 mV)
+
+Release 2.0 stays within the limit of 2% (12.6 mV) on both rails, and VDD
+is now the worse one. Each SRAM draws 4.53 mW from its Liberty and 6.53 mW
+with the addition, above the 6.1 mW that section Power grid sizes the grid
+for. Like release 1.4's, these figures rest on the SRAMs' typical Liberty
+and the added 2.0 mW, so they are estimates in that respect. The project's
+own measurement of the same workload at 612.1 ps (``make
+report-power-corners``) gives 153.6, 160.1 and 172.9 mW at SS, TT and FF
+on run 025's layout, 1.4% above sign-off at SS.
+
+The chip's grid adds its own drop to the macro's. The share that the macro
+leaves the chip falls from 12.6 - 10.3 = 2.3 mV with release 1.4 to
+12.6 - 10.74 = 1.86 mV, and on VDD alone from 4.17 to 1.86 mV. The chip's
+own drop under the macro also rises with the macro's current, by
+151.47 / 141.66 = 1.069. A chip grid that met release 1.4's share can
+therefore fail with release 2.0, so the chip swaps the views and checks its
+own drop again against the new share and the new power (Alkanet-QNT
+integration notes, section Release 2.0).
+
+Utilization
+~~~~~~~~~~~
+
+The die is fixed, so the netlist at 612.1 ps must fit release 1.4's core of
+43,312.6 um2 with its repair and the spare groups. Release 1.4 keeps
+release 1.0's placement (run 012).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Release 1.4
+     - Release 2.0
+   * - Floorplan, flops counted as scan flops
+     - 61.78% (run 012)
+     - 61.57% (runs 024 and 025), within 1% of the 62% target
+   * - Placed
+     - 62.40% (run 012)
+     - 62.51% (run 024)
+   * - After the capture stage, before the spare groups
+     -
+     - 63.80% (run 025)
+   * - Spare groups
+     - 89.973 um2 (run 019)
+     - 93.502 um2, 0.216% of the core (run 025)
+   * - Sign-off
+     - 64.19% (run 023)
+     - 64.02% (run 025)
+
+The spare stage and sign-off count the same 64.02% on the final layout. The
+placer's count of the trial after the timing ECO,
+(13,113.0 + 14,597.4) / 43,312.6 = 64.0%, counts the fixed taps and SRAMs
+as well and stood about 0.2% above the 63.80% that run 025 reads after
+the capture stage.
+
+Timing models
+~~~~~~~~~~~~~
+
+Release 2.0's models come from its own layout and extraction, and every
+boundary arc must again lie within 10 ps of the macro at SS, TT and FF in
+the mode that times it. No figure of release 1.4's boundary check carries
+over. Release 1.4's check had the setup of ``ring_rst_n`` in ``capture``
+7.0 ps off at SS (release 1.3 9.6 ps), and its worst capture arc, the setup
+of ``rst_n``, 8.9 ps off. In release 2.0 the first stage of the ring reset
+synchronizer sits next to its pin again, and the capture-mode hold stage
+adds hold delay on the reset pins' paths, so the arcs of both reset pins
+come from a new layout. The boundary check of ``make fast-views`` ran on
+run 025's models.
+
+.. list-table:: Boundary check of release 2.0 (run 025), ps off the macro
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - Worst in ``func`` (clock to ``lvl_valid``)
+     - 3.05
+     - 1.60
+     - 1.20
+   * - Worst in ``capture`` (setup of ``rst_n`` to ``clk``)
+     - 7.46
+     - 5.55
+     - 5.16
+   * - Setup of ``ring_rst_n`` in ``capture``, worst edge
+     - 0.35
+     - 0.34
+     - 0.31
+   * - Release 1.4, worst in ``capture`` (run 023)
+     - 8.9
+     - 6.3
+     - 4.8
+
+Every corner compared 966 of the 972 arcs, 1,736 in ``func`` and 1,912 in
+``capture``, with none over 10 ps, and the six that no mode times were
+named as before. A copy of the SS model with the capture setup of ``rst_n``
+moved by 20 ps fails at that arc alone. The setup arc of ``ring_rst_n`` in
+``capture`` is 1,083.2 ps at SS, within its budget of 1.6 ns.
+
+RTL changes
+~~~~~~~~~~~
+
+The trial calls for no change of the RTL. Every unit closes at SS in run
+024, the QP loop included, with margin: on the router's extraction the
+worst end of each unit lies between +9.1 and +57.5 ps and every output
+keeps +7.7 ps, and sign-off's extraction reads +11.5 ps at its worst.
+Release 2.0's RTL is therefore release 1.4's, the patches of releases 1.1,
+1.3 and 1.4 applied to a copy, with one more patch
+(``fast/release_2_0.patch``). That patch sets the revision to 0x20 in the
+RTL, the reference model and the testbench, and the clock of the design
+description to 612.1 ps. The revision field keeps its tie pairs (section
+Revision field), and the spare check reads 0x20 from their wiring (run
+025).
+
+The testbench keeps release 1.4's default period of 673.4 ps, and ``make
+bench`` passes it only the run and the seed. Release 2.0's runs therefore
+give the period as ``+period_ns=0.6121``, so that the crossing and reset
+runs see the new ratio of the two clocks. ``make fast-bench-clock`` runs
+all 12 runs of release 2.0's copy so and fails any run whose log does not
+state "core period 0.6121 ns". Its failing case, ``make
+fast-bench-clock-fault``, runs ``malformed`` at the default period and
+passes only if the check fails. Both run in CI. In run 025 the 12 runs
+passed at 612.1 ps, the workload at 128.00 cycles a candidate, and the
+failing case failed on its run at 0.6734 ns. Sign-off's testbench takes
+the period from the design description (section Power and static drop),
+and the project's power measurement gives it as a plusarg.
+
+Because release 2.0 is synthesized from the RTL, the eight flip-flops of
+``ERROR_ADDR`` are scan flops like every other register. Run 025 stitched
+all 17,895 registers into the 17 chains, and its chain description lists
+17,895 scan flops and no non-scan cell, with the 106 spare flip-flops of
+the groups tied off on no chain. Release 2.0 is therefore full scan.
+
+The cycle counts are release 1.4's, so the latencies in ns fall with the
+period.
+
+.. list-table:: Latency and throughput
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - Release 1.4 at 673.4 ps
+     - Release 2.0 at 612.1 ps
+   * - Record after the last candidate-buffer read, the RTL's chain
+     - 23
+     - 15.49 ns
+     - 14.08 ns
+   * - The same, bound
+     - 28
+     - 18.86 ns
+     - 17.14 ns
+   * - One 32x32 candidate, sustained
+     - 128
+     - 86.20 ns
+     - 78.35 ns
+   * - Ring hop, ``ring_clk`` cycles
+     - 2
+     - 8.0 ns
+     - 8.0 ns
+
+Layout flow of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 builds in its own folder, ``build/fast``, from its patched copy
+of the RTL in ``build/fast/src``. ``make fast-synth`` synthesizes it with
+``constraints/qnt_fast_func.sdc``, which sets the period and reads release
+1.0's functional constraints, and ``make fast-report`` and ``make
+fast-backend`` run the layout stages into ``build/fast/flow``. The settings
+file ``fast/settings.tcl`` is read over release 1.0's stage settings. It
+fixes the die at 266.004 x 166.320 um, which the floorplan then takes
+instead of sizing one from the netlist, and holds the settings of the two
+stages that release 2.0 adds. The sign-off configuration is
+``signoff/qnt_fast.toml``, with the locked limits of the fast grade.
+
+The stages run in this order:
+
+#. ``floorplan``, ``pdn``, ``tap``, ``scan_swap`` and ``place``, release
+   1.0's scripts, with the die that the settings file fixes;
+#. ``stitch``, ``cts``, ``grt``, ``drt`` and ``eco``, release 1.0's
+   scripts;
+#. ``capture``, the capture-mode hold stage;
+#. ``spares``, which builds the spare groups, fills the rows and writes the
+   final layout, from which the GDS is made.
+
+Every stage from the floorplan to the timing ECO is release 1.0's script,
+shared unchanged in its output. A shared script gains a setting only where release 1.0's value leaves its
+output as it was (the fixed die empty, no speed-grade settings file). With
+the settings of commit f1fa151, release 1.0's netlist and placed DEF come
+out byte-identical.
+
+The capture-mode hold stage (``flow/capture.tcl``) times ``capture`` on the
+router's extraction at SS and FF. Release 1.0's flow times ``func`` only,
+and release 1.2 repaired capture hold by an ECO on release 1.1's layout
+(section Release 1.2 ECO), which a layout built afresh does not have. Run
+024 therefore missed capture hold at the kinds of endpoint that release 1.1
+missed. Three scan enables of ``u_level_buf.rd_data`` hang on the
+``scan_en`` port's own net and see the tester's change first (-68.4 ps at
+SS). The first stage of the core reset synchronizer misses by 24.2 ps at
+SS and 26.3 ps at FF, and at FF the first stage of the ring reset
+synchronizer misses by 3.7 ps and scan enables one buffer into the enable
+tree by up to 12.8 ps. Sign-off's port buffer rule fails on ``scan_en``
+too, because it switches in ``capture``. The stage moves every scan enable
+on the port's net behind one ``BUFx4`` at the port, repairs every end that
+misses hold at SS or FF to a margin of 12 ps, mends the slew that its hold
+cells cause, and routes the nets that it touched again.
+
+.. list-table:: Capture-mode hold stage (run 025), ps on the router's extraction
+   :header-rows: 1
+
+   * - Figure
+     - Before the stage
+     - After the stage
+   * - ``capture`` hold at SS, FF
+     - -70.5, -57.8
+     - +29.0, +12.1
+   * - ``capture`` setup at SS, FF
+     - +27.2, +114.5
+     - +34.0, +118.0
+   * - ``func`` setup at SS
+     - +9.1
+     - +9.1
+   * - Cells, SLVT
+     - 85,026, 9,019
+     - 85,039, 9,021
+
+The stage moved the three scan enables behind the port buffer, found 44
+ends under its margin and repaired them with 12 hold buffers, resized two
+cells for slew, and routed 26 nets again with no router violation, 14
+cells changed in all. On the final layout sign-off reads ``capture`` hold
+of +27.7, +17.5 and +11.6 ps at SS, TT and FF, and its electrical checks,
+the port buffers among them, pass (run 025).
+
+The spare groups are not made by an ECO either, because release 2.0 has no
+ECO history. The last stage (``flow/spares.tcl``) builds them on the routed
+layout by the rules of section Spare cells and metal-only changes, after
+every repair, so that the reach is measured on the registers' final places.
+It seeds 16 groups in the units, adds a group at the farthest register
+until every register is within 30 um of a tie cell, puts each group on the
+most open ground near its target, routes the tie nets, and fills the rows.
+It also moves the tie cells of each revision bit side by side, which the
+placer had set up to 62 um apart.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run 019)
+     - Release 2.0 (run 025)
+   * - Groups
+     - 51, 16 seeded and 35 added
+     - 53, 16 seeded and 37 added
+   * - Spare cells, area
+     - 765, 89.973 um2
+     - 795, 93.502 um2 (0.216% of the core)
+   * - Farthest register from a tie cell
+     - 29.59 um
+     - 29.97 um (``u_read_ctrl.lane_coef[54]``)
+   * - Widest group, limit 5 um
+     - 4.32 um
+     - 3.94 um
+   * - ``clk`` data inputs that reach their nearest group through a
+       ``NAND2xp5`` within their own slack
+     - 85.7%
+     - 80.7% (13,605 of 16,861)
+
+In run 025 the stage moved 12 revision tie cells beside their pairs,
+routed 57 nets, the 53 tie nets and 4 revision nets, with no router
+violation and no open net, and left ``func`` at +9.1 ps setup at SS and
++12.1 ps hold at FF on the router's extraction, with ``capture`` hold at
++12.1 ps. The spare check passes and fails on each of its failing cases (the first group
+removed, the last group removed, two tie nets joined). The faster clock
+leaves less slack for a detour: every ``ring_clk`` input and 50.1% of
+``u_cost``'s still reach a spare within their slack, and in the QP tracker
+the least margin is -69.0 ps, at ``left_qp[1]`` with 11.5 ps of slack and
+a group 11.0 um away, so the tracker's limits of section Fixes near the QP
+tracker stand.

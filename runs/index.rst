@@ -242,3 +242,25 @@ figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
      - 0 judged, 0 router violations
      - 13,281
      - ``023-release-1.4.rst``
+   * - 024
+     - release 2.0 trial at 612.1 ps in release 1.4's die, layout to GDS
+       with sign-off's slack and electrical checks only (capture hold and
+       the ``scan_en`` port buffer fail)
+     - +11.5 (+9.1 flow)
+     - 0
+     - -68.4 (SS, capture)
+     - 3 tracks, no edge short
+     - 0 router violations
+     - 13,113
+     - ``024-fast-trial.rst``
+   * - 025
+     - release 2.0 development: flow with the capture-mode hold stage and
+       the spare groups, whole sign-off (29 checks pass, record waits for
+       the release run), own checks and views
+     - +11.5 (+9.1 flow)
+     - 0
+     - +11.6 (FF)
+     - 3 tracks, no edge short
+     - 0 judged, 0 router violations
+     - 13,207
+     - ``025-fast-development.rst``
