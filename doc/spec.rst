@@ -3503,7 +3503,9 @@ Release 2.0's RTL is therefore release 1.4's, the patches of releases 1.1,
 1.3 and 1.4 applied to a copy, with one more patch
 (``fast/release_2_0.patch``). That patch sets the revision to 0x20 in the
 RTL, the reference model and the testbench, and the clock of the design
-description to 612.1 ps. The revision field keeps its tie pairs (section
+description to 612.1 ps. Release 2.0's RTL is frozen at commit f1fa151,
+which added the patch, and no later commit changes it or the patches
+before it. The revision field keeps its tie pairs (section
 Revision field), and the spare check reads 0x20 from their wiring (run
 025).
 
