@@ -22,8 +22,9 @@ the RTL and laid out afresh in release 1.4's footprint (specification,
 section Fast speed grade). Every pin and register behaves as in release
 1.4, with the same cycle counts, and ``ID`` reads 0x514E5420 (interface
 guide, section Changes in release 2.0). The figures below are those of run
-025, the development run of release 2.0. Release 2.0's release run is run
-026.
+025, the development run of release 2.0. Its release run, run 026, built
+the layout again from an empty folder, gave the same figures and signed
+release 2.0 off (SIGNOFF PASS in ``func``, ``shift`` and ``capture``).
 
 The footprint is release 1.4's, so these stay as they are: the die of
 266.004 x 166.320 um, every pin with its name, direction, layer, shape and

@@ -2943,7 +2943,9 @@ clock tree are the trial's, after the timing ECO, in ``func`` at SS, on the
 router's extraction with propagated clocks. Sign-off figures are run 025's,
 on the final layout, unless a sentence names run 024. Run 025's sign-off
 passed 29 checks and failed ``record`` alone, because ``runs/signoff.csv``
-gains release 2.0's row only in its release run, run 026.
+gains release 2.0's rows only in its release run. That run, run 026,
+rebuilt the layout from an empty folder, gave every sign-off figure of run
+025 again, and ended SIGNOFF PASS with the record written.
 
 Register paths
 ~~~~~~~~~~~~~~

@@ -11,8 +11,10 @@ the worst hold slack over every corner.
 ``make signoff SIGNOFF_ARGS=--record``, and later runs compare their main
 figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
 018 those of release 1.2 (``qnt-1.2``), run 020 those of release 1.0
-(``qnt``) and release 1.3 (``qnt-1.3``), and run 023 those of release 1.4
-(``qnt-1.4``), with release 1.0's rows unchanged.
+(``qnt``) and release 1.3 (``qnt-1.3``), run 023 those of release 1.4
+(``qnt-1.4``), with release 1.0's rows unchanged, and run 026 those of
+release 2.0 (``qnt-fast``), with the rows of releases 1.0 and 1.4
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -264,3 +266,15 @@ figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
      - 0 judged, 0 router violations
      - 13,207
      - ``025-fast-development.rst``
+   * - 026
+     - release run of every release from a clean checkout: release 1.0
+       (SIGNOFF PASS), release 1.4 (SIGNOFF OPEN on three tool rows, tried
+       again), release 2.0 (SIGNOFF PASS, record written), own checks and
+       views of each
+     - +11.5 (release 2.0)
+     - 0
+     - +11.6 (FF)
+     - 3 tracks, no edge short
+     - 0 judged, 0 router violations
+     - 13,207
+     - ``026-release-2.0.rst``

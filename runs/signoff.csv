@@ -112,3 +112,26 @@ qnt-eco,setup_slack_ns,0.017169
 qnt-eco,synth_cells,72366
 qnt-eco,timed_endpoints,75371
 qnt-eco,wire_length_um,547189
+qnt-fast,bench_16x16_one_cycles_per_block,32
+qnt-fast,bench_4x4_alternate_cycles_per_block,5
+qnt-fast,bench_4x4_four_cycles_per_block,17
+qnt-fast,bench_4x4_one_cycles_per_block,5
+qnt-fast,bench_8x8_alternate_cycles_per_block,8
+qnt-fast,bench_8x8_four_cycles_per_block,32
+qnt-fast,bench_8x8_one_cycles_per_block,8
+qnt-fast,bench_cycles,8361
+qnt-fast,bench_cycles_per_candidate,128
+qnt-fast,cell_area_um2,13207.4
+qnt-fast,core_area_um2,43312.6
+qnt-fast,die_area_um2,44241.8
+qnt-fast,excepted_endpoints,4295
+qnt-fast,exceptions,18
+qnt-fast,hold_slack_ns,0.011603
+qnt-fast,max_delays_ns,0.6121
+qnt-fast,multicycles,1
+qnt-fast,period_ns,0.6121
+qnt-fast,power_mw,151.472
+qnt-fast,setup_slack_ns,0.011506
+qnt-fast,synth_cells,70355
+qnt-fast,timed_endpoints,131064
+qnt-fast,wire_length_um,553127
