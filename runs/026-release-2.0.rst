@@ -189,10 +189,16 @@ as in run 025.
        shape and place; the copy with ``ring_in_valid`` moved fails at
        that pin alone
 
-Not run here: the project's own mutant runs on the RTL (``make
-fast-bench-mutants``), the testbench's clock checks (``make
-fast-bench-clock``), the proof of the placed netlist (``make
-fast-equiv-place``) and the spare reach report (``make
-fast-spare-reach``); their figures stay run 025's. Sign-off's own
-coverage (99.26% lines, 98.62% branches) and mutants (100% and 95%, one
-control survivor) ran in this run.
+CI on the same commit ran the release 2.0 runs that the release run
+leaves out, and passed: the testbench's 12 runs on the RTL at 612.1 ps
+with the run at 0.6734 ns failing, as it must (``make fast-bench-clock``
+and its failing case), the five hand mutants of ``ERROR_ADDR`` and the
+revision, all caught (``make fast-bench-mutants``), and the proof of the
+placed netlist (``make fast-equiv-place``). The spare reach report
+(``make fast-spare-reach``) ran on run 026's layout and sign-off's timing
+after the run, and gives run 025's figures: 80.7% of the ``clk`` data
+inputs (13,605 of 16,861) reach a spare group and back within their
+slack, all 1,573 of ``ring_clk``, 50.1% of the cost unit's, and the QP
+tracker's tightest input, ``u_select.u_tracker.left_qp[1]``, is 69.0 ps
+short. Sign-off's own coverage (99.26% lines, 98.62% branches) and mutants
+(100% and 95%, one control survivor) ran in this run.
