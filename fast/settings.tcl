@@ -4,13 +4,19 @@
 # Keep release 1.4's die, so that the chip swaps the views alone.
 set fixed_die {266.004 166.320}
 
-# capture-mode hold repair after the timing ECO
+# timing ECO
+# The first round leaves setup a few ps short of its margin on the router's
+# extraction, so a second round repairs from that extraction.
+set eco_rounds 2
+
+# capture-mode repair after the timing ECO
 set capture_start eco
 set capture_sdc constraints/qnt_capture.sdc
 set capture_port_buffer BUFx4_ASAP7_75t_R
 # Sign-off read capture hold at SS below FF at the scan_en port loads, so
 # the stage repairs both corners to the ECO's own hold margin.
 set capture_hold_margin 12
+set capture_setup_margin 20
 
 # spare groups
 # the stage that the groups go into

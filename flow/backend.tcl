@@ -56,6 +56,8 @@ set eco_setup_margin 10
 # scan and coefficient inputs, so the ECO aims hold 12 ps past zero.
 set eco_hold_margin 12
 set eco_repair_passes 10
+# rounds of repair and routing, each on the last round's extraction
+set eco_rounds 1
 
 # finish
 # Each threshold flavor has its own implant, so each needs its own fillers.

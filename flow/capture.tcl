@@ -53,43 +53,72 @@ if {[llength $port_loads] > 0} {
 }
 puts "flow: [llength $port_loads] scan enables moved behind a buffer at the $scan_enable_port port"
 
-# Repair the ends that miss hold at SS or FF, to the margin, and mend what
-# the hold cells do to slew. Ends that meet are left alone, because capture
-# also checks hold on the crossings, which func leaves out.
-repair_timing -hold -hold_margin $capture_hold_margin -hold_missed_only
-repair_design -slew_margin 20 -cap_margin 20
-detailed_placement
-check_placement
+# Repair setup at SS first. Only this mode times the scan enable's tree
+# against the tester's budget, and the func repairs, which hold scan_en at
+# 0, leave that tree as the placement repairs built it.
+repair_timing -setup -setup_margin $capture_setup_margin -max_passes $eco_repair_passes
+report_corners capture_setup
 
-# Take the wires off every net of a new, resized or moved cell, and route them again.
-set after [cell_states]
-set changed 0
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+# Repair the ends that miss hold at SS or FF, to the margin, mend what the
+# hold cells do to slew, route the changed nets again and extract. Ends that
+# meet are left alone, because capture also checks hold on the crossings,
+# which func leaves out.
+proc repair_capture_hold {before} {
+  global flow_dir route_threads route_signal_layers rc_rules capture_hold_margin
+  set block [ord::get_db_block]
+  repair_timing -hold -hold_margin $capture_hold_margin -hold_missed_only
+  repair_design -slew_margin 20 -cap_margin 20
+  detailed_placement
+  check_placement
+
+  # Take the wires off every net of a new, resized or moved cell, and route them again.
+  set after [cell_states]
+  set changed 0
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
     }
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
+  puts "flow: capture changed $changed cells and unrouted [dict size $nets] nets"
+  global_route -end_incremental -congestion_report_file $flow_dir/capture_congestion.rpt
+  set_thread_count $route_threads
+  lassign [split $route_signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $flow_dir/capture_violations.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+  # time capture on a fresh extraction
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $flow_dir/capture.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $flow_dir/capture.spef
+  }
+  report_corners extracted_capture
 }
-puts "flow: capture changed $changed cells and unrouted [dict size $nets] nets"
-global_route -end_incremental -congestion_report_file $flow_dir/capture_congestion.rpt
-set_thread_count $route_threads
-lassign [split $route_signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $flow_dir/capture_violations.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+repair_capture_hold $before
+
+# Repair once more on the extracted wires if an end still misses. The new
+# wires at the scan_en port buffer have read over 13 ps less hold delay once
+# routed than the repair's estimate of them.
+if {min([worst_slack -min -corner ss], [worst_slack -min -corner ff]) < 0} {
+  set before [cell_states]
+  global_route -start_incremental
+  repair_capture_hold $before
+}
 
 # count the router's violations and the nets left open
 set violations 0
@@ -112,14 +141,6 @@ foreach net [$block getNets] {
 puts "flow: $violations router violations"
 puts "flow: $open_nets unrouted nets"
 save_stage capture
-
-# time capture on a fresh extraction
-extract_parasitics -ext_model_file $rc_rules
-write_spef $flow_dir/capture.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $flow_dir/capture.spef
-}
-report_corners extracted_capture
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1
 count_cells
 set stream [open $flow_dir/capture_figures.txt w]
