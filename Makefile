@@ -18,11 +18,6 @@ include checks/spares/spares.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_DIR ?= build/signoff
 
-include eco/eco.mk
-include eco/eco_1_2.mk
-include eco/eco_1_3.mk
-include eco/eco_1_4.mk
-include eco/trial_qp.mk
 include fast/fast.mk
 
 .PHONY: all ci synth equiv equiv-place equiv-route flow-route-check own-checks early early-synth signoff-ci flow-slack signoff \
@@ -131,21 +126,16 @@ own-checks: $(FLOW_DIR)/final.odb
 	$(MAKE) check-scan-chains
 	$(MAKE) check-scan-chains-fault
 
-# The test command runs release 1.4's function checks beside release 1.0's
-# layout and release 2.0's part, which builds its own layout through
-# detailed routing and proves its placed and routed netlists, then the four
-# ECOs on release 1.0's layout beside release 1.0's routed checks, with
-# their routed checks, the proofs of the functional ECOs' netlists, and
-# release 1.4's capture simulation, spare check, testbench on its routed
-# netlist and mask comparison. Release 1.0's
+# The test command runs release 1.0's layout beside release 2.1's part,
+# which builds its own layout through detailed routing and proves its placed
+# and routed netlists, then release 1.0's routed checks. Release 1.0's
 # function checks are left to make signoff, which signs release 1.0 off in
 # full. A step's prerequisites are evaluated by a single make, because two
 # makes that refresh the same stamps at once can remove each other's files.
 SIGNOFF_CI_CORES ?= 4
 ci:
-	$(MAKE) -j3 ci-release-1.4 ci-release-1.0 ci-release-2.0
-	$(MAKE) -j5 flow-route-check equiv-route own-checks eco-route-check eco-equiv eco12-route-check eco12-equiv \
-	  eco13-route-check eco14-route-check eco14-equiv eco14-scan-capture eco14-spares eco14-bench-netlist eco14-masks eco14-nets
+	$(MAKE) -j2 ci-release-1.0 ci-release-2.1
+	$(MAKE) -j3 flow-route-check equiv-route own-checks
 
 # Release 1.0's part: the testbench's own runs, synthesis, its proof beside
 # the flow to placement with the floorplan and scan check, then the proof of
@@ -167,22 +157,15 @@ views-1.0: backend
 	$(MAKE) views check-boundary check-boundary-fault check-views-slack check-lef check-lef-fault check-abutment \
 	  report-exceptions
 
-# Every release from a clean checkout: release 1.0 as above, then the ECOs
-# of releases 1.1 to 1.4, each on the routed layout of the one before, the
-# sign-off of release 1.4 in func, shift and capture with its own checks,
-# release 1.0's views, release 1.4's views with their checks, and release
-# 2.0 built from its RTL, signed off with its own checks and views
-# (SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv). The
-# configurations of releases 1.2 and 1.3 stay runnable as make
-# eco12-signoff and make eco13-signoff.
+# Release 1.0 and release 2.1 from a clean checkout: release 1.0 as above
+# with its views, then release 2.1 built from its RTL, signed off with its
+# own checks and views (SIGNOFF_ARGS=--record writes the runs' figures to
+# runs/signoff.csv).
 signoff: signoff-1.0
-	$(MAKE) eco14-signoff
-	$(MAKE) eco14-checks
 	$(MAKE) views-1.0
-	$(MAKE) eco14-views
 	$(MAKE) fast-all
 
-# the README's picture of release 2.0's layout, 800 pixels wide
+# the README's picture of release 2.1's layout, 800 pixels wide
 readme-picture: $(FAST_FLOW_DIR)/spares.png
 	convert $(FAST_FLOW_DIR)/spares.png -resize 800x -strip PNG8:doc/layout.png
 

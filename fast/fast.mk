@@ -1,15 +1,18 @@
-# Release 2.0: the fast speed grade, release 1.4's function from RTL at 1.6335 GHz
+# Release 2.1: the fast speed grade at 1.6335 GHz, built from RTL
 
 FAST_DIR ?= build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_SYNTH_DIR := $(FAST_DIR)/synth
 FAST_FLOW_DIR := $(FAST_DIR)/flow
 FAST_EQUIV_DIR := $(FAST_DIR)/equiv
-FAST_PATCHES := eco/release_1_1.patch eco/release_1_3.patch eco/release_1_4.patch fast/release_2_0.patch
+FAST_PRIOR_PATCHES := eco/release_1_1.patch eco/release_1_3.patch eco/release_1_4.patch fast/release_2_0.patch
+FAST_PATCHES := $(FAST_PRIOR_PATCHES) fast/release_2_1.patch
+FAST_SOURCES = design.json $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)
 FAST_SDC := constraints/qnt_fast_func.sdc
 FAST_SETTINGS := fast/settings.tcl
-FAST_SIGNOFF_OUT = $(SIGNOFF_DIR)/qnt_fast
-FAST_BENCH_RUNS = $(BENCH_RUNS) ranges error_addr
+FAST_CONFIG := signoff/qnt_2_1.toml
+FAST_SIGNOFF_OUT = $(SIGNOFF_DIR)/qnt_2_1
+FAST_BENCH_RUNS = $(BENCH_RUNS) ranges error_addr skip_fields bank_reset
 
 # the layout stages in the fast grade's own folder, with its netlist,
 # constraints and settings
@@ -18,9 +21,9 @@ FAST_FLOW_VARS = FLOW_DIR=$(FAST_FLOW_DIR) FLOW_NETLIST=$(FAST_SYNTH_DIR)/qnt.v 
 
 .PHONY: fast-src fast-bench fast-synth fast-place fast-report fast-backend fast-route-check
 
-# copy of the RTL, model and testbench with release 1.4's patches and the fast grade's own
+# copy of the RTL, model and testbench with the patches of every release up to 2.1
 $(FAST_SRC)/inputs.sum: FORCE
-	$(call content_stamp,$@,$(ECO_SOURCES) $(FAST_PATCHES) eco/design_json.py)
+	$(call content_stamp,$@,$(FAST_SOURCES) $(FAST_PATCHES) eco/design_json.py)
 
 $(FAST_SRC)/design.json: $(FAST_SRC)/inputs.sum
 	@echo "fast: applying $(FAST_PATCHES) to a copy in $(FAST_SRC)"
@@ -45,7 +48,7 @@ $(FAST_SYNTH_DIR)/inputs.sum: $(FAST_SRC)/design.json FORCE
 
 $(FAST_SYNTH_DIR)/qnt.v: $(FAST_SYNTH_DIR)/inputs.sum
 	@mkdir -p $(FAST_SYNTH_DIR)
-	@echo "fast: synthesizing release 2.0's RTL at 612.1 ps into $(FAST_SYNTH_DIR)"
+	@echo "fast: synthesizing release 2.1's RTL at 612.1 ps into $(FAST_SYNTH_DIR)"
 	@SYNTH_SDC=$(FAST_SDC) $(call synth_run_design,$(FAST_SYNTH_DIR),$(FAST_SRC)/design.json)
 
 fast-synth: $(FAST_SYNTH_DIR)/qnt.v
@@ -68,7 +71,7 @@ fast-route-check: fast-backend
 
 # Spare groups
 
-# Release 2.0 has no ECO history, so its own last stage places the spare
+# The fast grade has no ECO history, so its own last stage places the spare
 # groups on the routed layout, after the timing ECO, and fills the rows in
 # place of the finish stage. The stage list goes on the command line of
 # each make of the fast grade's layout, because the backend stages are
@@ -77,10 +80,10 @@ fast-route-check: fast-backend
 FAST_FLOW_VARS += BACKEND_STAGES="stitch cts grt drt eco capture spares" backend_previous_capture=eco \
   backend_previous_spares=capture backend_output_spares=final backend_inputs_capture=constraints/qnt_capture.sdc
 
-# Release 2.0 uses no spare cell, so the check and its failing copies take
+# Release 2.1 uses no spare cell, so the check and its failing copies take
 # no plan.
 FAST_SPARES_VARS = SPARES_DIR=$(FAST_DIR)/checks/spares SPARES_LIST=$(FAST_FLOW_DIR)/spares.txt \
-  SPARES_REVISION=0x20 SPARES_PLAN= SPARES_FAULT_GROUP=spare_g00
+  SPARES_REVISION=0x21 SPARES_PLAN= SPARES_FAULT_GROUP=spare_g00
 
 .PHONY: fast-spares fast-spare-reach
 
@@ -92,12 +95,12 @@ fast-spares:
 	@$(fast_layout_make) $(FAST_SPARES_VARS) check-spares check-spares-fault
 
 # how far each register's data input can reach a spare gate within its own
-# slack, from release 2.0's sign-off timing at SS
+# slack, from release 2.1's sign-off timing at SS
 fast-spare-reach:
 	@$(fast_layout_make) $(FAST_SPARES_VARS) SPARES_TIMING=$(FAST_SIGNOFF_OUT)/timing/func/SS/sta.tsv \
 	  SPARES_DEF=$(FAST_FLOW_DIR)/final.def report-spare-reach
 
-# Release 2.0's own checks
+# Release 2.1's own checks
 
 .PHONY: fast-bench-netlist fast-equiv fast-equiv-place fast-bench-mutants fast-signoff-ci
 
@@ -106,34 +109,63 @@ fast-spare-reach:
 FAST_LAYOUT_MAKE ?= 1
 fast_placed = $(if $(FAST_LAYOUT_MAKE),fast-place)
 fast_routed = $(if $(FAST_LAYOUT_MAKE),fast-backend)
-fast_release_1_4 = $(if $(FAST_LAYOUT_MAKE),eco14-layout)
 
-# The testbench on release 2.0's routed netlist reads ID 0x514E5420; on
-# release 1.4's it must fail on the ID reads alone. The workload run is added
-# to release 1.4's runs because every unit is synthesized again at the fast
-# clock, and it drives the lanes, cost, select, QP tracker and level buffers.
-FAST_NETLIST_RUNS = $(ECO14_NETLIST_RUNS) workload
+# Release 2.0's sources and synthesized netlist, which release 2.1's
+# testbench must refuse
+FAST_PRIOR_DIR = $(FAST_DIR)/release_2_0
+FAST_PRIOR_SRC = $(FAST_PRIOR_DIR)/src
 
-fast-bench-netlist: fast-src $(fast_routed) $(fast_release_1_4)
+$(FAST_PRIOR_SRC)/inputs.sum: FORCE
+	$(call content_stamp,$@,$(FAST_SOURCES) $(FAST_PRIOR_PATCHES) eco/design_json.py)
+
+$(FAST_PRIOR_SRC)/design.json: $(FAST_PRIOR_SRC)/inputs.sum
+	@echo "fast: applying $(FAST_PRIOR_PATCHES) to a copy in $(FAST_PRIOR_SRC)"
+	@rm -rf $(FAST_PRIOR_SRC)/copy && mkdir -p $(FAST_PRIOR_SRC)/copy
+	@cp -r rtl model tb design.json $(FAST_PRIOR_SRC)/copy/
+	@for patch in $(FAST_PRIOR_PATCHES); do patch -s -p1 -d $(FAST_PRIOR_SRC)/copy < $$patch || exit 1; done
+	@rm -rf $(FAST_PRIOR_SRC)/rtl $(FAST_PRIOR_SRC)/model $(FAST_PRIOR_SRC)/tb
+	@mv $(FAST_PRIOR_SRC)/copy/rtl $(FAST_PRIOR_SRC)/copy/model $(FAST_PRIOR_SRC)/copy/tb $(FAST_PRIOR_SRC)/
+	@python3 eco/design_json.py $(FAST_PRIOR_SRC)/copy/design.json $(FAST_PRIOR_SRC) > $@
+	@rm -rf $(FAST_PRIOR_SRC)/copy
+
+$(FAST_PRIOR_DIR)/synth/inputs.sum: $(FAST_PRIOR_SRC)/design.json FORCE
+	$(call content_stamp,$@,$(FAST_PRIOR_SRC)/design.json $(wildcard $(FAST_PRIOR_SRC)/rtl/*.sv) tools/synth.tcl)
+
+$(FAST_PRIOR_DIR)/synth/qnt.v: $(FAST_PRIOR_DIR)/synth/inputs.sum
+	@mkdir -p $(FAST_PRIOR_DIR)/synth
+	@echo "fast: synthesizing release 2.0's RTL at 612.1 ps into $(FAST_PRIOR_DIR)/synth"
+	@SYNTH_SDC=$(FAST_SDC) $(call synth_run_design,$(FAST_PRIOR_DIR)/synth,$(FAST_PRIOR_SRC)/design.json)
+
+# The testbench on release 2.1's routed netlist reads ID 0x514E5421. On
+# release 2.0's synthesized netlist every run must fail, on the ID reads and
+# on the mismatches of release 2.1's own tests alone, which malformed and
+# ring also play. The workload run drives the lanes, cost, select, QP
+# tracker and level buffers.
+FAST_NETLIST_RUNS = malformed error_addr workload ring
+FAST_NETLIST_FAULT_NEW = skip_fields: \|bank_reset: 
+
+fast-bench-netlist: fast-src $(fast_routed) $(FAST_PRIOR_DIR)/synth/qnt.v
 	@$(MAKE) --no-print-directory bench-netlist BENCH_ROOT=$(FAST_SRC) BENCH_NETLIST=$(FAST_FLOW_DIR)/final.v \
 	  BENCH_DIR=$(FAST_DIR)/bench BENCH_NETLIST_RUNS="$(FAST_NETLIST_RUNS)"
 	@$(if $(filter workload,$(or $(RUN),$(FAST_NETLIST_RUNS))),\
 	  figure=$$(grep -h -m 1 '^FIGURE cycles_per_candidate' $(FAST_DIR)/bench/netlist/workload.log) \
 	  || { echo "bench: FAIL the workload run on the netlist gave no cycles per candidate"; exit 1; }; \
 	  echo "             netlist $$figure")
-	@$(MAKE) --no-print-directory bench-netlist-fault BENCH_ROOT=$(FAST_SRC) BENCH_NETLIST_FAULT=$(ECO14_FLOW_DIR)/final.v \
-	  BENCH_NETLIST_FAULT_ID=514e5414 BENCH_DIR=$(FAST_DIR)/bench BENCH_NETLIST_RUNS="$(FAST_NETLIST_RUNS)"
+	@$(MAKE) --no-print-directory bench-netlist-fault BENCH_ROOT=$(FAST_SRC) \
+	  BENCH_NETLIST_FAULT=$(FAST_PRIOR_DIR)/synth/qnt.v BENCH_NETLIST_FAULT_ID=514e5420 \
+	  BENCH_NETLIST_FAULT_NEW="$(FAST_NETLIST_FAULT_NEW)" BENCH_DIR=$(FAST_DIR)/bench \
+	  BENCH_NETLIST_RUNS="$(FAST_NETLIST_RUNS)"
 
-# reference of release 2.0's RTL without the scan outputs
+# reference of release 2.1's RTL without the scan outputs
 FAST_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FAST_SRC)/design.json)
 
 $(FAST_EQUIV_DIR)/reference_no_scan.v: $(FAST_SRC)/design.json
 	@mkdir -p $(FAST_EQUIV_DIR)
-	@echo "fast: reference of release 2.0's RTL without the scan outputs"
+	@echo "fast: reference of release 2.1's RTL without the scan outputs"
 	@$(call equiv_reference_no_scan,$@,$(FAST_RTL)) > $(FAST_EQUIV_DIR)/reference_no_scan.log 2>&1 \
 	  || { tail -20 $(FAST_EQUIV_DIR)/reference_no_scan.log; exit 1; }
 
-# hints from release 2.0's synthesis stages, shared by both proofs
+# hints from release 2.1's synthesis stages, shared by both proofs
 $(FAST_EQUIV_DIR)/stages.sum: $(fast_placed) FORCE
 	$(call content_stamp,$@,$(FAST_SYNTH_DIR)/stages/hints.lec $(wildcard $(FAST_SYNTH_DIR)/stages/*.v) tools/equiv_netlist.py)
 
@@ -150,7 +182,7 @@ $(FAST_EQUIV_DIR)/route.sum: $(fast_routed) $(FAST_EQUIV_DIR)/reference_no_scan.
 $(FAST_EQUIV_DIR)/route.pass: EQUIV_DIR = $(FAST_EQUIV_DIR)
 $(FAST_EQUIV_DIR)/route.pass: EQUIV_WALL_S = $(EQUIV_LAYOUT_WALL_S)
 $(FAST_EQUIV_DIR)/route.pass: $(FAST_EQUIV_DIR)/route.sum
-	@echo "fast: $(FAST_FLOW_DIR)/final.v against release 2.0's RTL"
+	@echo "fast: $(FAST_FLOW_DIR)/final.v against release 2.1's RTL"
 	@rm -f $@
 	@$(call equiv_layout_netlist,$(FAST_FLOW_DIR)/final.v,$(FAST_EQUIV_DIR)/route.v)
 	@$(call equiv_run,$(FAST_EQUIV_DIR)/reference_no_scan.v,$(FAST_EQUIV_DIR)/route.v,$(FAST_EQUIV_DIR)/stages_no_scan,route)
@@ -173,7 +205,7 @@ $(FAST_EQUIV_DIR)/place_netlist.v: $(FAST_EQUIV_DIR)/place_netlist.sum
 	  || { tail -20 $(FAST_EQUIV_DIR)/place_netlist.log; exit 1; }
 	@grep -h '^flow: left out' $(FAST_EQUIV_DIR)/place_netlist.log || true
 
-# placed netlist against release 2.0's RTL, both without the scan outputs
+# placed netlist against release 2.1's RTL, both without the scan outputs
 $(FAST_EQUIV_DIR)/place.sum: $(FAST_EQUIV_DIR)/place_netlist.v $(FAST_EQUIV_DIR)/reference_no_scan.v \
   $(FAST_EQUIV_DIR)/stages.done FORCE
 	$(call content_stamp,$@,$(FAST_EQUIV_DIR)/place_netlist.v $(FAST_EQUIV_DIR)/reference_no_scan.v \
@@ -182,7 +214,7 @@ $(FAST_EQUIV_DIR)/place.sum: $(FAST_EQUIV_DIR)/place_netlist.v $(FAST_EQUIV_DIR)
 $(FAST_EQUIV_DIR)/place.pass: EQUIV_DIR = $(FAST_EQUIV_DIR)
 $(FAST_EQUIV_DIR)/place.pass: EQUIV_WALL_S = $(EQUIV_LAYOUT_WALL_S)
 $(FAST_EQUIV_DIR)/place.pass: $(FAST_EQUIV_DIR)/place.sum
-	@echo "fast: $(FAST_FLOW_DIR)/place.odb's netlist against release 2.0's RTL"
+	@echo "fast: $(FAST_FLOW_DIR)/place.odb's netlist against release 2.1's RTL"
 	@rm -f $@
 	@$(call equiv_layout_netlist,$(FAST_EQUIV_DIR)/place_netlist.v,$(FAST_EQUIV_DIR)/place.v)
 	@$(call equiv_run,$(FAST_EQUIV_DIR)/reference_no_scan.v,$(FAST_EQUIV_DIR)/place.v,$(FAST_EQUIV_DIR)/stages_no_scan,place)
@@ -190,41 +222,45 @@ $(FAST_EQUIV_DIR)/place.pass: $(FAST_EQUIV_DIR)/place.sum
 
 fast-equiv-place: $(FAST_EQUIV_DIR)/place.pass
 
-# Release 1.4's faults of ERROR_ADDR apply unchanged to release 2.0's copy,
-# whose ERROR_ADDR is the same RTL, and one more breaks the revision, the
-# constant that release 2.0 changes. Each must make the run error_addr fail,
-# and a fault that does not apply, a build that fails or a run without a
-# verdict fails the target.
+# Faults, each with the run that must catch it: release 1.4's faults of
+# ERROR_ADDR, one that breaks the revision, and one for each mend of release
+# 2.1, which puts back release 2.0's behaviour. A fault that does not apply, a
+# build that fails or a run without a verdict fails the target.
 FAST_MUTANT_DIR = $(FAST_DIR)/bench/mutants
-FAST_MUTANTS = $(ECO14_MUTANTS) tests/faults/revision_bit.patch
+FAST_MUTANTS = tests/faults/error_addr_capture.patch:error_addr tests/faults/error_addr_read.patch:error_addr \
+  tests/faults/error_addr_late.patch:error_addr tests/faults/error_addr_bit.patch:error_addr \
+  tests/faults/revision_bit.patch:error_addr tests/faults/skip_fields_checked.patch:skip_fields \
+  tests/faults/bank_at_write.patch:bank_reset
 
 fast-bench-mutants: fast-src
 	@failed=0; \
-	for fault in $(FAST_MUTANTS); do \
+	for entry in $(FAST_MUTANTS); do \
+	  fault=$${entry%%:*}; run=$${entry##*:}; \
 	  name=$$(basename $$fault .patch); \
 	  dir=$(FAST_MUTANT_DIR)/$$name; \
+	  log=$$dir/bench/$$run.log; \
 	  rm -rf $$dir && mkdir -p $$dir; \
 	  cp -r $(FAST_SRC)/rtl $(FAST_SRC)/model $(FAST_SRC)/tb $$dir/; \
 	  if ! patch -s -p1 -d $$dir < $$fault > $$dir/patch.log 2>&1; then \
 	    echo "$$name: FAIL, the fault does not apply"; failed=1; continue; \
 	  fi; \
-	  $(MAKE) --no-print-directory bench BENCH_ROOT=$$dir BENCH_DIR=$$dir/bench RUN=error_addr \
+	  $(MAKE) --no-print-directory bench BENCH_ROOT=$$dir BENCH_DIR=$$dir/bench RUN=$$run \
 	    > $$dir/bench.log 2>&1; \
-	  if [ ! -x $$dir/bench/obj/Vqnt_tb ] || [ ! -s $$dir/bench/error_addr.log ]; then \
-	    echo "$$name: FAIL, the bench did not build or run (see $$dir/bench.log)"; failed=1; \
-	  elif grep -q '^BENCH PASS' $$dir/bench/error_addr.log && ! grep -q 'BENCH FAIL' $$dir/bench/error_addr.log; then \
-	    echo "$$name: survived"; failed=1; \
-	  elif grep -q 'BENCH FAIL' $$dir/bench/error_addr.log; then \
-	    echo "$$name: caught, $$(grep -m 1 'MISMATCH' $$dir/bench/error_addr.log | cut -c 1-160)"; \
+	  if [ ! -x $$dir/bench/obj/Vqnt_tb ] || [ ! -s $$log ]; then \
+	    echo "$$name: FAIL, the bench did not build or run $$run (see $$dir/bench.log)"; failed=1; \
+	  elif grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$name: survived $$run"; failed=1; \
+	  elif grep -q 'BENCH FAIL' $$log; then \
+	    echo "$$name: caught by $$run, $$(grep -m 1 'MISMATCH' $$log | cut -c 1-160)"; \
 	  else \
-	    echo "$$name: FAIL, the run ended without a verdict (see $$dir/bench/error_addr.log)"; failed=1; \
+	    echo "$$name: FAIL, the run $$run ended without a verdict (see $$log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
 
-# release 2.0's function checks, for CI
+# release 2.1's function checks, for CI
 fast-signoff-ci: fast-src
-	$(SIGNOFF) run signoff/qnt_fast.toml -j $(SIGNOFF_CI_CORES) --only lock,design,bench,mutants,coverage \
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out $(SIGNOFF_DIR)/ci_fast
 
 # The layout checks and views read the fast grade's files in place, with its
@@ -240,14 +276,14 @@ fast_layout_make = $(MAKE) --no-print-directory $(FAST_FLOW_VARS) RESET_X_SYNTH_
   ABUTMENT_SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics ABUTMENT_DIR=$(FAST_DIR)/abutment ABUTMENT_CORE_PERIOD=612.1 \
   RESET_X_DIR=$(FAST_DIR)/checks/reset_x SCAN_SHIFT_DIR=$(FAST_DIR)/checks/scan_shift \
   SCAN_CAPTURE_DIR=$(FAST_DIR)/checks/scan_capture PASS_THROUGH_DIR=$(FAST_DIR)/checks/pass_through \
-  EXCEPTIONS_DIR=$(FAST_DIR)/checks/exceptions EXCEPTIONS_CONFIG=signoff/qnt_fast.toml \
+  EXCEPTIONS_DIR=$(FAST_DIR)/checks/exceptions EXCEPTIONS_CONFIG=$(FAST_CONFIG) \
   POWER_DIR=$(FAST_DIR)/checks/power POWER_SPEF_DIR=$(FAST_SIGNOFF_OUT)/parasitics POWER_SDC=$(FAST_SDC) \
   POWER_BENCH_ROOT=$(FAST_SRC) POWER_RUN_ARGS=+period_ns=$(FAST_PERIOD_NS) \
   -o $(FAST_FLOW_DIR)/final.odb -o $(FAST_FLOW_DIR)/final.gds -o $(FAST_FLOW_DIR)/eco.odb
 
 .PHONY: fast-checks fast-views fast-footprint fast-footprint-fault
 
-# the project's own checks on release 2.0's layout
+# the project's own checks on release 2.1's layout
 fast-checks: $(fast_routed)
 	@$(fast_layout_make) check-reset-x check-reset-x-fault check-vt-share
 	@$(fast_layout_make) CHECK_DB=$(FAST_FLOW_DIR)/final.odb CHECK_WORK=$(FAST_DIR)/checks check-clock-tree
@@ -260,7 +296,7 @@ fast-checks: $(fast_routed)
 	  $(OPENROAD) -exit -no_splash flow/check_floorplan.tcl
 	@$(MAKE) --no-print-directory fast-spares fast-spare-reach
 
-# hand-off views of release 2.0, with the boundary, LEF, two-copy and
+# hand-off views of release 2.1, with the boundary, LEF, two-copy and
 # footprint checks
 fast-views: $(fast_routed)
 	@$(fast_layout_make) views check-boundary check-boundary-fault check-views-slack check-lef check-lef-fault \
@@ -268,20 +304,18 @@ fast-views: $(fast_routed)
 	@$(MAKE) --no-print-directory fast-footprint fast-footprint-fault
 	@$(fast_layout_make) $(FAST_FLOW_DIR)/views/qnt.def $(FAST_FLOW_DIR)/views/qnt_spares.txt
 
-# Release 2.0 must fit release 1.4's footprint, so that the chip swaps the
+# Release 2.1 must fit release 1.4's footprint, so that the chip swaps the
 # views alone: the same outline, and every pin with its name, direction,
-# layer, shape and place.
-FAST_FOOTPRINT_REFERENCE = $(ECO14_FLOW_DIR)/views/qnt.lef
+# layer, shape and place. The reference is release 1.4's abstract without its
+# obstructions, committed with its generator.
+FAST_FOOTPRINT_REFERENCE = checks/footprint/release_1_4.lef
 FAST_FOOTPRINT_DIR = $(FAST_DIR)/checks/footprint
 FAST_FOOTPRINT_FAULT_PIN = ring_in_valid
 fast_footprint_compare = python3 checks/footprint/compare.py --reference $(FAST_FOOTPRINT_REFERENCE)
 
-# Build the abstract alone, and name the target that builds the reference
-# rather than start release 1.4's layout from here.
+# build the abstract alone
 define fast_footprint_inputs
 	@$(fast_layout_make) $(FAST_FLOW_DIR)/views/qnt.lef
-	@test -f $(FAST_FOOTPRINT_REFERENCE) \
-	  || { echo "footprint: FAIL no $(FAST_FOOTPRINT_REFERENCE), build it with make eco14-views"; exit 1; }
 endef
 
 fast-footprint: $(fast_routed)
@@ -304,7 +338,7 @@ fast-footprint-fault: $(fast_routed)
 	  echo "footprint: FAIL the check did not report the moved pin $(FAST_FOOTPRINT_FAULT_PIN) (exit $$status)"; exit 1; \
 	fi
 
-# Release 2.0's testbench runs at the fast clock, with the binary that
+# Release 2.1's testbench runs at the fast clock, with the binary that
 # fast-bench builds; the testbench takes the period as a plusarg and states
 # it in each log, and a run that states another period fails.
 FAST_BENCH_DIR = $(FAST_DIR)/bench
@@ -338,33 +372,33 @@ fast-bench-clock-fault: fast-bench
 	  echo "fast: FAIL the clock check failed for another reason"; tail -5 $(FAST_BENCH_DIR)/clock_fault.log; exit 1; \
 	fi
 
-.PHONY: fast-bench-clock fast-bench-clock-fault fast-early fast-signoff ci-release-2.0 fast-all
+.PHONY: fast-bench-clock fast-bench-clock-fault fast-early fast-signoff ci-release-2.1 fast-all
 
 # constraints and taps of the placed design before routing
 fast-early: $(fast_placed)
-	$(SIGNOFF) run signoff/qnt_fast.toml --early $(FAST_FLOW_DIR)/place.def --out $(SIGNOFF_DIR)/early_fast
+	$(SIGNOFF) run $(FAST_CONFIG) --early $(FAST_FLOW_DIR)/place.def --out $(SIGNOFF_DIR)/early_fast
 
-# sign-off of release 2.0
+# sign-off of release 2.1
 fast-signoff: fast-synth fast-backend
-	$(SIGNOFF) run signoff/qnt_fast.toml $(SIGNOFF_ARGS) --out $(FAST_SIGNOFF_OUT)
+	$(SIGNOFF) run $(FAST_CONFIG) $(SIGNOFF_ARGS) --out $(FAST_SIGNOFF_OUT)
 
-# Release 2.0's part of CI: its function checks and testbench runs, then
+# Release 2.1's part of CI: its function checks and testbench runs, then
 # synthesis, the layout through detailed routing with the spare groups, the
 # early sign-off checks on the placed DEF, the routed checks, and the proofs
 # of the placed and the routed netlists. The layouts are made once, in
 # order, and the checks read them as they stand.
-ci-release-2.0: fast-signoff-ci
+ci-release-2.1: fast-signoff-ci
 	$(MAKE) fast-bench-clock fast-bench-clock-fault fast-bench-mutants
 	$(MAKE) fast-place
 	$(MAKE) -j3 fast-equiv-place fast-early fast-backend FAST_LAYOUT_MAKE=
 	$(MAKE) -j3 fast-route-check fast-equiv fast-spares FAST_LAYOUT_MAKE=
 
-# Release 2.0 in full: sign-off, the project's checks, and the views.
+# Release 2.1 in full: sign-off, the project's checks, and the views.
 fast-all: fast-signoff
 	$(MAKE) fast-checks fast-bench-netlist fast-equiv FAST_LAYOUT_MAKE=
 	$(MAKE) fast-views fast-footprint fast-footprint-fault FAST_LAYOUT_MAKE=
 
-# picture of release 2.0's layout with the spare groups highlighted
+# picture of release 2.1's layout with the spare groups highlighted
 $(FAST_FLOW_DIR)/spares.png: $(FAST_FLOW_DIR)/final.odb eco/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FAST_FLOW_DIR) FLOW_IMAGE=$@ ECO_HIGHLIGHT="spare_* 3" \
 	  $(OPENROAD) -gui -exit -no_splash eco/picture.tcl

@@ -1,8 +1,7 @@
-# Alkanet-QNT release 2.0: the fast speed grade at 1.6335 GHz, release 1.4's
-# function built from RTL in release 1.4's footprint, signed off in func,
-# shift and capture
+# Alkanet-QNT release 2.1: the fast speed grade at 1.6335 GHz, built from RTL
+# in release 1.4's footprint, signed off in func, shift and capture
 include = "signoff/qnt_fast.limits.toml"
-name = "qnt-fast"
+name = "qnt-2.1"
 design = "build/fast/src/design.json"
 
 [files]
@@ -92,7 +91,8 @@ reason = "configuration request of the four-phase handshake, synchronized by two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.xfer_is_weight", "u_ring.xfer_config", "u_ring.xfer_weight_addr", "u_ring.g_weight[*].sub_word"]
+from = ["u_ring.xfer_is_weight", "u_ring.xfer_config", "u_ring.xfer_weight_addr", "u_ring.xfer_weight_bank",
+        "u_ring.g_weight[*].sub_word"]
 reason = "held data, stable from before the request rises until the acknowledge falls, and taken by the core on the synchronized request"
 
 # core to ring
