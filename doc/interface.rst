@@ -12,7 +12,7 @@ The block specification gives the arithmetic, the transfer format, the QP
 tracking and the weight layout, and this guide refers to its sections by
 title. Here you find what you see at the pins and registers, cycle by cycle,
 and what happens wherever two requests meet on one register, bank or port.
-The guide covers releases 1.0 to 2.0. Release 1.0 and release
+The guide covers releases 1.0 to 2.1. Release 1.0 and release
 1.1 differ only in the register values that a write may carry (see
 Registers). Release 1.2 behaves as release 1.1 at every pin and register,
 and adds a timed scan capture procedure (see Scan and test). Release 1.3
@@ -20,7 +20,9 @@ behaves as release 1.2 except that ``ID`` reads its release number (see
 Telling the releases apart). Release 1.4 behaves as release 1.3 and adds
 the register ``ERROR_ADDR`` (see Changes in release 1.4). Release 2.0
 behaves as release 1.4 at a faster core clock (see Changes in release
-2.0). A rule that holds in some releases only names them.
+2.0), and release 2.1 as release 2.0 with two faults at the ports mended
+(see Changes in release 2.1). A rule that holds in some releases only
+names them.
 
 Every port other than the resets, ``scan_en`` and ``test_mode`` is sampled
 or driven at a rising edge of its clock. A transfer
@@ -63,6 +65,10 @@ sampled there is taken but dropped with the logic behind it. After the entry
 edge, up to and including the release edge, the domain takes and offers
 nothing. The first edge at which it
 can take or offer a transfer is the one after the release edge.
+
+Any phase between the clocks is allowed, and ``clk`` must run at least as
+fast as ``ring_clk``. ``ring_clk`` may stop while no packet is in flight and
+``STATUS`` bit 3 is clear.
 
 Both clocks must run while either reset is asserted, because every register
 resets synchronously and the synchronizers need edges. A pulse that no rising
@@ -112,10 +118,15 @@ sideband is sampled on the first beat of each candidate, and ``coef_last`` is
 checked on every beat. ``coef_above_qp`` and ``coef_above_avail`` are used
 only on a row-start transfer in VVC.
 
-For a skip transfer the specification ignores the data, ``coef_qp``, size,
-component and list. Drive ``coef_cand`` = 0, ``coef_cand_last`` = 1,
-``coef_last`` = 1 and the block position equal to the CU origin, so that the
-beat is well formed whichever other fields are checked.
+A skip transfer ignores ``coef_last``, ``coef_cand``, ``coef_cand_last``,
+the data, ``coef_qp``, size, component and list. The origin check and the
+first-after-reset rule apply to a skip as they do to a block, so its
+position must lie in its CU, and after a core reset the first transfer,
+skip or block, must carry ``coef_row_first``. Releases 1.0 to 2.0 also
+judge a skip's ``coef_last`` and ``coef_cand`` as on a block's first beat
+and give it ``res_error`` = 1 when ``coef_cand`` is not 0 or ``coef_last``
+is 0. With those releases, drive ``coef_cand`` = 0 and ``coef_last`` = 1
+on every skip.
 
 ``coef_ready`` is 0 in these cases:
 
@@ -225,13 +236,18 @@ first beat leaves at least one cycle after its record.
 
 Records may lead their streams by up to seven coded records. When the first
 beat of the k-th stream leaves, at most the coded records up to the (k+7)-th
-have left, and uncoded and error records may lie between them in any number.
+have left (a record in the same cycle counts as left), and uncoded and error
+records may lie between them in any number.
 You must therefore hold at least seven coded records, with the records
 between them, while you wait for their streams.
 
 The record leaves at most 28 cycles after the block's last read from the
 candidate buffers. That read is not visible at the ports, so the bound is
-checked by an assertion in the RTL.
+checked by an assertion in the RTL. For a block that finds no other block
+being read, ``res_valid`` rises 32 cycles after the edge that takes the
+block's last beat, or 36 when its weight matrix must be fetched first, for
+every size and number of candidates (specification, section Throughput and
+latency).
 
 Register ring
 -------------
@@ -338,7 +354,7 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - ``ID``
      - RO
      - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414,
-       in release 2.0 0x514E5420
+       in release 2.0 0x514E5420, in release 2.1 0x514E5421
      - bits 31:8 block identification, bits 7:0 revision from release 1.3
        (see Telling the releases apart)
    * - 0x01
@@ -399,7 +415,8 @@ start of that cycle, and a write is seen by a read sampled one cycle later.
      - WO
      - none
      - sub-word k at 0x10 + k is bits 32k+31:32k of the word, so it holds
-       entry 2k in bits 15:0 and entry 2k+1 in bits 31:16
+       entry 2k in bits 15:0 and entry 2k+1 in bits 31:16; the sub-words
+       and ``WEIGHT_ADDR`` keep their values until they are written again
    * - 0x40 to 0x52
      - ``CHROMA_TABLE``
      - RW
@@ -666,6 +683,26 @@ take the same time as before. In scan, the eight flip-flops of
 ``ERROR_ADDR`` are scan flops on the chains like every other register (see
 Scan and test).
 
+Changes in release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with two faults at the ports mended, laid out
+again from its RTL at the same core clock and in the same footprint. For
+firmware and for the coefficient stream it differs in these ways:
+
+* ``ID`` reads 0x514E5421.
+* A skip transfer is no longer judged on ``coef_last`` or ``coef_cand``
+  (see Coefficient stream). Release 2.0 gives a skip with ``coef_cand``
+  other than 0 or with ``coef_last`` = 0 an error record.
+* A weight word carries its bank from the ring domain, so a core reset that
+  meets it cannot send it into the serving bank (see Configuration and
+  weights).
+
+Every register, refusal, count and cycle of this guide is release 2.0's.
+A source that already drives skips as release 2.0 asks, and that holds the
+core reset long enough for the ring domain to see it, sees no difference
+but ``ID``.
+
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -707,18 +744,24 @@ cannot be written.
      - 0x514E5420
      - 0x20
      - as release 1.4, at a core clock of 1.6335 GHz
+   * - 2.1
+     - 0x514E5421
+     - 0x21
+     - as release 2.0, with the skip and weight bank faults mended
 
 To find the release, read ``ID`` and check that bits 31:8 read 0x514E54.
 Bits 7:0 then give the release number, such as 0x13 for release 1.3,
-0x14 for release 1.4 and 0x20 for release 2.0, and a later release reads
+0x14 for release 1.4, 0x20 for release 2.0 and 0x21 for release 2.1, and a
+later release reads
 its own number. The value
 0x01 means release 1.0, 1.1 or 1.2, which have no field, because no
 release has the major number 0.
 
 Compare bits 31:8 alone when you identify the block. Firmware that
 compares the whole of ``ID`` with 0x514E5401 rejects releases 1.3 and
-later, and firmware that compares it with 0x514E5414 rejects release 2.0,
-so update it before it runs on a chip of a newer release.
+later, and firmware that compares it with 0x514E5414 or 0x514E5420 rejects
+the releases after, so update it before it runs on a chip of a newer
+release.
 
 Releases 1.0, 1.1 and 1.2 read alike. Releases 1.1 and 1.2 differ from
 release 1.0 only in the values that a write may carry (see Changes in
@@ -769,8 +812,12 @@ the block order. At the ports this means:
 To avoid the free cases, write the configuration while no block is in flight,
 or change only the row settings and let the next row start take them.
 
-A weight word is written into the bank that the core does not read. The words
-and entries of a bank are laid out as in the specification's section
+A weight word is written into the bank that ``BANK`` does not name when
+``WEIGHT_DATA`` 0x17 is accepted, which is the bank that the core does not
+read. The word carries that bank across the crossing, so a core reset that
+meets it cannot send it into the bank that ``BANK`` names: the word lands
+in the other bank, or nowhere if its request is dropped. The words and
+entries of a bank are laid out as in the specification's section
 Weights. To load a new scaling-list set and use it, do the following:
 
 1. Read ``STATUS`` and wait for bits 1, 2 and 3 to be clear.
@@ -785,6 +832,17 @@ Weights. To load a new scaling-list set and use it, do the following:
 
 While no blocks arrive, the core does not change its bank and bit 1 stays
 set. Both banks keep their contents through a core reset.
+
+Releases 1.0 to 2.0 choose the bank in the core, when the word is written,
+as the bank that the core does not read at that moment. A core reset of two
+to four ``clk`` cycles that ends between about 14 ns before and 0.6 ns after
+the word's request rises returns the core's bank to 0 while ``BANK`` is 1,
+and the word for bank 0 then lands in bank 1, the bank that serves
+(specification, section Release 2.1). No error, count or status bit shows it, and the word written
+again after the reset goes to bank 0. With those releases, hold ``rst_n``
+low for at least 60 ``clk`` cycles whenever a weight word may be in flight,
+so that the ring domain sees the reset, or write no weight word while a
+core reset can occur.
 
 Scan and test
 -------------
@@ -879,9 +937,10 @@ A core reset alone stops the core at its entry edge.
 A configuration write accepted just before the ring domain saw the reset
 still takes effect, because the whole configuration is sent again. A weight
 word whose transfer was under way when the core entered reset may or may not
-be written, and a request that the core never answers is dropped after 16
-``ring_clk`` cycles, so you must write the word again after the core has
-left reset.
+be written into the bank that it carries, and a request that the core never
+answers is dropped after 16 ``ring_clk`` cycles, so you must write the word
+again after the core has left reset. The bank that ``BANK`` names is never
+written (from release 2.1).
 
 Ring reset
 ----------
@@ -937,6 +996,11 @@ port, and their outcomes.
    * - weight word against the bank change in the core
      - cannot meet, because of the two rows above, so a word always lands in
        the bank that is not read before and after the change
+   * - weight word against a core reset
+     - the word lands in the bank that ``BANK`` did not name when 0x17 was
+       accepted, or nowhere, and never in the bank that ``BANK`` names; in
+       releases 1.0 to 2.0 a core reset of a few ``clk`` cycles can send it
+       into that bank (see Configuration and weights)
    * - configuration received while a block is read
      - lambda from the next block's read start, the other settings from the
        next row-start block's read start
@@ -966,7 +1030,10 @@ port, and their outcomes.
    * - ``ERRORS`` write and a read of ``ERROR_ADDR`` in the next cycle
      - the read returns 0, because bit 4 is cleared (from release 1.4)
    * - core read of one bank while a weight word is written
-     - no conflict, because the word goes to the other bank
+     - no conflict, because the word goes to the other bank; only between
+       a short core reset and the next row start can the word go to the
+       bank that the core reads, and then only blocks before that row
+       start, whose records carry ``res_error``, read it
    * - record and level beat in one cycle
      - both delivered
    * - coded records ahead of their streams
@@ -978,7 +1045,7 @@ port, and their outcomes.
        without ``lvl_last``, and blocks without records are dropped
    * - core reset during a crossing transfer
      - a configuration is sent again, and a weight word may or may not be
-       written
+       written into the bank that it carries
    * - ring reset during a packet
      - the packet is lost if any copy samples it at or after the edge
        before that copy's entry edge, and a write sampled at that edge still

@@ -38,8 +38,15 @@ so that a later fix can be made by a change of metal alone (see Release 1.3
 ECO and Spare cells and metal-only changes). Release 1.4 is the first such
 change. It adds the read-only register ``ERROR_ADDR`` and writes 0x14 into
 the revision field, built from release 1.3's spare cells by a change of
-metal alone on its routed layout (see Release 1.4 ECO). A rule that holds
-in some releases only names them, and every other rule holds in all five.
+metal alone on its routed layout (see Release 1.4 ECO). Release 2.0 has
+release 1.4's function at a core clock of 1.6335 GHz, synthesized and laid
+out again from the RTL (see Fast speed grade). Release 2.1 is release 2.0
+with two faults at the ports mended, a skip transfer judged on fields that
+it ignores and a weight word that a short core reset sends into the serving
+bank, laid out again from the RTL at the same clock (see Release 2.1).
+Releases 1.0 to 2.0 keep both faults, and the sections Transfers and The
+crossing give the way round each. A rule that holds in some releases only
+names them, and every other rule holds in all seven.
 
 Clocks, resets and modes
 ------------------------
@@ -79,6 +86,11 @@ kit has an asynchronous reset. When ``test_mode`` is 1 the synchronizer is
 bypassed and the pin drives the reset directly. ``test_mode`` may change only
 while both resets are asserted. Both clocks must run while a reset is
 asserted.
+
+Any phase between the clocks is allowed, and ``clk`` must run at least as
+fast as ``ring_clk``, because the crossing drops a request that sees no
+acknowledge for 16 ``ring_clk`` cycles (see The crossing). ``ring_clk`` may
+stop while no packet is in flight and ``STATUS`` bit 3 is clear.
 
 With the synchronizer, the core's synchronized reset is asserted after
 the second rising edge of ``clk`` that samples ``rst_n`` low, and the
@@ -248,17 +260,26 @@ block at a different QP. Its candidates arrive back to back with
 in raster order, eight coefficients a beat: beat b holds coefficients
 8b to 8b+7 of the block in raster order (for 4x4, beat 0 is rows 0 and 1).
 The sideband is sampled on a candidate's first beat and ignored on the other
-beats. A candidate ends by beat count, whatever ``coef_last`` says. The block
+beats. Every candidate of a block takes the beat count of the first
+candidate's ``coef_size``, and a candidate ends by that count, whatever
+``coef_last`` says. The block
 ends with the candidate that has ``coef_cand_last`` or with the fourth
 candidate.
 
 A skip transfer (``coef_skip`` = 1 on the first beat of a block) is one beat.
-It ignores ``coef_last``, ``coef_cand`` and ``coef_cand_last``, and
-``coef_skip`` on a later candidate's first beat is ignored.
-Its data, ``coef_qp``, size, component and list are ignored. It is a block
-with no candidates: it gets a record with ``res_coded`` = 0, ``res_dqp`` = 0,
+It ignores ``coef_last``, ``coef_cand``, ``coef_cand_last``, its data,
+``coef_qp``, size, component and list, and ``coef_skip`` on a later
+candidate's first beat is ignored. The origin rule and the first-after-reset
+rule below apply to a skip as they do to a block. A skip is a block with no
+candidates: it gets a record with ``res_coded`` = 0, ``res_dqp`` = 0,
 ``res_winner`` = 0 and ``res_qp`` set to the group QP, and it has no level
 stream. It takes its place in the record order like any other block.
+
+Releases 1.0 to 2.0 judge a skip's ``coef_last`` and ``coef_cand`` as on a
+block's first beat, so a skip with ``coef_cand`` other than 0 or with
+``coef_last`` = 0 gets ``res_error`` = 1 there, with the other fields of the
+skip record. With those releases, drive ``coef_cand`` = 0 and ``coef_last``
+= 1 on every skip.
 
 A block is malformed, and its record has ``res_error`` = 1, when:
 
@@ -271,8 +292,8 @@ A block is malformed, and its record has ``res_error`` = 1, when:
 * the block origin (``coef_x``, ``coef_y``) lies outside its CU
   (``coef_cu_x`` to ``coef_cu_x + coef_cu_w``, and likewise in y);
 * a fourth candidate arrives without ``coef_cand_last``;
-* it comes after a core reset and before the first transfer with
-  ``coef_row_first``.
+* it comes after a core reset and before the first transfer whose first
+  beat carries ``coef_row_first``.
 
 A block with no eligible candidate also has ``res_error`` = 1. An error
 record has ``res_winner`` = 0, ``res_coded`` = 0, ``res_dqp`` = 0 and
@@ -281,9 +302,12 @@ error block counts as a block whose winner codes nothing. The group fields
 compared between candidates are the CU and group fields, ``coef_ctu_first``,
 ``coef_row_first``, ``coef_above_qp`` and ``coef_above_avail``, bit for bit.
 The group opening and the map write of an error block use its first
-candidate's fields. The first-after-reset condition clears at the first
-transfer that carries ``coef_row_first``, even a malformed one. Error records
-before it have ``res_qp`` = 0, because the QP state is cleared.
+candidate's fields. An error block commits the configuration and opens its
+group like any other block, its row start included, so a malformed
+row-start block commits the row settings and takes the slice QP. The
+first-after-reset condition clears at the first transfer whose first beat
+carries ``coef_row_first``, even a malformed one. Error records before it
+have ``res_qp`` = 0, because the QP state is cleared.
 
 Quantizer arithmetic
 --------------------
@@ -534,7 +558,8 @@ Registers
    * - 0x00
      - ``ID``
      - RO
-     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414
+     - 0x514E5401, in release 1.3 0x514E5413, in release 1.4 0x514E5414,
+       in release 2.0 0x514E5420, in release 2.1 0x514E5421
      - block identification, with the revision field in bits 7:0 from
        release 1.3 (see Revision field)
    * - 0x01
@@ -611,7 +636,10 @@ Reads of other addresses, and of ``WEIGHT_DATA``, return 0. Writes to
 bits read as 0 and are ignored on a write, except by the ``GROUP`` check
 below. The value
 of a signed field is its listed bits read as a two's-complement number of
-the field's width. ``WEIGHT_ADDR`` does not advance by itself. ``SLICE_QP``
+the field's width. ``WEIGHT_ADDR`` does not advance by itself. The
+sub-words of ``WEIGHT_DATA`` and ``WEIGHT_ADDR`` keep their values until
+they are written again, through the send of a word at 0x17 and through
+configuration writes. ``SLICE_QP``
 reads back zero-extended. Sub-word k of ``WEIGHT_DATA`` is bits 32k+31:32k
 of the word. A broadcast packet's nonzero hop count is decremented like a
 unicast one's.
@@ -670,7 +698,8 @@ release 1.4 reads 0x14 (0x514E5414). Releases 1.0, 1.1 and 1.2 have no
 field and read 0x01 there. No release has
 the major number 0, so 0x01 stands for these three and for no number of
 the scheme. The field holds minor numbers 0 to 9, so release 2.0 (0x20)
-follows release 1.9, and no tenth minor release is planned.
+follows release 1.9, and no tenth minor release is planned. Release 2.0
+reads 0x20 and release 2.1 reads 0x21, each from its own RTL.
 
 Each bit b comes from a pair of tie cells that stand side by side, a
 ``TIEHIx1`` (``u_ring.u_revision.g_bit[b].u_high``) and a ``TIELOx1``
@@ -746,7 +775,23 @@ reset ended, and raises the acknowledge.
   without the time-out the crossing would wait forever.
 * A write to ``WEIGHT_DATA`` is refused from a ``BANK`` write until the core
   reports the new active bank (bit 1 of ``STATUS`` clear).
-* The core writes a weight word into the bank that is not active.
+* A weight word carries its bank with it. The ring domain chooses the bank
+  when it accepts ``WEIGHT_DATA`` 0x17, as the bank that ``BANK`` does not
+  name, which is then also the bank that the core does not read, and the
+  core writes the word there. A core reset that meets the word returns the core's bank
+  to 0 but not the word's, so a word never lands in the bank that ``BANK``
+  names for the core. It lands in the other bank, or, if the request is
+  dropped, nowhere.
+* Releases 1.0 to 2.0 choose the bank in the core, as the bank that the
+  core does not read when it writes the word. After a core reset of a few
+  ``clk`` cycles, which the ring domain can miss, the core reads bank 0
+  until the next row start, so a word accepted for bank 0 while ``BANK``
+  is 1 can land in bank 1, the bank that serves, with no error, count or
+  status bit to show it. In run 027 this happened when the reset ended
+  between 13.7 ns before and 0.6 ns after the word's request rose.
+  With those releases, hold ``rst_n`` low for at least 60 ``clk`` cycles
+  whenever a weight word may be in flight, so that the ring domain sees
+  the reset, or write no weight word while a core reset can occur.
 * The core keeps a received copy of the configuration and commits it: lambda
   when a block's read starts, everything else when a row-start block's read
   starts.
@@ -764,8 +809,8 @@ reset ended, and raises the acknowledge.
   since its reset. While the ring domain sees the core in reset, the
   crossing is busy only until such a handshake has ended, so ``STATUS``
   bit 3 can be clear while bit 2 is set.
-* A weight word in flight when the core is reset may or may not be written;
-  write it again.
+* A weight word in flight when the core is reset may or may not be written
+  into the bank that it carries; write it again.
 
 Resets
 ------
@@ -908,16 +953,23 @@ sends one beat every cycle from its first beat to its last. Streams leave in
 the order of their records (the k-th coded record pairs with the k-th
 stream), and a stream's first beat comes at least one cycle after its
 record. Records may lead their streams by up to seven coded records; the
-eight level slots bound this. A record with ``res_coded`` = 0 or
+eight level slots bound this. When the first beat of the k-th stream leaves,
+at most the coded records up to the (k+7)-th have left (a record in the same
+cycle counts as left). A record with ``res_coded`` = 0 or
 ``res_error`` = 1 has no stream.
 
 Throughput and latency
 ----------------------
 
 The candidate buffers are two sets, each holding one block. Within a set a
-word may be read in the cycle after it is written, so the lanes trail the
-input by a few cycles, and a set takes a new block once the read of its
-previous block has ended. The input accepts a beat every cycle for 32x32
+word may be read in the cycle after it is written, and a set takes a new
+block once the read of its previous block has ended. For a block that finds
+no other block being read, the lanes read each word 10 cycles after the
+edge that takes its first beat and 9 after its second, and 14 and 13 when
+the block's weight matrix must be fetched first, for every size and number
+of candidates (run 027). Its record then leaves 23 cycles after its last
+read, so ``res_valid`` rises 32 cycles after the edge that takes the
+block's last beat, or 36 with the fetch. The input accepts a beat every cycle for 32x32
 blocks of up to four candidates, so the sustained rate is one 32x32 candidate
 every 128 cycles. Smaller blocks may stall the input: a block's read is held
 until the block's weight matrix is loaded, a level slot is free, and the
@@ -926,11 +978,17 @@ taken.
 
 In a steady run of equal blocks of K candidates of N beats each, with an
 unchanged weight matrix, a block takes at most
-max(K*N, 4 + K*N/2, K*(K*N + 26)/8) cycles, rounded up. The first term is
-the input, the second the turnover of a candidate-buffer set, and the third
-the eight level slots: each is held from its candidate's first read to its
-block's record, which is K*N + 26 cycles for a block's first candidate, and
-a block takes K of them. A block whose matrix
+max(K*N, 4 + K*N/2, (K*N + 26)/floor(8/K)) cycles, rounded up. The first
+term is the input, the second the turnover of a candidate-buffer set, and
+the third the eight level slots. A block takes K slots, so at most
+floor(8/K) blocks hold slots at once, and a slot is held from its
+candidate's first read to its block's record, K*N + 26 cycles for a block
+that reads without waiting. With three candidates the slots run out within
+a block: its third candidate waits for a slot while the first two hold
+theirs. A run of 4x4 blocks of three candidates therefore takes 14 cycles a
+block, its first beats 6 and 22 cycles apart in turn, within the bound of
+16, and the 8x8 run of three candidates takes 24 against 25 (run 027). For
+K = 1, 2 and 4 the third term equals K*(K*N + 26)/8. A block whose matrix
 differs from the previous block's waits in addition for its fetch, up to 6
 cycles for a 4x4 matrix and 9 for the others. A matrix is fetched again
 after any write to its bank.
@@ -999,7 +1057,10 @@ have ``r`` = 4096.
      - 8x8 Cb inter (5, 3); 32x32 Y inter (31, 31); 32x32 Cr intra DC
      - word 23 entry 13; word 61 entry 15; word 62 entry 2
    * - Selection
-     - 4x4, candidates at 22, 27, 37, pred 30, lambda 256
+     - 4x4 luma intra, flat weights, candidates at 22, 27, 37, pred 30,
+       lambda 256, each with the coefficients 700, -603, -506, 409, -312,
+       -215, 118, -21, 76, -173, 270, 367, -464, 561, 658, -755 in raster
+       order
      - costs 429356 (``d`` -8, 11 bits), 1662377, 12642434 (uncoded);
        winner 0, ``res_dqp`` -8, ``res_qp`` 22
    * - QP prediction
@@ -3561,15 +3622,17 @@ Layout flow of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 builds in its own folder, ``build/fast``, from its patched copy
-of the RTL in ``build/fast/src``. ``make fast-synth`` synthesizes it with
+of the RTL in ``build/fast/src``. From release 2.1 on, the same targets build
+release 2.1 there (see Release 2.1), and release 2.0's own configuration,
+``signoff/qnt_fast.toml``, runs at commit ea23f76. ``make fast-synth`` synthesizes it with
 ``constraints/qnt_fast_func.sdc``, which sets the period and reads release
 1.0's functional constraints, and ``make fast-report`` and ``make
 fast-backend`` run the layout stages into ``build/fast/flow``. The settings
 file ``fast/settings.tcl`` is read over release 1.0's stage settings. It
 fixes the die at 266.004 x 166.320 um, which the floorplan then takes
 instead of sizing one from the netlist, and holds the settings of the two
-stages that release 2.0 adds. The sign-off configuration is
-``signoff/qnt_fast.toml``, with the locked limits of the fast grade.
+stages that release 2.0 adds. The sign-off configuration takes the locked
+limits of the fast grade.
 
 The stages run in this order:
 
@@ -3673,3 +3736,157 @@ leaves less slack for a detour: every ``ring_clk`` input and 50.1% of
 the least margin is -69.0 ps, at ``left_qp[1]`` with 11.5 ps of slack and
 a group 11.0 um away, so the tracker's limits of section Fixes near the QP
 tracker stand.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults at the ports mended. It keeps
+release 2.0's core clock of 1.6335 GHz, release 1.4's footprint and every
+target of section Fast speed grade, and it is synthesized and laid out
+again from its RTL with release 2.0's flow, two stages of which repair
+more (see Layout flow of release 2.1). Every cycle count, register and
+refusal is release 2.0's.
+
+.. list-table:: What release 2.1 changes
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - Skip transfer with ``coef_cand`` other than 0, or with ``coef_last``
+       = 0
+     - error record
+     - skip record (section Transfers)
+   * - Weight word met by a core reset that the ring domain misses
+     - can land in the bank that ``BANK`` names, which serves
+     - lands in the bank that ``BANK`` did not name when 0x17 was
+       accepted, or nowhere (section The crossing)
+   * - ``ID`` after reset
+     - 0x514E5420
+     - 0x514E5421
+
+RTL changes
+~~~~~~~~~~~
+
+Release 2.1's RTL is release 2.0's with one more patch,
+``fast/release_2_1.patch``, applied to the same copy:
+
+* ``qnt_coef_in`` leaves a skip beat's ``coef_last`` and ``coef_cand`` out
+  of the transfer checks. The origin check and the first-after-reset rule
+  still apply to it, and the check of ``coef_comp`` = 3 already left skips
+  out.
+* ``qnt_ring`` holds the word's bank, the complement of ``BANK``, in
+  ``xfer_weight_bank`` beside the word's address when the transfer starts.
+  It is held data of the crossing like the address, listed with it in the
+  sign-off configuration, and the testbench's held-data check covers it.
+* ``qnt_cfg_rx`` takes the bank with the word (``wt_bank``), and
+  ``qnt_weight`` writes the word into that bank and drops the matrix
+  buffers held from it, where release 2.0 used the bank that the core did
+  not read at the write.
+* The revision is 0x21 in the RTL, the reference model and the testbench.
+
+The ring domain accepts ``WEIGHT_DATA`` 0x17 only while ``BANK`` equals the
+core's bank as it sees it, so the word's bank is the one that the core does
+not read, except after a core reset that the ring domain has not seen. Then
+the core reads bank 0 until the next row start while ``BANK`` is 1, and a
+word for bank 0 lands in the bank that the core reads. No block reads a
+matrix in that window: the reset clears the core's record of a received
+configuration, ``coef_ready`` waits until the configuration has been sent
+again, and the ring domain sends it only after the word's handshake has
+ended. Run 027 measured the first fetch after the word at 57 ``clk`` cycles
+or more (62 at 612.1 ps).
+
+The same patch carries the model's change, in which the ring gives each
+word the bank that ``BANK`` does not name, and two new runs of the
+testbench, ``skip_fields`` and ``bank_reset``, with their case files
+``tests/cases/skip_fields.txt`` and ``tests/cases/bank_reset_sweeps.txt``.
+Sign-off's testbench takes at most 12 runs, so the run ``malformed`` also
+plays ``skip_fields``, and the run ``ring`` also plays ``bank_reset``.
+
+* ``skip_fields`` plays 16 skips with hand-worked records, with
+  ``coef_cand`` 1 to 3, ``coef_last`` 0, ``coef_cand_last`` 0,
+  ``coef_comp`` 3, every size and list and a VVC row start, each followed by
+  a block, three of them skips that must still be errors (the origin outside
+  the CU, no row start after a core reset). Random rows then make 40% of
+  the CUs skips with those fields drawn at random.
+* ``bank_reset`` loads bank 0 while bank 1 serves and sweeps a core reset
+  of two, three and four ``clk`` cycles in steps of 0.5 to 0.6 ns from 14 ns
+  before the word's request to 4 ns after it, at three phases between the
+  clocks, with five resets of 60 cycles. It times each reset from ports
+  alone, and checks that the row-start block and the block after it read
+  bank 1's old word, that ``STATUS`` reads 0x01, and that the word written
+  again serves from bank 0.
+
+In run 027 both runs pass on release 2.1's RTL and fail on release 2.0's.
+``skip_fields`` fails at its first skip with ``coef_cand`` 1. In
+``bank_reset`` release 2.0 writes the word into bank 1 at 44 of the 50
+points whose reset ends before the request rises, and at none of the 25
+points whose reset begins after the request rose or of the 60-cycle
+resets: release 2.0 fails when the reset ends between 13.7 ns before and
+0.6 ns after the request rises, where the core takes the request after its
+reset. ``make fast-bench-mutants`` puts each of release 2.0's two faults
+back into release 2.1's copy (``tests/faults/skip_fields_checked.patch``,
+``tests/faults/bank_at_write.patch``) and passes only when its run fails.
+
+Layout flow of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 runs release 2.0's stages in release 1.4's fixed die. Its
+synthesis at 612.1 ps gives 72,674 cells where release 2.0's gave
+70,373, with the estimate missing the clock by 90 ps against 35
+ps. The difference comes from synthesis, which relaxes the whole clock to
+its worst path, so that a change of a few cells moves every unit by tens of
+ps: a variant of release 2.1's RTL gave 74,309 cells and missed by 68 ps
+(run 027).
+Two stages repair more than in release 2.0:
+
+* The timing ECO repeats its repair and routing on the last round's
+  extraction up to ``eco_rounds`` times. Release 1.0 keeps one round, and its
+  layout comes out byte-identical. The fast grade takes two, because the
+  first round left ``func`` setup at +2.9 ps on the router's
+  extraction.
+* The capture stage repairs ``capture`` setup at SS before hold. Only this
+  mode times the ``scan_en`` tree against the tester's budget, and a tree
+  that the placement repairs had built missed it by 14.7 ps before the port
+  buffer and by 55.2 ps after it (run 027). The stage then repairs hold once
+  more on a fresh extraction if an end still misses, because the new wires
+  at the port buffer read up to 13.5 ps less hold delay once routed than the
+  repair's estimate of them.
+
+.. list-table:: Layout flow of release 2.1 (run 027), ps at SS on the router's extraction unless named
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (runs 024 and 025)
+     - Release 2.1
+   * - ``func`` setup after routing
+     - -21.8
+     - -43.3 (TNS -23,598.5)
+   * - ``func`` setup after the timing ECO, by round
+     - +9.1 (one round)
+     - +2.9, then +9.0
+   * - ``capture`` setup at SS before the capture stage, after its setup
+       repair, after routing
+     - +27.2, none, +34.0
+     - -16.0, +16.4, +48.9
+   * - ``capture`` hold at FF before the stage, after each round
+     - -57.8, +12.1
+     - -52.1, -0.6, +12.6
+   * - Cells after the spare groups, SLVT
+     - 85,039 before the groups, 9,021
+     - 87,355, 8,278 (9.5%)
+   * - Spare groups, farthest register
+     - 53, 29.97 um
+     - 52 (16 seeded, 36 added), 29.97 um
+
+The footprint check compares release 2.1's abstract with release 1.4's
+footprint, ``checks/footprint/release_1_4.lef``: release 1.4's abstract
+without its obstructions, written by ``checks/footprint/footprint_lef.py``
+from ``make eco14-views`` at commit ea23f76. The testbench on the routed
+netlist refuses release 2.0's synthesized netlist, on ``ID`` and on the
+new runs' mismatches alone.
+
+The ECO scripts and configurations of releases 1.1 to 1.4, the detour trial
+near the QP tracker and release 2.0's configuration stay in the tree,
+outside the build and CI, and run at commit ea23f76. Release 2.1's layout
+needs none of them.
