@@ -211,7 +211,10 @@ def main():
                     found.setdefault(key, []).append(name)
         label = (f"{arc['type']} {arc['pin']} to {arc['related']}"
                  f"{' in the ' + arc['mode'] + ' mode of the model' if arc['mode'] else ''}")
-        listing = (CHECK_TYPES.get(arc["type"], (arc["type"],))[0], arc["pin"], arc["related"], arc["mode"])
+        # A limit of the clock waveform is listed once for every mode, because
+        # the model writes it apart for each mode only where the modes' values differ.
+        mode_listed = None if arc["type"] in LIMIT_TYPES else arc["mode"]
+        listing = (CHECK_TYPES.get(arc["type"], (arc["type"],))[0], arc["pin"], arc["related"], mode_listed)
         entry = NOT_TIMED.get(listing)
         if entry is not None:
             listed.add(listing)
