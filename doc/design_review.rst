@@ -1560,3 +1560,15 @@ figure or sentence that is wrong or unclear.
      - sign-off's ``clocks`` (run 025: 0 of 334 port registers over, the
        farthest 10.8, 11.3 and 12.1 ps from the mean at SS, TT and FF)
      - fixed
+
+Release 2.1
+-----------
+
+Release 2.1 had no review of its own. Its two mends answer faults at the
+ports that no row above named: a skip transfer judged on ``coef_last`` and
+``coef_cand``, which it ignores, and a weight word that a core reset too
+short for the ring domain to see sends into the serving bank
+(specification, section Release 2.1). The runs ``skip_fields`` and
+``bank_reset`` cover them, fail on release 2.0's RTL and catch each fault
+put back into release 2.1's copy (run 027). The make targets of releases
+1.1 to 2.0 that the rows above cite run at commit ea23f76.

@@ -13,8 +13,89 @@ What you see at the ports and registers, cycle by cycle, is given in the
 Alkanet-QNT interface guide. These notes tell you how to place, power, clock,
 reset and test the column, and what each hand-off file holds.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with two faults at the ports mended: a skip
+transfer is no longer judged on ``coef_last`` and ``coef_cand``, and a
+weight word carries its bank from the ring domain, so a short core reset
+cannot send it into the serving bank (specification, section Release 2.1).
+It runs at release 2.0's clock of 612.1 ps in release 1.4's footprint,
+synthesized and laid out again from its RTL, and ``ID`` reads 0x514E5421
+(interface guide, section Changes in release 2.1). Every pin, budget, mode,
+procedure and cycle count is release 2.0's. The figures below are those of
+its release run, run 028, which ended SIGNOFF PASS in ``func``, ``shift``
+and ``capture``.
+
+What you change for release 2.1:
+
+* Swap every view, as for release 2.0. The abstract keeps release 1.4's
+  footprint: the footprint check finds the same outline and the same 475
+  pins in 695 rectangles, and a copy with ``ring_in_valid`` moved by
+  one M5 track fails at that pin alone.
+* Accept ``ID`` 0x514E5421 in your firmware.
+* Generate your scan patterns again from release 2.1's netlist, which has
+  17,897 scan flops on the 17 chains.
+* Check your supply grid again with the new figures: the workload draws
+  148.87 mW at SS, and the macro's own static drop is 1.29% (8.16 mV) on VDD
+  and 1.51% (9.53 mV) on VSS, which leaves your grid 3.07 mV on VSS and 4.44 mV on VDD of the 12.6 mV.
+* Keep the ``ring_clk`` and ``clk`` skew between neighbouring copies within
+  the seam figures of the two-copy check (section Skew between neighbouring copies): the north copy's ``ring_clk``
+  may lag by at most 150.1 ps, set by the ring's hold at FF in ``func``
+  (release 2.0: 154.9 ps), and for ``clk`` the bounds are 2,576.2 and
+  2,188.6 ps, set by the scan paths in ``shift``.
+* Plan any later metal-only change from release 2.1's spare list, which has
+  52 groups with every cell free.
+
+A source that drives every skip with ``coef_cand`` = 0 and ``coef_last`` =
+1 sees no difference at the coefficient stream. Firmware that loads weights
+while a short core reset can occur no longer needs the long reset that
+releases 1.0 to 2.0 ask for (interface guide, section Configuration and
+weights).
+
+.. list-table:: Insertion figures in the models of release 2.1 (run 027), ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean, max, skew
+     - ``ring_clk`` mean, max, skew
+   * - SS
+     - 177.5, 190.4, 37.7
+     - 135.5, 140.6, 9.8
+   * - TT
+     - 141.0, 151.2, 30.0
+     - 108.0, 113.0, 9.3
+   * - FF
+     - 122.2, 133.3, 29.7
+     - 93.4, 98.4, 10.2
+
+The project's own clock check reads 215.2 ps of insertion and 39.9 ps of
+skew for ``clk`` at SS on the router's extraction, and 166.2 ps and 10.4 ps
+for ``ring_clk``, against the 380 ps and 60 ps targets. The models' boundary
+arcs lie within 4.64, 2.52 and 1.87 ps of flat timing in ``func`` and 1.81,
+1.17 and 0.75 ps in ``capture`` at SS, TT and FF.
+
+``make fast-views`` writes the views of release 2.1 into
+``build/fast/flow/views`` with the checks of release 2.0's views and the
+footprint check against ``checks/footprint/release_1_4.lef``, release 1.4's
+abstract without its obstructions. In run 027 the views'
+netlist and parasitics gave sign-off's 18 slack figures with no difference
+in the 0.01 ps that the check prints (limit 1 ps), the abstract check found
+the size and the 475 pins in 695 shapes in the GDS, and the chain check
+found the 17 chains of 17,897 flops as described, with the 104 spare
+flip-flops on none. Every failing case of these checks failed as it must.
+
 Release 2.0
 -----------
+
+Releases 1.0 to 2.0 keep two faults at the ports, which release 2.1 mends.
+A skip transfer with ``coef_cand`` other than 0 or ``coef_last`` = 0 gets an
+error record, so drive every skip with ``coef_cand`` = 0 and ``coef_last`` =
+1. A weight word for bank 0 can land in bank 1, the serving bank, when a
+core reset of a few ``clk`` cycles meets it, so hold ``rst_n`` low for at
+least 60 ``clk`` cycles whenever a weight word may be in flight (interface
+guide, section Configuration and weights).
+
 
 Release 2.0 is the fast speed grade of the macro: release 1.4's function
 at a core clock of 1.6335 GHz, a period of 612.1 ps, synthesized again from
@@ -123,8 +204,9 @@ for ``ring_clk``, against the 380 ps and 60 ps targets.
    * - ``qnt.def``
      - release 2.0's routed layout
 
-``make fast-views`` writes these files into ``build/fast/flow/views`` from
-release 2.0's layout, with the checks of ``make eco14-views`` and the
+At commit ea23f76, ``make fast-views`` writes these files into
+``build/fast/flow/views`` from release 2.0's layout, with the checks of
+``make eco14-views`` and the
 footprint check against release 1.4's abstract. In run 025 the views'
 netlist and parasitics gave sign-off's 18 slack figures with no difference
 in the 0.01 ps that the check prints (limit 1 ps). The abstract check found
@@ -1189,6 +1271,12 @@ three modes within 0.74 ps (setup in ``func`` at FF).
 State
 -----
 
+Release 2.1 is commit d572d54, from its release run, run 028, which
+ended SIGNOFF PASS. Release 2.0 is commit e84ad4f (run 026, SIGNOFF PASS).
+The make targets of releases 1.1 to 2.0 that these notes name (``make
+eco-views`` to ``make eco14-views``, and ``make fast-views`` for release
+2.0) run at commit ea23f76; from release 2.1 on, the build makes release
+1.0 and release 2.1 alone.
 Release 1.4 is commit 6adfb8d, from its release run,
 run 023. It is not signed off in full: the release run's verdict is
 SIGNOFF OPEN with the three rows of ``signoff/pending`` that section

@@ -14,7 +14,8 @@ figures with it. Run 014 wrote the rows of release 1.1 (``qnt-eco``), run
 (``qnt``) and release 1.3 (``qnt-1.3``), run 023 those of release 1.4
 (``qnt-1.4``), with release 1.0's rows unchanged, and run 026 those of
 release 2.0 (``qnt-fast``), with the rows of releases 1.0 and 1.4
-unchanged.
+unchanged, and run 028 those of release 2.1 (``qnt-2.1``), with release
+1.0's rows unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,26 @@ unchanged.
      - 0 judged, 0 router violations
      - 13,207
      - ``026-release-2.0.rst``
+   * - 027
+     - release 2.1 development: the two mends and their tests, two layout
+       stages changed, sign-off without ``--record`` (26 checks pass; the
+       testbench checks passed again after a testbench change), own checks
+       and views
+     - +12.4 (+9.0 flow)
+     - 0
+     - +12.5 (FF)
+     - 3 tracks, no edge short
+     - 0 judged, 0 router violations
+     - 13,162
+     - ``027-release-2.1-development.rst``
+   * - 028
+     - release run of release 1.0 and release 2.1 from a clean checkout:
+       release 1.0 (SIGNOFF PASS) with its views, release 2.1 (SIGNOFF
+       PASS, record written), own checks and views
+     - +12.4 (release 2.1)
+     - 0
+     - +12.5 (FF)
+     - 3 tracks, no edge short
+     - 0 judged, 0 router violations
+     - 13,162
+     - ``028-release-2.1.rst``

@@ -90,6 +90,29 @@ qnt-1.4,setup_slack_ns,0.017169
 qnt-1.4,synth_cells,70439
 qnt-1.4,timed_endpoints,131080
 qnt-1.4,wire_length_um,549345
+qnt-2.1,bench_16x16_one_cycles_per_block,32
+qnt-2.1,bench_4x4_alternate_cycles_per_block,5
+qnt-2.1,bench_4x4_four_cycles_per_block,17
+qnt-2.1,bench_4x4_one_cycles_per_block,5
+qnt-2.1,bench_8x8_alternate_cycles_per_block,8
+qnt-2.1,bench_8x8_four_cycles_per_block,32
+qnt-2.1,bench_8x8_one_cycles_per_block,8
+qnt-2.1,bench_cycles,8361
+qnt-2.1,bench_cycles_per_candidate,128
+qnt-2.1,cell_area_um2,13162.2
+qnt-2.1,core_area_um2,43312.6
+qnt-2.1,die_area_um2,44241.8
+qnt-2.1,excepted_endpoints,4299
+qnt-2.1,exceptions,18
+qnt-2.1,hold_slack_ns,0.01246
+qnt-2.1,max_delays_ns,0.6121
+qnt-2.1,multicycles,1
+qnt-2.1,period_ns,0.6121
+qnt-2.1,power_mw,148.875
+qnt-2.1,setup_slack_ns,0.012362
+qnt-2.1,synth_cells,72656
+qnt-2.1,timed_endpoints,131078
+qnt-2.1,wire_length_um,547571
 qnt-eco,bench_16x16_one_cycles_per_block,32
 qnt-eco,bench_4x4_alternate_cycles_per_block,5
 qnt-eco,bench_4x4_four_cycles_per_block,17
