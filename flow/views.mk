@@ -104,7 +104,8 @@ check-boundary: views
 	  --limit $(BOUNDARY_LIMIT) --sta "$(STA)" --jobs $(BOUNDARY_JOBS) --func-sdc $(BOUNDARY_FUNC_SDC)
 
 # The check must fail on a slow model whose capture setup of rst_n to clk is
-# 20 ps late, at that arc alone.
+# 20 ps late, at that arc alone, with a difference of 20 ps give or take the
+# few ps by which the model's own arc stood off the macro's.
 BOUNDARY_FAULT_DIR ?= $(VIEWS_DIR)/boundary_fault
 check-boundary-fault: views
 	@mkdir -p $(BOUNDARY_FAULT_DIR)/views
@@ -117,7 +118,7 @@ check-boundary-fault: views
 	  > $(BOUNDARY_FAULT_DIR)/run.log 2>&1; \
 	status=$$?; log=$(BOUNDARY_FAULT_DIR)/run.log; \
 	grep -h 'FAIL\|compared' $$log; \
-	if [ $$status = 1 ] && grep -q '^boundary: ss capture FAIL setup rst_n clk rise rise: .*difference +2[0-9]\.' $$log \
+	if [ $$status = 1 ] && grep -q '^boundary: ss capture FAIL setup rst_n clk rise rise: .*difference +\(1[5-9]\|2[0-5]\)\.' $$log \
 	   && [ $$(grep ' FAIL ' $$log | grep -vc '^boundary: FAIL at ') = 1 ]; then \
 	  echo "boundary: PASS the check fails on the capture setup of rst_n moved by 20 ps, at that arc alone"; \
 	else \
