@@ -302,3 +302,13 @@ unchanged, and run 028 those of release 2.1 (``qnt-2.1``), with release
      - 0 judged, 0 router violations
      - 13,162
      - ``028-release-2.1.rst``
+   * - 029
+     - simulation only: latency at the ports and the matrix fetch on
+       releases 1.0 and 2.1, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``029-latency.rst``
