@@ -243,11 +243,10 @@ between them, while you wait for their streams.
 
 The record leaves at most 28 cycles after the block's last read from the
 candidate buffers. That read is not visible at the ports, so the bound is
-checked by an assertion in the RTL. For a block that finds no other block
-being read, ``res_valid`` rises 32 cycles after the edge that takes the
-block's last beat, or 36 when its weight matrix must be fetched first, for
-every size and number of candidates (specification, section Throughput and
-latency).
+checked by an assertion in the RTL. The specification, section Throughput
+and latency, gives the cycles from the edge that takes a block's last beat
+to ``res_valid`` for a block that finds no other block being read, and
+which blocks fetch their weight matrix first.
 
 Register ring
 -------------
@@ -834,15 +833,15 @@ While no blocks arrive, the core does not change its bank and bit 1 stays
 set. Both banks keep their contents through a core reset.
 
 Releases 1.0 to 2.0 choose the bank in the core, when the word is written,
-as the bank that the core does not read at that moment. A core reset of two
-to four ``clk`` cycles that ends between about 14 ns before and 0.6 ns after
-the word's request rises returns the core's bank to 0 while ``BANK`` is 1,
-and the word for bank 0 then lands in bank 1, the bank that serves
-(specification, section Release 2.1). No error, count or status bit shows it, and the word written
-again after the reset goes to bank 0. With those releases, hold ``rst_n``
-low for at least 60 ``clk`` cycles whenever a weight word may be in flight,
-so that the ring domain sees the reset, or write no weight word while a
-core reset can occur.
+as the bank that the core does not read at that moment. A core reset of a
+few ``clk`` cycles, which the ring domain can miss, returns the core's bank
+to 0 until the next row start while ``BANK`` is 1, and a word for bank 0
+that the core takes after such a reset then lands in bank 1, the bank that
+serves (specification, section The crossing). No error, count or status bit
+shows it, and the word written again after the reset goes to bank 0. With
+those releases, hold ``rst_n`` low for at least 60 ``clk`` cycles whenever
+a weight word may be in flight, so that the ring domain sees the reset, or
+write no weight word while a core reset can occur.
 
 Scan and test
 -------------

@@ -782,16 +782,14 @@ reset ended, and raises the acknowledge.
   to 0 but not the word's, so a word never lands in the bank that ``BANK``
   names for the core. It lands in the other bank, or, if the request is
   dropped, nowhere.
-* Releases 1.0 to 2.0 choose the bank in the core, as the bank that the
-  core does not read when it writes the word. After a core reset of a few
-  ``clk`` cycles, which the ring domain can miss, the core reads bank 0
-  until the next row start, so a word accepted for bank 0 while ``BANK``
-  is 1 can land in bank 1, the bank that serves, with no error, count or
-  status bit to show it. In run 027 this happened when the reset ended
-  between 13.7 ns before and 0.6 ns after the word's request rose.
-  With those releases, hold ``rst_n`` low for at least 60 ``clk`` cycles
-  whenever a weight word may be in flight, so that the ring domain sees
-  the reset, or write no weight word while a core reset can occur.
+* Releases 1.0 to 2.0 choose the bank in the core, as the bank that the core
+  does not read when it writes the word. After a core reset of a few ``clk``
+  cycles, which the ring domain can miss, the core reads bank 0 until the
+  next row start, so a word accepted for bank 0 while ``BANK`` is 1 can land
+  in bank 1, the bank that serves, with no error, count or status bit to
+  show it. With those releases, hold ``rst_n`` low for at least 60 ``clk``
+  cycles whenever a weight word may be in flight, so that the ring domain
+  sees the reset, or write no weight word while a core reset can occur.
 * The core keeps a received copy of the configuration and commits it: lambda
   when a block's read starts, everything else when a row-start block's read
   starts.
@@ -961,15 +959,24 @@ cycle counts as left). A record with ``res_coded`` = 0 or
 Throughput and latency
 ----------------------
 
-The candidate buffers are two sets, each holding one block. Within a set a
-word may be read in the cycle after it is written, and a set takes a new
-block once the read of its previous block has ended. For a block that finds
-no other block being read, the lanes read each word 10 cycles after the
-edge that takes its first beat and 9 after its second, and 14 and 13 when
-the block's weight matrix must be fetched first, for every size and number
-of candidates (run 027). Its record then leaves 23 cycles after its last
-read, so ``res_valid`` rises 32 cycles after the edge that takes the
-block's last beat, or 36 with the fetch. The input accepts a beat every cycle for 32x32
+The candidate buffers are two sets, each holding one block. They are
+written and read in alternate ``clk`` cycles, counted from the core's
+release edge (the second rising edge of ``clk`` that samples ``rst_n``
+high, section Clocks, resets and modes). Within a set a word may be read in
+the cycle after it is written, and a set takes a new block once the read of
+its previous block has ended.
+
+For a block that finds no other block being read, the record leaves 23
+cycles after the block's last read, and ``res_valid`` rises 32 cycles after
+the edge that takes the block's last beat, or 33 when that edge lies an odd
+number of cycles after the core's release edge, for every size and number of
+candidates. A fetch of the block's weight matrix (see below) adds 4 cycles
+to a 16x16 or 32x32 block, 4 (even edge) or 2 (odd edge) to an 8x8 block,
+and none to a 4x4 block, whose fetch ends before its read needs it. The
+latency at the ports is therefore 32 to 37 cycles (run 029, on releases 1.0
+and 2.1).
+
+The input accepts a beat every cycle for 32x32
 blocks of up to four candidates, so the sustained rate is one 32x32 candidate
 every 128 cycles. Smaller blocks may stall the input: a block's read is held
 until the block's weight matrix is loaded, a level slot is free, and the
@@ -988,10 +995,20 @@ a block: its third candidate waits for a slot while the first two hold
 theirs. A run of 4x4 blocks of three candidates therefore takes 14 cycles a
 block, its first beats 6 and 22 cycles apart in turn, within the bound of
 16, and the 8x8 run of three candidates takes 24 against 25 (run 027). For
-K = 1, 2 and 4 the third term equals K*(K*N + 26)/8. A block whose matrix
-differs from the previous block's waits in addition for its fetch, up to 6
-cycles for a 4x4 matrix and 9 for the others. A matrix is fetched again
-after any write to its bank.
+K = 1, 2 and 4 the third term equals K*(K*N + 26)/8.
+
+The weight unit keeps two matrix buffers, which blocks and skip transfers
+take in turn, in the order in which they arrive, and a core reset empties
+both. A block fetches its matrix unless its buffer holds the matrix of the
+same ``coef_size``, ``coef_comp`` and ``coef_list``, loaded from the bank
+that the core reads, and no weight word has been written into that bank
+since. A block that fetches waits in addition for its fetch, up to 6 cycles
+for a 4x4 matrix and 9 for the others. So a run of blocks with no skip
+transfer among them fetches in its first two blocks at most when the blocks
+alternate between two matrices, and in every block when their matrices come
+in pairs, or three in turn: with one candidate the latter takes 6 cycles a
+4x4 block against 5 with one matrix, 10 an 8x8 block against 8, and 32 a
+16x16 block in both (run 029).
 
 The result record leaves at most 28 cycles after the block's last
 candidate-buffer read, and an assertion in the RTL checks the bound. In the
@@ -3817,15 +3834,10 @@ plays ``skip_fields``, and the run ``ring`` also plays ``bank_reset``.
   bank 1's old word, that ``STATUS`` reads 0x01, and that the word written
   again serves from bank 0.
 
-In run 027 both runs pass on release 2.1's RTL and fail on release 2.0's.
-``skip_fields`` fails at its first skip with ``coef_cand`` 1. In
-``bank_reset`` release 2.0 writes the word into bank 1 at 44 of the 50
-points whose reset ends before the request rises, and at none of the 25
-points whose reset begins after the request rose or of the 60-cycle
-resets: release 2.0 fails when the reset ends between 13.7 ns before and
-0.6 ns after the request rises, where the core takes the request after its
-reset. ``make fast-bench-mutants`` puts each of release 2.0's two faults
-back into release 2.1's copy (``tests/faults/skip_fields_checked.patch``,
+Both runs pass on release 2.1's RTL and fail on release 2.0's (run 027,
+whose record gives the points at which they fail).
+``make fast-bench-mutants`` puts each of release 2.0's two faults back into
+release 2.1's copy (``tests/faults/skip_fields_checked.patch``,
 ``tests/faults/bank_at_write.patch``) and passes only when its run fails.
 
 Layout flow of release 2.1
