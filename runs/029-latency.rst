@@ -7,6 +7,9 @@ specification's section Throughput and latency. It changed no RTL, test or
 layout. It read commit 85ab000, whose RTL, model and testbench are those of
 release 2.1's release run (run 028).
 
+The same run tried release 1.4's three open sign-off rows again (section
+Release 1.4's open rows).
+
 ``runs/029-latency/measure.sh OUT_DIR`` repeats it from the repository's
 root. It copies release 1.0's sources (``rtl``, ``model``, ``tb``) and
 release 2.1's patched copy (``make fast-src``) into ``OUT_DIR``, adds the
@@ -161,3 +164,25 @@ gave 32. The odd parity, which gives one cycle more without a fetch, was
 not in its runs; the 33 to 38 cycles reported when the documents' gap was
 found fall within the 32 to 37 of this run but for 38, which no block
 gave here.
+
+Release 1.4's open rows
+-----------------------
+
+The same session ran ``signoff run signoff/qnt_1_4.toml -j 4 --only
+frozen,goals`` with its own ``--out`` on release 1.4's build from commit
+ea23f76 (run 027), with sign-off 1.6d, to try the three rows of
+``signoff/pending`` again:
+
+.. code-block:: text
+
+   OPEN  frozen       10 of 11 items passed, 190 s
+           fail layer/M1: 72 changes: _003523_ (VIA12 new at 113.049 107.811), ...
+   ERROR goals        3 of 7 items passed, 0 s
+           fail cells_added: 3 (at most 0)
+           fail cells_removed: 3 (at most 0)
+
+The counts are those of runs 022 and 025, so the three rows stay open with
+their reasons. The two other ``goals`` items that this run reports as errors
+(``bench_cycles_per_candidate`` and ``die_area_um2``, not measured) come
+from ``--only``, which leaves out the checks that measure those figures;
+they were not judged here.

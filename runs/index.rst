@@ -304,7 +304,8 @@ unchanged, and run 028 those of release 2.1 (``qnt-2.1``), with release
      - ``028-release-2.1.rst``
    * - 029
      - simulation only: latency at the ports and the matrix fetch on
-       releases 1.0 and 2.1, no layout
+       releases 1.0 and 2.1, no layout; release 1.4's ``frozen`` and
+       ``goals`` tried again (same counts)
      - n/a
      - n/a
      - n/a
